@@ -440,21 +440,26 @@ Latency
 
 No-loss latency is counted from the cycle of a packet's first beat on
 ``rx_*`` to the cycle of its first beat on ``eg_*``, for packets that arrive
-while no earlier packet awaits release. It is at most 18 cycles. The budget by
-partition:
+while no earlier packet awaits release. It is at most 18 cycles. Each row of
+the budget gives the cycle in which a signal is valid at a port, counted from
+the first beat in cycle ``T``. A hop between partitions is one register stage
+at the receiving input.
 
-=============================================== ======
-step                                            cycles
-=============================================== ======
-``rx_*`` to ``arr_*`` output of the top         7
-to control's input register                     1
-control: arrival to ``cmd_*`` output            2
-to the slices' input registers                  1
-slice: command to first ``egr_*`` beat output   2 (3 when ingress takes the bank)
-to the egress buffer                            1
-egress buffer to ``eg_*`` output register       1
-total                                           16 (17)
-=============================================== ======
+============================================ ========== ======================
+event                                        cycle      stages on the way
+============================================ ========== ======================
+first beat on ``rx_*``                       T
+arrival report on ``arr_*`` (top output)     T+7        input register, CRC,
+                                                        report register
+release command on ``cmd_*`` (control out)   T+10       input, decision, output
+first quarter beat on ``egr_*`` (slice out)  T+13       input, SRAM read,
+                                                        output (T+14 when
+                                                        ingress takes bank A)
+first beat on ``eg_*`` (top output)          T+15       buffer, output register
+============================================ ========== ======================
+
+So the no-loss latency is 15 cycles, or 16 when the release read meets an
+ingress write, and 2 cycles are kept in hand.
 
 The sustained rate is one beat per cycle, 816 Gb/s. The recovery limit is one
 pass per block on average (48 survivor cycles plus the write-back); bursts
