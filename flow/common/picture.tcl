@@ -1,0 +1,32 @@
+# Picture of a level's layout from its DEF, drawn by OpenROAD's viewer
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach block $::env(BLOCKS) {
+  read_lef build/$block/$block.lef
+}
+read_def $::env(DEF)
+
+# Cells, macros and pins, without the supply grid, signal wires or tracks
+proc draw_picture {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible false
+
+  # The viewer leaves out cells smaller than a pixel, so a die much wider
+  # than the picture shows its placement density instead
+  set die [[ord::get_db_block] getDieArea]
+  if {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] > 300} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
+  gui::fit
+  save_image -width 1000 $::env(PICTURE)
+}
+gui::show draw_picture false

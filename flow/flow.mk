@@ -1,0 +1,104 @@
+# Layout through placement: floorplan, supply grid, scan and placement of each level
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+PNR_RUN  ?= $(PNR) -exit
+OPENROAD ?= openroad
+
+LAYOUT_STAGES := floorplan power scan place
+LAYOUT_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl scan.tcl place.tcl)
+SUMS := $(BUILD_DIR)/sums
+
+# What every run of a level reads from its environment
+layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+  SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+  DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$(BUILD_DIR)/$(1)/synth.v \
+  BLOCKS="$(if $(filter wfec,$(1)),$(PARTITIONS))"
+
+# Content stamps
+# A stage depends on the stamps of its inputs. A stamp is rewritten only when
+# the content behind it changes, so a rebuild upstream that gives the same
+# file redoes nothing downstream.
+sums = $(patsubst %,$(SUMS)/%.sum,$(1))
+
+$(SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Make would delete the stamps, and the netlists made on the way to them, as
+# intermediate files
+.SECONDARY:
+
+# The top places its partitions from their abstracts and timing views
+blocks_of = $(if $(filter wfec,$(1)),$(foreach p,$(PARTITIONS),$(call view_lef,$(p)) $(call view_lib,$(p),ss)))
+
+previous_floorplan :=
+previous_power     := floorplan
+previous_scan      := power
+previous_place     := scan
+
+outputs_place = $(BUILD_DIR)/$(1)/placed.def
+
+define layout_stage
+$(BUILD_DIR)/$(1)/$(2).odb $(call outputs_$(2),$(1)) &: $(call sums,flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
+    constraints/$(1).sdc $(call blocks_of,$(1)) \
+    $(if $(previous_$(2)),$(BUILD_DIR)/$(1)/$(previous_$(2)).odb,$(BUILD_DIR)/$(1)/synth.v))
+	@echo "layout: $(1) $(2)"
+	@mkdir -p $$(@D)
+	@env $(call layout_env,$(1)) $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Partition views, one corner a run
+define partition_views
+$(call view_lef,$(1)) $(call view_lib,$(1),ss) $(call view_lib,$(1),ff) $(call view_lib,$(1),tt) &: \
+    $(call sums,$(BUILD_DIR)/$(1)/place.odb flow/common/abstract.tcl flow/$(1)/settings.tcl \
+    constraints/$(1).sdc)
+	@echo "layout: $(1) views"
+	@for corner in ss ff tt; do \
+	  env $(call layout_env,$(1)) CORNER=$$$$corner $(PNR_RUN) flow/common/abstract.tcl \
+	    > $(BUILD_DIR)/$(1)/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# Pictures
+runs/%_placed.png: $(BUILD_DIR)/%/placed.def flow/common/picture.tcl
+	@echo "layout: $* picture"
+	@env $(call layout_env,$*) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/picture.log; exit 1; }
+	@test -s $@
+
+# Floorplan and scan check of a placed level, and once on a bad input, which
+# must fail
+.PHONY: $(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \
+  check-floorplan-case layout-ci
+
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD_DIR)/%/placed.def runs/%_placed.png
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def
+	@env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl \
+	  > $(BUILD_DIR)/$*/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|floorplan check)' $(BUILD_DIR)/$*/check_floorplan.log; \
+	  grep -q '^floorplan check of $*: passed' $(BUILD_DIR)/$*/check_floorplan.log && test $$status -eq 0
+
+check-floorplan-case:
+	@echo "floorplan check of tests/cases/floorplan_bad.def, which must fail:"
+	@env $(call layout_env,wfec_slice) DEF=tests/cases/floorplan_bad.def \
+	  $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_case.log 2>&1; \
+	  grep -E '^(ok|FAIL|floorplan check)' $(BUILD_DIR)/check_floorplan_case.log; \
+	  grep -q '^floorplan check of wfec_slice: [0-9]* failures' $(BUILD_DIR)/check_floorplan_case.log
+
+# What CI runs: the slice through placement, which stops on an unconstrained
+# endpoint, a name in the SDC that matches nothing, an illegal macro or an
+# unconnected supply, and the floorplan check
+layout-ci: check-floorplan-wfec_slice check-floorplan-case

@@ -1,0 +1,33 @@
+# Slice partition layout settings
+
+set blocks {}
+
+# Floorplan
+# Lane k holds SRAMs k of banks A and B. Bank A is mirrored (MY), so each
+# lane's two pin edges face the channel between them.
+set utilization_target 54
+set utilization_tolerance 3
+set placement_growth 1.06
+set row_halo 2.0
+set macro_keepout 2.0
+set macro_plan {
+  fakeram_256x128 {count 6 edge top edge_gap 0.5 order {MY R0 MY R0 MY R0}}
+}
+set channel_mouth_width 2.0
+set channel_mouth_depth 6.0
+set ram_name_pattern {u_bank_([ab])\.g_macro\\?\[(\d)\\?\]}
+
+# Routing and supply
+set top_routing_layer M6
+set supply_top_layer M6
+set supply_pin_layer M6
+
+# Ports, all on the south edge toward the top's channel
+set pin_sides {* bottom}
+
+# Scan
+set scan_chains {clk {0 1 2}}
+set synchronizer_first_stage {*sync*first*}
+
+# Placement
+set placement_density 0.68
