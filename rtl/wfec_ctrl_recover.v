@@ -1,0 +1,271 @@
+`include "wfec_defs.vh"
+
+// Recovery scheduler. It takes the oldest block that has twelve good packets
+// and misses data, lists its lost data indices L and the lowest good parity
+// rows K one pair per cycle, reserves the lost slots and has the solver
+// invert C[K][L]. Each pass then streams the twelve survivors with their
+// coefficients and writes back its share of L, and the scheduler waits for
+// every write-back to complete before it takes the next block.
+module wfec_ctrl_recover (
+  input  wire                   clk,
+  input  wire                   rst_n,
+
+  input  wire [255:0]           good,
+  input  wire [15:0]            full,
+  input  wire [15:0]            recovering,
+  input  wire [15:0]            given_up,
+  input  wire [15:0]            abandoned,
+  input  wire [3:0]             base_entry,
+  input  wire                   marks_idle,
+  input  wire                   written,
+  input  wire                   reserve_taken,
+  input  wire                   cmd_taken,
+
+  output wire                   start,
+  output wire [3:0]             start_entry,
+  output reg  [3:0]             entry,
+  output reg                    reserve_valid,
+  output wire [15:0]            reserve_mask,
+  output wire                   cmd_valid,
+  output wire [1:0]             cmd_op,
+  output wire [7:0]             cmd_slot,
+  output wire                   cmd_first,
+  output wire [`WFEC_ACC_W-1:0] cmd_acc,
+  output wire [8*`WFEC_ACC-1:0] cmd_coef,
+  output wire                   busy
+);
+
+  localparam IDLE  = 3'd0;
+  localparam LOAD  = 3'd1;
+  localparam SORT  = 3'd2;
+  localparam SOLVE = 3'd3;
+  localparam FEED  = 3'd4;
+  localparam WRITE = 3'd5;
+  localparam DRAIN = 3'd6;
+
+  localparam [2:0] ACC      = `WFEC_ACC;
+  localparam [2:0] LAST_ACC = `WFEC_ACC - 1;
+
+  function [3:0] lowest;
+    input [15:0] bits;
+    integer i;
+    begin
+      lowest = 4'd0;
+      for (i = 15; i >= 0; i = i - 1)
+        if (bits[i])
+          lowest = i[3:0];
+    end
+  endfunction
+
+  reg [2:0] state;
+
+  // Eligible blocks, oldest from the base first
+  reg  [15:0] eligible;
+  wire [15:0] from_base;
+  wire [3:0]  pick;
+
+  genvar e;
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : g_eligible
+      always @(posedge clk) begin
+        if (!rst_n)
+          eligible[e] <= 1'b0;
+        else
+          eligible[e] <= full[e] && (good[16*e +: 12] != 12'hfff) && !recovering[e] &&
+                         !given_up[e] && !abandoned[e];
+      end
+    end
+  endgenerate
+
+  assign from_base   = eligible & ~((16'd1 << base_entry) - 16'd1);
+  assign pick        = (from_base != 16'd0) ? lowest(from_base) : lowest(eligible);
+  assign start       = (state == IDLE) && (eligible != 16'd0) && marks_idle;
+  assign start_entry = pick;
+
+  // Lost data and parity rows
+  // The entry is read a cycle after recovering is set, so any data packet
+  // that the decide stage accepts before that is seen here, and every later
+  // one is dropped as reserved.
+  reg  [11:0] kept;
+  reg  [11:0] missing_left;
+  reg  [3:0]  parity_left;
+  reg  [3:0]  parity_used;
+  reg  [2:0]  count;
+  reg  [15:0] lost;
+  reg  [7:0]  rows;
+  wire [15:0] row;
+  wire [3:0]  next_lost;
+  wire [3:0]  next_parity;
+
+  assign row         = good[16*entry +: 16];
+  assign next_lost   = lowest({4'd0, missing_left});
+  assign next_parity = lowest({12'd0, parity_left});
+
+  always @(posedge clk) begin
+    if (start)
+      entry <= pick;
+
+    if (state == LOAD) begin
+      kept         <= row[11:0];
+      missing_left <= ~row[11:0];
+      parity_left  <= row[15:12];
+      parity_used  <= 4'd0;
+      count        <= 3'd0;
+      lost         <= 16'd0;
+      rows         <= 8'd0;
+    end else if ((state == SORT) && (missing_left != 12'd0)) begin
+      missing_left                  <= missing_left & (missing_left - 12'd1);
+      parity_left                   <= parity_left & (parity_left - 4'd1);
+      parity_used[next_parity[1:0]] <= 1'b1;
+      lost[4*count[1:0] +: 4]       <= next_lost;
+      rows[2*count[1:0] +: 2]       <= next_parity[1:0];
+      count                         <= count + 3'd1;
+    end
+  end
+
+  assign reserve_mask = {4'd0, ~kept};
+
+  // Inverse
+  reg     solver_start;
+  reg     solved;
+  wire    solver_done;
+  wire [127:0] inverse;
+
+  wfec_ctrl_solver u_solver (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (solver_start),
+    .count  (count),
+    .lost   (lost),
+    .rows   (rows),
+    .done   (solver_done),
+    .inverse(inverse)
+  );
+
+  // Pass state
+  // A survivor's coefficients are ready two cycles after it is presented,
+  // and the inputs stay put until its command is taken.
+  reg  [15:0] feed_left;
+  reg  [3:0]  feed_packet;
+  reg         feed_first;
+  reg  [1:0]  feed_wait;
+  reg  [1:0]  first_row;
+  reg  [2:0]  write_acc;
+  reg  [2:0]  written_count;
+  wire [15:0] survivors;
+  wire [2:0]  write_row;
+  wire [2:0]  next_first_row;
+  wire        last_feed;
+  wire        last_write;
+  wire        solve_end;
+
+  assign survivors      = {parity_used, kept};
+  assign write_row      = {1'b0, first_row} + write_acc;
+  assign next_first_row = {1'b0, first_row} + ACC;
+  assign last_feed      = (feed_left == 16'd0);
+  assign last_write     = (write_acc == LAST_ACC) || (write_row + 3'd1 == count);
+  assign solve_end      = (state == SOLVE) && (solved || solver_done) && !reserve_valid;
+
+  wfec_ctrl_coef u_coef (
+    .clk      (clk),
+    .inverse  (inverse),
+    .count    (count),
+    .rows     (rows),
+    .first_row(first_row),
+    .packet   (feed_packet),
+    .coef     (cmd_coef)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      solver_start  <= 1'b0;
+      solved        <= 1'b0;
+      reserve_valid <= 1'b0;
+    end else begin
+      solver_start <= 1'b0;
+
+      if (reserve_taken)
+        reserve_valid <= 1'b0;
+
+      if (solver_done)
+        solved <= 1'b1;
+
+      case (state)
+        IDLE:
+          if (start)
+            state <= LOAD;
+        LOAD:
+          state <= SORT;
+        SORT:
+          if (missing_left == 12'd0) begin
+            if (count == 3'd0) begin
+              state <= IDLE;
+            end else begin
+              state         <= SOLVE;
+              solver_start  <= 1'b1;
+              solved        <= 1'b0;
+              reserve_valid <= 1'b1;
+            end
+          end
+        SOLVE:
+          if (solve_end)
+            state <= FEED;
+        FEED:
+          if (cmd_taken && last_feed)
+            state <= WRITE;
+        WRITE:
+          if (cmd_taken && last_write)
+            state <= (next_first_row < count) ? FEED : DRAIN;
+        DRAIN:
+          if (written_count == count)
+            state <= IDLE;
+        default:
+          state <= IDLE;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (solve_end || (state == WRITE && cmd_taken && last_write)) begin
+      feed_left   <= survivors & (survivors - 16'd1);
+      feed_packet <= lowest(survivors);
+      feed_first  <= 1'b1;
+      feed_wait   <= 2'd2;
+    end else if ((state == FEED) && cmd_taken) begin
+      feed_left   <= feed_left & (feed_left - 16'd1);
+      feed_packet <= lowest(feed_left);
+      feed_first  <= 1'b0;
+      feed_wait   <= 2'd2;
+    end else if (feed_wait != 2'd0) begin
+      feed_wait <= feed_wait - 2'd1;
+    end
+
+    if (solve_end)
+      first_row <= 2'd0;
+    else if ((state == WRITE) && cmd_taken && last_write)
+      first_row <= next_first_row[1:0];
+
+    if ((state == FEED) && cmd_taken)
+      write_acc <= 3'd0;
+    else if ((state == WRITE) && cmd_taken)
+      write_acc <= write_acc + 3'd1;
+
+    if (state == LOAD)
+      written_count <= 3'd0;
+    else if (written)
+      written_count <= written_count + 3'd1;
+  end
+
+  // Command to the port
+  wire [3:0] write_packet;
+
+  assign write_packet = lost[4*write_row[1:0] +: 4];
+  assign cmd_valid    = ((state == FEED) && (feed_wait == 2'd0)) || (state == WRITE);
+  assign cmd_op       = (state == FEED) ? `WFEC_OP_ACCUM : `WFEC_OP_WRBACK;
+  assign cmd_slot     = {entry, (state == FEED) ? feed_packet : write_packet};
+  assign cmd_first    = feed_first;
+  assign cmd_acc      = write_acc[`WFEC_ACC_W-1:0];
+  assign busy         = (state != IDLE);
+
+endmodule

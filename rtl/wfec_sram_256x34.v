@@ -1,0 +1,20 @@
+// Single-port 256x34 SRAM, read data valid in the cycle after an enabled access
+module wfec_sram_256x34 (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [7:0]  address,
+  input  wire [33:0] write_data,
+  output wire [33:0] read_data
+);
+
+  fakeram7_256x34 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
