@@ -146,12 +146,15 @@ bitmap (16 bits), the rebuilt bitmap (12 bits), a timer, and flags for
   packet is recovered, whether or not it has ended. Good arrivals for its
   missing data packets after the recovery started are dropped (their slots are
   reserved).
-* Arrivals for a given-up or abandoned block, for a packet already good, or for
-  a block outside control's window are dropped. A dropped arrival that the top
-  reported good is answered with a clear of its slot.
+* Arrivals for a given-up or abandoned block, for a packet already good, for a
+  packet of a block under recovery whose slot is reserved, or for a block
+  outside control's window are dropped. A dropped arrival that the top
+  reported good is answered with a clear of its slot, except when the slot is
+  already good or reserved: a clear would then drop the protection that the
+  slot still needs, and the data written is the packet's own.
 
-``END_TIMEOUT`` and ``RETX_TIMEOUT`` are registers. They are clamped on write to
-16..255 and 16..640 cycles, so a block is released and retired within about
+``END_TIMEOUT`` and ``RETX_TIMEOUT`` are registers. The written 32-bit value is
+taken as an unsigned number and clamped to 16..255 and 16..640 cycles, so a block is released and retired within about
 1,000 cycles of its first packet, before block ``b+16`` needs its slots at line
 rate.
 
