@@ -1,0 +1,48 @@
+include = "signoff/wfec_slice.limits.toml"
+design = "designs/wfec_slice.json"
+
+[files]
+synth = "build/wfec_slice/synth.v"
+def = "build/wfec_slice/final.def"
+gds = "build/wfec_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfec_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfec_slice.sdc"]
+
+# Port budgets of the partition: 20% of the period inside for every data
+# port, 40% for the reset tree, and the specification's shift budget
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
