@@ -134,37 +134,113 @@ module wfec (
   );
 
   // Slices
-  genvar q;
-  generate
-    for (q = 0; q < 4; q = q + 1) begin : g_slice
-      wfec_slice u_slice (
-        .clk       (slice_clk[q]),
-        .rst_n     (partition_rst_n[q]),
-        .test_mode (test_mode),
-        .scan_en   (scan_en),
-        .scan_in   (scan_in[3*q+2:3*q]),
-        .scan_out  (scan_out[3*q+2:3*q]),
-        .ing_valid (ing_valid[q]),
-        .ing_beat  (ing_beat[2*q+1:2*q]),
-        .ing_slot  (ing_slot[8*q+7:8*q]),
-        .ing_write (ing_write[q]),
-        .ing_data  (ing_data[192*q+191:192*q]),
-        .cmd_valid (cmd_valid),
-        .cmd_op    (cmd_op),
-        .cmd_slot  (cmd_slot),
-        .cmd_first (cmd_first),
-        .cmd_acc   (cmd_acc),
-        .cmd_coef  (cmd_coef),
-        .done_valid(done_valid[q]),
-        .done_op   (done_op[2*q+1:2*q]),
-        .done_slot (done_slot[8*q+7:8*q]),
-        .done_idle (done_idle[q]),
-        .egr_valid (egr_valid[q]),
-        .egr_beat  (egr_beat[2*q+1:2*q]),
-        .egr_data  (egr_data[192*q+191:192*q])
-      );
-    end
-  endgenerate
+  wfec_slice u_slice0 (
+    .clk       (slice_clk[0]),
+    .rst_n     (partition_rst_n[0]),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[2:0]),
+    .scan_out  (scan_out[2:0]),
+    .ing_valid (ing_valid[0]),
+    .ing_beat  (ing_beat[1:0]),
+    .ing_slot  (ing_slot[7:0]),
+    .ing_write (ing_write[0]),
+    .ing_data  (ing_data[191:0]),
+    .cmd_valid (cmd_valid),
+    .cmd_op    (cmd_op),
+    .cmd_slot  (cmd_slot),
+    .cmd_first (cmd_first),
+    .cmd_acc   (cmd_acc),
+    .cmd_coef  (cmd_coef),
+    .done_valid(done_valid[0]),
+    .done_op   (done_op[1:0]),
+    .done_slot (done_slot[7:0]),
+    .done_idle (done_idle[0]),
+    .egr_valid (egr_valid[0]),
+    .egr_beat  (egr_beat[1:0]),
+    .egr_data  (egr_data[191:0])
+  );
+
+  wfec_slice u_slice1 (
+    .clk       (slice_clk[1]),
+    .rst_n     (partition_rst_n[1]),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[5:3]),
+    .scan_out  (scan_out[5:3]),
+    .ing_valid (ing_valid[1]),
+    .ing_beat  (ing_beat[3:2]),
+    .ing_slot  (ing_slot[15:8]),
+    .ing_write (ing_write[1]),
+    .ing_data  (ing_data[383:192]),
+    .cmd_valid (cmd_valid),
+    .cmd_op    (cmd_op),
+    .cmd_slot  (cmd_slot),
+    .cmd_first (cmd_first),
+    .cmd_acc   (cmd_acc),
+    .cmd_coef  (cmd_coef),
+    .done_valid(done_valid[1]),
+    .done_op   (done_op[3:2]),
+    .done_slot (done_slot[15:8]),
+    .done_idle (done_idle[1]),
+    .egr_valid (egr_valid[1]),
+    .egr_beat  (egr_beat[3:2]),
+    .egr_data  (egr_data[383:192])
+  );
+
+  wfec_slice u_slice2 (
+    .clk       (slice_clk[2]),
+    .rst_n     (partition_rst_n[2]),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[8:6]),
+    .scan_out  (scan_out[8:6]),
+    .ing_valid (ing_valid[2]),
+    .ing_beat  (ing_beat[5:4]),
+    .ing_slot  (ing_slot[23:16]),
+    .ing_write (ing_write[2]),
+    .ing_data  (ing_data[575:384]),
+    .cmd_valid (cmd_valid),
+    .cmd_op    (cmd_op),
+    .cmd_slot  (cmd_slot),
+    .cmd_first (cmd_first),
+    .cmd_acc   (cmd_acc),
+    .cmd_coef  (cmd_coef),
+    .done_valid(done_valid[2]),
+    .done_op   (done_op[5:4]),
+    .done_slot (done_slot[23:16]),
+    .done_idle (done_idle[2]),
+    .egr_valid (egr_valid[2]),
+    .egr_beat  (egr_beat[5:4]),
+    .egr_data  (egr_data[575:384])
+  );
+
+  wfec_slice u_slice3 (
+    .clk       (slice_clk[3]),
+    .rst_n     (partition_rst_n[3]),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[11:9]),
+    .scan_out  (scan_out[11:9]),
+    .ing_valid (ing_valid[3]),
+    .ing_beat  (ing_beat[7:6]),
+    .ing_slot  (ing_slot[31:24]),
+    .ing_write (ing_write[3]),
+    .ing_data  (ing_data[767:576]),
+    .cmd_valid (cmd_valid),
+    .cmd_op    (cmd_op),
+    .cmd_slot  (cmd_slot),
+    .cmd_first (cmd_first),
+    .cmd_acc   (cmd_acc),
+    .cmd_coef  (cmd_coef),
+    .done_valid(done_valid[3]),
+    .done_op   (done_op[7:6]),
+    .done_slot (done_slot[31:24]),
+    .done_idle (done_idle[3]),
+    .egr_valid (egr_valid[3]),
+    .egr_beat  (egr_beat[7:6]),
+    .egr_data  (egr_data[767:576])
+  );
 
   // Control
   wfec_ctrl u_ctrl (

@@ -27,8 +27,19 @@ module wfec_reset (
   );
 
   // Scan shift takes the resets straight from the pins
-  assign core_rst_n     = test_mode ? rst_n : core_sync_n;
-  assign reg_core_rst_n = test_mode ? reg_rst_n : reg_sync_n;
+  wfec_test_mux u_bypass_core (
+    .test_mode (test_mode),
+    .functional(core_sync_n),
+    .bypass    (rst_n),
+    .selected  (core_rst_n)
+  );
+
+  wfec_test_mux u_bypass_reg (
+    .test_mode (test_mode),
+    .functional(reg_sync_n),
+    .bypass    (reg_rst_n),
+    .selected  (reg_core_rst_n)
+  );
 
   // Two stages to each partition, one copy per partition
   reg [4:0] stage1_n;

@@ -10,8 +10,8 @@ verilator=${VERILATOR:-verilator}
 rtl="$root/rtl/wfec_ingress.v $root/rtl/wfec_crc32.v $root/rtl/wfec_slot_map.v
      $root/rtl/wfec_egress.v $root/rtl/wfec_rr_stage.v $root/rtl/wfec_regs.v
      $root/rtl/wfec_reset.v $root/rtl/wfec_clock_root.v
-     $root/rtl/wfec_icg.v $root/rtl/wfec_sync.v"
-models="$root/tb/models/ICGx1_ASAP7_75t_R.v"
+     $root/rtl/wfec_icg.v $root/rtl/wfec_sync.v $root/rtl/wfec_test_mux.v"
+models="$root/tb/models/ICGx1_ASAP7_75t_R.v $root/tb/models/INVx1_ASAP7_75t_R.v $root/tb/models/AO22x1_ASAP7_75t_R.v"
 
 rm -rf "$build"
 mkdir -p "$build"
