@@ -280,7 +280,12 @@ it synchronously.
 Counted from the pins: beats presented from the third cycle after ``rst_n`` is
 sampled low are not accepted; ``eg_valid`` and ``rr_valid`` are low from the
 fourth cycle; the register port does not acknowledge while either side is in
-reset. The minimum length of ``rst_n`` is 16 ``clk`` cycles and of
+reset. A register access that is still waiting when ``rst_n`` is asserted is
+served after the reset ends. An access that was already acknowledged is never
+repeated, and ``reg_ack`` stays high until the host drops ``reg_req`` and the
+``clk`` side's answer is seen low. Because of the synchronizers, an access that
+completed just before ``rst_n`` fell can still be acknowledged up to two
+``reg_clk`` cycles after the fall. The minimum length of ``rst_n`` is 16 ``clk`` cycles and of
 ``reg_rst_n`` 4 ``reg_clk`` cycles. The first beat after ``rst_n`` rises may
 be presented in the eighth cycle after the rising edge is sampled.
 
@@ -396,7 +401,11 @@ Control to top (``win_*``)
 ``win_block`` and ``win_mask`` updates the slot maps for slots
 ``{win_block, i}`` with ``win_mask[i]`` set: 1 clear (good and reserved), 2
 reserve, 3 mark good (and clear reserved). Retiring a block is a clear with
-all sixteen mask bits, given in the same cycle as the new base.
+all sixteen mask bits, given in the same cycle as the new base. The top
+registers ``win_*`` on arrival, so an operation that control presents in cycle
+``c`` acts on the maps at the end of cycle ``c+1``, and a report that is valid on
+``arr_*`` in cycle ``r`` was judged in cycle ``r-1`` against the maps as they
+stand after the operation presented in cycle ``r-2``.
 
 Control and top (``rel_*``, ``crd_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,7 +413,8 @@ Control and top (``rel_*``, ``crd_*``)
 Control sends ``rel_valid`` with ``rel_header`` and ``rel_status``
 (bit 0 rebuilt, bit 1 gap) in the cycle it issues a release command. The top
 queues them and applies each to the next packet that the slices deliver. The
-egress buffer holds ``WFEC_EG_CREDITS`` = 12 beats. Control starts with 12
+egress buffer holds ``WFEC_EG_CREDITS`` = 12 beats (eleven entries and the
+``eg_*`` output register). Control starts with 12
 credits, spends four for each release, and gets one back for each
 ``crd_valid`` pulse, which the top sends when a beat leaves on ``eg_*``.
 
@@ -435,8 +445,13 @@ while ``sts_active`` is high, and while the slice is not idle. Control's gate
 is open while reset is asserted, while any beat is in the ingress pipeline or
 an arrival report is pending, while ``sts_active`` is high, while the egress
 buffer holds a beat or a credit is on its way, and while a register access is
-pending. Each enable is asserted at least one cycle before the partition must
-capture an input.
+pending. Control's gate also stays open while any of its pulse outputs
+(``cmd_valid``, ``win_op``, ``rel_valid``, ``req_valid``, ``sts_valid``) or a
+slice's ``done_valid`` is high, and for one cycle after every pulse into it, so
+that no input register holds a pulse while its clock is stopped. A slice's gate
+likewise stays open for the cycle after each beat or command sent to it. Each
+enable is asserted at least one cycle before the partition must capture an
+input.
 
 Latency
 -------
