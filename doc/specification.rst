@@ -11,6 +11,11 @@ lost more than four packets is requested again from the link transmitter.
 The design is built in ASAP7 as a top level (``wfec``) with five hardened
 partitions: four identical slices (``wfec_slice``, instances ``u_slice0`` to
 ``u_slice3``) and one control partition (``wfec_ctrl``, instance ``u_ctrl``).
+Each slice holds one quarter of every packet and its share of the recovery
+arithmetic. Control keeps the state of every block, computes the recovery
+coefficients and decides what the slices read and write. The top checks the
+CRC, splits and merges the beats, and owns the ports, the clock root and the
+resets.
 
 This document is the reference for the RTL, the reference model and the
 testbench. Where it is silent on a detail that the ports can observe, the
@@ -48,9 +53,9 @@ x^8 + x^4 + x^3 + x^2 + 1 (0x11D). For every byte position ``c`` from 0 to
 
 where ``C[k][j] = 1 / (x_k + y_j)``, ``x_k = k`` and ``y_j = 4 + j`` (the sum
 ``x_k + y_j`` is the XOR ``k ^ (4+j)``, never zero). Header and CRC bytes are
-outside the code: each parity packet carries its own header and CRC, and the
+outside the code. Each parity packet carries its own header and CRC, and the
 rebuilt bytes 0 to 3 and 380 to 383 of a rebuilt data packet are meaningless
-and replaced on egress (see Egress).
+and replaced on egress (see Release, egress and status).
 
 A packet is lost when its CRC fails, when its framing is wrong, or when it
 never arrives. Block numbers wrap at 4096 and are compared modulo 4096.
@@ -78,20 +83,29 @@ good.
 Buffer and slots
 ----------------
 
-The buffer is direct-mapped: slot ``s = {block[3:0], index[3:0]}`` holds one
+The buffer is direct-mapped. Slot ``s = {block[3:0], index[3:0]}`` holds one
 packet, so 256 slots hold sixteen blocks. Each slice holds one quarter of every
 packet: slice ``q`` holds bytes ``24q`` to ``24q+23`` of each beat, which is
 ``rx_data[192q+191:192q]``. In every slice, bank A (three
 ``fakeram_256x128`` macros) holds beats 0 and 1 and bank B holds beats 2 and 3.
 SRAM pair ``k`` (macro ``k`` of each bank) holds bytes ``8k`` to ``8k+7`` of the
-slice's quarter: bank A macro ``k`` stores ``{beat1[64k+63:64k],
-beat0[64k+63:64k]}`` of the quarter.
+slice's quarter, so bank A macro ``k`` stores ``{beat1[64k+63:64k],
+beat0[64k+63:64k]}`` of the quarter. Each pair is therefore a byte lane with
+its own eight bytes of the multiply-accumulate array.
+
+Window and wrap
+~~~~~~~~~~~~~~~
 
 The window is the sixteen blocks ``base`` to ``base+15`` (modulo 4096). Control
-owns the base. For an arrival of block ``n`` let ``d = (n - base) mod 4096``:
-the block is inside the window for ``d < 16``, ahead of it for ``16 <= d <
+owns the base. For an arrival of block ``n`` let ``d = (n - base) mod 4096``.
+The block is inside the window for ``d < 16``, ahead of it for ``16 <= d <
 2048`` and behind it otherwise. Until the first good arrival after reset there
-is no base, and every arrival counts as inside.
+is no base, and every arrival counts as inside. That first accepted arrival
+sets the base to its own block, so a reset in mid-traffic resumes at whatever
+block number the link has reached.
+
+For example, with the base at 4090 the window holds 4090 to 4095 and 0 to 9.
+Block 12 is then ahead (``d`` = 18) and block 4000 is behind (``d`` = 4006).
 
 Slot protection
 ~~~~~~~~~~~~~~~
@@ -100,19 +114,19 @@ The top writes each packet's beats to its slot before the CRC is known, so it
 protects slots itself with two 256-bit maps:
 
 * ``good``: the slot holds a packet that passed its checks, or a rebuilt
-  packet. Set by a good arrival and by control's mark operation; cleared by
-  control's clear operation.
-* ``reserved``: a recovery will write this slot. Set by control's reserve
-  operation when a recovery starts; cleared by mark and clear.
+  packet. It is set by a good arrival and by control's mark operation, and
+  cleared by control's clear operation.
+* ``reserved``: a recovery will write this slot. It is set by control's
+  reserve operation when a recovery starts, and cleared by mark and clear.
 
 The decision to write a packet is taken once, in time for its beat-1 bank
 write, and holds for both bank writes of the packet. A packet is written only
 if its framing is correct so far, it is inside the window (or there is no
 base), and its slot is neither good nor reserved. The decision for a packet
-must take into account the CRC result of the packet before it: the top keeps
-its CRC pipeline short enough, and a packet whose predecessor named the same
-slot and passed its CRC is not written. There is therefore no state in which a
-write is refused because another packet's CRC is still pending.
+must take into account the CRC result of the packet before it. The top keeps
+its CRC pipeline short enough for that, and a packet whose predecessor named
+the same slot and passed its CRC is not written. There is therefore no state
+in which a write is refused because another packet's CRC is still pending.
 
 When the CRC result is known the top reports the arrival to control (see
 ``arr_kind``) and, for a good arrival, sets the slot's good bit. The arrival is
@@ -137,11 +151,12 @@ bitmap (16 bits), the rebuilt bitmap (12 bits), a timer, and flags for
   request with its missing bitmap (bit ``i`` set when packet ``i`` is not good),
   and its timer restarts at ``RETX_TIMEOUT`` cycles from the cycle the request is
   queued. If the timer expires again before the block has twelve good packets,
-  the block is given up: it accepts no further arrivals, and its missing data
-  packets are skipped at release.
+  the block is given up. It then accepts no further arrivals, and its missing
+  data packets are skipped at release.
 * A block that is not live when it ends by an arrival ahead of the window is
-  abandoned: it gets no request and all its data packets are skipped. This
-  lets reception resume after a long outage (review row R17).
+  abandoned. It gets no request and all its data packets are skipped. This
+  lets reception resume after a long outage (row R17 of the Wantage-FEC design
+  review).
 * A block with at least twelve good packets and at least one missing data
   packet is recovered, whether or not it has ended. Good arrivals for its
   missing data packets after the recovery started are dropped (their slots are
@@ -150,13 +165,49 @@ bitmap (16 bits), the rebuilt bitmap (12 bits), a timer, and flags for
   packet of a block under recovery whose slot is reserved, or for a block
   outside control's window are dropped. A dropped arrival that the top
   reported good is answered with a clear of its slot, except when the slot is
-  already good or reserved: a clear would then drop the protection that the
+  already good or reserved. A clear would then drop the protection that the
   slot still needs, and the data written is the packet's own.
 
 ``END_TIMEOUT`` and ``RETX_TIMEOUT`` are registers. The written 32-bit value is
-taken as an unsigned number and clamped to 16..255 and 16..640 cycles, so a block is released and retired within about
-1,000 cycles of its first packet, before block ``b+16`` needs its slots at line
-rate.
+taken as an unsigned number and clamped to 16..255 and 16..640 cycles, so a
+block is released and retired within about 1,000 cycles of its first packet,
+before block ``b+16`` needs its slots at line rate.
+
+Timer bound
+~~~~~~~~~~~
+
+The clamps keep the second expiry of a block inside its sixteen-block window
+whatever ``rr_ready`` does. Count in control's cycles from the first accepted
+arrival of block ``b``:
+
+================================================ ============
+event                                            latest cycle
+================================================ ============
+end timer expires (``END_TIMEOUT`` at most 255)  255
+request queued                                   271
+second expiry (``RETX_TIMEOUT`` at most 640)     911
+================================================ ============
+
+The scan of ended blocks steps one block a cycle, so a request is queued at
+most 16 cycles after its block ends.
+
+Packet 0 of block ``b+16`` follows packet 0 of block ``b`` by 256 packets,
+which is 1,024 cycles at line rate. The first accepted packet of ``b`` can be
+as late as its packet 15, 60 cycles after packet 0, and both reports pass the
+same fixed pipeline. So block ``b+16`` reaches control at least 964 cycles
+after the first accepted arrival of ``b``, which leaves 53 cycles after the
+second expiry. That covers the release of the block's remaining data packets
+(at most eleven, 44 beats at one beat per cycle) and its retirement while
+``eg_ready`` stays high. When egress is held off longer, the arrivals of
+``b+16`` find block ``b`` still in the window, are reported ahead of it and are
+dropped, as described under Sustained limit. The buffer itself is never
+overwritten.
+
+A block with no accepted arrival ends with the first accepted arrival of a
+later block and is requested from then. After a long run of lost blocks,
+that can be late enough for its second expiry to fall after block ``b+16``
+arrives. The same drop applies, and the outage rule (abandoned blocks) lets
+reception resume.
 
 Recovery
 --------
@@ -181,11 +232,39 @@ accumulator: ``M[r][j]`` for data survivor ``j`` and ``Inv[r][i]`` for parity
 survivor ``K[i]``. After the twelfth survivor the slices write each rebuilt
 quarter back to its slot. A block with ``e`` lost data packets takes
 ``ceil(e / ACCUMULATORS)`` passes. One block is recovered at a time, the oldest
-first.
+first. ``ACCUMULATORS`` is 2 (see Sizes and margins).
+
+Every pass uses the same full inverse. Inverting only the lost packets of one
+pass would leave the other lost packets inside the parity sums and rebuild
+wrong data (row R1 of the design review).
 
 When the write-back of a rebuilt packet has completed in all four slices,
 control marks its slot good, stores its descriptor (header ``{16'h0000,
 index, block}``, rebuilt flag set) and may release it.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take one column ``c`` of a block in which data packet 0 holds 0x01, data
+packet 1 holds 0x02 and every other data packet holds 0x00. Multiplying by 2
+in GF(2^8) is a shift left, followed by an XOR with 0x11D when bit 8 is set.
+
+* ``C[0][0] = 1/4 = 0x47`` (check: 4 * 0x47 = 0x11C, and 0x11C ^ 0x11D = 1)
+  and ``C[0][1] = 1/5 = 0xA7``.
+* Parity packet 12 holds ``P[0][c] = 0x47 * 1 ^ 0xA7 * 2 = 0x47 ^ 0x53 =
+  0x14``, since 0xA7 * 2 = 0x14E, which reduces to 0x53.
+
+Now data packet 0 is lost and parity packet 12 arrives, so ``e`` = 1,
+``L = {0}`` and ``K = {0}``. Then ``A = C[0][0] = 0x47`` and ``Inv = 4``. The
+coefficient of parity survivor 12 is ``Inv[0][0] = 4``, and that of data
+survivor 1 is ``M[0][1] = 4 * 0xA7 = 0xA6``. The accumulator ends at
+
+    4 * 0x14 ^ 0xA6 * 0x02 = 0x50 ^ 0x51 = 0x01
+
+which is the lost byte. The survivors of this pass are data packets 1 to 11
+and parity packet 12, with coefficients 0xA6, 0xF5, 0xD2, 0x8E, 0x4E, 0x53,
+0x5A, 0xF4, 0x92, 0x69, 0x62 and 0x04 in that order. The solver takes 4 cycles
+for this inverse (see Units).
 
 Release, egress and status
 --------------------------
@@ -224,8 +303,13 @@ Requests wait in a queue of 64 entries (``fakeram7_64x28``, entry
 queued. A request whose block has retired, been given up, or reached twelve
 good packets before it reaches the head is dropped and counted in
 ``RETX_DISCARDED``. A request that finds the queue full is dropped and counted
-there too. ``rr_data`` carries ``block[11:0]`` in bits 11:0, zero in 15:12, the
-missing bitmap in bits 31:16 and zero in 63:32.
+there too. Its block's timer restarts all the same, so the block is given up
+``RETX_TIMEOUT`` cycles later unless it reaches twelve good packets first.
+``rr_data`` carries ``block[11:0]`` in bits 11:0, zero in 15:12, the missing
+bitmap in bits 31:16 and zero in 63:32.
+
+Retransmitted packets arrive on ``rx_*`` between other packets and are judged
+like any other arrival.
 
 Registers
 ---------
@@ -233,7 +317,7 @@ Registers
 The register port is described in the interface document. The registers hold
 the timers and read the status and the counters. Counters are 32 bits, wrap,
 are read-only, and are cleared only by ``rst_n``. A write to a read-only or
-unused address has no effect and is acknowledged; a read of an unused address
+unused address has no effect and is acknowledged. A read of an unused address
 returns zero.
 
 ======= ================= ====== =========== ==================================
@@ -259,43 +343,160 @@ address name              access reset       meaning
 0x0034  BLOCKS_RETIRED    RO     0           blocks retired
 ======= ================= ====== =========== ==================================
 
-Clocks, resets and modes
-------------------------
+Units
+-----
 
-======= ======= ========= ==============================================
-clock   port    period    domain
-======= ======= ========= ==============================================
-clk     clk     0.941 ns  everything but the register port handshake
-reg_clk reg_clk 10 ns     register port handshake, asynchronous to clk
-======= ======= ========= ==============================================
+Every unit is one module in one file. The tables give each unit's job and its
+pipeline, counted in ``clk`` cycles.
 
-``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized
-inside by two flip-flops each. ``rst_n`` resets the ``clk`` domain and
-``reg_rst_n`` the ``reg_clk`` side of the register port, each alone. The
-synchronized ``rst_n`` reaches the partitions through two pipeline registers.
-While it is asserted every clock gate, root and fine-grained, is held open, so
-that synchronous resets reach gated registers. All flip-flops with a reset use
-it synchronously.
+Top (``wfec``)
+~~~~~~~~~~~~~~
 
-Counted from the pins: beats presented from the third cycle after ``rst_n`` is
-sampled low are not accepted; ``eg_valid`` and ``rr_valid`` are low from the
-fourth cycle; the register port does not acknowledge while either side is in
-reset. A register access that is still waiting when ``rst_n`` is asserted is
-served after the reset ends. An access that was already acknowledged is never
-repeated, and ``reg_ack`` stays high until the host drops ``reg_req`` and the
-``clk`` side's answer is seen low. Because of the synchronizers, an access that
-completed just before ``rst_n`` fell can still be acknowledged up to two
-``reg_clk`` cycles after the fall. The minimum length of ``rst_n`` is 16 ``clk`` cycles and of
-``reg_rst_n`` 4 ``reg_clk`` cycles. The first beat after ``rst_n`` rises may
-be presented in the eighth cycle after the rising edge is sampled.
+=================== ========================================================
+unit                job and pipeline
+=================== ========================================================
+``wfec_ingress``    Input registers, framing and beat count, header capture
+                    on beat 0, the write decision while beat 1 sits in the
+                    input register, quarter registers to the slices and the
+                    arrival reports. A beat reaches ``ing_*`` two cycles after
+                    it is on ``rx_*``. Each packet end or framing event passes
+                    two report stages, so a complete packet is judged in the
+                    cycle its CRC result is ready, and the report leaves in the
+                    next. A second report of the same beat waits a cycle in a
+                    holding register.
+``wfec_crc32``      CRC-32 over one beat per cycle. The data term of each
+                    quarter beat is registered, then folded into the state in
+                    the next cycle, so the result is ready two cycles after the
+                    packet's last beat is registered.
+``wfec_slot_map``   Window base and slot map. Good and reserved are only read
+                    together, so one bit per slot holds their union. ``win_*``
+                    is registered on arrival and its operation acts at the end
+                    of the next cycle. Both reads name their slot a cycle ahead.
+``wfec_egress``     Egress buffer of eleven entries and the ``eg_*`` output
+                    register, twelve beats in all. It merges the quarters,
+                    puts the header into beat 0 and the status into beat 3
+                    from a queue of three releases, and sends ``crd_valid`` the
+                    cycle after each beat leaves.
+``wfec_rr_stage``   Request queue of four entries between ``req_*`` and
+                    ``rr_*``. Both outcomes of ``rr_ready`` are prepared from
+                    registers, so the late input only selects.
+``wfec_regs``       Register port crossing. The ``reg_clk`` side registers the
+                    request, the ``clk`` side synchronizes it, sends one
+                    ``cfg_valid`` pulse, waits for ``sts_valid`` and answers
+                    through a synchronizer back to ``reg_clk``.
+``wfec_reset``      Two-flop synchronizers for ``rst_n`` and ``reg_rst_n``,
+                    their test bypass, two pipeline stages to each partition
+                    (one copy each), and the signals that hold each root gate
+                    open until its partition's reset has ended.
+``wfec_clock_root`` The five root clock gates and their enables.
+``wfec_test_mux``   Test-mode selection of a reset, built from library cells
+                    so that the raw reset pin reaches nothing but its
+                    synchronizer in ``func``.
+=================== ========================================================
 
-In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
-clocks run at 10 ns, ``test_mode`` is 1, which opens every clock gate through
-its test enable and bypasses the reset synchronizers, and ``scan_en`` is free.
-Full scan uses sixteen chains: ``scan_in[3q+2:3q]`` to ``scan_out[3q+2:3q]``
-for slice ``q``, bits 13:12 for control, bit 14 for the top's ``clk`` domain
-and bit 15 for its ``reg_clk`` domain. The RTL declares the scan ports and ties
-the scan outputs low; the chains are stitched in the layout.
+Slice (``wfec_slice``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================== =====================================================
+unit                   job and pipeline
+====================== =====================================================
+``wfec_slice_ingress`` Input registers. Beat 0 (or 2) waits a cycle for its
+                       partner, and the bank is written in the cycle the odd
+                       beat sits in the input register.
+``wfec_slice_issue``   Command input register, a queue of
+                       ``WFEC_CMD_DEPTH`` = 4 with a bypass when empty, and
+                       in-order issue. A command starts when ingress leaves
+                       bank A free and its stream can take it. It uses bank A
+                       at the start and bank B two cycles later, and is
+                       reported on ``done_*`` the cycle after the bank B
+                       access.
+``wfec_slice_bank``    One bank of three ``wfec_sram_256x128``. Ingress wins the
+                       port. Read data is valid the cycle after the access.
+``wfec_slice_array``   ``ACCUMULATORS`` accumulators, each a ring of four
+                       192-bit beat registers that turns once per accumulate.
+                       The coefficient becomes an 8 by 8 bit matrix while beat
+                       0 is read, and the four beats fold in the second to
+                       fifth cycles after the start. A write-back takes beats
+                       0 and 1 from the head of the ring and, two cycles later,
+                       beats 2 and 3 from its tail.
+``wfec_slice_egress``  Egress output registers, one quarter beat per cycle.
+                       The first quarter beat leaves two cycles after the bank
+                       A read starts.
+====================== =====================================================
+
+Control (``wfec_ctrl``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ======================================================
+unit                  job and pipeline
+===================== ======================================================
+``wfec_ctrl_table``   The sixteen block entries and the arrival pipeline: an
+                      input register, a read stage that classifies against
+                      the base and reads the good bit, and a decide stage that
+                      judges and writes the entry. It runs the end timer of
+                      the one open block and the retransmission timers,
+                      retires the base block, and issues slot map operations
+                      in the order clear, mark, retire, reserve.
+``wfec_ctrl_release`` Completion input registers and the lockstep check,
+                      the count of outstanding commands (at most four), the
+                      egress credits, and the release sequencer. An accepted
+                      arrival that is next in sequence is released straight
+                      from the decide stage. Any other release reads its
+                      descriptor two cycles ahead of its command. Releases
+                      take the command port first and recovery commands use it
+                      when no release needs it.
+``wfec_ctrl_recover`` Recovery scheduler. It takes the oldest eligible block,
+                      lists ``L`` and ``K`` one pair a cycle, reserves the
+                      lost slots, runs the solver, feeds each pass and its
+                      write-backs, and waits for every write-back to complete
+                      before it takes the next block. It presents one
+                      accumulate at most every three cycles, because a
+                      survivor's coefficients are ready two cycles after it is
+                      presented.
+``wfec_ctrl_solver``  Gauss-Jordan inversion in place through one row of four
+                      multipliers. After the start cycle it loads ``e`` rows,
+                      then spends one cycle inverting each pivot, one scaling
+                      its row and ``e - 1`` clearing its column. That is
+                      ``1 + e + e(e+1)`` cycles: 4, 9, 16 and 25 for ``e`` = 1
+                      to 4.
+``wfec_ctrl_coef``    Two stages: the weights of the survivor in the rows of
+                      ``K``, then the rows of the inverse times that column,
+                      one coefficient per accumulator.
+``wfec_ctrl_request`` A scan pointer over the ended blocks that queues one
+                      request each, the queue in ``wfec_sram_64x28``, and a
+                      holding register at the head that is checked against
+                      the table before the request is sent or dropped.
+``wfec_ctrl_regs``    Timer registers with their clamps, the ten counters
+                      behind registered events, and the answer to each access
+                      two cycles after ``cfg_valid``.
+===================== ======================================================
+
+Memories and wrappers
+~~~~~~~~~~~~~~~~~~~~~
+
+SRAMs, clock gates and synchronizers sit behind wrappers, and the GF(2^8)
+multiplier (``wfec_gf_mul``) and inverse table (``wfec_gf_inv``) are shared by
+control's units.
+
+===================== ======================= ===== =============================
+wrapper               cell                    count use
+===================== ======================= ===== =============================
+``wfec_sram_256x128`` ``fakeram_256x128``     24    packet buffer, six per slice
+``wfec_sram_256x34``  ``fakeram7_256x34``     1     descriptors, one per slot
+``wfec_sram_64x28``   ``fakeram7_64x28``      1     retransmission request queue
+``wfec_icg``          ``ICGx1_ASAP7_75t_R``   58    clock gates, 26 in the top
+                                                    and 8 in each slice
+``wfec_sync``         two flip-flops          5     ``rst_n`` and ``reg_rst_n``,
+                                                    the register port's request
+                                                    and answer, and ``rst_n``
+                                                    as seen by the ``reg_clk``
+                                                    side
+===================== ======================= ===== =============================
+
+All three SRAMs are single-port with read data valid in the cycle after an
+enabled access. Their timing views are typical only, so every figure that
+depends on them is an estimate and carries the 10% derate that the
+constraints apply to them.
 
 Partition interfaces
 --------------------
@@ -324,7 +525,7 @@ Beats of one packet arrive in consecutive cycles. A beat-3 write (bank B)
 follows its packet's beat-1 write (bank A) by exactly two cycles, or does not
 happen. The slice performs the bank A write of a beat pair in the cycle after
 beat 1 arrives at its input register, and the bank B write likewise after beat
-3; ingress writes always win the bank port.
+3. Ingress writes always win the bank port.
 
 Control to slices (``cmd_*``, broadcast)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,8 +585,8 @@ One report per packet (or stray beat), in arrival order, at most one per cycle:
 ==== ======== ================================================================
 kind name     meaning
 ==== ======== ================================================================
-0    GOOD     framing and CRC correct, written, inside the window; the top
-              has set the slot's good bit
+0    GOOD     framing and CRC correct, written, inside the window, and the
+              top has set the slot's good bit
 1    CRC      CRC failed
 2    FRAME    framing error or stray beat (header may be meaningless)
 3    BEHIND   CRC correct, behind the window, not written
@@ -414,9 +615,9 @@ Control sends ``rel_valid`` with ``rel_header`` and ``rel_status``
 (bit 0 rebuilt, bit 1 gap) in the cycle it issues a release command. The top
 queues them and applies each to the next packet that the slices deliver. The
 egress buffer holds ``WFEC_EG_CREDITS`` = 12 beats (eleven entries and the
-``eg_*`` output register). Control starts with 12
-credits, spends four for each release, and gets one back for each
-``crd_valid`` pulse, which the top sends when a beat leaves on ``eg_*``.
+``eg_*`` output register). Control starts with 12 credits, spends four for
+each release, and gets one back for each ``crd_valid`` pulse, which the top
+sends when a beat leaves on ``eg_*``.
 
 Control to top (``req_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,9 +633,9 @@ Register block and control (``cfg_*``, ``sts_*``)
 The top turns each register port access into one ``cfg_valid`` pulse with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. Control answers every access,
 read or write, with one ``sts_valid`` pulse and ``sts_rdata`` (zero for a
-write) within eight cycles. ``sts_active`` is high while control has any work:
-a live block, a queued request, a recovery, an outstanding command or credit,
-or an access, and at least one cycle before any ``cmd_valid``.
+write) within eight cycles. ``sts_active`` is high while control has any work
+(a live block, a queued request, a recovery, an outstanding command or credit,
+or an access), and at least one cycle before any ``cmd_valid``.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
@@ -479,6 +680,536 @@ first beat on ``eg_*`` (top output)          T+15       buffer, output register
 So the no-loss latency is 15 cycles, or 16 when the release read meets an
 ingress write, and 2 cycles are kept in hand.
 
-The sustained rate is one beat per cycle, 816 Gb/s. The recovery limit is one
-pass per block on average (48 survivor cycles plus the write-back); bursts
-above it are absorbed by the window for a while.
+The sustained rate is one beat per cycle, 816 Gb/s. Recovery has its own
+limit, given next.
+
+Bank schedule and recovery limit
+--------------------------------
+
+Each bank has one port. Ingress writes every bank once in four cycles at line
+rate, so in a 64-cycle block a bank port carries:
+
+================================= =========================
+use                               accesses per 64 cycles
+================================= =========================
+ingress writes                    16
+release reads (data packets)      12
+accumulate reads                  12 per pass
+write-backs                       ``ACCUMULATORS`` (2) per pass
+total at ``p`` passes per block   28 + 14p
+================================= =========================
+
+At the limit below (0.75 passes per block) that is 38.5 of 64 port cycles.
+Even with passes of 48 cycles back to back (1.33 per block) it would be 46.7.
+The port is not what limits recovery.
+
+Pass timing
+~~~~~~~~~~~
+
+Counted from the start of a pass's first accumulate in the slice, with
+``ACCUMULATORS`` = 2:
+
+* An accumulate holds the array's read registers for four cycles, so the
+  twelve survivors start at 0, 4, ..., 44. A start slips one cycle when
+  ingress writes bank A in that cycle, and releases share the same queue.
+* The last survivor's fourth beat folds in cycle 49. A write-back waits until
+  every accumulate has left the array, so the first starts no earlier than
+  cycle 50, six cycles after the last accumulate started, and the second
+  follows in cycle 51.
+* The next pass's first accumulate can start in cycle 52. A pass therefore
+  takes ``50 + ACCUMULATORS`` = 52 cycles at best.
+
+Control does not set this pace. It presents an accumulate at most every three
+cycles and keeps up to four commands outstanding, which covers the seven
+cycles from its issue to the completion it sees. The slice's four-cycle
+spacing governs.
+
+Recovery time per block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler takes one block at a time, and its fixed steps are not
+overlapped with the previous block's passes. From its start to the first
+accumulate in the slice it spends 2 cycles picking and loading the entry,
+``e + 1`` sorting ``L`` and ``K``, the solver's time plus one, 2 waiting for
+the coefficients and 2 on the command and slice input registers, which is
+``9 + 2e + e(e+1)`` cycles. After the last write-back starts, 6 more
+cycles pass until the next block can start (completion, mark and descriptor
+write).
+
+=== ====== ====== ============ =========== ============= ==========
+e   passes solver to first     lower bound recovery test workload
+                  accumulate               mean          mean
+=== ====== ====== ============ =========== ============= ==========
+1   1      4      13           69          78            83
+2   1      9      19           76          85            91
+3   2      16     27           135                       160
+4   2      25     37           146         156           176
+=== ====== ====== ============ =========== ============= ==========
+
+The lower bound adds the start, 52 cycles for each pass but the last, 44 + 6
+cycles to the last pass's first write-back, its other write-backs, and the 6
+cycles to the next start. The means are the intervals between the starts of
+back-to-back recoveries in a traced run of the testbench (seed 1). The
+recovery test column is its one-pass scenario, forty blocks at line rate
+alternating one and two lost data packets, for ``e`` = 1 and 2, and its test
+beyond the limit, four lost data packets on every block, for ``e`` = 4. The
+workload column is its workload test. Releases and ingress writes share the
+slice's queue and bank A, and they stretch the twelve accumulates from 44 to
+about 52 cycles on average.
+
+Sustained limit
+~~~~~~~~~~~~~~~
+
+With line-rate ingress and releases running, the scheduler spends about 85
+cycles per pass (84.5 over the whole traced workload), against 64 cycles per
+block. The sustained recovery limit is therefore 0.75 passes per block,
+averaged over the window, with a block of ``e`` lost data packets counting
+``ceil(e / ACCUMULATORS)`` passes. For example, one block in four with three
+lost data packets (two passes each) is 0.5 passes per block and stays inside
+the limit. Alternating one and two lost data packets on every block is one pass
+per block and does not.
+
+Above the limit each block adds its excess to a backlog of blocks waiting for
+recovery. In the traced one-pass scenario above, the backlog grew by about 17
+cycles a block and reached 664 cycles after forty blocks. Blocks wait in the
+buffer and release in order behind the block being recovered, so the window
+absorbs the backlog until block ``b+16`` arrives before block ``b`` has
+retired, after roughly 45 blocks at one pass per block. From then on, arrivals
+of blocks ahead of the window are reported ``AHEAD``, are not written, and
+count in ``DROPPED_PACKETS``. Each such arrival ends every block of the
+window, and blocks that are not yet live are abandoned. A block that lost
+packets this way recovers if twelve of its packets were accepted, and
+otherwise asks for them again or is given up. No packet is delivered wrong or
+out of order. The testbench's workload stays just inside the limit, with 208
+passes over 300 blocks (0.69 per block). In the traced run it kept the
+scheduler busy 97% of the time with a largest backlog of 444 cycles, and
+dropped nothing.
+
+Clocks, resets and modes
+------------------------
+
+======= ======= ========= ==============================================
+clock   port    period    domain
+======= ======= ========= ==============================================
+clk     clk     0.941 ns  everything but the register port handshake
+reg_clk reg_clk 10 ns     register port handshake, asynchronous to clk
+======= ======= ========= ==============================================
+
+The core clock is the 106.25 Gb/s SerDes lane rate divided by 100. Timing is
+signed off at SS, 0.63 V, 100 C with 28 ps setup and 10 ps hold uncertainty,
+and hold also at FF. The ports' budgets against the mean clock arrival at the
+registers are 330 ps of input delay on ``rx_*``, 470 ps on ``eg_*``, 500 ps
+on ``rr_*`` (ready inputs get the same figure as their interface's outputs)
+and 4 ns on ``reg_*``.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized
+inside by two flip-flops each. ``rst_n`` resets the ``clk`` domain and
+``reg_rst_n`` the ``reg_clk`` side of the register port, each alone. The
+synchronized ``rst_n`` reaches the partitions through two pipeline registers.
+While it is asserted every clock gate, root and fine-grained, is held open, so
+that synchronous resets reach gated registers. All flip-flops with a reset use
+it synchronously.
+
+Counted from the pins: beats presented from the third cycle after ``rst_n`` is
+sampled low are not accepted, ``eg_valid`` and ``rr_valid`` are low from the
+fourth cycle, and the register port does not acknowledge while either side is
+in reset. A register access that is still waiting when ``rst_n`` is asserted
+is served after the reset ends. An access that was already acknowledged is
+never repeated, and ``reg_ack`` stays high until the host drops ``reg_req`` and
+the ``clk`` side's answer is seen low. Because of the synchronizers, an access
+that completed just before ``rst_n`` fell can still be acknowledged up to two
+``reg_clk`` cycles after the fall. The minimum length of ``rst_n`` is 16 ``clk``
+cycles and of ``reg_rst_n`` 4 ``reg_clk`` cycles. The first beat after
+``rst_n`` rises may be presented in the eighth cycle after the rising edge is
+sampled.
+
+The minimum lengths follow from what each reset must reach:
+
+================================================== ======= =========
+step                                               rst_n   reg_rst_n
+================================================== ======= =========
+synchronizer                                       2       2
+pipeline to the partitions                         2
+a gate passes its first edge after its enable      1
+the edge that takes the reset                      1       1
+needed by its own domain                           6       3
+needed by the ``reg_clk`` side                     11
+kept in hand                                       5       1
+minimum                                            16      4
+================================================== ======= =========
+
+The reset reaches every register of the ``clk`` domain within six cycles of the
+pin. ``rst_n`` must also be seen by the ``reg_clk`` side of the register port,
+which samples the pin through its own synchronizer and withdraws a request in
+flight. The ``clk`` side comes out of reset unarmed and serves nothing until it
+has seen the request low, so a reset that the ``reg_clk`` side missed would
+stall the port. A pulse longer than one ``reg_clk`` period (10.6 ``clk``
+cycles) is sampled low at least once, and sixteen cycles (15.1 ns) keep about 5
+ns in hand. ``reg_rst_n`` needs its synchronizer and one edge, and one more
+cycle covers the pin's asynchronous timing. After ``rst_n`` rises, the
+partitions leave reset four cycles after the edge is sampled (two synchronizer
+and two pipeline stages), and the eighth cycle keeps the first beat a few
+cycles clear of that.
+
+Modes
+~~~~~
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+clocks run at 10 ns, ``test_mode`` is 1, which opens every clock gate through
+its test enable and bypasses the reset synchronizers, and ``scan_en`` is free.
+It is timed in ``shift`` with the same 4 ns budget as every other port and
+gets a buffer tree of its own, because an enable held constant in every mode
+would go untimed. The partitions' timing views are written with ``scan_en``
+free, so that the top sees its arcs.
+
+Scan
+~~~~
+
+Full scan uses sixteen chains: ``scan_in[3q+2:3q]`` to ``scan_out[3q+2:3q]``
+for slice ``q``, bits 13:12 for control, bit 14 for the top's ``clk`` domain
+and bit 15 for its ``reg_clk`` domain. The RTL declares the scan ports and ties
+the scan outputs low. The chains are stitched in the layout. No chain crosses a
+level or a clock domain, and no chain ends on a synchronizer's first stage.
+Scan flops in ASAP7 have no asynchronous reset, which is one reason every reset
+is synchronous.
+
+=========== ======== ======================= =================================
+chains      level    flops per chain         source
+=========== ======== ======================= =================================
+0 to 2      slice    1,015, 1,016, 1,016     Slice placement (run record)
+12, 13      control  1,051, 1,051            Control placement (run record)
+14          top      11,960                  scan log of the latest top layout
+15          top      40 (``reg_clk``)        Top placement (run record)
+=========== ======== ======================= =================================
+
+The Top placement record counted 11,942 flops on chain 14 before the later
+stitch. At 100 MHz the top's chain sets the shift time, 120 us per load,
+against about 10 us for a partition chain.
+
+Floorplan
+---------
+
+The four slices stand in a row along the north edge of a 2.5:1 die, and
+control sits at the south centre under a plain channel. Ingress, the CRC and
+the ``rr_*`` stage fill the south-west corner, next to the PCS and the
+transmitter. The egress buffer, its output registers and the register block
+fill the south-east corner. The slice row fixes the width and the aspect ratio
+the height.
+
+::
+
+   north +----------+----------+----------+----------+
+         | u_slice0 | u_slice1 | u_slice2 | u_slice3 |
+         +----------+----------+----------+----------+
+         |   channel 12 um, repeaters and root gates  |
+    west |  ingress, CRC,  +--------+  egress buffer,  | east
+   rx_*  |  rr_ stage      | u_ctrl |  register block | eg_*
+   rr_*  +-----------------+--------+-----------------+
+   south          test, resets   clk   reg_*
+
+Die and core sizes are derived from the synthesized cell area and the
+utilization targets, where utilization is standard-cell area (taps included,
+fill and decap excluded) over core area less macro footprints. The figures
+are from the floorplan logs and the placement records.
+
+Slice
+~~~~~
+
+The slice is 111.132 um by 114.48 um. Its width is set by the SRAM row and its
+height by the cells at 54% utilization:
+
+==================================== ===========
+quantity                             value
+==================================== ===========
+netlist cells (3,047 registers)      1,901 um2
+scan flops over plain flops          222 um2
+taps, port buffers, repair (x 1.06)  2,251 um2
+free area at 54%                     4,168 um2
+SRAMs (6 x 16.72 x 84)               8,427 um2
+core                                 12,595 um2
+width (6 x 16.72 + 3 x 3.24 + 1.08)  111.132 um
+core height (snapped to rows)        113.40 um
+die (1.08 um under the ports)        111.132 x 114.48 um
+==================================== ===========
+
+The six SRAMs stand in a row along the north edge. Lane ``k`` is bank A
+macro ``k`` mirrored (MY) beside bank B macro ``k`` (R0), so the two pin edges
+face a 3.24 um channel between them. The lanes stand back to back, 0.54 um in
+from the sides, because a narrow slot between lanes only traps wires. Soft
+blockages keep cells out of each channel mouth (2 um either side, 6 um deep),
+where the lane's 530 SRAM pins leave. The SRAMs block M1 to M4 only, so their
+pins run south on M5 over them and on M3 and M5 in the channels, to the lane's
+logic in a band about 27 um high below the row. Every port is on the south
+edge (M4 and M5), with each lane's 64 bits of ``ing_data`` and ``egr_data``
+under that lane, and the clock, controls, commands and completions in the
+middle. Placed, the cells take 2,231 um2, 53.4% of the core less the SRAMs.
+
+Control
+~~~~~~~
+
+Control is 75.384 um by 50.76 um. Its height holds the 42 um descriptor SRAM,
+its keep-out and a band under the north ports, and its width gives the cells
+55% utilization:
+
+==================================== ===========
+quantity                             value
+==================================== ===========
+netlist cells                        1,549 um2
+scan flops over plain flops          153 um2
+taps, port buffers, repair (x 1.06)  1,805 um2
+free area at 55%                     3,281 um2
+SRAMs (8.93 x 42 + 14.63 x 6)        463 um2
+core                                 3,744 um2
+core height                          49.68 um
+core width                           75.384 um
+die (1.08 um above the core)         75.384 x 50.76 um
+==================================== ===========
+
+Both SRAMs stand on the south edge, which carries no ports. The descriptor
+SRAM (R0) sits 6.5 um in from the east edge with its pins facing west into the
+release logic, and the request queue SRAM (MY) sits 6.5 um in from the west
+edge, next to the top's ``rr_*`` stage, with its pins facing east. Commands,
+completions, clock, reset, scan and ``sts_active`` leave on the north edge
+toward the slices and the root gates. Arrivals, slot map operations and
+requests leave on the west edge, and releases, credits and the register block
+on the east edge. Placed, the cells take 1,766 um2, 53.8% of the core less the
+SRAMs.
+
+Top
+~~~
+
+==================================== ==========================================
+quantity                             value
+==================================== ==========================================
+slice pitch                          111.132 + 2.16 on the 0.432 um grid of
+                                     sites and M5 tracks = 113.616 um
+width                                1.296 + 3 x 113.616 + 111.132 + 1.08
+                                     = 454.356 um
+height                               454.356 / 2.5 on the row grid = 181.98 um
+slices (R0)                          x 1.296 to 453.276 um, y 66.42 to 180.90
+gaps between slices                  2.484 um, no logic
+control (R0)                         75.384 x 50.76 at (189.648, 3.696)
+channel under the slices             11.964 um, repeaters and root gates only
+utilization of the top's core        25.0% placed (6,657 um2)
+==================================== ==========================================
+
+The first estimate of the die, about 480 um by 192 um, shrank because the
+slices and control came out smaller than estimated. The top's cells take a
+quarter of what is left, since the slice row and the aspect ratio set the
+size.
+
+``rx_*`` and ``rr_*`` pins sit on the lower west edge and ``eg_*`` on the lower
+east edge, below the slices. ``rst_n``, ``test_mode`` and ``scan_*`` sit on the
+south edge west of control, ``reg_*`` east of it, and ``clk`` on M7 at the
+south centre.
+
+Every horizontal bus between the west and east halves crosses the centre: the
+ingress quarters of slices 2 and 3, the egress quarters of slices 0 and 1 and
+control's commands, about 850 nets. M7 is vertical and the slices block M1 to
+M6, so these nets can only use the channel and the space over control.
+Control therefore routes on M1 to M5 and leaves M6 to the top, which adds
+about 780 horizontal tracks over it.
+
+======== ================= ============ ===============================
+level    routing layers    supply pins  crossed by the top on
+======== ================= ============ ===============================
+slice    M1 to M6          M6 straps    M7
+control  M1 to M5          M5 straps    M6 and M7
+top      M1 to M7          --           (M8 and M9 carry power only)
+======== ================= ============ ===============================
+
+Clock plan
+----------
+
+The clock enters on the south edge at the centre and climbs on M7 over
+control to one root buffer in the channel just north of control. Beside it
+stand the five root gates, one per slice and one for control, in a row across
+control's width. A slice's gate drives a wire of up to 180 um, so the root
+gates use the strongest gate cell of the library. The gates open ahead of
+traffic (see Root clock gates) and close when a partition is idle, which is
+how the idle power target is met. Fine-grained gates inside the top and the
+slices stop the wide datapath registers (input, quarter, CRC, egress entries
+and output, slot map, the slices' read, ring and output registers). Control's
+netlist has no fine-grained gates of its own.
+
+The top's tree takes each partition's clock pin as a sink with the latency of
+the partition's own tree, so that the partitions' registers and the top's own
+registers arrive together.
+
+================================================== ==========
+budget                                             value
+================================================== ==========
+insertion, ``clk`` port to any flop or macro pin   600 ps
+of which port to a partition clock pin             300 ps
+of which inside a partition                        250 ps
+of which kept in hand                              50 ps
+skew over the sinks of one partition               80 ps
+skew over every sink of the flat design            100 ps
+arrivals at both ends of a path between partitions 50 ps
+================================================== ==========
+
+The top's 300 ps include the climb, the root buffer and the root gate.
+
+The tree builders are bounded tighter than the budget (40 ps in the slice and
+at the top, 15 ps in control), and the SRAM clocks in the slice are balanced
+against the register tree from buffers of their own.
+
+A path between partitions, such as the one-cycle release grant from control's
+``cmd_*`` registers to all four slices' input registers, splits the 941 ps
+period into 20% (188 ps) on each partition's side and 60% (565 ps) for the
+top's wires. The 50 ps difference in clock arrival and the 28 ps uncertainty
+come out of the top's share, which leaves about 490 ps for roughly 200 um of
+repeated wire from control's north edge to the farthest slice's command pins.
+Each partition's constraints keep its 20% as an input or output delay of 80%
+of the period, and the partition's reset tree gets 40% of the period inside.
+
+Power plan
+----------
+
+The design has one supply, VDD and VSS. The top's grid and the partitions'
+grids are built from these straps:
+
+========= =================================== ========= =========
+layer     use                                 width     pitch
+========= =================================== ========= =========
+M1, M2    rails of every level                0.018 um  0.54 um
+M5        straps of every level               0.12 um   5.4 um
+M6        straps in the slices and the top    0.288 um  5.4 um
+          (the top's run over control)
+M7        top straps over everything          0.544 um  10.8 um
+M8, M9    top mesh, fed at the bumps          1.6 um    50 um
+========= =================================== ========= =========
+
+A slice's supply pins are its M6 straps, reached from the top's M7 straps.
+Control's are its M5 straps, reached from the top's M6 straps over it. In the
+slice the M5 straps also cross the SRAMs and reach their M4 supply bars. The
+M8 and M9 mesh repeats at the bump pitch, so each rail has a strap under
+every bump row and column. Bumps stand 50 um apart on each rail: 27 for VDD
+(9 by 3) and 36 for VSS (9 by 4) on this die.
+
+Static IR drop is limited to 3% of the supply on each rail. The drops of the
+levels add, so the limit is shared as 1% inside a partition and 2% in the top.
+At the nominal 0.7 V that is 21 mV per rail, 7 mV in a partition and 14 mV in
+the top. Sign-off counts 2.5 mW for each 256x128 macro and 0.8 mW for each
+smaller one, which gives these SRAM currents at 0.7 V (11% more at 0.63 V):
+
+============= ============== ========== ========
+where         SRAMs          power      current
+============= ============== ========== ========
+one slice     6 x 2.5 mW     15.0 mW    21.4 mA
+control       2 x 0.8 mW     1.6 mW     2.3 mA
+whole design  26             61.6 mW    88.0 mA
+============= ============== ========== ========
+
+Spread over the 27 VDD bumps, the SRAMs draw 3.3 mA per bump on average.
+The standard cells add their own current, which sign-off takes from the
+workload's activity.
+
+Sizes and margins
+-----------------
+
+The first estimates were 20,000 cells per slice, 18,000 for control and
+10,000 at the top, 108,000 placed in all. The first synthesis of each level
+with the project's synthesis script, and the first placements, gave:
+
+========= ======= =========== ========= ============ ===================
+level     planned synthesized registers placed cells placed cell area
+========= ======= =========== ========= ============ ===================
+slice     20,000  12,669      3,047     14,087       2,231 um2
+control   18,000  11,322      2,102     12,703       1,766 um2
+top       10,000  23,780      12,004    33,902       6,657 um2
+total     108,000                       102,953
+========= ======= =========== ========= ============ ===================
+
+The top was synthesized with the partitions as black boxes, and its
+placement counts its own cells only. The total counts four slices:
+4 x 14,087 + 12,703 + 33,902 = 102,953 placed cells, of which 60,692 are
+unique. The flow's current synthesis of the top gives 23,860 cells with
+12,000 registers. The placements ran with ideal clocks, before the clock
+trees, hold repair and routing, which add cells (the routed slice has 15,484
+and the routed control 13,091), so the placed counts are estimates of the
+final size. Their timing also rests on the typical-only SRAM views.
+
+The planned sizes are corrected from these counts: about 14,000 placed cells
+per slice, about 12,700 for control and about 34,000 at the top. Most of the
+top's share is the egress buffer (twelve beats of 768 bits), the 768-bit CRC
+and the boundary registers, 12,004 registers in all.
+
+Choice of ``ACCUMULATORS``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ACCUMULATORS`` may be 1 to 4 and is set to come nearest the planned
+108,000 placed cells. The slice was synthesized at each value. The placed
+slice is taken as the synthesized count times 14,087 / 12,669, the ratio seen
+at 2, and control and the top are held at their placed counts:
+
+============ =========== ========= ============ ============= ===========
+accumulators slice cells registers placed slice placed total  vs 108,000
+============ =========== ========= ============ ============= ===========
+1            8,320       2,160     about 9,300  about 83,600  -24,400
+2            12,669      3,047     14,087       102,953       -5,047
+3            17,057      3,934     about 19,000 about 122,500 +14,500
+4            21,673      4,814     about 24,100 about 143,000 +35,000
+============ =========== ========= ============ ============= ===========
+
+Going from 2 to 3 adds about 4,400 synthesized cells (about 5,000 placed) to
+each slice, so 2 is nearest. Control's coefficient generator also grows with
+``ACCUMULATORS``, which only widens the gap above 2. With 2 accumulators a
+block with three or four lost data packets takes two passes.
+
+Other sizes
+~~~~~~~~~~~
+
+The egress buffer holds 12 beats. From a beat leaving on ``eg_*`` to the first
+beat of the release that its credit pays for is nine cycles: ``crd_valid``,
+control's input register and credit count, ``cmd_*``, the slice's input
+register, SRAM read and ``egr_*`` register, then the buffer entry and the
+``eg_*`` output register. A release needs four credits, so 9 + 3 = 12 beats
+keep ``eg_*`` busy at one beat per cycle while ``eg_ready`` is high. A release
+that must read its descriptor first adds two cycles to the loop and can leave
+short gaps on ``eg_*``.
+
+A slice's command queue holds four commands because control never has more
+than four outstanding. The descriptor SRAM has one entry per slot (256), and
+the request queue's 64 entries are four windows of requests.
+
+Names fixed by the locked limits
+--------------------------------
+
+================================== ===========================================
+what                               names
+================================== ===========================================
+levels and sign-off configurations ``wfec``, ``wfec_slice``, ``wfec_ctrl``
+clocks                             ``clk``, ``reg_clk``
+modes                              ``func``, ``shift``
+top port prefixes                  ``rx_``, ``eg_``, ``rr_``, ``reg_``,
+                                   ``scan_``, plus ``clk``, ``rst_n``,
+                                   ``reg_rst_n``, ``test_mode``
+bench figures                      ``FIGURE throughput_gbps`` and
+                                   ``FIGURE no_loss_latency_cycles`` from the
+                                   workload run
+================================== ===========================================
+
+The workload run drives one beat every cycle with a loss pattern inside the
+recovery limit and ``eg_ready`` high. It prints ``throughput_gbps`` as 768
+bits times the ingress beats whose data packets all reached egress intact and
+in order, divided by the time in ns from the first ingress beat to the last at
+the run's period, and ``no_loss_latency_cycles`` as the largest first-beat to
+first-beat latency over packets that arrived while no earlier packet awaited
+release.
+
+Design review
+-------------
+
+The plan was reviewed before design work, and the review's table of failing
+cases, with their severity, the fix and the test or run that covers each, is
+kept in the Wantage-FEC design review. Rows cited here by number (R1, R17)
+are rows of that table.
+
+Protocol models
+---------------
+
+The protocol models and their results are described in the models' own notes.
