@@ -1,0 +1,84 @@
+# Four-state reset simulation and scan shift simulation, each also run once on
+# a bad input, which must fail
+
+ifndef SIM
+include tools/tools.mk
+endif
+include tools/sim.mk
+
+ifndef PNR_RUN
+include flow/flow.mk
+endif
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+# Cell models from the typical Liberty of every flavour, taps and fill from the LEF
+CELL_MODELS := $(CHECKS_DIR)/cell_models.v
+
+$(CELL_MODELS): tests/checks/reset_xstate/cell_models.py $(TT_LIBS) $(SC_LEFS)
+	@mkdir -p $(@D)
+	@python3 $< $@ $(TT_LIBS) --lef $(SC_LEFS)
+
+check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN)"
+
+.PHONY: check-reset-xstate check-reset-xstate-rtl check-reset-xstate-netlist \
+  check-reset-xstate-layout check-reset-xstate-case check-scan-shift \
+  $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-case
+
+# Reset from unknown and random starts, on the RTL, on the synthesized
+# netlists of all three levels together and on their final netlists, where
+# the scan chains drive scan_out
+check-reset-xstate: check-reset-xstate-rtl check-reset-xstate-netlist check-reset-xstate-layout \
+  check-reset-xstate-case
+
+check-reset-xstate-rtl: $(CELL_MODELS)
+	@$(check_env) sh tests/checks/reset_xstate/run.sh rtl
+
+check-reset-xstate-netlist: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/synth.v)
+	@$(check_env) sh tests/checks/reset_xstate/run.sh netlist
+
+check-reset-xstate-layout: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.v)
+	@$(check_env) sh tests/checks/reset_xstate/run.sh layout
+
+# The bad case must fail in the bench, not before it
+RESET_CASE := tests/cases/reset_gates_closed.sed
+
+check-reset-xstate-case: $(CELL_MODELS)
+	@echo "reset check with $(RESET_CASE), which must fail:"
+	@status=0; $(check_env) sh tests/checks/reset_xstate/run.sh rtl wfec_reset.v $(RESET_CASE) \
+	  > $(CHECKS_DIR)/reset_xstate_case.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_DIR)/reset_xstate_case.log; \
+	  test $$status -ne 0 && grep -q '^FAIL .*reset_xstate: FAILED' $(CHECKS_DIR)/reset_xstate_case.log
+
+# The stitched netlist of a level: the final one, or with SCAN_STAGE=place one
+# written from the placed database before the back end has run
+SCAN_STAGE ?= final
+scan_netlist = $(BUILD_DIR)/$(1)/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
+scan_netlists = $(call scan_netlist,$(1)) \
+  $(if $(filter wfec,$(1)),$(foreach partition,$(PARTITIONS),$(call scan_netlist,$(partition))))
+
+$(BUILD_DIR)/%/scan_netlist.v: $(BUILD_DIR)/%/place.odb tests/checks/scan_shift/write_netlist.tcl
+	@DB=$< NETLIST=$@ $(PNR_RUN) tests/checks/scan_shift/write_netlist.tcl > $(@D)/scan_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/scan_netlist.log; exit 1; }
+
+check-scan-shift: $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-case
+
+define scan_shift_check
+check-scan-shift-$(1): $(CELL_MODELS) $(call scan_netlists,$(1))
+	@$(check_env) sh tests/checks/scan_shift/run.sh $(1) $(call scan_netlists,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_check,$(level))))
+
+# Chains 1 and 2 of the bad case must fail in the bench and chain 0 must pass
+SCAN_CASE := tests/cases/scan_shift_bad.v
+
+check-scan-shift-case: $(CELL_MODELS)
+	@echo "scan shift check of $(SCAN_CASE), which must fail:"
+	@status=0; $(check_env) SCAN_BUILD=$(CHECKS_DIR)/scan_shift/case \
+	  sh tests/checks/scan_shift/run.sh wfec_slice $(SCAN_CASE) \
+	  > $(CHECKS_DIR)/scan_shift_case.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_DIR)/scan_shift_case.log; \
+	  test $$status -ne 0 && grep -q '^ok    chain 0:' $(CHECKS_DIR)/scan_shift_case.log \
+	    && grep -q '^FAIL  chain 1:' $(CHECKS_DIR)/scan_shift_case.log \
+	    && grep -q '^FAIL  chain 2:' $(CHECKS_DIR)/scan_shift_case.log

@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Scan chains of a stitched netlist, traced from scan_in to scan_out."""
+
+import re
+import sys
+
+USAGE = "usage: scan_chains.py LEVEL HEADER.svh NETLIST...\n"
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDF[HL]")
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ranges = {}
+        self.directions = {}
+        self.sinks = {}
+        self.alias = {}
+        self.instances = {}
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def net_name(word):
+    if word.startswith("\\"):
+        plain = word[1:]
+        return plain if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain) else word
+    return word
+
+
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        with open(path) as source:
+            tokens = TOKEN.findall(strip_comments(source.read()))
+        module = None
+        statement = []
+        for token in tokens:
+            if token == "endmodule" and not statement:
+                module = None
+            elif token != ";":
+                statement.append(token)
+            elif statement[0] == "module":
+                module = Module(statement[1])
+                modules[module.name] = module
+                statement = []
+            else:
+                if module is not None:
+                    read_statement(module, statement)
+                statement = []
+    return modules
+
+
+def read_statement(module, statement):
+    word = statement[0]
+    if word in ("input", "output", "inout", "wire"):
+        declare(module, statement)
+    elif word == "assign":
+        equal = statement.index("=")
+        left = bits(module, statement[1:equal])
+        right = bits(module, statement[equal + 1:])
+        for target, origin in zip(left, right):
+            union(module, target, origin)
+    else:
+        instance(module, statement)
+
+
+def declare(module, statement):
+    kind = statement[0]
+    rest = statement[1:]
+    width = None
+    if rest and rest[0] == "[":
+        close = rest.index("]")
+        width = (int(rest[1]), int(rest[3]))
+        rest = rest[close + 1:]
+    for word in rest:
+        if word == ",":
+            continue
+        name = net_name(word)
+        if width:
+            module.ranges[name] = width
+        if kind != "wire":
+            module.directions[name] = kind
+
+
+def bits(module, words):
+    """Bit names of a connection, most significant first."""
+    words = [w for w in words if w not in ("(", ")")]
+    if not words:
+        return []
+    if words[0] == "{":
+        result = []
+        depth = 0
+        item = []
+        for word in words[1:]:
+            if word == "{":
+                depth += 1
+            if word == "}" and depth == 0:
+                break
+            if word == "}":
+                depth -= 1
+            if word == "," and depth == 0:
+                result += bits(module, item)
+                item = []
+            else:
+                item.append(word)
+        return result + bits(module, item)
+    if "'" in words[0]:
+        size = int(words[0].split("'")[0])
+        return ["constant"] * size
+    name = net_name(words[0])
+    if len(words) >= 4 and words[1] == "[":
+        if words[3] == ":":
+            high, low = int(words[2]), int(words[4])
+        else:
+            return ["%s[%s]" % (name, words[2])]
+    elif name in module.ranges:
+        high, low = module.ranges[name]
+    else:
+        return [name]
+    step = -1 if high >= low else 1
+    return ["%s[%d]" % (name, index) for index in range(high, low + step, step)]
+
+
+def find(module, net):
+    while module.alias.get(net, net) != net:
+        net = module.alias[net]
+    return net
+
+
+def union(module, first, second):
+    first = find(module, first)
+    second = find(module, second)
+    if first != second:
+        module.alias[first] = second
+
+
+def instance(module, statement):
+    master = statement[0]
+    name = net_name(statement[1])
+    pins = {}
+    position = 3
+    while position < len(statement):
+        if statement[position] == ".":
+            pin = statement[position + 1]
+            depth = 0
+            end = position + 2
+            while True:
+                if statement[end] == "(":
+                    depth += 1
+                elif statement[end] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            pins[pin] = statement[position + 3:end]
+            position = end + 1
+        else:
+            position += 1
+    module.instances[name] = (master, pins)
+
+
+def connect(module, partitions):
+    """Net of every pin bit, with the sinks that a chain may take."""
+    for name, (master, pins) in module.instances.items():
+        for pin, words in pins.items():
+            nets = bits(module, words)
+            names = [pin]
+            if master in partitions and pin in partitions[master].ranges:
+                high, low = partitions[master].ranges[pin]
+                step = -1 if high >= low else 1
+                names = ["%s[%d]" % (pin, index) for index in range(high, low + step, step)]
+            for pin_bit, net in zip(names, nets):
+                if net == "constant":
+                    continue
+                module.sinks.setdefault(net, []).append((name, master, pin_bit))
+
+
+def sinks_of(module, net):
+    root = find(module, net)
+    return module.sinks_by_root.get(root, []), module.ports_by_root.get(root, [])
+
+
+def prepare(module, partitions):
+    connect(module, partitions)
+    module.sinks_by_root = {}
+    for net, sinks in module.sinks.items():
+        module.sinks_by_root.setdefault(find(module, net), []).extend(sinks)
+    module.ports_by_root = {}
+    for port, direction in module.directions.items():
+        if direction != "output":
+            continue
+        for bit in bits(module, [port]):
+            module.ports_by_root.setdefault(find(module, bit), []).append(bit)
+
+
+def output_net(module, instance_name, pin):
+    master, pins = module.instances[instance_name]
+    nets = bits(module, pins.get(pin, []))
+    return nets[0] if nets else None
+
+
+def partition_output(module, instance_name, pin_bit, partitions):
+    master, pins = module.instances[instance_name]
+    pin, index = re.fullmatch(r"(\w+)\[(\d+)\]", pin_bit.replace("scan_in", "scan_out")).groups()
+    nets = bits(module, pins.get(pin, []))
+    high, low = partitions[master].ranges.get(pin, (len(nets) - 1, 0))
+    position = high - int(index) if high >= low else int(index) - high
+    return nets[position] if 0 <= position < len(nets) else None
+
+
+# A chain runs from scan_in[i] through buffers and inverters to the SI pin of a
+# scan flop, from its QN on to the next, and ends at scan_out[i]. At the top it
+# may enter a partition at scan_in[j], and goes on from the partition's
+# scan_out[j] with the partition's own chain j counted in.
+def trace(module, chain, partitions, traced):
+    """Flops and inversion of one chain, or an error."""
+    net = "scan_in[%d]" % chain
+    flops = 0
+    inverted = 0
+    passes = []
+    seen = set()
+    last = None
+    while True:
+        # Every endpoint that the net reaches through buffers and inverters
+        endpoints = []
+        frontier = [(net, inverted)]
+        visited = set()
+        while frontier:
+            current, parity = frontier.pop()
+            root = find(module, current)
+            if root in visited:
+                continue
+            visited.add(root)
+            sinks, ports = sinks_of(module, current)
+            for port in ports:
+                if port.startswith("scan_out["):
+                    endpoints.append(("port", port, parity))
+            for name, master, pin in sinks:
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    endpoints.append(("flop", name, parity))
+                elif master in partitions and pin.startswith("scan_in["):
+                    endpoints.append(("partition", (name, pin), parity))
+                elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                    following = output_net(module, name, "Y")
+                    if following:
+                        frontier.append((following, parity ^ (1 if INVERTER.match(master) else 0)))
+        if len(endpoints) != 1:
+            where = "after %d flops" % flops
+            if not endpoints:
+                return None, "chain %d ends at net %s %s without reaching a scan input or scan_out" % (chain, net, where)
+            return None, "chain %d forks at net %s %s into %s" % (
+                chain, net, where, ", ".join(str(e[1]) for e in endpoints[:4]))
+        kind, target, inverted = endpoints[0]
+        if kind == "port":
+            if target != "scan_out[%d]" % chain:
+                return None, "chain %d arrives at %s" % (chain, target)
+            return {"flops": flops, "inverted": inverted, "passes": passes, "last": last}, None
+        if kind == "flop":
+            if target in seen:
+                return None, "chain %d loops at %s" % (chain, target)
+            seen.add(target)
+            last = target.lstrip("\\")
+            flops += 1
+            inverted ^= 1
+            net = output_net(module, target, "QN")
+            if net is None:
+                return None, "chain %d stops at %s, whose QN is open" % (chain, target)
+            continue
+        name, pin = target
+        master = module.instances[name][0]
+        index = int(re.search(r"\[(\d+)\]", pin).group(1))
+        inner = traced.get(master, {}).get(index)
+        if inner is None:
+            return None, "chain %d enters %s (%s) on %s, whose chain %d is unknown" % (chain, name, master, pin, index)
+        flops += inner["flops"]
+        inverted ^= inner["inverted"]
+        last = "%s.%s" % (name.lstrip("\\"), inner["last"])
+        passes.append("%s.%s" % (name.lstrip("\\"), pin))
+        net = partition_output(module, name, pin, partitions)
+        if net is None:
+            return None, "chain %d: %s has no scan_out[%d]" % (chain, name, index)
+
+
+def chain_count(module):
+    high, low = module.ranges.get("scan_in", (0, 0))
+    return abs(high - low) + 1
+
+
+def main(arguments):
+    if len(arguments) < 3:
+        sys.stderr.write(USAGE)
+        return 2
+    level, header, paths = arguments[0], arguments[1], arguments[2:]
+    modules = read_netlists(paths)
+    if level not in modules:
+        print("scan chains: FAILED, no module %s in %s" % (level, " ".join(paths)))
+        return 1
+
+    # Partitions first, so that the top can count their chains in
+    top = modules[level]
+    used = {master for master, _pins in top.instances.values()}
+    partitions = {name: module for name, module in modules.items() if name != level and name in used}
+    traced = {}
+    errors = []
+    for name, module in sorted(partitions.items()):
+        prepare(module, {})
+        traced[name] = {}
+        for chain in range(chain_count(module)):
+            result, error = trace(module, chain, {}, traced)
+            if error:
+                errors.append("%s: %s" % (name, error))
+            else:
+                traced[name][chain] = result
+    prepare(top, partitions)
+    chains = []
+    for chain in range(chain_count(top)):
+        result, error = trace(top, chain, partitions, traced)
+        if error:
+            errors.append("%s: %s" % (level, error))
+            chains.append(None)
+            continue
+        chains.append(result)
+        through = " through " + ", ".join(result["passes"]) if result["passes"] else ""
+        print("chain %d: %d flops, %s%s, last %s" % (
+            chain, result["flops"], "inverting" if result["inverted"] else "not inverting", through,
+            result["last"]))
+
+    for error in errors:
+        print("FAIL  " + error)
+    if errors:
+        print("scan chains of %s: FAILED, %d faults" % (level, len(errors)))
+        return 1
+
+    lengths = ", ".join(str(c["flops"]) for c in chains)
+    inversions = ", ".join(str(c["inverted"]) for c in chains)
+    clocks = top.directions.get("reg_clk") == "input"
+    with open(header, "w") as out:
+        out.write("// Written by scan_chains.py from the netlist of %s\n" % level)
+        out.write("`define SCAN_LEVEL %s\n" % level)
+        if clocks:
+            out.write("`define SCAN_REG_CLOCK\n")
+        out.write("localparam int CHAINS = %d;\n" % len(chains))
+        out.write("localparam int CHAIN_FLOPS [CHAINS] = '{%s};\n" % lengths)
+        out.write("localparam bit CHAIN_INVERTS [CHAINS] = '{%s};\n" % inversions)
+    print("scan chains of %s: %d chains, %d flops" % (level, len(chains), sum(c["flops"] for c in chains)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
