@@ -179,9 +179,16 @@ proc stitch_scan_chains {chains first_stage_pattern} {
         [$flop findITerm SI] connect $net
         set net [output_net $flop QN]
       }
+      # The last flop holds no reset, so its output is gated by scan_en to
+      # keep the scan output at 0 in functional mode rather than unknown
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$bit"]
+      [$gate findITerm A] connect $net
+      [$gate findITerm B] connect [port_net scan_en]
       set out [$block findBTerm "scan_out\[$bit\]"]
       $out disconnect
-      $out connect $net
+      set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
+      [$gate findITerm Y] connect $gated
+      $out connect $gated
       puts "scan: chain $bit on $clock, [llength $order] flops"
     }
   }

@@ -11,6 +11,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+AND_GATE = re.compile(r"^AND2x")
 
 
 class Module:
@@ -207,6 +208,35 @@ def output_net(module, instance_name, pin):
     return nets[0] if nets else None
 
 
+# The scan output gate: an AND whose other input is scan_en, or a buffered
+# copy of it, passes the chain in shift mode
+def enable_tree(module):
+    if getattr(module, "enable_roots", None) is None:
+        seen = set()
+        roots = set()
+        frontier = [("scan_en", 0)]
+        while frontier:
+            net, parity = frontier.pop()
+            root = find(module, net)
+            if (root, parity) in seen:
+                continue
+            seen.add((root, parity))
+            if parity == 0:
+                roots.add(root)
+            for name, master, pin in module.sinks_by_root.get(root, []):
+                if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                    following = output_net(module, name, "Y")
+                    if following:
+                        frontier.append((following, parity ^ (1 if INVERTER.match(master) else 0)))
+        module.enable_roots = roots
+    return module.enable_roots
+
+
+def enabled_by_scan(module, instance_name, pin):
+    other = output_net(module, instance_name, "B" if pin == "A" else "A")
+    return other is not None and find(module, other) in enable_tree(module)
+
+
 def partition_output(module, instance_name, pin_bit, partitions):
     master, pins = module.instances[instance_name]
     pin, index = re.fullmatch(r"(\w+)\[(\d+)\]", pin_bit.replace("scan_in", "scan_out")).groups()
@@ -252,6 +282,10 @@ def trace(module, chain, partitions, traced):
                     following = output_net(module, name, "Y")
                     if following:
                         frontier.append((following, parity ^ (1 if INVERTER.match(master) else 0)))
+                elif pin in ("A", "B") and AND_GATE.match(master) and enabled_by_scan(module, name, pin):
+                    following = output_net(module, name, "Y")
+                    if following:
+                        frontier.append((following, parity))
         if len(endpoints) != 1:
             where = "after %d flops" % flops
             if not endpoints:
