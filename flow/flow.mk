@@ -55,11 +55,59 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
-# Partition views, one corner a run
+# Back end of the partitions: clock tree, routing, the last repairs on the
+# routed database, and the finished layout with its hand-off files
+BACKEND_STAGES := cts route eco finish
+BACKEND_COMMON := $(LAYOUT_COMMON) $(addprefix flow/common/,cts.tcl route.tcl eco.tcl finish.tcl)
+
+backend_env = $(call layout_env,$(1)) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
+
+previous_cts    := place
+previous_route  := cts
+previous_eco    := route
+previous_finish := eco
+
+# The ECO stage is the same script for every partition
+stage_script = $(if $(filter eco,$(2)),flow/common/eco.tcl,flow/$(1)/$(2).tcl)
+stage_db     = $(if $(filter finish,$(1)),final,$(1))
+
+outputs_route  = $(BUILD_DIR)/$(1)/groute.odb
+outputs_finish = $(addprefix $(BUILD_DIR)/$(1)/,final.def final.v final.spef)
+
+define backend_stage
+$(BUILD_DIR)/$(1)/$(call stage_db,$(2)).odb $(call outputs_$(2),$(1)) &: $(call sums,$(call stage_script,$(1),$(2)) \
+    flow/$(1)/settings.tcl $(BACKEND_COMMON) constraints/$(1).sdc \
+    $(BUILD_DIR)/$(1)/$(call stage_db,$(previous_$(2))).odb)
+	@echo "layout: $(1) $(2)"
+	@mkdir -p $$(@D)
+	@env $(call backend_env,$(1)) $(PNR_RUN) $(call stage_script,$(1),$(2)) > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+endef
+
+$(foreach partition,$(PARTITIONS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(partition),$(stage)))))
+
+# GDS: the final DEF streamed with the platform's layer map and the cells'
+# own layouts merged in as instances. The SRAMs have no layout of their own
+# and stay as their abstracts' empty cells.
+KLAYOUT   ?= klayout
+CELL_GDS  := $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define partition_gds
+$(BUILD_DIR)/$(1)/final.gds: $(call sums,$(BUILD_DIR)/$(1)/final.def flow/common/merge_gds.py)
+	@echo "layout: $(1) gds"
+	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd design=$(BUILD_DIR)/$(1)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(1) -rd out=$$@ -rd empty='^fakeram' \
+	  > $(BUILD_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/gds.log; exit 1; }
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_gds,$(partition))))
+
+# Partition views from the routed database, one corner a run
 define partition_views
 $(call view_lef,$(1)) $(call view_lib,$(1),ss) $(call view_lib,$(1),ff) $(call view_lib,$(1),tt) &: \
-    $(call sums,$(BUILD_DIR)/$(1)/place.odb flow/common/abstract.tcl flow/$(1)/settings.tcl \
-    constraints/$(1).sdc)
+    $(call sums,$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.spef flow/common/abstract.tcl \
+    flow/$(1)/settings.tcl constraints/$(1).sdc)
 	@echo "layout: $(1) views"
 	@for corner in ss ff tt; do \
 	  env $(call layout_env,$(1)) CORNER=$$$$corner $(PNR_RUN) flow/common/abstract.tcl \
@@ -102,3 +150,36 @@ check-floorplan-case:
 # endpoint, a name in the SDC that matches nothing, an illegal macro or an
 # unconnected supply, and the floorplan check
 layout-ci: check-floorplan-wfec_slice check-floorplan-case
+
+# Clock tree and cell share checks of a finished partition, and once each on
+# a bad input, which must fail
+.PHONY: $(addprefix check-clock-,$(PARTITIONS)) $(addprefix check-cells-,$(PARTITIONS)) \
+  check-backend-cases check-backend
+
+$(addprefix check-clock-,$(PARTITIONS)): check-clock-%: $(BUILD_DIR)/%/final.def
+	@env $(call layout_env,$*) DEF=$< \
+	  REPORT=$(BUILD_DIR)/$*/reports/clock_sinks.txt $(OPENROAD) -exit tests/checks/clock_tree.tcl \
+	  > $(BUILD_DIR)/$*/check_clock.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|clock tree check)' $(BUILD_DIR)/$*/check_clock.log; \
+	  grep -q '^clock tree check of $*: passed' $(BUILD_DIR)/$*/check_clock.log && test $$status -eq 0
+
+$(addprefix check-cells-,$(PARTITIONS)): check-cells-%: $(BUILD_DIR)/%/final.def
+	@env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/checks/cell_shares.tcl \
+	  > $(BUILD_DIR)/$*/check_cells.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/$*/check_cells.log; \
+	  grep -q '^cell share check of $*: passed' $(BUILD_DIR)/$*/check_cells.log && test $$status -eq 0
+
+check-backend-cases:
+	@echo "clock tree check of tests/cases/clock_tree_bad.def, which must fail:"
+	@env $(call layout_env,wfec_slice) DEF=tests/cases/clock_tree_bad.def \
+	  REPORT=$(BUILD_DIR)/check_clock_case.txt $(OPENROAD) -exit tests/checks/clock_tree.tcl \
+	  > $(BUILD_DIR)/check_clock_case.log 2>&1; \
+	  grep -E '^(ok|FAIL|clock tree check)' $(BUILD_DIR)/check_clock_case.log; \
+	  grep -q '^clock tree check of wfec_slice: [0-9]* failures' $(BUILD_DIR)/check_clock_case.log
+	@echo "cell share check of tests/cases/cell_shares_bad.def, which must fail:"
+	@env $(call layout_env,wfec_slice) DEF=tests/cases/cell_shares_bad.def \
+	  $(OPENROAD) -exit tests/checks/cell_shares.tcl > $(BUILD_DIR)/check_cells_case.log 2>&1; \
+	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/check_cells_case.log; \
+	  grep -q '^cell share check of wfec_slice: [0-9]* failures' $(BUILD_DIR)/check_cells_case.log
+
+check-backend: $(addprefix check-clock-,$(PARTITIONS)) $(addprefix check-cells-,$(PARTITIONS)) check-backend-cases

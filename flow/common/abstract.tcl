@@ -1,4 +1,4 @@
-# Timing view of a placed partition at one corner, and its abstract for the top
+# Timing view of a routed partition at one corner, and its abstract for the top
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/common/platform.tcl
@@ -6,13 +6,20 @@ source flow/common/platform.tcl
 # One corner a session, or the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
 read_timing_views $blocks $corner
-read_db $build_dir/place.odb
-set_wire_values
+read_db $build_dir/final.odb
 
-# A driver on the clock port would be counted into every arc
+# A driver on the clock port would be counted into every arc. scan_en stays
+# free, so that the top sees its arcs. The port budgets count from the mean
+# arrival of the built tree.
 set ::env(SDC_NO_PORT_DRIVERS) 1
+set ::env(SDC_FREE_SCAN_EN) 1
+set ::clock_tree_built 1
+read_spef $build_dir/final.spef
 read_constraints $level
-estimate_parasitics -placement
+
+# The SDC's port loads come after the parasitics, which are read again so
+# that the ports' nets are timed with both
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 
 # The abstract blocks every layer that the partition uses over its whole
