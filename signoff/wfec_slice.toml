@@ -41,6 +41,14 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
