@@ -101,6 +101,8 @@ module wfec_ctrl_recover (
   assign next_lost   = lowest({4'd0, missing_left});
   assign next_parity = lowest({12'd0, parity_left});
 
+  integer slot;
+
   always @(posedge clk) begin
     if (start)
       entry <= pick;
@@ -117,9 +119,16 @@ module wfec_ctrl_recover (
       missing_left                  <= missing_left & (missing_left - 12'd1);
       parity_left                   <= parity_left & (parity_left - 4'd1);
       parity_used[next_parity[1:0]] <= 1'b1;
-      lost[4*count[1:0] +: 4]       <= next_lost;
-      rows[2*count[1:0] +: 2]       <= next_parity[1:0];
       count                         <= count + 3'd1;
+
+      // Each pair goes to its slot through a decode with constant selects.
+      // A variable part-select here becomes a shift by a negative amount in
+      // synthesis, which the simulator misreads in the written-back netlist.
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (count[1:0] == slot[1:0]) begin
+          lost[4*slot +: 4] <= next_lost;
+          rows[2*slot +: 2] <= next_parity[1:0];
+        end
     end
   end
 

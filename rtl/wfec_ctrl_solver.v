@@ -121,13 +121,22 @@ module wfec_ctrl_solver (
   endgenerate
 
   // Control and matrix
+  integer slot;
+
   always @(posedge clk) begin
+    // Rows are written through a decode with constant selects. A variable
+    // part-select here becomes a shift by a negative amount in synthesis,
+    // which the simulator misreads in the written-back netlist.
     if (!rst_n || start)
       matrix <= 128'd0;
-    else if (state == LOAD)
-      matrix[32*row +: 32] <= loaded_row;
-    else if (state == SCALE || state == ELIMINATE)
-      matrix[32*row +: 32] <= updated_row;
+    else
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (row == slot[1:0]) begin
+          if (state == LOAD)
+            matrix[32*slot +: 32] <= loaded_row;
+          else if (state == SCALE || state == ELIMINATE)
+            matrix[32*slot +: 32] <= updated_row;
+        end
 
     if (!rst_n) begin
       state <= IDLE;
