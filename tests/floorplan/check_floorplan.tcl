@@ -328,7 +328,8 @@ if {[llength $plain]} {
   fail "[llength $plain] registers without scan, first [lrange $plain 0 3]"
 }
 # Scan inputs and the nets between flops may have been buffered, also by
-# pairs of inverters
+# pairs of inverters, and the last flop reaches its port through the scan
+# output gate
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -345,7 +346,8 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$pin getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && [$pin isInputSignal]} {
+      } elseif {([regexp {^(BUF|INV|HB)} $master] || [string match scan_out_gate_* [$inst getName]])
+                && [$pin isInputSignal]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
