@@ -1,0 +1,268 @@
+Test plan
+=========
+
+The top-level testbench (``wfec_tb`` in ``tb/wfec_tb.sv``) drives the decoder
+only through its ports, the way the PCS, the link transmitter, the transaction
+layer and the register master would, and checks everything that comes out
+against a reference model written from the specification. It instantiates the
+design once as ``dut``, never looks inside it, overrides no parameter, uses no
+DPI and writes no file. The sign-off command runs it in Verilator once per run
+listed below, and it also runs in the four-state simulator named in
+``tools/README.rst``.
+
+How the bench works
+-------------------
+
+The stimulus (``tb/wfec_gen.sv``) builds blocks of twelve data packets with
+random payloads and random reserved header bits, computes the four parity
+packets with the Cauchy generator over GF(2^8) and seals every packet with its
+CRC-32. A packet is lost by flipping one payload bit after the CRC is sealed,
+so that it fails its check, or by leaving it out. Header damage, framing
+faults, duplicates and parity packets that no longer fit their data (with a
+good CRC) are made the same way. A small model of the link transmitter answers
+every request on ``rr_*`` by the rule that the scenario gives its block. It can
+resend the missing packets, all sixteen, only the first few, some of them
+damaged, or all of them late, or it can stay silent. Retransmitted packets go
+onto the link between other packets, as they would in the system.
+
+The reference model (``model/wfec_model.sv``) sees every beat that the design
+accepts and keeps the block table of the specification. It follows framing,
+CRC, the window and its base, the good and rebuilt bitmaps, both timers,
+recovery with the full e by e inverse, the release sequencer with the gap
+flag, the request queue and all ten counters. It rebuilds a lost packet from the survivors it
+stored, with the specification's formula and parity rows, so a parity packet
+that does not fit the data gives a predicted wrong packet that the design must
+match byte for byte. Its GF and CRC code is written apart from the
+generator's, and the bench checks the two against each other at start.
+
+The scoreboard checks:
+
+* Every packet on ``eg_*`` is compared in all its 3,072 bits, with the header
+  from the descriptor (received, or ``{16'h0000, index, block}`` when rebuilt)
+  and the status word. ``eg_sop`` must mark beat 0 and ``eg_eop`` beat 3, and
+  the packets must come in release order with nothing missing or repeated.
+* Every request on ``rr_*`` is compared in block, bitmap, zero fields and order.
+  A request may not leave more than 40 cycles after its block was given up,
+  retired or reached twelve good packets, except for the first four after
+  ``rr_ready`` rises, which may already have passed the head of the queue.
+* At the end of each scenario, once the model expects nothing more, STATUS
+  (base valid, base, no lockstep error) and every counter are read through the
+  register port and compared.
+* ``eg_valid`` and ``rr_valid`` must be low in reset, ``reg_ack`` must not rise
+  while either reset is held, and none of them may be unknown after reset.
+
+A scenario prints one ``SCENARIO`` line with its result and figures, and the
+run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs
+with ``BENCH FAIL``, and every wait in the bench has its own limit.
+
+The bench sets every variable it uses at time zero and draws its stimulus from
+its own random generator seeded by ``+seed`` (default 1), so a gate-level run
+from a random start sees the same traffic. No output is judged before the
+first reset has acted. ``+verbose`` prints every packet and request.
+
+Timing and allowed outcomes
+---------------------------
+
+The specification fixes the outcome of most traffic, and the scenarios are
+spaced so that it does. Timer expiries are kept 32 cycles away from any arrival
+of their block, and a block enters the window only once the block sixteen
+before it has surely retired. The model checks this spacing itself and fails
+the run when an arrival falls where the order would be decided by the design's
+own timing, so that such a scenario is fixed rather than passed by luck.
+
+Where the specification leaves the order to the design, the bench accepts
+every allowed outcome:
+
+========================================== =====================================
+case                                       accepted outcomes
+========================================== =====================================
+A good arrival for a lost data packet      Accepted and delivered as received,
+after its block reached twelve good        or dropped because recovery holds
+packets.                                   its slot and delivered rebuilt. The
+                                           rebuilt bit of the delivery decides
+                                           which counters move.
+A good arrival for a missing parity        Accepted, or dropped as behind the
+packet of a block whose data packets are   window. Only the sum of
+all released, before the block retires.    ``GOOD_PACKETS`` and
+                                           ``DROPPED_PACKETS`` is checked.
+A request queued while ``rr_ready`` is     Sent or discarded, in queue order.
+low, behind such a request, more than 60   ``RETX_REQUESTS`` must equal the
+deep, or whose block changes within        requests seen and
+60 + 8 x position cycles.                  ``RETX_DISCARDED`` the rest.
+Requests of blocks ended by one arrival.   Any order among themselves.
+A register write in flight when a reset    Completed or not, and the register
+hits.                                      then holds the old, reset or
+                                           written value. A write acknowledged
+                                           long after ``rst_n`` fell must have
+                                           taken effect.
+The packet leaving ``eg_*`` when ``rst_n`` Cut short, and not compared.
+falls.
+A block that ended before its first        Whether the end timer restarts is
+accepted arrival.                          not specified. The model fails the
+                                           run if the answer could change the
+                                           outcome.
+========================================== =====================================
+
+Timer checks allow 40 cycles for the pipeline between the expiry and the port
+(a request is seen 100 to 140 cycles after the first beat of a block that ends
+by a 100-cycle end timer). ``eg_valid`` and ``rr_valid`` are checked low from
+the fifth clock edge after the one that samples ``rst_n`` low.
+
+The model needs two bounds that the specification does not give. It takes a
+pass to last at least 48 cycles, and a skipped packet to cost the release
+sequencer at most 4 cycles, when it decides whether a block has retired in the
+design.
+
+Runs
+----
+
+================= ==============================================================
+run               scenarios
+================= ==============================================================
+``workload``      300 blocks at one beat per cycle with ``eg_ready`` and
+                  ``rr_ready`` high. The first 16 blocks lose only parity
+                  packets, and then 8 lossy and 4 clean blocks repeat. A lossy
+                  block loses one or two data packets and up to two parity
+                  packets, or three or four data packets in 15% of blocks.
+                  Prints both figures.
+``idle``          Two blocks after reset, then 6,000 cycles of idles with the
+                  link up. Prints ``idle_start_ns`` and ``idle_end_ns`` for the
+                  power window.
+``losses``        One lost packet at each of the 16 places (damaged or left
+                  out), 12 pairs, and 14 sets of three and four (R1). Parity
+                  rows that do not fit their data, unused and used with one and
+                  three lost packets. Five to twelve lost packets and a whole
+                  block, each asked for and resent.
+``retransmit``    Answers that bring a block to twelve good packets and answers
+                  that leave it short, the second expiry with skips and the gap
+                  flag, duplicates (back to back, late in the block, a damaged
+                  copy before and after a good one, a whole block resent),
+                  answers after the second expiry and behind the window, R16
+                  and R15.
+``errors``        CRC errors in the header, each beat and the CRC bytes, a
+                  header naming a later block, damaged reserved bits, R10 and
+                  R19, and every framing error of the specification
+                  (``rx_valid`` low after beat 0, 1 or 2 with the rest sent as
+                  stray beats or not at all, ``rx_sop`` on beat 1, 2 or 3,
+                  ``rx_eop`` on beat 0, 1 or 2, no ``rx_eop`` on beat 3, one
+                  and three stray beats).
+``window``        Blocks 4090 to 6 through the wrap with a request across it.
+                  Window overflow, with 16 blocks held by ``eg_ready`` and one
+                  more ahead of the window that is dropped and asked for later.
+                  A whole block missing. R17, with the gap flag and reception
+                  back within 3,000 cycles.
+``backpressure``  ``eg_ready`` held low over 10 blocks and random at 60% over
+                  16 blocks (R4), R18, ``rr_ready`` held low across 140 blocks
+                  of which 70 ask for retransmission (R13), and ``rr_ready``
+                  random with every request answered. Forty requests held
+                  back and released while the latest are still due, so that
+                  the queue entries must stay apart.
+``recovery``      12 loss-free blocks with every packet's latency checked
+                  against 18 cycles (R2). 80 blocks at the sustained limit of
+                  0.75 passes per block and 40 blocks at one pass per block,
+                  which the window absorbs, with nothing dropped (R3).
+                  Two-pass recoveries against ingress and releases (R5).
+``limits``        60 blocks with four lost data packets each, far beyond the
+                  recovery limit, then idle time and 12 clean blocks (R3). R17
+                  with traffic resuming at line rate ahead of the window.
+``registers``     Reset values, every register, unused addresses, and writes to
+                  read-only registers before and after traffic. Both timers
+                  and their clamps (15, 0, 256, 0x10020 and 0xFFFFFFFF for the
+                  end timer, and 641, 1023, 0x410, 0x80000020 and 5 for the
+                  retransmission timer). The end timer counted from a block's
+                  first packet while later ones keep arriving, the
+                  retransmission timer measured 47 times over every block entry
+                  and several phases, which must agree within 2 cycles, and
+                  both timers at the clamped minimum.
+``resets``        ``rst_n`` alone in traffic at block 1995, with beats presented
+                  through the reset (R14), and an access in the first register
+                  cycle after it. ``reg_rst_n`` alone in traffic, cutting an
+                  access short, and an access in the first cycle after it.
+                  Both resets together. ``rst_n`` starting in every ``clk``
+                  cycle of a register write and ``reg_rst_n`` in every
+                  ``reg_clk`` cycle of one, each followed by an access. A read
+                  and a write waiting across a 200-cycle ``rst_n``, where a
+                  write acknowledged after the reset must have taken effect.
+================= ==============================================================
+
+Every reset in the bench has the specification's minimum length (16 ``clk``
+cycles for ``rst_n``, 4 ``reg_clk`` cycles for ``reg_rst_n``) except the one
+long ``rst_n``, and every run starts with both at that length.
+
+Two sections of the ``limits`` run depend on the design's own speed, so they
+are checked loosely. Each delivered packet must be a data packet that was
+sent, received or rebuilt, in release order with no repeat, and its gap flag
+must be set exactly when packets were skipped before it. After the section
+settles, the last blocks must have arrived in full, some arrivals must have
+been dropped, and the counters must agree with what the ports showed (blocks
+retired from STATUS, released, lost, rebuilt, requests, CRC and framing
+errors, and good plus dropped). A reset then restarts the exact model.
+
+Review cases
+------------
+
+==== =================================================== ======================
+row  case                                                run
+==== =================================================== ======================
+R1   three and four lost data packets, byte for byte     ``losses``,
+                                                         ``workload``,
+                                                         ``recovery``
+R2   no-loss latency of every packet of a loss-free      ``recovery``, and the
+     stream at most 18 cycles                            figure of ``workload``
+R3   the sustained limit with nothing dropped, and far   ``recovery``,
+     beyond it with drops counted and blocks recovered   ``limits``
+     or asked for
+R4   ``eg_ready`` held low and random, no loss or        ``backpressure``,
+     duplicate                                           ``window``
+R5   recovery write-backs against ingress writes         ``recovery``,
+                                                         ``workload``
+R10  packet 4's header names slot 5, packet 5 follows    ``errors``
+R11  resets at minimum length, and a random start        ``resets``, and the
+     state                                               gate-level runs
+R13  ``rr_ready`` held low across 140 blocks             ``backpressure``
+R14  ``rst_n`` in traffic at block 1995, reception       ``resets``
+     resumes at once
+R15  late retransmissions during recovery, then block    ``retransmit``
+     b+16 in the same slots delivered intact
+R16  damaged retransmissions for slots under recovery    ``retransmit``
+R17  outage beyond the window, gap flagged, reception    ``window``,
+     resumes, also with traffic back at line rate        ``limits``
+R18  credits returning after an idle period with         ``backpressure``
+     ``eg_ready`` low, then full rate with every latency
+     checked
+R19  packet 2's index names slot 3, packet 3 follows     ``errors``
+     back to back
+==== =================================================== ======================
+
+Figures
+-------
+
+The ``workload`` run prints ``FIGURE throughput_gbps``: 768 bits times the
+ingress beats of the blocks whose twelve data packets all reached ``eg_*``
+intact and in order, over the time from the first ingress beat to the last at
+the run's ``+period_ns``. It also prints ``FIGURE no_loss_latency_cycles``:
+the largest latency from first ingress beat to first egress beat over packets
+that arrived while no earlier packet awaited release. The bench counts a packet
+when, at its first beat, every earlier data packet has been released and all
+released packets not yet seen on ``eg_*`` count as well. A packet queued
+behind a recovery, a retransmission or a backlog of credits is not counted.
+
+Not covered
+-----------
+
+* Scan. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+* A random start state is exercised by the gate-level runs of sign-off, not
+  in the RTL runs.
+* The lockstep error cannot be provoked from the ports, so STATUS bit 1 is
+  only checked to stay clear.
+* Request queue overflow. ``rr_ready`` held low across 70 requests reaches it
+  only if the design keeps requests of retired blocks in the queue, which the
+  ports do not show, and only the sum of sent and discarded requests is
+  checked.
+* Combinations of framing faults in one beat (for example ``rx_sop`` and
+  ``rx_eop`` on beat 2 of a packet in progress), and unaligned register
+  addresses.
+* Whether ``eg_valid`` and ``rr_valid`` hold their data until accepted. The
+  specification does not state it, so only transfers are checked.
+* Counter wrap at 2^32, and the partition interfaces, which the unit benches
+  of the slice and control cover.
