@@ -120,11 +120,13 @@ Runs
 run               scenarios
 ================= ==============================================================
 ``workload``      300 blocks at one beat per cycle with ``eg_ready`` and
-                  ``rr_ready`` high. The first 16 blocks lose only parity
-                  packets, and then 8 lossy and 4 clean blocks repeat. A lossy
-                  block loses one or two data packets and up to two parity
-                  packets, or three or four data packets in 15% of blocks.
-                  Prints both figures.
+                  ``rr_ready`` high. The first 16 and the last 40 blocks lose
+                  only parity packets, and in between 6 lossy and 6 clean
+                  blocks repeat. A lossy block loses one or two data packets
+                  and up to two parity packets, or three or four data packets
+                  in 10% of blocks, which is about 0.55 passes per block, under
+                  the specification's sustained limit for any draw. Prints both
+                  figures.
 ``idle``          Two blocks after reset, then 6,000 cycles of idles with the
                   link up. Prints ``idle_start_ns`` and ``idle_end_ns`` for the
                   power window.

@@ -279,9 +279,13 @@ package wfec_gen_pkg;
     function void send_block(bit [11:0] block, bit [15:0] lost, int kind);
       gen.make_block(block);
       for (int i = 0; i < 16; i++) begin
+        bit damage;
+        damage = (kind == LOSS_CRC);
+        if (lost[i] && kind == LOSS_MIX)
+          damage = rng.chance(50);
         if (!lost[i])
           send_packet(gen.packet(block, i));
-        else if (kind == LOSS_CRC || (kind == LOSS_MIX && rng.chance(50)))
+        else if (damage)
           send_packet(gen.damaged(block, i));
       end
     endfunction

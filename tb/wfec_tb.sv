@@ -1640,11 +1640,15 @@ module wfec_tb;
       bit [15:0] mask;
       int        phase;
       bit [11:0] block;
+      // Six lossy blocks in twelve, at about 0.55 passes per block, leave
+      // room under the sustained recovery limit for any draw. The last 40
+      // blocks lose only parity packets, so that the backlog clears and the
+      // latency is counted again after recoveries.
       block = first + 12'(i);
-      phase = i % 12;
-      if (i < 16 || phase >= 8)
+      phase = (i + 12 - 16) % 12;
+      if (i < 16 || i >= blocks - 40 || phase >= 6)
         mask = stim.random_loss(0, 1, 0, 2);
-      else if (stim.rng.chance(15))
+      else if (stim.rng.chance(10))
         mask = stim.random_loss(3, 2, 0, 1);
       else
         mask = stim.random_loss(1, 2, 0, 3);
