@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each row is
+a fault that a case showed, with the fix that went into the plan and the test
+or run that covers it. Rows R15 to R19 came from a second reading of the
+hazards. Bench runs are those of the Test plan, and the message and control
+pipeline models are those of Protocol models. An architecture change gets the
+same review before it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Two accumulators and data packets 0, 1 and 2 lost. A first pass that
+       inverts only the 2 by 2 matrix of its own two packets leaves packet 2
+       in both parity sums, so a column holding 68, 32 and 130 comes back as
+       133 and 85, and the second pass then reads wrong survivors.
+     - The full e by e matrix C[K][L] (all lost data, the e lowest good
+       parity rows) is inverted once per block. Every pass uses its own rows
+       of the inverse and streams the same twelve survivors.
+     - Bench runs ``losses``, ``workload`` and ``recovery``, byte for byte
+       with 3 and 4 lost data packets. Other ``ACCUMULATORS`` values:
+       planned.
+   * - R2
+     - serious
+     - The no-loss latency taken over loss-free blocks of a lossy run counts
+       blocks that wait about 96 cycles behind a recovery, so the 18-cycle
+       target could never be met.
+     - The figure counts only packets that arrive while no earlier packet
+       awaits release.
+     - ``FIGURE no_loss_latency_cycles`` of ``workload``, and ``recovery``,
+       which holds every packet of 12 loss-free blocks to 18 cycles.
+   * - R3
+     - serious
+     - A limit stated as 2.67 lost packets per block admits a pattern
+       alternating one and three lost data packets. It needs three 48-cycle
+       passes every 128 cycles, and the backlog overruns the window after
+       about 110 blocks.
+     - The recovery limit is stated in passes per block with the time
+       between passes, and the workload's losses are chosen by passes.
+     - ``recovery`` at the sustained limit with nothing dropped, and
+       ``limits`` far beyond it with drops counted and blocks recovered or
+       asked for.
+   * - R4
+     - serious
+     - The 10,000 cells planned for the top cannot hold an egress buffer of 8
+       to 10 beats, about 3,000 boundary flops and a 768-bit CRC (about 9,000
+       flops and 6,000 to 8,000 XOR gates by hand count).
+     - The egress buffer sits in the top's south-east corner beside a
+       registered ``eg_ready``, deep enough for the credit loop. Planned
+       sizes are corrected from the first synthesis.
+     - First-synthesis cell counts per level in the runs table.
+       ``backpressure`` and ``window`` with ``eg_ready`` random and held
+       low, with no loss or duplicate.
+   * - R5
+     - minor
+     - Ingress always wins the bank port, so a write-back is delayed by an
+       amount that control cannot see, and a rebuilt packet could be released
+       before it is written.
+     - Slices report every completed command on ``done_*``. Control releases
+       a rebuilt packet only after its write-back has completed and flags a
+       lockstep mismatch.
+     - ``recovery`` (two-pass recoveries against ingress and releases) and
+       ``workload``. The message model releases only after completion.
+   * - R6
+     - serious
+     - About 850 horizontal nets (ingress quarters of slices 2 and 3, egress
+       quarters of slices 0 and 1, control's commands) cross a 24 um band at
+       the die's center, against 656 tracks on M4 and M6.
+     - Control routes on M1 to M5 and leaves M6 over it to the top. The band
+       is a plain channel of at most 12 um, with a 36 um logic band as the
+       fallback.
+     - Top global route without overflow, and the channel-width check.
+   * - R7
+     - serious
+     - A control partition 43 um tall cannot hold the 42 um descriptor SRAM
+       with its halo and ring, and the macro would cover the port edge.
+     - Control is about 100 um by 50 um, with the SRAM inside and clear of
+       the edges that carry ports.
+     - Control floorplan, ``signoff run --early`` of ``wfec_ctrl`` and the
+       floorplan check.
+   * - R8
+     - minor
+     - Partition budgets of 30% on each side and 70% for the top add up to
+       130% on a control-to-slice path such as the one-cycle grant.
+     - Each partition keeps 20% on its side and the top gets 60%, with the
+       clock arrivals at the two ends within 50 ps.
+     - Flat timing of the grant and coefficient paths.
+   * - R9
+     - minor
+     - Hand estimates of 0.13 to 0.20 um2 a cell leave the slice area
+       uncertain by a third, and SRAM pins cannot run south on M6, which is
+       horizontal.
+     - The die is resized from the first placement. Pins run south on M5
+       over the SRAMs and on M3 and M5 in the channels.
+     - Utilization check after the first placement.
+   * - R10
+     - serious
+     - Packet 4's header is damaged to index 5 and writes slot {b,5}. Packet
+       5's write is suppressed because that slot's CRC is pending, yet its
+       good CRC marks the slot good, so packet 4's payload is delivered as
+       packet 5 and used in recovery.
+     - A packet whose write did not happen never sets its good bit and is
+       reported as not written (R19 then removes the pending-CRC rule).
+     - ``errors`` with exactly this sequence. The message model, where a
+       damaged header names the next slot of its block.
+   * - R11
+     - serious
+     - From a random start state, a slice whose root gate starts closed sees
+       no clock edge during reset, so its synchronous reset never acts. The
+       slices leave lockstep and the four-state simulation shows X on
+       ``eg_valid``. With a two-flop synchronizer, beats are also still
+       accepted two cycles after ``rst_n`` falls.
+     - The synchronized reset holds every clock gate open. Reset lengths and
+       port behaviour are specified from the pin, with the synchronizer's
+       delay.
+     - Gate-level runs from a random start, the four-state reset simulation,
+       and ``resets`` at the minimum lengths.
+   * - R12
+     - serious
+     - ``scan_en`` held constant in both ``func`` and ``shift`` leaves the
+       enable untimed, which sign-off's constrained check fails.
+     - In ``shift`` only ``test_mode`` is held at 1. ``scan_en`` is timed
+       with a 10 ns budget and gets a buffer tree, and partition views leave
+       it free.
+     - ``signoff run`` in ``shift`` at every level.
+   * - R13
+     - serious
+     - Block b+16 reuses b's slots 960 cycles after b ends. With ``rr_ready``
+       held low and a second timer expiry later than about 930 cycles, every
+       lossy block spoils the next one in its slots, and the request queue
+       fills with requests for retired blocks.
+     - The timers are clamped so that the second expiry falls inside the
+       window whatever ``rr_ready`` does, and a queued request is dropped
+       when its block has retired.
+     - ``backpressure`` with ``rr_ready`` low across 140 blocks. The message
+       model, where timers run whatever the transmitter does.
+   * - R14
+     - minor
+     - After ``rst_n`` alone at block 2000, a base of 0 drops every arrival
+       until block numbers wrap, about 126 us. A stuck block could also take
+       packets of block n+4096.
+     - The first good arrival after reset sets the base, and a given-up
+       block accepts nothing.
+     - ``resets`` at block 1995. The message model starts without a base.
+   * - R15
+     - serious
+     - A block retires while its recovery is still running, and the late
+       write-back lands in the slot of block b+16.
+     - A block retires only when every command issued for it has completed.
+       Good arrivals for its lost packets are dropped once recovery has
+       started, because their slots are reserved.
+     - ``retransmit`` (late resends during recovery, then block b+16 in the
+       same slots). Both models check that no block retires with a command
+       outstanding.
+   * - R16
+     - serious
+     - A damaged retransmitted packet overwrites a rebuilt packet before its
+       slot is protected.
+     - The slots of a recovery are reserved when it starts, 48 cycles or
+       more before its write-back. A packet whose write decision came earlier
+       has finished writing by then.
+     - ``retransmit`` (damaged resends for slots under recovery). Both models
+       check that no write-back starts before its reservation.
+   * - R17
+     - serious
+     - After a link outage longer than the window, the base never advances
+       and all further traffic is dropped.
+     - A good packet ahead of the window ends every block of the window.
+       Blocks with no arrival are abandoned, so the base walks on, traffic is
+       accepted and the gap is flagged.
+     - ``window`` and ``limits``. The message model (counterexamples 1 and
+       3).
+   * - R18
+     - serious
+     - Egress credits are lost while control's root clock gate is closed.
+     - Control's gate stays open while the egress buffer holds a beat or a
+       credit is on its way, and opens ahead of a register access.
+     - ``backpressure`` (credits returning after an idle period with
+       ``eg_ready`` low). The message model's clock gate check.
+   * - R19
+     - serious
+     - One damaged header also discards the next good packet: its write is
+       refused while the damaged packet's CRC is pending.
+     - The write decision for a packet is taken after the previous packet's
+       CRC result, so no write waits on a pending CRC.
+     - ``errors`` (packet 2's index names slot 3, packet 3 follows back to
+       back). The message model.
