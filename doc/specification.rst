@@ -102,7 +102,12 @@ The block is inside the window for ``d < 16``, ahead of it for ``16 <= d <
 2048`` and behind it otherwise. Until the first good arrival after reset there
 is no base, and every arrival counts as inside. That first accepted arrival
 sets the base to its own block, so a reset in mid-traffic resumes at whatever
-block number the link has reached.
+block number the link has reached. Control's base reaches the slot map within
+four cycles of that first good report, before any timer of the block can
+expire. A good report outside control's window in that time is answered with
+a clear, and one ahead of it is handled as an ahead arrival. The clear for any
+dropped arrival reaches the slot map before the top reports its next
+arrival.
 
 For example, with the base at 4090 the window holds 4090 to 4095 and 0 to 9.
 Block 12 is then ahead (``d`` = 18) and block 4000 is behind (``d`` = 4006).
@@ -164,9 +169,14 @@ bitmap (16 bits), the rebuilt bitmap (12 bits), a timer, and flags for
 * Arrivals for a given-up or abandoned block, for a packet already good, for a
   packet of a block under recovery whose slot is reserved, or for a block
   outside control's window are dropped. A dropped arrival that the top
-  reported good is answered with a clear of its slot, except when the slot is
-  already good or reserved. A clear would then drop the protection that the
-  slot still needs, and the data written is the packet's own.
+  reported good is answered with a clear of its slot when its block is
+  outside control's window, given up or abandoned. An arrival dropped because
+  its slot is already good or reserved by a recovery gets no clear, because
+  the clear would also remove the protection that the slot still needs.
+* Control judges an ahead report against its own base. When control also
+  finds it ahead, every block of the window ends and blocks that are not live
+  are abandoned. A report that falls inside control's window ends nothing and
+  is counted as dropped.
 
 ``END_TIMEOUT`` and ``RETX_TIMEOUT`` are registers. The written 32-bit value is
 taken as an unsigned number and clamped to 16..255 and 16..640 cycles, so a
@@ -634,8 +644,9 @@ The top turns each register port access into one ``cfg_valid`` pulse with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. Control answers every access,
 read or write, with one ``sts_valid`` pulse and ``sts_rdata`` (zero for a
 write) within eight cycles. ``sts_active`` is high while control has any work
-(a live block, a queued request, a recovery, an outstanding command or credit,
-or an access), and at least one cycle before any ``cmd_valid``.
+(a live block, a block of the window that has ended and is not retired, a
+queued request, a recovery, an outstanding command or credit, or an access),
+and at least one cycle before any ``cmd_valid``.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
@@ -1212,4 +1223,35 @@ are rows of that table.
 Protocol models
 ---------------
 
-The protocol models and their results are described in the models' own notes.
+Two Murphi models check the ordering and replay rules, and ``make model`` runs
+both (outside CI). Their results, counterexamples and the decisions taken from
+them are described in the models' own notes.
+
+The message model scales the design to a window of 2 blocks of 3 packets (2
+data, 1 parity), block numbers modulo 6, one accumulator, 2 outstanding
+commands, one egress credit and a request queue of one entry. It leaves out
+timer values, the register port, both resets, framing errors (control sees
+them as CRC errors), three of the four slices, damaged headers other than
+those naming their own slot, the next slot or the same slot of the block
+before, retransmission losses other than the loss of the rest of a request,
+outages and stalled requests that span half the block-number range, and more
+than one recovery pass per block. It assumes that a slot map update acts
+before the top's next-but-one write decision or report, that a write-back
+starts only after its reservation has acted, that the end timer expires only
+after the link has passed its block, and that control's own steps come before
+the link, the top, the slice or a timer moves on. It covers every reachable
+state (22.8 million, 166 s).
+
+The control pipeline model follows the control RTL cycle by cycle with 2 table
+entries of 3 packets, 2 outstanding commands and one credit, to 20 cycles from
+reset (7.5 million states, 158 s). It leaves out the register block and
+counters, the lockstep check, the request queue memory, the timer counters,
+the solver's arithmetic and the coefficient wait.
+
+The models found four faults in the rules as first written: control's clock
+gate could close with abandoned blocks still to retire, a clear for a dropped
+good arrival could wipe a recovery's reservation, an ahead report judged
+against the top's lagging base could abandon a block still arriving, and the
+rules did not say what control does with a second good report before the top
+knows the base. The rules above carry the fixes, and each case is a directed
+testbench case.
