@@ -1253,5 +1253,6 @@ gate could close with abandoned blocks still to retire, a clear for a dropped
 good arrival could wipe a recovery's reservation, an ahead report judged
 against the top's lagging base could abandon a block still arriving, and the
 rules did not say what control does with a second good report before the top
-knows the base. The rules above carry the fixes, and each case is a directed
-testbench case.
+knows the base. The rules above carry the fixes. The models' notes describe
+each case as a directed testbench case; the outage and credit cases run in the
+testbench (R17, R18), and the others are listed in the test plan.
