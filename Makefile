@@ -18,7 +18,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # Unit benches of the partitions' own units
-UNIT_BENCHES := solver slice ctrl top
+UNIT_BENCHES := solver slice ctrl release top
 
 unit:
 	@for bench in $(UNIT_BENCHES); do \

@@ -1,11 +1,12 @@
 `include "wfec_defs.vh"
 
 // Release sequencer, command port and descriptor store. The sequencer walks
-// the data packets of the window in order and releases each one that is good
-// or rebuilt, reading its descriptor two cycles ahead of the command. An
-// accepted arrival that is the next packet in sequence skips that read and is
-// released from the decide stage with its own header. Recovery commands take
-// the port when no release needs it.
+// the data packets of the window in order and reads the descriptor of each
+// one that is good or rebuilt before it has the credits to release it, so
+// that a backlog leaves at the slices' stream rate. An accepted arrival that
+// is the next packet in sequence, with no read in progress, skips that read
+// and is released from the decide stage with its own header. Recovery
+// commands take the port when no release needs it.
 module wfec_ctrl_release (
   input  wire                   clk,
   input  wire                   rst_n,
@@ -200,37 +201,60 @@ module wfec_ctrl_release (
   assign rebuilt_block = {base[11:4] + {7'd0, (rebuilt_entry < base[3:0])}, rebuilt_entry};
   assign marks_idle    = (rebuilt_left == 12'd0);
 
+  // Descriptor store ports
+  reg         store_enable;
+  reg         store_write;
+  reg  [7:0]  store_address;
+  reg  [32:0] store_data;
+  wire [33:0] store_read;
+
   // Sequencer decisions
   // The descriptor port goes to a possible arrival write first, so a
-  // descriptor read always follows every write before it. No other command
-  // is issued while a fetched release is on its way to the port, so commands
-  // leave in the order in which they were counted and released packets keep
-  // their sequence.
-  reg        fetch_wait;
-  reg        fetch_ready;
-  wire       fetch_busy;
-  reg [7:0]  fetch_slot [0:1];
-  reg        fetch_gap [0:1];
-  wire       skip;
-  wire       fetch;
-  wire       fast_match;
-  wire       fast_possible;
-  wire       fast;
-  wire       advance;
+  // descriptor read always follows every write before it. One descriptor at
+  // a time is read ahead of credits and held until they allow its release,
+  // and the next read starts in the cycle it leaves. The decide stage may
+  // release only while no descriptor is read or held, so released packets
+  // keep their sequence.
+  reg         fetch_wait;
+  reg         fetch_ready;
+  reg  [7:0]  fetch_slot [0:1];
+  reg         fetch_gap [0:1];
+  reg         held_valid;
+  reg  [7:0]  held_slot;
+  reg  [32:0] held_descriptor;
+  reg         held_gap;
+  wire        fetch_busy;
+  wire        head_valid;
+  wire [7:0]  head_slot;
+  wire [32:0] head_descriptor;
+  wire        head_gap;
+  wire        send;
+  wire        skip;
+  wire        fetch;
+  wire        fast_match;
+  wire        fast_possible;
+  wire        fast;
+  wire        advance;
 
-  assign fetch_busy    = fetch_wait || fetch_ready;
+  assign fetch_busy      = fetch_wait || fetch_ready || held_valid;
+  assign head_valid      = fetch_ready || held_valid;
+  assign head_slot       = held_valid ? held_slot : fetch_slot[1];
+  assign head_descriptor = held_valid ? held_descriptor : store_read[32:0];
+  assign head_gap        = held_valid ? held_gap : fetch_gap[1];
+  assign send            = head_valid && affordable;
+
   assign skip          = candidate && !candidate_ready && candidate_dead;
-  assign fetch         = candidate && candidate_ready && affordable && !decide_good && marks_idle;
+  assign fetch         = candidate && candidate_ready && (!fetch_busy || send) && !decide_good && marks_idle;
   assign fast_match    = base_valid ? (decide_header[15:0] == {release_index, release_block}) :
                                       (decide_header[15:12] == 4'd0);
   assign fast_possible = decide_good && fast_match;
   assign fast          = fast_possible && decide_accept && affordable && !fetch_busy;
   assign advance       = fast || fetch || skip;
-  assign spend         = fast || fetch;
+  assign spend         = fast || send;
 
-  assign recover_taken = recover_valid && !fast_possible && !fetch_busy && !fetch && room;
-  assign issue         = fast || fetch || recover_taken;
-  assign issue_entry   = fast ? decide_header[3:0] : fetch ? release_entry : recover_slot[7:4];
+  assign recover_taken = recover_valid && !fast_possible && !send && room;
+  assign issue         = fast || send || recover_taken;
+  assign issue_entry   = fast ? decide_header[3:0] : send ? head_slot[7:4] : recover_slot[7:4];
 
   always @(posedge clk) begin
     if (base_set) begin
@@ -251,7 +275,7 @@ module wfec_ctrl_release (
       gap_pending <= 1'b0;
     else if (skip)
       gap_pending <= 1'b1;
-    else if (spend)
+    else if (fast || fetch)
       gap_pending <= 1'b0;
   end
 
@@ -272,16 +296,33 @@ module wfec_ctrl_release (
     fetch_gap[1]  <= fetch_gap[0];
   end
 
-  assign base_released = (release_block != base) && !base_pending;
+  // Held descriptor
+  always @(posedge clk) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else
+      held_valid <= head_valid && !send;
+  end
+
+  always @(posedge clk) begin
+    if (fetch_ready) begin
+      held_slot       <= fetch_slot[1];
+      held_descriptor <= store_read[32:0];
+      held_gap        <= fetch_gap[1];
+    end
+  end
+
+  // Base block passed, with no read or command of it left
+  wire base_staged;
+
+  assign base_staged = (fetch_wait && (fetch_slot[0][7:4] == base[3:0])) ||
+                       (fetch_ready && (fetch_slot[1][7:4] == base[3:0])) ||
+                       (held_valid && (held_slot[7:4] == base[3:0]));
+
+  assign base_released = (release_block != base) && !base_pending && !base_staged;
 
   // Descriptor store
   // Bit 32 is the rebuilt flag, and bit 33 is not used.
-  reg         store_enable;
-  reg         store_write;
-  reg  [7:0]  store_address;
-  reg  [32:0] store_data;
-  wire [33:0] store_read;
-
   always @(posedge clk) begin
     if (!rst_n)
       store_enable <= 1'b0;
@@ -332,8 +373,8 @@ module wfec_ctrl_release (
       cmd_valid <= 1'b0;
       rel_valid <= 1'b0;
     end else begin
-      cmd_valid <= fast || fetch_ready || recover_taken;
-      rel_valid <= fast || fetch_ready;
+      cmd_valid <= fast || send || recover_taken;
+      rel_valid <= fast || send;
     end
   end
 
@@ -343,11 +384,11 @@ module wfec_ctrl_release (
       cmd_slot   <= {decide_header[3:0], decide_header[15:12]};
       rel_header <= decide_header;
       rel_status <= {gap_pending, 1'b0};
-    end else if (fetch_ready) begin
+    end else if (send) begin
       cmd_op     <= `WFEC_OP_RELEASE;
-      cmd_slot   <= fetch_slot[1];
-      rel_header <= store_read[31:0];
-      rel_status <= {fetch_gap[1], store_read[32]};
+      cmd_slot   <= head_slot;
+      rel_header <= head_descriptor[31:0];
+      rel_status <= {head_gap, head_descriptor[32]};
     end else if (recover_taken) begin
       cmd_op    <= recover_op;
       cmd_slot  <= recover_slot;
@@ -359,7 +400,7 @@ module wfec_ctrl_release (
 
   assign event_released = spend;
   assign event_lost     = skip;
-  assign busy           = (pending_count != 3'd0) || (credits != 4'd12) || fetch_wait || fetch_ready ||
+  assign busy           = (pending_count != 3'd0) || (credits != 4'd12) || fetch_busy ||
                           !marks_idle || cmd_valid;
 
 endmodule
