@@ -204,7 +204,6 @@ module wfec_ctrl (
     .abandoned    (abandoned),
     .base_entry   (base[3:0]),
     .marks_idle   (table_marks_idle && release_marks_idle),
-    .written      (mark_valid),
     .reserve_taken(reserve_taken),
     .cmd_taken    (recover_taken),
     .start        (recover_start),

@@ -1,11 +1,11 @@
 `include "wfec_defs.vh"
 
-// Recovery scheduler. It takes the oldest block that has twelve good packets
-// and misses data, lists its lost data indices L and the lowest good parity
-// rows K one pair per cycle, reserves the lost slots and has the solver
-// invert C[K][L]. Each pass then streams the twelve survivors with their
-// coefficients and writes back its share of L, and the scheduler waits for
-// every write-back to complete before it takes the next block.
+// Recovery scheduler in two stages. The preparing stage takes the oldest
+// block that has twelve good packets and misses data, lists its lost data
+// indices L and lowest good parity rows K one pair per cycle, reserves the
+// lost slots and has the solver invert C[K][L]. The feeding stage holds its
+// own copy of a prepared block and streams each pass's twelve survivors and
+// write-backs, so the next block is prepared while the current one is fed.
 module wfec_ctrl_recover (
   input  wire                   clk,
   input  wire                   rst_n,
@@ -17,7 +17,6 @@ module wfec_ctrl_recover (
   input  wire [15:0]            abandoned,
   input  wire [3:0]             base_entry,
   input  wire                   marks_idle,
-  input  wire                   written,
   input  wire                   reserve_taken,
   input  wire                   cmd_taken,
 
@@ -39,9 +38,11 @@ module wfec_ctrl_recover (
   localparam LOAD  = 3'd1;
   localparam SORT  = 3'd2;
   localparam SOLVE = 3'd3;
-  localparam FEED  = 3'd4;
-  localparam WRITE = 3'd5;
-  localparam DRAIN = 3'd6;
+  localparam READY = 3'd4;
+
+  localparam FEED_IDLE  = 2'd0;
+  localparam FEED_SEND  = 2'd1;
+  localparam FEED_WRITE = 2'd2;
 
   localparam [2:0] ACC      = `WFEC_ACC;
   localparam [2:0] LAST_ACC = `WFEC_ACC - 1;
@@ -58,6 +59,7 @@ module wfec_ctrl_recover (
   endfunction
 
   reg [2:0] state;
+  reg [1:0] feed_state;
 
   // Eligible blocks, oldest from the base first
   reg  [15:0] eligible;
@@ -135,10 +137,13 @@ module wfec_ctrl_recover (
   assign reserve_mask = {4'd0, ~kept};
 
   // Inverse
-  reg     solver_start;
-  reg     solved;
-  wire    solver_done;
+  reg          solver_start;
+  reg          solved;
+  wire         solver_done;
   wire [127:0] inverse;
+  wire         solve_end;
+
+  assign solve_end = (state == SOLVE) && (solved || solver_done) && !reserve_valid;
 
   wfec_ctrl_solver u_solver (
     .clk    (clk),
@@ -151,39 +156,13 @@ module wfec_ctrl_recover (
     .inverse(inverse)
   );
 
-  // Pass state
-  // A survivor's coefficients are ready two cycles after it is presented,
-  // and the inputs stay put until its command is taken.
-  reg  [15:0] feed_left;
-  reg  [3:0]  feed_packet;
-  reg         feed_first;
-  reg  [1:0]  feed_wait;
-  reg  [1:0]  first_row;
-  reg  [2:0]  write_acc;
-  reg  [2:0]  written_count;
-  wire [15:0] survivors;
-  wire [2:0]  write_row;
-  wire [2:0]  next_first_row;
-  wire        last_feed;
-  wire        last_write;
-  wire        solve_end;
+  // Hand-over
+  // A prepared block moves to the feeding stage once that stage is idle.
+  // The solver keeps its matrix until then and may start on the next block
+  // right after, because the feeding stage reads only its own copy.
+  wire hand_over;
 
-  assign survivors      = {parity_used, kept};
-  assign write_row      = {1'b0, first_row} + write_acc;
-  assign next_first_row = {1'b0, first_row} + ACC;
-  assign last_feed      = (feed_left == 16'd0);
-  assign last_write     = (write_acc == LAST_ACC) || (write_row + 3'd1 == count);
-  assign solve_end      = (state == SOLVE) && (solved || solver_done) && !reserve_valid;
-
-  wfec_ctrl_coef u_coef (
-    .clk      (clk),
-    .inverse  (inverse),
-    .count    (count),
-    .rows     (rows),
-    .first_row(first_row),
-    .packet   (feed_packet),
-    .coef     (cmd_coef)
-  );
+  assign hand_over = (state == READY) && (feed_state == FEED_IDLE);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -219,15 +198,9 @@ module wfec_ctrl_recover (
           end
         SOLVE:
           if (solve_end)
-            state <= FEED;
-        FEED:
-          if (cmd_taken && last_feed)
-            state <= WRITE;
-        WRITE:
-          if (cmd_taken && last_write)
-            state <= (next_first_row < count) ? FEED : DRAIN;
-        DRAIN:
-          if (written_count == count)
+            state <= READY;
+        READY:
+          if (hand_over)
             state <= IDLE;
         default:
           state <= IDLE;
@@ -235,13 +208,91 @@ module wfec_ctrl_recover (
     end
   end
 
+  // Feeding stage copy of the block
+  reg  [3:0]   feed_entry;
+  reg  [2:0]   feed_count;
+  reg  [15:0]  feed_lost;
+  reg  [7:0]   feed_rows;
+  reg  [15:0]  feed_survivors;
+  reg  [127:0] feed_inverse;
+  wire [15:0]  survivors;
+
+  assign survivors = {parity_used, kept};
+
   always @(posedge clk) begin
-    if (solve_end || (state == WRITE && cmd_taken && last_write)) begin
+    if (hand_over) begin
+      feed_entry     <= entry;
+      feed_count     <= count;
+      feed_lost      <= lost;
+      feed_rows      <= rows;
+      feed_survivors <= survivors;
+      feed_inverse   <= inverse;
+    end
+  end
+
+  // Pass state
+  // A survivor's coefficients are ready two cycles after it is presented,
+  // and the inputs stay put until its command is taken.
+  reg  [15:0] feed_left;
+  reg  [3:0]  feed_packet;
+  reg         feed_first;
+  reg  [1:0]  feed_wait;
+  reg  [1:0]  first_row;
+  reg  [2:0]  write_acc;
+  wire [2:0]  write_row;
+  wire [2:0]  next_first_row;
+  wire        last_feed;
+  wire        last_write;
+  wire        pass_end;
+
+  assign write_row      = {1'b0, first_row} + write_acc;
+  assign next_first_row = {1'b0, first_row} + ACC;
+  assign last_feed      = (feed_left == 16'd0);
+  assign last_write     = (write_acc == LAST_ACC) || (write_row + 3'd1 == feed_count);
+  assign pass_end       = (feed_state == FEED_WRITE) && cmd_taken && last_write;
+
+  wfec_ctrl_coef u_coef (
+    .clk      (clk),
+    .inverse  (feed_inverse),
+    .count    (feed_count),
+    .rows     (feed_rows),
+    .first_row(first_row),
+    .packet   (feed_packet),
+    .coef     (cmd_coef)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      feed_state <= FEED_IDLE;
+    end else begin
+      case (feed_state)
+        FEED_IDLE:
+          if (hand_over)
+            feed_state <= FEED_SEND;
+        FEED_SEND:
+          if (cmd_taken && last_feed)
+            feed_state <= FEED_WRITE;
+        FEED_WRITE:
+          if (pass_end)
+            feed_state <= (next_first_row < feed_count) ? FEED_SEND : FEED_IDLE;
+        default:
+          feed_state <= FEED_IDLE;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hand_over) begin
       feed_left   <= survivors & (survivors - 16'd1);
       feed_packet <= lowest(survivors);
       feed_first  <= 1'b1;
       feed_wait   <= 2'd2;
-    end else if ((state == FEED) && cmd_taken) begin
+    end else if (pass_end) begin
+      feed_left   <= feed_survivors & (feed_survivors - 16'd1);
+      feed_packet <= lowest(feed_survivors);
+      feed_first  <= 1'b1;
+      feed_wait   <= 2'd2;
+    end else if ((feed_state == FEED_SEND) && cmd_taken) begin
       feed_left   <= feed_left & (feed_left - 16'd1);
       feed_packet <= lowest(feed_left);
       feed_first  <= 1'b0;
@@ -250,31 +301,26 @@ module wfec_ctrl_recover (
       feed_wait <= feed_wait - 2'd1;
     end
 
-    if (solve_end)
+    if (hand_over)
       first_row <= 2'd0;
-    else if ((state == WRITE) && cmd_taken && last_write)
+    else if (pass_end)
       first_row <= next_first_row[1:0];
 
-    if ((state == FEED) && cmd_taken)
+    if ((feed_state == FEED_SEND) && cmd_taken)
       write_acc <= 3'd0;
-    else if ((state == WRITE) && cmd_taken)
+    else if ((feed_state == FEED_WRITE) && cmd_taken)
       write_acc <= write_acc + 3'd1;
-
-    if (state == LOAD)
-      written_count <= 3'd0;
-    else if (written)
-      written_count <= written_count + 3'd1;
   end
 
   // Command to the port
   wire [3:0] write_packet;
 
-  assign write_packet = lost[4*write_row[1:0] +: 4];
-  assign cmd_valid    = ((state == FEED) && (feed_wait == 2'd0)) || (state == WRITE);
-  assign cmd_op       = (state == FEED) ? `WFEC_OP_ACCUM : `WFEC_OP_WRBACK;
-  assign cmd_slot     = {entry, (state == FEED) ? feed_packet : write_packet};
+  assign write_packet = feed_lost[4*write_row[1:0] +: 4];
+  assign cmd_valid    = ((feed_state == FEED_SEND) && (feed_wait == 2'd0)) || (feed_state == FEED_WRITE);
+  assign cmd_op       = (feed_state == FEED_SEND) ? `WFEC_OP_ACCUM : `WFEC_OP_WRBACK;
+  assign cmd_slot     = {feed_entry, (feed_state == FEED_SEND) ? feed_packet : write_packet};
   assign cmd_first    = feed_first;
   assign cmd_acc      = write_acc[`WFEC_ACC_W-1:0];
-  assign busy         = (state != IDLE);
+  assign busy         = (state != IDLE) || (feed_state != FEED_IDLE);
 
 endmodule
