@@ -452,17 +452,21 @@ unit                  job and pipeline
                       egress credits, and the release sequencer. An accepted
                       arrival that is next in sequence is released straight
                       from the decide stage. Any other release reads its
-                      descriptor two cycles ahead of its command. Releases
-                      take the command port first and recovery commands use it
-                      when no release needs it.
-``wfec_ctrl_recover`` Recovery scheduler. It takes the oldest eligible block,
-                      lists ``L`` and ``K`` one pair a cycle, reserves the
-                      lost slots, runs the solver, feeds each pass and its
-                      write-backs, and waits for every write-back to complete
-                      before it takes the next block. It presents one
-                      accumulate at most every three cycles, because a
-                      survivor's coefficients are ready two cycles after it is
-                      presented.
+                      descriptor ahead of its credits and holds it in one
+                      register until credits and a command slot allow, so a
+                      backlog drains at one release every four cycles.
+                      Releases take the command port first and recovery
+                      commands use it when no release needs it.
+``wfec_ctrl_recover`` Recovery scheduler in two stages. The preparing stage
+                      takes the oldest eligible block, lists ``L`` and ``K``
+                      one pair a cycle, reserves the lost slots and runs the
+                      solver. The feeding stage keeps its own copy of the
+                      prepared block and feeds each pass and its write-backs,
+                      so the next block is prepared meanwhile. A block's
+                      rebuilt packets are marked good only after its
+                      write-backs complete. It presents one accumulate at most
+                      every three cycles, because a survivor's coefficients
+                      are ready two cycles after it is presented.
 ``wfec_ctrl_solver``  Gauss-Jordan inversion in place through one row of four
                       multipliers. After the start cycle it loads ``e`` rows,
                       then spends one cycle inverting each pivot, one scaling
@@ -710,7 +714,7 @@ write-backs                       ``ACCUMULATORS`` (2) per pass
 total at ``p`` passes per block   28 + 14p
 ================================= =========================
 
-At the limit below (0.75 passes per block) that is 38.5 of 64 port cycles.
+At the limit below (one pass per block) that is 42 of 64 port cycles.
 Even with passes of 48 cycles back to back (1.33 per block) it would be 46.7.
 The port is not what limits recovery.
 
@@ -730,71 +734,62 @@ Counted from the start of a pass's first accumulate in the slice, with
 * The next pass's first accumulate can start in cycle 52. A pass therefore
   takes ``50 + ACCUMULATORS`` = 52 cycles at best.
 
-Control does not set this pace. It presents an accumulate at most every three
-cycles and keeps up to four commands outstanding, which covers the seven
-cycles from its issue to the completion it sees. The slice's four-cycle
-spacing governs.
+On its own, control does not set this pace. It presents an accumulate at most
+every three cycles and keeps up to four commands outstanding, which covers the
+cycles from its issue to the completion it sees, so the slice's four-cycle
+spacing governs a pass that runs with no releases.
 
 Recovery time per block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The scheduler takes one block at a time, and its fixed steps are not
-overlapped with the previous block's passes. From its start to the first
-accumulate in the slice it spends 2 cycles picking and loading the entry,
-``e + 1`` sorting ``L`` and ``K``, the solver's time plus one, 2 waiting for
-the coefficients and 2 on the command and slice input registers, which is
-``9 + 2e + e(e+1)`` cycles. After the last write-back starts, 6 more
-cycles pass until the next block can start (completion, mark and descriptor
-write).
+The scheduler has two stages. The preparing stage picks the oldest eligible
+block, lists ``L`` and ``K`` (``e + 1`` cycles), reserves the lost slots and
+runs the solver (``1 + e + e(e+1)`` cycles: 4, 9, 16 and 25 for ``e`` = 1 to
+4). The feeding stage holds its own copy of the prepared block (inverse, lists,
+survivors and entry) and issues the accumulates and write-backs of its passes.
+So the next block is prepared while the current block's passes run, and only
+the first recovery after an idle period waits ``9 + 2e + e(e+1)`` cycles
+(13, 19, 27 and 37) from its start to its first accumulate.
 
-=== ====== ====== ============ =========== ============= ==========
-e   passes solver to first     lower bound recovery test workload
-                  accumulate               mean          mean
-=== ====== ====== ============ =========== ============= ==========
-1   1      4      13           69          78            83
-2   1      9      19           76          85            91
-3   2      16     27           135                       160
-4   2      25     37           146         156           176
-=== ====== ====== ============ =========== ============= ==========
-
-The lower bound adds the start, 52 cycles for each pass but the last, 44 + 6
-cycles to the last pass's first write-back, its other write-backs, and the 6
-cycles to the next start. The means are the intervals between the starts of
-back-to-back recoveries in a traced run of the testbench (seed 1). The
-recovery test column is its one-pass scenario, forty blocks at line rate
-alternating one and two lost data packets, for ``e`` = 1 and 2, and its test
-beyond the limit, four lost data packets on every block, for ``e`` = 4. The
-workload column is its workload test. Releases and ingress writes share the
-slice's queue and bank A, and they stretch the twelve accumulates from 44 to
-about 52 cycles on average.
+The release sequencer reads a descriptor ahead of the credits that its release
+needs and holds one, so a backlog of releases drains at one release every four
+cycles, and releases no longer keep recovery off the command port while a
+descriptor is read. Releases and accumulates still share the slices' command
+queue and at most four outstanding commands: a release holds a slot for at
+least 8 cycles and an accumulate for at least 6, so with releases running the
+twelve accumulates of a pass stretch from 44 to about 56 cycles.
 
 Sustained limit
 ~~~~~~~~~~~~~~~
 
-With line-rate ingress and releases running, the scheduler spends about 85
-cycles per pass (84.5 over the whole traced workload), against 64 cycles per
-block. The sustained recovery limit is therefore 0.75 passes per block,
-averaged over the window, with a block of ``e`` lost data packets counting
+With line-rate ingress and releases running, a one-pass block costs about 64
+cycles of the scheduler, against 64 cycles per block at line rate. The
+sustained recovery limit is therefore about one pass per block, averaged over
+the window, with a block of ``e`` lost data packets counting
 ``ceil(e / ACCUMULATORS)`` passes. For example, one block in four with three
-lost data packets (two passes each) is 0.5 passes per block and stays inside
-the limit. Alternating one and two lost data packets on every block is one pass
-per block and does not.
+lost data packets (two passes each) is 0.5 passes per block and stays well
+inside the limit, and one lost data packet in every block sits at it.
+
+These figures were measured with 240 blocks at line rate, one lossy block
+after another (the run record Recovery limit in runs/ gives the table). With
+one lost data packet in every block the recovery lag stayed flat at 73 to 117
+cycles. With two lost data packets in every block it grew slowly, from 101 to
+247 cycles over 226 passes, so that pattern is just above the limit. The first
+design, which prepared each block only after the previous one had finished,
+cost 78 to 91 cycles per one-pass block (0.75 passes per block), and its lag
+grew to 1,167 cycles until ingress stalled.
 
 Above the limit each block adds its excess to a backlog of blocks waiting for
-recovery. In the traced one-pass scenario above, the backlog grew by about 17
-cycles a block and reached 664 cycles after forty blocks. Blocks wait in the
-buffer and release in order behind the block being recovered, so the window
-absorbs the backlog until block ``b+16`` arrives before block ``b`` has
-retired, after roughly 45 blocks at one pass per block. From then on, arrivals
-of blocks ahead of the window are reported ``AHEAD``, are not written, and
-count in ``DROPPED_PACKETS``. Each such arrival ends every block of the
-window, and blocks that are not yet live are abandoned. A block that lost
-packets this way recovers if twelve of its packets were accepted, and
-otherwise asks for them again or is given up. No packet is delivered wrong or
-out of order. The testbench's workload stays just inside the limit, with 208
-passes over 300 blocks (0.69 per block). In the traced run it kept the
-scheduler busy 97% of the time with a largest backlog of 444 cycles, and
-dropped nothing.
+recovery. Blocks wait in the buffer and release in order behind the block
+being recovered, so the window absorbs the backlog until block ``b+16``
+arrives before block ``b`` has retired. From then on, arrivals of blocks ahead
+of the window are reported ``AHEAD``, are not written, and count in
+``DROPPED_PACKETS``. Each such arrival ends every block of the window, and
+blocks that are not yet live are abandoned. A block that lost packets this way
+recovers if twelve of its packets were accepted, and otherwise asks for them
+again or is given up. No packet is delivered wrong or out of order. The
+testbench's workload (six lossy and six clean blocks, repeating) stays inside
+the limit and drops nothing.
 
 Clocks, resets and modes
 ------------------------
