@@ -11,7 +11,7 @@ We measured it with a variant of the top-level testbench that sends 240
 blocks at line rate, each with the same loss pattern, and prints the lag
 between a block's last packet and the start of its recovery (the variant was
 a scratch copy and is not kept). With one lost data packet in every block the
-lag grew without bound::
+lag grew without bound (one and two lost data packets, alternating)::
 
   SUSTAIN pass 100 block 600 start 8293 lag 1167
   SUSTAIN pattern onepass blocks 240 passes 226 recoveries 226 stalls 3062 dropped 0
@@ -35,13 +35,17 @@ slot allow, and recovery commands may use the port meanwhile.
 After
 -----
 
-=========================== ======================== ==========================
-pattern, 240 blocks          before (lag at pass 100)  after (lag at passes 10, 119, 229)
-=========================== ======================== ==========================
-one lost data packet         1,167 cycles, growing     98, 98, 83 cycles
-two lost data packets        growing                   101, 195, 247 cycles
-three and four, alternating  growing, 635 dropped      387, 562, 517 cycles
-=========================== ======================== ==========================
+=============================================== ============================= ==========================
+pattern (240 blocks at line rate)               before: lag (cycles)           after: lag at passes 10, 119, 229
+=============================================== ============================= ==========================
+one and two lost data packets, alternating      1,167 at pass 100, growing     98, 98, 83
+one lost data packet in every block             349 at pass 20, growing        89, 90, 82
+two lost data packets in every block            527 at pass 20, growing        101, 195, 247
+eight two-pass blocks, then one-pass blocks     561, 1,155, 1,178              387, 562, 517
+=============================================== ============================= ==========================
+
+Before the fix, the first pattern held ingress back for 3,062 cycles in all
+(the generator waits when the window is full); after it, for one cycle.
 
 A one-pass block now costs about 64 cycles, so the sustained limit is about
 one pass per block. Two lost data packets in every block are just above it.
