@@ -24,3 +24,17 @@ ctrl-final-1,wfec_ctrl,finish,0,0,4.6,0,0,1805,13091,"tree skew bound 15 ps; who
 slice-final-2,wfec_slice,finish,0,0,4.7,0,0,2350,15484,"delay cells free from the tree on, so the scan paths padded by the setup repair take 194 cells, not 488; whole sign-off OPEN: layout, timing and decks pass (setup +2.2 ps, hold +4.7 ps at FF); utilization 56.3%"
 slice-final-3,wfec_slice,finish,0,0,2.5,0,0,2350,15484,"ECO asks 3 ps of setup where it asked 1; whole sign-off OPEN: layout, timing and decks pass (setup +3.9 ps, hold +2.5 ps at FF, both on input ports); utilization 56.3%"
 ctrl-final-2,wfec_ctrl,finish,0,0,5.5,0,0,1807,13098,"delay cells free from the tree on, ECO asks 3 ps of setup; whole sign-off OPEN: layout, timing and decks pass (setup +2.9 ps, hold +5.5 ps at FF); utilization 55.1%"
+top-cts-1,wfec,cts,0,0,-65.7,,,6713,33743,"first tree on the partitions' routed views, corners held by regions; setup +49.2 ps; hold not yet repaired"
+top-groute-1,wfec,groute,-71.2,-90.5,-77.9,,,6716,33840,"stopped: repair buffered 9,044 nets over the partitions against noise (11,427 buffers), then hold repair reached its buffer cap (RSZ-0060)"
+top-groute-2,wfec,groute,0,0,-4.4,0,,7128,41437,"noise cures off; setup +31.1 ps; 6,949 hold cells, 6.4% of cell area"
+top-route-1,wfec,route,,,,0,,,,"stopped: 220 control pins on M4 off the tracks (DRT-0073), control at y 3.78 um"
+top-route-2,wfec,route,0,0,7.5,0,0,7364,45378,"control at y 3.696 um; setup +76.0 ps; 10,691 hold cells, 9.2% of cell area"
+top-signoff-1,wfec,signoff,0,0,-51.4,,,,,"timing run on top-route-2: shift hold from scan_en to SE (3 ends), 213 outputs meet a scan input; clocks pass; setup +75.3 ps"
+top-route-3,wfec,route,0,0,7.5,0,0,6892,37717,"chains stitched gate by gate; setup +48.8 ps; 2,821 hold cells, 3.0% of cell area"
+top-route-4,wfec,route,0,0,5.8,0,0,6929,38372,"both modes in the repairs, output port buffers, logic kept out of the channels; setup +53.0 ps; 3,363 hold cells, 3.5%"
+top-signoff-2,wfec,signoff,0,0,5.6,,,,,"timing run on top-route-4: slack and clocks pass (setup +52.7 ps); 50 inputs meet logic (reg_*)"
+top-route-5,wfec,route,0,0,7.9,0,0,6974,38848,"inputs that meet logic buffered after the tree, partitions' views rewritten; setup +51.8 ps; 3,124 hold cells, 3.3%"
+top-signoff-3,wfec,signoff,0,0,,,,,,"timing run on top-route-5: slack passes; rr_ready meets logic again after repair; stopped before clocks ended"
+top-final-1,wfec,finish,0,0,7.8,0,0,6971,38872,"ports looked at again after every repair; setup +68.9 ps; 3,169 hold cells, 3.2%; channel check passed"
+top-signoff-4,wfec,signoff,0,0,7.7,,,,,"timing run on top-final-1: slack, electrical and clocks pass (setup +69.2 ps, hold +7.7 ps at FF); mean clock arrival 319 ps at SS, skew 32.8 ps"
+top-flat-1,wfec,flat,0,0,7.4,,,,,"flat timing of top-final-1 with both partitions, both modes: setup +33.6 ps at SS, hold +7.4 ps at FF; grant +184.7 ps, egress +145.2 ps; clock pins 304.6 to 356.0 ps at SS"

@@ -3,6 +3,7 @@
 source flow/wfec/settings.tcl
 source flow/common/platform.tcl
 source flow/common/floorplan.tcl
+source flow/wfec/common.tcl
 
 read_physical_views $blocks
 read_timing_views $blocks
@@ -21,32 +22,26 @@ proc master_size {name} {
 lassign [master_size wfec_slice] slice_width slice_height
 lassign [master_size wfec_ctrl] ctrl_width ctrl_height
 
-set slices {}
-foreach inst [macros_of wfec_slice] {
-  if {![regexp $slice_name_pattern [$inst getName] -> index]} {
-    error "slice [$inst getName] has no index"
-  }
-  dict set slices $index [$inst getName]
-}
-set ctrl [macros_of wfec_ctrl]
-if {[llength [dict keys $slices]] != 4 || [llength $ctrl] != 1} {
-  error "expected four slices and one control partition"
-}
+set partitions [partitions_in_order]
+set slices [lrange $partitions 0 3]
+set ctrl [lindex $partitions 4]
 
 # Die
 # The row of slices sets the width and the aspect ratio the height. Control
 # then sits one plain channel below the slices, which leaves a band of top
-# logic under it. Partition corners stay on a common grid of the sites and
-# the M5 tracks (0.432 um).
+# logic under it. Partition corners stay on the sites and on the tracks of
+# the partitions' pin layers, M4 and M5 (0.048 um), whose offsets are the
+# same at every level: x on a grid of 0.432 um, and control's y on 0.048 um
+# for its M4 pins on the west and east edges.
 set grid 0.432
+set track_pitch 0.048
 set slice_x0 [snap_up $core_margin $grid]
 set slice_pitch [snap_up [expr {$slice_width + $slice_gap}] $grid]
 set core_right [snap_up [expr {$slice_x0 + 3 * $slice_pitch + $slice_width}] $site_width]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [snap_up [expr {$die_width / $aspect_ratio}] $row_height]
 set slice_y [expr {$die_height - $core_margin - $slice_height}]
-set ctrl_y [expr {$core_margin + [snap_up [expr {$slice_y - $channel_height - $ctrl_height - $core_margin}] \
-  $row_height]}]
+set ctrl_y [snap_up [expr {$slice_y - $channel_height - $ctrl_height}] $track_pitch]
 set ctrl_x [snap_up [expr {($die_width - $ctrl_width) / 2}] $grid]
 puts [format "floorplan: die %.3f x %.3f um (%.2f:1), slices %.3f x %.3f, control %.3f x %.3f at y %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height \
@@ -61,11 +56,11 @@ initialize_floorplan -site $site \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Partitions
-dict for {index name} $slices {
-  place_macro -macro_name $name -orientation R0 -exact \
+foreach slice $slices index {0 1 2 3} {
+  place_macro -macro_name [$slice getName] -orientation R0 -exact \
     -location [list [expr {$slice_x0 + $index * $slice_pitch}] $slice_y]
 }
-place_macro -macro_name [[lindex $ctrl 0] getName] -location [list $ctrl_x $ctrl_y] -orientation R0 -exact
+place_macro -macro_name [$ctrl getName] -location [list $ctrl_x $ctrl_y] -orientation R0 -exact
 fix_macros $macro_keepout
 
 tapcell -distance 25 \
@@ -87,46 +82,17 @@ foreach index {1 2 3} {
 # Root clock gates
 # They sit in the channel just north of control, where the clock arrives on
 # M7 from the south edge, in a row across control's width. Each one steps
-# east past any tap in its way.
-set gates {}
-set fixed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $root_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  } elseif {[$inst isFixed]} {
-    lappend fixed $inst
-  }
+# east past any tap in its way. The netlist's gates are the smallest, and a
+# slice's gate drives a wire of up to 180 um, so they take the strongest.
+set gates [root_clock_gates]
+foreach gate $gates {
+  $gate swapMaster [$db findMaster $root_gate_cell]
 }
-proc overlaps_any {inst others} {
-  set box [$inst getBBox]
-  foreach other $others {
-    set area [$other getBBox]
-    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax]
-        && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-set gate_y [expr {round(($core_margin + [snap_up [expr {$channel_bottom + $macro_keepout + $row_height \
-  - $core_margin}] $row_height]) * $dbu)}]
-set gate_x [expr {round([snap_up [expr {$die_width / 2 - 2.0 * [llength $gates]}] $site_width] * $dbu)}]
-foreach row [[ord::get_db_block] getRows] {
-  if {[lindex [$row getOrigin] 1] == $gate_y} {
-    set gate_orient [$row getOrient]
-  }
-}
-set site_step [expr {round($site_width * $dbu)}]
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-  $gate setOrient $gate_orient
-  $gate setLocation $gate_x $gate_y
-  while {[overlaps_any $gate $fixed]} {
-    set gate_x [expr {$gate_x + $site_step}]
-    $gate setLocation $gate_x $gate_y
-  }
-  $gate setPlacementStatus FIRM
-  lappend fixed $gate
-  set gate_x [expr {$gate_x + round([snap_up 4.0 $site_width] * $dbu)}]
+set gate_y [expr {$channel_bottom + $macro_keepout + $row_height}]
+set gate_x [expr {$die_width / 2 - 2.0 * [llength $gates]}]
+foreach gate $gates {
+  place_fixed $gate $gate_x $gate_y
+  set gate_x [expr {$gate_x + 4.0}]
 }
 puts "floorplan: [llength $gates] root clock gates above control"
 

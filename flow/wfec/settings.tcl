@@ -16,9 +16,14 @@ set macro_plan {
   wfec_slice {count 4 edge top edge_gap 1.5 order {R0 R0 R0 R0}}
   wfec_ctrl {count 1 edge bottom edge_gap 8.0 order {R0}}
 }
-set slice_name_pattern {g_slice\\?\[(\d)\\?\]\.u_slice}
 set root_gate_pattern {u_clock_root.*}
+set root_gate_cell ICGx8DC_ASAP7_75t_L
 set channel_limits {between 10.0 under 12.0}
+
+# Units that the corners hold, by the first part of their registers' names.
+# Their logic follows the registers.
+set west_units {u_ingress u_rr_stage}
+set east_units {u_egress u_regs}
 
 # Routing and supply. M8 and M9 carry only the supply mesh.
 set top_routing_layer M7
@@ -36,7 +41,27 @@ set pin_sides {
 
 # Scan
 set scan_chains {clk {14} reg_clk {15}}
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set synchronizer_first_stage {*sync*first*}
 
 # Placement
 set placement_density 0.8
+
+# Reset pins, bounded by a maximum delay to their synchronizers and without
+# an input delay
+set asynchronous_inputs {rst_n reg_rst_n}
+
+# Clock tree
+# The port's net climbs over control on M7 alone. Clock cells are LVT, as in
+# the partitions.
+set clock_climb_layer M7
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# Routing and repair
+# Hold keeps 5 ps in hand, as in the partitions. Detailed routing starts only
+# within 20 ps of setup at global route.
+set hold_margin 5
+set setup_limit 20
