@@ -25,6 +25,13 @@ resend the missing packets, all sixteen, only the first few, some of them
 damaged, or all of them late, or it can stay silent. Retransmitted packets go
 onto the link between other packets, as they would in the system.
 
+One process drives ``rx_*`` and both ready inputs with non-blocking
+assignments at the rising clock edge and checks the outputs there. The
+scenarios wait on falling edges, and ``rst_n``, ``reg_rst_n`` and the
+register port inputs change at falling edges of their own clocks. Every
+simulator then samples the same input values at each rising edge, and the two
+simulators give the same cycle for every beat and request of every run.
+
 The reference model (``model/wfec_model.sv``) sees every beat that the design
 accepts and keeps the block table of the specification. It follows framing,
 CRC, the window and its base, the good and rebuilt bitmaps, both timers,
@@ -50,6 +57,17 @@ The scoreboard checks:
   register port and compared.
 * ``eg_valid`` and ``rr_valid`` must be low in reset, ``reg_ack`` must not rise
   while either reset is held, and none of them may be unknown after reset.
+* A beat on ``eg_*`` or a request on ``rr_*`` that is not taken must stay,
+  unchanged, until it is.
+* ``reg_rdata`` must not change while ``reg_ack`` is high, and ``reg_ack``
+  must rise within 8 ``reg_clk`` cycles of the edge that samples ``reg_req``
+  high. Accesses that meet a reset, or start within 16 ``reg_clk`` cycles of
+  one, are exempt from the second rule.
+* In every run that keeps ``eg_ready`` high, and in the latency scenarios of
+  the others, a packet counted for the no-loss latency must show its first
+  beat on ``eg_*`` within 16 cycles of its first beat on ``rx_*``. That is the
+  specification's 15 cycles, plus one for a release read that meets an
+  ingress write, and stays inside the 18-cycle target.
 
 A scenario prints one ``SCENARIO`` line with its result and figures, and the
 run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs
@@ -111,7 +129,10 @@ the fifth clock edge after the one that samples ``rst_n`` low.
 The model needs two bounds that the specification does not give. It takes a
 pass to last at least 48 cycles, and a skipped packet to cost the release
 sequencer at most 4 cycles, when it decides whether a block has retired in the
-design.
+design. It also bounds the design's base by the egress credits. Of the packets
+that the model has released and the bench has not seen, the design can have
+released at most six, or three once ``eg_ready`` has been low for more than
+16 cycles, because no credit comes back while the egress buffer is full.
 
 Runs
 ----
@@ -140,7 +161,10 @@ run               scenarios
                   flag, duplicates (back to back, late in the block, a damaged
                   copy before and after a good one, a whole block resent),
                   answers after the second expiry and behind the window, R16
-                  and R15.
+                  and R15. A release from the decide stage while the
+                  descriptor of the packet before it is being read: the skip
+                  of a given-up block starts the read, and the next packet
+                  arrives at sixteen offsets around it.
 ``errors``        CRC errors in the header, each beat and the CRC bytes, a
                   header naming a later block, damaged reserved bits, R10 and
                   R19, and every framing error of the specification
@@ -151,8 +175,13 @@ run               scenarios
 ``window``        Blocks 4090 to 6 through the wrap with a request across it.
                   Window overflow, with 16 blocks held by ``eg_ready`` and one
                   more ahead of the window that is dropped and asked for later.
-                  A whole block missing. R17, with the gap flag and reception
-                  back within 3,000 cycles.
+                  The release sequencer held at the window's end, once with
+                  the base on entry 0 and once on entry 15: the base's last
+                  packet waits for credits with ``eg_ready`` low while an
+                  arrival ahead of the window abandons the fifteen blocks
+                  behind it, whose packets are skipped. A whole block
+                  missing. R17, with the gap flag and reception back within
+                  3,000 cycles.
 ``backpressure``  ``eg_ready`` held low over 10 blocks and random at 60% over
                   16 blocks (R4), R18, ``rr_ready`` held low across 140 blocks
                   of which 70 ask for retransmission (R13), and ``rr_ready``
@@ -168,13 +197,18 @@ run               scenarios
                   recovery limit, then idle time and 12 clean blocks (R3). R17
                   with traffic resuming at line rate ahead of the window.
 ``registers``     Reset values, every register, unused addresses, and writes to
-                  read-only registers before and after traffic. Both timers
+                  read-only registers before and after traffic. Reads of ID
+                  and both timers in turn, 48 back to back, so that each
+                  access starts at a different phase of ``reg_clk`` against
+                  ``clk``. Both timers
                   and their clamps (15, 0, 256, 0x10020 and 0xFFFFFFFF for the
                   end timer, and 641, 1023, 0x410, 0x80000020 and 5 for the
                   retransmission timer). The end timer counted from a block's
                   first packet while later ones keep arriving, the
-                  retransmission timer measured 47 times over every block entry
-                  and several phases, which must agree within 2 cycles, and
+                  retransmission timer measured 128 times on a 73-cycle grid
+                  shifted by a few cycles each round, so that every block
+                  entry starts it at eight or nine spread values of the
+                  design's cycle count (all must agree within 2 cycles), and
                   both timers at the clamped minimum.
 ``resets``        ``rst_n`` alone in traffic at block 1995, with beats presented
                   through the reset (R14), and an access in the first register
@@ -209,8 +243,10 @@ row  case                                                run
 R1   three and four lost data packets, byte for byte     ``losses``,
                                                          ``workload``,
                                                          ``recovery``
-R2   no-loss latency of every packet of a loss-free      ``recovery``, and the
-     stream at most 18 cycles                            figure of ``workload``
+R2   no-loss latency of every packet of a loss-free      ``recovery``,
+     stream at most 18 cycles (the bench holds it to 16) ``workload`` and
+                                                         every run with
+                                                         ``eg_ready`` high
 R3   the sustained limit with nothing dropped, and far   ``recovery``,
      beyond it with drops counted and blocks recovered   ``limits``
      or asked for
@@ -257,14 +293,21 @@ Not covered
   in the RTL runs.
 * The lockstep error cannot be provoked from the ports, so STATUS bit 1 is
   only checked to stay clear.
-* Request queue overflow. ``rr_ready`` held low across 70 requests reaches it
-  only if the design keeps requests of retired blocks in the queue, which the
-  ports do not show, and only the sum of sent and discarded requests is
-  checked.
+* Request queue overflow, and any state with more than 15 requests
+  waiting. A block is requested once, so at most 16 requests belong to the
+  window, and the head waits only while its block is in the window. Requests
+  of retired or given-up blocks leave the head at one every four cycles,
+  faster than blocks can retire, so no more than 15 requests ever wait and
+  the 64-entry queue never fills beyond a quarter.
 * Combinations of framing faults in one beat (for example ``rx_sop`` and
   ``rx_eop`` on beat 2 of a packet in progress), and unaligned register
   addresses.
-* Whether ``eg_valid`` and ``rr_valid`` hold their data until accepted. The
-  specification does not state it, so only transfers are checked.
+* What clock gating saves. The root and fine-grained gates are ideal in RTL,
+  so a gate that opens more often than it needs to, a redundant term of its
+  enable (``sts_active``, ``done_idle``, the register block's busy), or the
+  descriptor SRAM enabled in cycles whose reads nobody uses changes no
+  output, and only the power figures show it.
+* Output values in cycles where ``eg_valid`` or ``rr_valid`` is low. The
+  specification leaves them free.
 * Counter wrap at 2^32, and the partition interfaces, which the unit benches
   of the slice and control cover.

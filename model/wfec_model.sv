@@ -166,6 +166,7 @@ package wfec_model_pkg;
     int        group_count;
     bit        rr_low;
     bit        rr_last;
+    longint    eg_low_since;
     int        sent_since_rise;
 
     // Ingress framing
@@ -254,6 +255,7 @@ package wfec_model_pkg;
       group_count       = 0;
       rr_low            = 0;
       rr_last           = 1;
+      eg_low_since      = -1;
       sent_since_rise   = 0;
       in_packet         = 0;
       beat_count        = 0;
@@ -291,10 +293,15 @@ package wfec_model_pkg;
     // Highest base that the design can have reached. Control grants against
     // twelve beats of egress credit, so at most four of the packets that the
     // model has released and the bench has not seen can be released in the
-    // design. Two more are allowed for the report pipeline.
+    // design. Two more are allowed for the report pipeline. While eg_ready
+    // has been low for longer than that pipeline no beat leaves and no
+    // credit returns, so only the three packets that fill the egress buffer
+    // can have been released.
     function bit [11:0] base_high();
-      if (items.size() > 6 && distance(items[6].block, base) >= 2048)
-        return items[6].block;
+      int reach;
+      reach = (eg_low_since >= 0 && now - eg_low_since > 16) ? 3 : 6;
+      if (items.size() > reach && distance(items[reach].block, base) >= 2048)
+        return items[reach].block;
       return base;
     endfunction
 
@@ -824,6 +831,13 @@ package wfec_model_pkg;
         last_high      = base_high();
         last_high_move = now;
       end
+    endfunction
+
+    function void note_eg_ready(bit ready);
+      if (ready)
+        eg_low_since = -1;
+      else if (eg_low_since < 0)
+        eg_low_since = now;
     endfunction
 
     function void note_rr_ready(bit ready);

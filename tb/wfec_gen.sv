@@ -135,11 +135,15 @@ package wfec_gen_pkg;
     endfunction
 
     // A copy with one payload bit flipped, so its CRC fails
+    function int damage_position();
+      return 32 + rng.below(3040 - 32);
+    endfunction
+
     function packet_t damaged(bit [11:0] block, int index);
       packet_t p;
       int      position;
       p        = packet(block, index);
-      position = 32 + rng.below(3040 - 32);
+      position = damage_position();
       p[position] = !p[position];
       return p;
     endfunction
@@ -378,11 +382,18 @@ package wfec_gen_pkg;
     function drive_t next_beat(longint now);
       drive_t beat;
       beat = '0;
+      // Every resent packet draws its damage position, used or not, because
+      // one simulator also runs a generator call that a condition skips
       while (resend_pending.size() > 0 && resend_pending[0].due <= now) begin
         resend_t item;
-        item = resend_pending.pop_front();
-        push_packet(resend_queue, item.damaged ? gen.damaged(item.block, item.index)
-                                               : gen.packet(item.block, item.index), 1, 0);
+        packet_t p;
+        int      position;
+        item     = resend_pending.pop_front();
+        p        = gen.packet(item.block, item.index);
+        position = gen.damage_position();
+        if (item.damaged)
+          p[position] = !p[position];
+        push_packet(resend_queue, p, 1, 0);
       end
       if (now < hold_until)
         return beat;

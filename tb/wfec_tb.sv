@@ -28,6 +28,10 @@ module wfec_tb;
   localparam bit [15:0] ADDR_BLOCKS_RETIRED   = 16'h0034;
   localparam bit [31:0] ID_VALUE              = 32'h57464543;
 
+  // No-loss latency of the specification's pipeline: 15 cycles, or 16 when
+  // the release read meets an ingress write
+  localparam int NO_LOSS_LATENCY = 16;
+
   // Design ports
   logic         clk;
   logic         rst_n;
@@ -109,6 +113,12 @@ module wfec_tb;
   int       rr_mode;
   int       rr_percent;
 
+  // Hold rule of eg_* and rr_*
+  bit         eg_stalled;
+  bit [769:0] eg_held;
+  bit         rr_stalled;
+  bit [63:0]  rr_held;
+
   // Egress assembly
   int       eg_count;
   packet_t  eg_packet;
@@ -139,7 +149,10 @@ module wfec_tb;
   // Register side
   bit        reg_master_reset;
   int        reg_reset_run;
+  int        reg_since_reset;
   bit        reg_ack_last;
+  bit [31:0] reg_rdata_last;
+  bit        agent_touched;
 
   function automatic void fail(string text);
     errors++;
@@ -224,6 +237,7 @@ module wfec_tb;
 
       if (model_feed) begin
         model.note_rr_ready(rr_ready);
+        model.note_eg_ready(eg_ready);
         if (!loose)
           model.tick();
         if (model.errors > 0) begin
@@ -258,6 +272,10 @@ module wfec_tb;
 
   function automatic void check_outputs();
     string text;
+    if (in_reset) begin
+      eg_stalled = 0;
+      rr_stalled = 0;
+    end
     if (in_reset && cycle_count - reset_low_cycle >= 4) begin
       if (eg_valid !== 1'b0)
         fail("eg_valid not low in reset");
@@ -267,6 +285,17 @@ module wfec_tb;
     end
     if ($isunknown(eg_valid) || $isunknown(rr_valid))
       fail("eg_valid or rr_valid unknown after reset");
+
+    // A beat or request that was not taken stays until it is
+    if (eg_stalled && (eg_valid !== 1'b1 || eg_sop !== eg_held[769] || eg_eop !== eg_held[768] ||
+                       eg_data !== eg_held[767:0]))
+      fail("eg_* changed before its beat was taken");
+    if (rr_stalled && (rr_valid !== 1'b1 || rr_data !== rr_held))
+      fail($sformatf("rr_data changed from %016h to %016h before the request was taken", rr_held, rr_data));
+    eg_stalled = !in_reset && eg_valid === 1'b1 && !eg_ready;
+    rr_stalled = !in_reset && rr_valid === 1'b1 && !rr_ready;
+    eg_held    = {eg_sop, eg_eop, eg_data};
+    rr_held    = rr_data;
 
     // Egress
     if (eg_valid === 1'b1 && eg_ready) begin
@@ -363,18 +392,30 @@ module wfec_tb;
     end
   endfunction
 
-  // No acknowledge while either side is in reset
+  // No acknowledge while either side is in reset, and read data held while
+  // reg_ack is high
   always @(posedge reg_clk) begin
     if (bench_ready) begin
-      if (!reg_rst_n || !rst_n)
+      if (!reg_rst_n || !rst_n) begin
         reg_reset_run++;
-      else
+        reg_since_reset = 0;
+      end else begin
         reg_reset_run = 0;
+        if (reg_since_reset < 1000)
+          reg_since_reset++;
+      end
+      // An access that meets a reset may wait for the clk side to re-arm
+      if (reg_since_reset < 16)
+        agent_touched = 1;
       if (outputs_checked && reg_ack === 1'b1 && !reg_ack_last && reg_reset_run >= 4)
         fail("reg_ack rose while a reset was asserted");
       if (outputs_checked && reg_reset_run == 0 && $isunknown(reg_ack))
         fail("reg_ack unknown after reset");
-      reg_ack_last = (reg_ack === 1'b1);
+      if (outputs_checked && reg_reset_run == 0 && reg_ack === 1'b1 && reg_ack_last &&
+          reg_rdata !== reg_rdata_last)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", reg_rdata_last, reg_rdata));
+      reg_ack_last   = (reg_ack === 1'b1);
+      reg_rdata_last = reg_rdata;
     end
   end
 
@@ -398,6 +439,9 @@ module wfec_tb;
     wait (agent_finished == agent_ticket);
     rdata     = agent_rdata;
     completed = agent_completed;
+    // A falling reg_clk edge can meet a rising clk edge, so the scenario
+    // goes on from a falling clk edge
+    @(negedge clk);
   endtask
 
   initial begin
@@ -408,33 +452,38 @@ module wfec_tb;
       wait (agent_ticket != agent_finished);
       agent_completed = 0;
       agent_rdata     = 0;
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited = 0;
       while (reg_ack === 1'b1 && waited < 400) begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         waited++;
       end
       if (!reg_master_reset && reg_rst_n) begin
-        reg_req   <= 1;
-        reg_write <= agent_write;
-        reg_addr  <= agent_address;
-        reg_wdata <= agent_write ? agent_wdata : 32'h0;
+        reg_req       = 1;
+        reg_write     = agent_write;
+        reg_addr      = agent_address;
+        reg_wdata     = agent_write ? agent_wdata : 32'h0;
+        agent_touched = 0;
         waited = 0;
         while (!reg_master_reset && reg_ack !== 1'b1 && waited <= 400) begin
-          @(posedge reg_clk);
+          @(negedge reg_clk);
           waited++;
         end
         if (waited > 400) begin
           fail($sformatf("register access to %04h not acknowledged", agent_address));
-          reg_req <= 0;
+          reg_req = 0;
         end else if (!reg_master_reset) begin
+          // Acknowledge within 8 cycles of the edge that samples the request
+          if (!agent_touched && waited > 9)
+            fail($sformatf("reg_ack rose %0d reg_clk cycles after the request to %04h was sampled",
+                           waited - 1, agent_address));
           agent_rdata     = reg_rdata;
           agent_ack_cycle = cycle_count;
-          reg_req <= 0;
+          reg_req = 0;
           waited = 0;
-          @(posedge reg_clk);
+          @(negedge reg_clk);
           while (!reg_master_reset && reg_ack === 1'b1 && waited <= 400) begin
-            @(posedge reg_clk);
+            @(negedge reg_clk);
             waited++;
           end
           if (waited > 400)
@@ -473,29 +522,30 @@ module wfec_tb;
       fail($sformatf("%s (%04h) reads %08h, expected %08h", name, address, value, want));
   endtask
 
-  // Resets, driven at the edges of their own clocks
+  // Resets and register port inputs change at falling edges, so that every
+  // simulator samples them at the same rising edge
   // Stimulus stops two cycles before the reset ends, because nothing may be
   // presented before the eighth cycle after the rising edge
   task automatic pulse_rst(int cycles);
-    @(posedge clk);
-    rst_n <= 0;
-    repeat (cycles - 2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (cycles - 2) @(negedge clk);
     stim.hold_until = 64'h7FFFFFFFFFFFFFFF;
-    repeat (2) @(posedge clk);
-    rst_n <= 1;
+    repeat (2) @(negedge clk);
+    rst_n = 1;
     stim.flush(cycle_count + 10);
   endtask
 
   // The register master shares reg_rst_n, so it drops its request and may
   // start a new access in the first cycle after the reset
   task automatic pulse_reg_rst(int cycles);
-    @(posedge reg_clk);
-    reg_rst_n        <= 0;
-    reg_req          <= 0;
-    reg_master_reset  = 1;
-    repeat (cycles) @(posedge reg_clk);
-    reg_rst_n        <= 1;
-    reg_master_reset  = 0;
+    @(negedge reg_clk);
+    reg_rst_n        = 0;
+    reg_req          = 0;
+    reg_master_reset = 1;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n        = 1;
+    reg_master_reset = 0;
   endtask
 
   // Stimulus helpers
@@ -509,14 +559,14 @@ module wfec_tb;
   endfunction
 
   task automatic wait_cycles(int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) @(negedge clk);
   endtask
 
   task automatic wait_sent(int limit);
     int waited;
     waited = 0;
     while (stim.busy() && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -527,7 +577,7 @@ module wfec_tb;
     int waited;
     waited = 0;
     while (stim.sent_packets < count && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
   endtask
@@ -541,7 +591,7 @@ module wfec_tb;
     waited = 0;
     calm   = 0;
     while (calm < 64 && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (model.quiet() && eg_count == 0 && !stim.busy())
         calm++;
@@ -844,6 +894,41 @@ module wfec_tb;
     reg_write_value(ADDR_RETX_TIMEOUT, 512);
   endtask
 
+  // A release from the decide stage must not overtake one whose descriptor
+  // is being read. The first block of each pair is given up with only its
+  // packet 11 missing, and the skip of that packet lets the second block's
+  // packet 0, which arrived out of turn, be read from the descriptor store.
+  // The second block's packet 1 arrives at a range of offsets around that
+  // read, so that in some pair it is next in sequence while the read is in
+  // flight.
+  localparam int FAST_OFFSETS = 16;
+
+  task automatic scenario_fast_against_read();
+    bit [11:0] first;
+    begin_scenario("fast release against a descriptor read");
+    first = take(2 * FAST_OFFSETS);
+    reg_write_value(ADDR_END_TIMEOUT, 255);
+    reg_write_value(ADDR_RETX_TIMEOUT, 48);
+    for (int k = 0; k < FAST_OFFSETS; k++) begin
+      bit [11:0] given;
+      bit [11:0] next;
+      given = first + 12'(2 * k);
+      next  = given + 12'd1;
+      stim.set_rule(given, RESEND_NONE, 0, 0, 0);
+      stim.gen.make_block(given);
+      stim.gen.make_block(next);
+      for (int i = 0; i < 11; i++)
+        stim.send_packet(stim.gen.packet(given, i));
+      stim.send_packet(stim.gen.packet(next, 0));
+      stim.send_idle(40 + k);
+      for (int i = 1; i < 16; i++)
+        stim.send_packet(stim.gen.packet(next, i));
+    end
+    end_scenario();
+    reg_write_value(ADDR_END_TIMEOUT, 128);
+    reg_write_value(ADDR_RETX_TIMEOUT, 512);
+  endtask
+
   // R15: late retransmissions while the block is recovered, then the next
   // block that uses the same slots
   task automatic scenario_retire_during_recovery();
@@ -1031,6 +1116,43 @@ module wfec_tb;
     end_scenario();
   endtask
 
+  // The release sequencer stops at the end of the window. The base block's
+  // last packet waits for credits with its descriptor read, so the base
+  // cannot retire, while an arrival ahead of the window abandons the fifteen
+  // empty blocks behind it and the sequencer skips all their packets.
+  task automatic scenario_window_end(bit [3:0] entry);
+    bit [11:0] first;
+    begin_scenario($sformatf("release sequencer at the window's end, base entry %0d", entry));
+    // Whole blocks until the base takes the given entry, so that a wrong
+    // bit in the end test shows as a release beyond the window
+    while (next_block[3:0] != entry)
+      stim.send_block(take(1), 16'h0000, LOSS_CRC);
+    wait_sent(4000);
+    first = take(18);
+    stim.gen.make_block(first);
+    for (int i = 0; i < 8; i++)
+      stim.send_packet(stim.gen.packet(first, i));
+    wait_sent(1000);
+    wait_cycles(80);
+    // Packets 8 to 10 fill the egress buffer and packet 11 waits
+    eg_mode = READY_LOW;
+    wait_cycles(4);
+    for (int i = 8; i < 16; i++)
+      stim.send_packet(stim.gen.packet(first, i));
+    wait_sent(1000);
+    wait_cycles(60);
+    stim.gen.make_block(first + 12'd16);
+    stim.send_ahead(stim.gen.packet(first + 12'd16, 0));
+    wait_sent(1000);
+    wait_cycles(400);
+    eg_mode = READY_HIGH;
+    // The dropped packet comes again once the window has moved
+    for (int i = 0; i < 16; i++)
+      stim.send_packet(stim.gen.packet(first + 12'd16, i));
+    stim.send_block(first + 12'd17, 16'h0000, LOSS_CRC);
+    end_scenario();
+  endtask
+
   // R17: outage longer than the window, then a block ahead of it
   task automatic scenario_outage();
     bit [11:0] first;
@@ -1111,7 +1233,7 @@ module wfec_tb;
     wait_cycles(500);
     eg_mode = READY_HIGH;
     wait_cycles(100);
-    model.latency_limit = 18;
+    model.latency_limit = NO_LOSS_LATENCY;
     for (int i = 3; i < 13; i++)
       stim.send_block(first + 12'(i), 16'h0000, LOSS_CRC);
     end_scenario();
@@ -1145,7 +1267,7 @@ module wfec_tb;
   task automatic scenario_deep_queue();
     bit [11:0] first;
     longint    start;
-    begin_scenario("request queue deeper than 16");
+    begin_scenario("forty requests held back");
     first = take(41);
     reg_write_value(ADDR_RETX_TIMEOUT, 640);
     stim.set_default_rule(RESEND_NONE, 0);
@@ -1184,13 +1306,11 @@ module wfec_tb;
     bit [11:0] first;
     begin_scenario("loss-free latency");
     first = take(count);
-    model.latency_limit = 18;
     for (int i = 0; i < count; i++)
       stim.send_block(first + 12'(i), 16'h0000, LOSS_CRC);
     end_scenario();
     if (model.counted_packets == 0)
       fail("no packet counted for the no-loss latency");
-    model.latency_limit = 0;
   endtask
 
   // R3 at the sustained limit of 0.75 passes per block: nothing dropped.
@@ -1248,7 +1368,7 @@ module wfec_tb;
     calm   = 0;
     waited = 0;
     while (calm < 2000 && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (eg_valid === 1'b1 || rr_valid === 1'b1 || stim.resend_pending.size() > 0)
         calm = 0;
@@ -1337,6 +1457,13 @@ module wfec_tb;
       reg_write_value(unused[i], 32'hFFFFFFFF);
       expect_register(unused[i], 32'h0, "unused address after a write");
     end
+    // Back-to-back reads of registers with different values, at many phases
+    // of reg_clk against clk: no answer may acknowledge the next access
+    for (int i = 0; i < 16; i++) begin
+      expect_register(ADDR_ID, ID_VALUE, "ID between other reads");
+      expect_register(ADDR_END_TIMEOUT, 32'd128, "END_TIMEOUT between other reads");
+      expect_register(ADDR_RETX_TIMEOUT, 32'd512, "RETX_TIMEOUT between other reads");
+    end
     // Read-only registers ignore writes
     reg_write_value(ADDR_ID, 32'h12345678);
     expect_register(ADDR_ID, ID_VALUE, "ID after a write");
@@ -1394,6 +1521,9 @@ module wfec_tb;
 
   // Timers set through the registers: the request and the release of the
   // next block show when each expired
+  localparam int TIMER_SAMPLES     = 128;
+  localparam int RETX_GRID_TIMEOUT = 100;
+
   task automatic scenario_timers();
     bit [11:0] first;
     bit [11:0] block;
@@ -1402,8 +1532,9 @@ module wfec_tb;
     longint    delay;
     longint    shortest;
     longint    longest;
+    longint    grid;
     begin_scenario("timers");
-    first = take(52);
+    first = take(TIMER_SAMPLES + 4);
     stim.set_default_rule(RESEND_NONE, 0);
     reg_write_value(ADDR_END_TIMEOUT, 100);
     reg_write_value(ADDR_RETX_TIMEOUT, 160);
@@ -1418,59 +1549,68 @@ module wfec_tb;
     end
     wait_sent(1000);
     while (!request_time.exists(first) && cycle_count - start < 2000)
-      @(posedge clk);
+      @(negedge clk);
     delay = request_time.exists(first) ? request_time[first] - start : -1;
     if (delay < 100 || delay > 100 + 40)
       fail($sformatf("end timer of 100 cycles gave a request after %0d cycles", delay));
     drain(4000);
 
-    // The retransmission timer on every block entry and at many phases:
-    // each block brings only its packet 0, and the next block's packet 0 is
-    // released once the timer has given the block up
+    // The retransmission timer on every block entry and at many phases.
+    // Each block brings only its packet 0, ends by its end timer and is given
+    // up by its retransmission timer, and the next block's packet 0 leaves
+    // once that has happened. Blocks start on a grid of 73 cycles, shifted by
+    // a few cycles in each round of sixteen, so that every entry starts its
+    // timer at eight or nine well-spread values of the design's cycle count.
     reg_write_value(ADDR_END_TIMEOUT, 16);
-    reg_write_value(ADDR_RETX_TIMEOUT, 64);
-    shortest = 1000000;
-    longest  = 0;
-    for (int m = 0; m < 48; m++) begin
+    reg_write_value(ADDR_RETX_TIMEOUT, RETX_GRID_TIMEOUT);
+    grid = cycle_count + 16;
+    for (int m = 0; m <= TIMER_SAMPLES; m++) begin
       block = first + 12'(1 + m);
       stim.gen.make_block(block);
       request_time.delete(block);
       egress_time.delete({4'd0, block});
-      stim.send_idle(m % 5);
+      while (cycle_count < grid + 73 * m + (5 * (m / 16)) % 16)
+        @(negedge clk);
       stim.send_packet(stim.gen.packet(block, 0));
-      wait_sent(1000);
-      if (m > 0) begin
-        while (!egress_time.exists({4'd0, block}) && cycle_count - requested < 2000)
-          @(posedge clk);
-        delay = egress_time.exists({4'd0, block}) ? egress_time[{4'd0, block}] - requested : -1;
-        if (delay < 64 - 8 || delay > 64 + 40)
-          fail($sformatf("retransmission timer of 64 cycles released the next block after %0d cycles", delay));
-        if (delay < shortest)
-          shortest = delay;
-        if (delay > longest)
-          longest = delay;
+    end
+    block = first + 12'(1 + TIMER_SAMPLES);
+    start = cycle_count;
+    while (!egress_time.exists({4'd0, block}) && cycle_count - start < 2000)
+      @(negedge clk);
+    shortest = 1000000;
+    longest  = 0;
+    for (int m = 1; m <= TIMER_SAMPLES; m++) begin
+      bit [11:0] previous;
+      previous = first + 12'(m);
+      block  = first + 12'(1 + m);
+      if (!request_time.exists(previous) || !egress_time.exists({4'd0, block})) begin
+        fail($sformatf("block %0d was not requested or block %0d not released", previous, block));
+        continue;
       end
-      start = cycle_count;
-      while (!request_time.exists(block) && cycle_count - start < 2000)
-        @(posedge clk);
-      requested = request_time.exists(block) ? request_time[block] : cycle_count;
-      wait_cycles(20);
+      delay = egress_time[{4'd0, block}] - request_time[previous];
+      if (delay < RETX_GRID_TIMEOUT - 8 || delay > RETX_GRID_TIMEOUT + 40)
+        fail($sformatf("retransmission timer of %0d cycles on entry %0d released the next block after %0d cycles",
+                       RETX_GRID_TIMEOUT, previous[3:0], delay));
+      if (delay < shortest)
+        shortest = delay;
+      if (delay > longest)
+        longest = delay;
     end
     if (longest - shortest > 2)
-      fail($sformatf("retransmission timer of 64 cycles took %0d to %0d cycles", shortest, longest));
+      fail($sformatf("retransmission timer of %0d cycles took %0d to %0d cycles", RETX_GRID_TIMEOUT, shortest, longest));
     drain(4000);
 
     // Clamped values act as 16 cycles
     reg_write_value(ADDR_END_TIMEOUT, 3);
     reg_write_value(ADDR_RETX_TIMEOUT, 2);
-    block = first + 12'd50;
+    block = first + 12'(TIMER_SAMPLES + 2);
     stim.gen.make_block(block);
     request_time.delete(block);
     start = cycle_count;
     stim.send_packet(stim.gen.packet(block, 0));
     wait_sent(1000);
     while (!request_time.exists(block) && cycle_count - start < 1000)
-      @(posedge clk);
+      @(negedge clk);
     delay = request_time.exists(block) ? request_time[block] - start : -1;
     if (delay < 16 || delay > 16 + 40)
       fail($sformatf("end timer clamped to 16 cycles gave a request after %0d cycles", delay));
@@ -1579,7 +1719,7 @@ module wfec_tb;
       fork
         reg_access(1, ADDR_END_TIMEOUT, 32'(40 + k), value, completed);
         begin
-          repeat (k) @(posedge reg_clk);
+          repeat (k) @(negedge reg_clk);
           pulse_reg_rst(4);
         end
       join
@@ -1655,7 +1795,7 @@ module wfec_tb;
       stim.send_block(block, mask, LOSS_CRC);
       workload_beats[block] = 64;
       while (stim.main_queue.size() > 1024)
-        @(posedge clk);
+        @(negedge clk);
     end
     wait_sent(40000);
     workload_active = 0;
@@ -1710,6 +1850,7 @@ module wfec_tb;
     scenario_late_retransmission();
     scenario_damaged_during_rebuild();
     scenario_retire_during_recovery();
+    scenario_fast_against_read();
   endtask
 
   task automatic run_errors();
@@ -1726,6 +1867,8 @@ module wfec_tb;
     reg_write_value(ADDR_END_TIMEOUT, 255);
     scenario_wrap();
     scenario_window_overflow();
+    scenario_window_end(4'd0);
+    scenario_window_end(4'd15);
     scenario_missing_block();
     scenario_outage();
   endtask
@@ -1802,6 +1945,10 @@ module wfec_tb;
     eg_percent       = 100;
     rr_mode          = READY_HIGH;
     rr_percent       = 100;
+    eg_stalled       = 0;
+    eg_held          = '0;
+    rr_stalled       = 0;
+    rr_held          = '0;
     eg_count         = 0;
     eg_packet        = '0;
     eg_first         = 0;
@@ -1821,7 +1968,10 @@ module wfec_tb;
     workload_last_beat  = 0;
     reg_master_reset = 0;
     reg_reset_run    = 0;
+    reg_since_reset  = 0;
     reg_ack_last     = 0;
+    reg_rdata_last   = 0;
+    agent_touched    = 0;
     egress_time.delete();
     request_time.delete();
     if (!$value$plusargs("test=%s", test_name))
@@ -1838,13 +1988,17 @@ module wfec_tb;
     // starts in
     fork
       begin
-        repeat (2) @(posedge clk);
+        repeat (2) @(negedge clk);
         pulse_rst(16);
       end
       pulse_reg_rst(4);
     join
     wait_cycles(10);
     check_generator();
+
+    // eg_ready stays high through every other run
+    if (test_name != "window" && test_name != "backpressure")
+      model.latency_limit = NO_LOSS_LATENCY;
 
     case (test_name)
       "workload":     run_workload();
@@ -1861,6 +2015,7 @@ module wfec_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
+    note($sformatf("largest no-loss latency %0d cycles over %0d packets", model.max_latency, model.counted_packets));
     if (errors == 0)
       $display("BENCH PASS");
     else begin
