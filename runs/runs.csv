@@ -38,3 +38,9 @@ top-signoff-3,wfec,signoff,0,0,,,,,,"timing run on top-route-5: slack passes; rr
 top-final-1,wfec,finish,0,0,7.8,0,0,6971,38872,"ports looked at again after every repair; setup +68.9 ps; 3,169 hold cells, 3.2%; channel check passed"
 top-signoff-4,wfec,signoff,0,0,7.7,,,,,"timing run on top-final-1: slack, electrical and clocks pass (setup +69.2 ps, hold +7.7 ps at FF); mean clock arrival 319 ps at SS, skew 32.8 ps"
 top-flat-1,wfec,flat,0,0,7.4,,,,,"flat timing of top-final-1 with both partitions, both modes: setup +33.6 ps at SS, hold +7.4 ps at FF; grant +184.7 ps, egress +145.2 ps; clock pins 304.6 to 356.0 ps at SS"
+top-signoff-whole-1,wfec,signoff,0,0,7.7,,0,6894,36219,"whole run on top-final-1 with the bumps as power sources: 24 checks pass, DRC 0, LVS, drop 1.87% without partition power; fail crossings (reset bypass), rtl (layout older than RTL), macros (control LEF changed), levels, record; mutants open"
+top-final-2,wfec,finish,0,0,6.9,0,0,7060,39001,"fresh synthesis of the new top RTL, control 80.676 um wide; setup +17.6 ps; 3,486 hold cells, 3.7%"
+top-signoff-5,wfec,signoff,0,0,,,,,,"top-final-2 with partition power estimated (24.2 mW a slice, 8.6 mW control): slack, clocks, crossings, rtl and macros pass; drop 2.70% VDD, 2.18% VSS; 3 scan_in ports meet partition pins"
+top-final-3,wfec,finish,0,0,7.1,0,0,7089,40030,"M8/M9 mesh two straps of each rail a bump pitch, inputs at partition pins buffered; setup +6.7 ps; 4,082 hold cells, 4.4%; channel check passed"
+top-signoff-6,wfec,signoff,0,0,8.0,,,,,"top-final-3: slack, electrical, clocks, power and drop pass (setup +22.8 ps, hold +8.0 ps at FF; drop 1.77% VDD, 1.83% VSS with the estimate)"
+top-flat-2,wfec,flat,0,0,7.7,,,,,"flat timing of top-final-3 with both partitions' present layouts, both modes: setup +22.0 ps at SS, hold +7.7 ps at FF; grant +166.6 ps, egress +111.1 ps; clock pins 303.9 to 361.0 ps at SS, skew 57.1 ps"

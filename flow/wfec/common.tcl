@@ -384,3 +384,31 @@ proc clear_channels {} {
   }
   puts "channels: $logic logic cells moved out, [llength $held] repeaters kept"
 }
+
+# Every input that meets logic or a partition's pin gets a buffer at its
+# pin, which sign-off's port check asks for. Clock ports are left to the tree.
+proc buffer_top_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$port getName] in {clk reg_clk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB|SDF|DFF|ICG)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -buffer_name port_buffer -net_name port_buffer -location [port_location $port]
+    incr count
+  }
+  puts "ports: $count inputs buffered at their pins"
+  return $count
+}

@@ -11,9 +11,9 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Inputs that meet logic get a buffer at their pin, as the outputs did in
-# the scan stage
-buffer_logic_ports $port_buffer_cell
+# Inputs that meet logic or a partition's pin get a buffer at their pin, as
+# the outputs did in the scan stage
+buffer_top_inputs $port_buffer_cell
 
 # Root
 # The clock pin stands at the south centre, under control, which blocks M1
@@ -52,7 +52,7 @@ repair_timing -setup -skip_gate_cloning
 
 # Repair may rebuild the logic behind an input and join a gate to the port
 # again, so the ports are looked at once more
-buffer_logic_ports $port_buffer_cell
+buffer_top_inputs $port_buffer_cell
 detailed_placement
 clear_channels
 check_placement -verbose

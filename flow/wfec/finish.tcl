@@ -37,9 +37,9 @@ report_hold_cells final
 report_flat_clock final
 
 # Supply bumps
-# A bump of each rail stands wherever that rail's M8 and M9 straps cross,
-# which gives each rail its bumps 50 um apart. The points are written as
-# sign-off's power sources.
+# A bump of each rail stands where every other M8 strap of that rail crosses
+# every other M9 strap, which gives each rail its bumps one bump pitch
+# apart. The points are written as sign-off's power sources.
 set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -59,8 +59,10 @@ foreach net {VDD VSS} {
 set sources [open $build_dir/reports/power_sources.toml w]
 foreach net {VDD VSS} {
   set points {}
-  foreach x [lsort -real -unique [dict get $straps $net/M9]] {
-    foreach y [lsort -real -unique [dict get $straps $net/M8]] {
+  set columns [lsort -real -unique [dict get $straps $net/M9]]
+  set rows [lsort -real -unique [dict get $straps $net/M8]]
+  foreach x [lmap {x skip} $columns {set x}] {
+    foreach y [lmap {y skip} $rows {set y}] {
       lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }

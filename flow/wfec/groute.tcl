@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
-buffer_logic_ports $port_buffer_cell
+buffer_top_inputs $port_buffer_cell
 detailed_placement
 clear_channels
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt

@@ -29,6 +29,7 @@ set east_units {u_egress u_regs}
 set top_routing_layer M7
 set supply_top_layer M9
 set bump_pitch 50.0
+set mesh_width 1.6
 
 # Ports: ingress and requests on the lower west edge, egress on the lower
 # east edge, the rest on the south edge
