@@ -5,6 +5,10 @@ PNR     := laypnr
 SIM     := poppy
 EQUIV   := eqcheck
 
+# Commands of the place-and-route tool beyond OpenROAD's, which the layout
+# scripts call by neutral names
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Runs share the machine, so every tool gets the same pinned thread count
 THREADS ?= 4
 
