@@ -70,7 +70,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_check,$(level))))
 
-# Chains 1 and 2 of the bad case must fail in the bench and chain 0 must pass
+# Chains 1 to 3 of the bad case must fail in the bench, chain 3 in its capture
+# cycles, and chain 0 must pass
 SCAN_CASE := tests/cases/scan_shift_bad.v
 
 check-scan-shift-case: $(CELL_MODELS)
@@ -81,4 +82,29 @@ check-scan-shift-case: $(CELL_MODELS)
 	  cat $(CHECKS_DIR)/scan_shift_case.log; \
 	  test $$status -ne 0 && grep -q '^ok    chain 0:' $(CHECKS_DIR)/scan_shift_case.log \
 	    && grep -q '^FAIL  chain 1:' $(CHECKS_DIR)/scan_shift_case.log \
-	    && grep -q '^FAIL  chain 2:' $(CHECKS_DIR)/scan_shift_case.log
+	    && grep -q '^FAIL  chain 2:' $(CHECKS_DIR)/scan_shift_case.log \
+	    && grep -q '^FAIL  chain 3: scan_out was not 0' $(CHECKS_DIR)/scan_shift_case.log
+
+# Power over the idle run's quiet window at each level, and the targets that
+# sign-off computes figures for but does not judge, once on a bad input too
+SIGNOFF  ?= signoff
+IDLE_DIR := $(BUILD_DIR)/idle_power
+
+.PHONY: idle-power check-figures check-figures-case
+
+idle-power:
+	@for level in $(LEVELS); do \
+	  echo "idle power: $$level"; \
+	  $(SIGNOFF) run tests/checks/idle_power/$$level.toml --only power --out $(IDLE_DIR)/$$level \
+	    > $(IDLE_DIR)-$$level.log 2>&1 || { tail -5 $(IDLE_DIR)-$$level.log; exit 1; }; \
+	done
+
+check-figures:
+	@python3 tests/checks/figures.py $(BUILD_DIR)/signoff $(IDLE_DIR)
+
+check-figures-case:
+	@echo "figure check of tests/cases/figures_bad, which must fail:"
+	@status=0; python3 tests/checks/figures.py tests/cases/figures_bad/signoff tests/cases/figures_bad/idle \
+	  > $(BUILD_DIR)/check_figures_case.log 2>&1 || status=$$?; \
+	  cat $(BUILD_DIR)/check_figures_case.log; \
+	  test $$status -eq 1 && grep -q '^figure check: 5 failures' $(BUILD_DIR)/check_figures_case.log

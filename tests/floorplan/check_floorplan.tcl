@@ -142,10 +142,17 @@ dict for {master plan} $macro_plan {
 
 # Channels of the top
 # Slices stand at most the limit apart, and the plain band between the
-# slices and control holds only repeaters, taps and the root clock gates
+# slices and control holds only repeaters, taps, the root clock gates and
+# the registers that drive the partitions' reset pins
 proc root_gate {inst} {
   global root_gate_pattern
   expr {[string match ICG* [[$inst getMaster] getName]] && [string match $root_gate_pattern [$inst getName]]}
+}
+
+proc channel_register {inst} {
+  global channel_register_pattern
+  expr {[info exists channel_register_pattern] && [string match {SDF*} [[$inst getMaster] getName]]
+        && [string match $channel_register_pattern [$inst getName]]}
 }
 
 if {[info exists channel_limits]} {
@@ -177,7 +184,7 @@ if {[info exists channel_limits]} {
     set master [[$cell getMaster] getName]
     if {[$box yMin] >= $ctrl_top && [$box yMax] <= $slice_bottom
         && ![regexp {^(BUF|INV|HB|TAPCELL)} $master]
-        && ![root_gate $cell]} {
+        && ![root_gate $cell] && ![channel_register $cell]} {
       lappend logic [$cell getName]
     }
   }

@@ -258,13 +258,16 @@ def trace(module, chain, partitions, traced):
     passes = []
     seen = set()
     last = None
+    # Whether the last flop reaches the port through a gate that scan_en
+    # holds closed, so that scan_out stays 0 while scan_en is 0
+    gated = 0
     while True:
         # Every endpoint that the net reaches through buffers and inverters
         endpoints = []
-        frontier = [(net, inverted)]
+        frontier = [(net, inverted, gated)]
         visited = set()
         while frontier:
-            current, parity = frontier.pop()
+            current, parity, closed = frontier.pop()
             root = find(module, current)
             if root in visited:
                 continue
@@ -272,31 +275,31 @@ def trace(module, chain, partitions, traced):
             sinks, ports = sinks_of(module, current)
             for port in ports:
                 if port.startswith("scan_out["):
-                    endpoints.append(("port", port, parity))
+                    endpoints.append(("port", port, parity, closed))
             for name, master, pin in sinks:
                 if SCAN_FLOP.match(master) and pin == "SI":
-                    endpoints.append(("flop", name, parity))
+                    endpoints.append(("flop", name, parity, 0))
                 elif master in partitions and pin.startswith("scan_in["):
-                    endpoints.append(("partition", (name, pin), parity))
+                    endpoints.append(("partition", (name, pin), parity, 0))
                 elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                     following = output_net(module, name, "Y")
                     if following:
-                        frontier.append((following, parity ^ (1 if INVERTER.match(master) else 0)))
+                        frontier.append((following, parity ^ (1 if INVERTER.match(master) else 0), closed))
                 elif pin in ("A", "B") and AND_GATE.match(master) and enabled_by_scan(module, name, pin):
                     following = output_net(module, name, "Y")
                     if following:
-                        frontier.append((following, parity))
+                        frontier.append((following, parity, 1))
         if len(endpoints) != 1:
             where = "after %d flops" % flops
             if not endpoints:
                 return None, "chain %d ends at net %s %s without reaching a scan input or scan_out" % (chain, net, where)
             return None, "chain %d forks at net %s %s into %s" % (
                 chain, net, where, ", ".join(str(e[1]) for e in endpoints[:4]))
-        kind, target, inverted = endpoints[0]
+        kind, target, inverted, gated = endpoints[0]
         if kind == "port":
             if target != "scan_out[%d]" % chain:
                 return None, "chain %d arrives at %s" % (chain, target)
-            return {"flops": flops, "inverted": inverted, "passes": passes, "last": last}, None
+            return {"flops": flops, "inverted": inverted, "passes": passes, "last": last, "gated": gated}, None
         if kind == "flop":
             if target in seen:
                 return None, "chain %d loops at %s" % (chain, target)
@@ -316,6 +319,7 @@ def trace(module, chain, partitions, traced):
             return None, "chain %d enters %s (%s) on %s, whose chain %d is unknown" % (chain, name, master, pin, index)
         flops += inner["flops"]
         inverted ^= inner["inverted"]
+        gated = inner["gated"]
         last = "%s.%s" % (name.lstrip("\\"), inner["last"])
         passes.append("%s.%s" % (name.lstrip("\\"), pin))
         net = partition_output(module, name, pin, partitions)
@@ -363,9 +367,9 @@ def main(arguments):
             continue
         chains.append(result)
         through = " through " + ", ".join(result["passes"]) if result["passes"] else ""
-        print("chain %d: %d flops, %s%s, last %s" % (
+        print("chain %d: %d flops, %s%s, last %s%s" % (
             chain, result["flops"], "inverting" if result["inverted"] else "not inverting", through,
-            result["last"]))
+            result["last"], ", gated by scan_en" if result["gated"] else ""))
 
     for error in errors:
         print("FAIL  " + error)
@@ -375,6 +379,9 @@ def main(arguments):
 
     lengths = ", ".join(str(c["flops"]) for c in chains)
     inversions = ", ".join(str(c["inverted"]) for c in chains)
+    # A partition gates every chain's output with scan_en; at the top, the
+    # chains that end in a partition are held by its gates
+    gates = ", ".join(str(1 if level != "wfec" else c["gated"]) for c in chains)
     clocks = top.directions.get("reg_clk") == "input"
     with open(header, "w") as out:
         out.write("// Written by scan_chains.py from the netlist of %s\n" % level)
@@ -384,6 +391,7 @@ def main(arguments):
         out.write("localparam int CHAINS = %d;\n" % len(chains))
         out.write("localparam int CHAIN_FLOPS [CHAINS] = '{%s};\n" % lengths)
         out.write("localparam bit CHAIN_INVERTS [CHAINS] = '{%s};\n" % inversions)
+        out.write("localparam bit CHAIN_GATED [CHAINS] = '{%s};\n" % gates)
     print("scan chains of %s: %d chains, %d flops" % (level, len(chains), sum(c["flops"] for c in chains)))
     return 0
 

@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
 
 // Shift through every scan chain of one level: a marker and a 0011 pattern go
-// in at scan_in and must come out at scan_out after exactly the chain's flops
+// in at scan_in and must come out at scan_out after exactly the chain's flops.
+// Then scan_en falls: every chain of a partition, and every chain of the top
+// that ends in one, must hold its scan_out at 0 while the flops go on
+// changing, as the layout flow assumes when it times the partitions' scan
+// outputs for hold alone in the functional mode.
 module scan_shift_tb;
 
 `include "chains.svh"
@@ -35,6 +39,7 @@ module scan_shift_tb;
   logic              clk;
   logic              reg_clk;
   logic [CHAINS-1:0] scan_in;
+  logic              scan_en;
   wire  [CHAINS-1:0] scan_out;
 
   // Only the shift pins are driven, the functional inputs float
@@ -42,7 +47,7 @@ module scan_shift_tb;
     .clk      (clk),
     .rst_n    (1'b1),
     .test_mode(1'b1),
-    .scan_en  (1'b1),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
 `ifdef SCAN_REG_CLOCK
     .reg_clk  (reg_clk),
@@ -62,12 +67,15 @@ module scan_shift_tb;
   endfunction
 
   int failures;
+  localparam int CAPTURE_CYCLES = 8;
+  int gated_highs [CHAINS];
 
   initial begin
     failures = 0;
     clk      = 1'b0;
     reg_clk  = 1'b0;
     scan_in  = '0;
+    scan_en  = 1'b1;
 
     // Both clocks at 10 ns, sampled and driven while low
     #HALF_PERIOD;
@@ -82,6 +90,31 @@ module scan_shift_tb;
       clk     = 1'b0;
       reg_clk = 1'b0;
     end
+
+    // Capture cycles with scan_en low: gated outputs must stay at 0. The
+    // chains hold the pattern's tail, and new values come in at scan_in.
+    scan_en = 1'b0;
+    gated_highs = '{default: 0};
+    for (int cycle = 0; cycle < CAPTURE_CYCLES; cycle++) begin
+      scan_in = {CHAINS{cycle[0]}};
+      #HALF_PERIOD;
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (CHAIN_GATED[chain] && scan_out[chain] !== 1'b0)
+          gated_highs[chain]++;
+      clk     = 1'b1;
+      reg_clk = 1'b1;
+      #HALF_PERIOD;
+      clk     = 1'b0;
+      reg_clk = 1'b0;
+    end
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (gated_highs[chain] != 0) begin
+        failures++;
+        $error("chain %0d: scan_out was not 0 in %0d of %0d cycles with scan_en low", chain,
+               gated_highs[chain], CAPTURE_CYCLES);
+      end else if (CHAIN_GATED[chain])
+        $display("ok    chain %0d: scan_out held at 0 for %0d cycles with scan_en low", chain,
+                 CAPTURE_CYCLES);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       int   flops;
