@@ -46,5 +46,30 @@ ci: function-wfec function-wfec_slice function-wfec_ctrl \
     early-wfec_slice early-wfec_ctrl early-wfec \
     check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case
 
+# Every level to GDS and its views, the whole sign-off of each (partitions
+# first, since the top's run reads theirs), and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef,$(p))) layout-wfec
+
+OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-backend \
+  check-channels check-channels-case flat-timing flat-timing-case idle-power check-figures \
+  check-figures-case check-reset-xstate check-scan-shift
+
+.PHONY: layouts signoff own-checks
+
+layouts: $(LAYOUTS)
+
+signoff: layouts
+	@status=0; for level in wfec_slice wfec_ctrl wfec; do \
+	  echo "sign-off: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD_DIR)/signoff-$$level.log; \
+	done; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -8,11 +8,11 @@ PNR_RUN  ?= $(PNR) -exit
 OPENROAD ?= openroad
 
 LAYOUT_STAGES := floorplan power scan place
-LAYOUT_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl scan.tcl place.tcl)
+LAYOUT_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl scan.tcl place.tcl) $(PNR_HOOKS)
 SUMS := $(BUILD_DIR)/sums
 
 # What every run of a level reads from its environment
-layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
   TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$(BUILD_DIR)/$(1)/synth.v \

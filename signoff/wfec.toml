@@ -22,6 +22,33 @@ modes = ["func"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
+# Supply bumps, 50 um apart on each rail, where every other M8 strap of a
+# rail crosses every other M9 strap. The top's finish stage derives the same
+# points from the layout and stops if they differ from these.
+[power]
+sources.VDD = [
+  ["M9", 18.580, 18.580], ["M9", 18.580, 68.580], ["M9", 18.580, 118.580], ["M9", 18.580, 168.580],
+  ["M9", 68.580, 18.580], ["M9", 68.580, 68.580], ["M9", 68.580, 118.580], ["M9", 68.580, 168.580],
+  ["M9", 118.580, 18.580], ["M9", 118.580, 68.580], ["M9", 118.580, 118.580], ["M9", 118.580, 168.580],
+  ["M9", 168.580, 18.580], ["M9", 168.580, 68.580], ["M9", 168.580, 118.580], ["M9", 168.580, 168.580],
+  ["M9", 218.580, 18.580], ["M9", 218.580, 68.580], ["M9", 218.580, 118.580], ["M9", 218.580, 168.580],
+  ["M9", 268.580, 18.580], ["M9", 268.580, 68.580], ["M9", 268.580, 118.580], ["M9", 268.580, 168.580],
+  ["M9", 318.580, 18.580], ["M9", 318.580, 68.580], ["M9", 318.580, 118.580], ["M9", 318.580, 168.580],
+  ["M9", 368.580, 18.580], ["M9", 368.580, 68.580], ["M9", 368.580, 118.580], ["M9", 368.580, 168.580],
+  ["M9", 418.580, 18.580], ["M9", 418.580, 68.580], ["M9", 418.580, 118.580], ["M9", 418.580, 168.580],
+]
+sources.VSS = [
+  ["M9", 6.080, 6.080], ["M9", 6.080, 56.080], ["M9", 6.080, 106.080], ["M9", 6.080, 156.080],
+  ["M9", 56.080, 6.080], ["M9", 56.080, 56.080], ["M9", 56.080, 106.080], ["M9", 56.080, 156.080],
+  ["M9", 106.080, 6.080], ["M9", 106.080, 56.080], ["M9", 106.080, 106.080], ["M9", 106.080, 156.080],
+  ["M9", 156.080, 6.080], ["M9", 156.080, 56.080], ["M9", 156.080, 106.080], ["M9", 156.080, 156.080],
+  ["M9", 206.080, 6.080], ["M9", 206.080, 56.080], ["M9", 206.080, 106.080], ["M9", 206.080, 156.080],
+  ["M9", 256.080, 6.080], ["M9", 256.080, 56.080], ["M9", 256.080, 106.080], ["M9", 256.080, 156.080],
+  ["M9", 306.080, 6.080], ["M9", 306.080, 56.080], ["M9", 306.080, 106.080], ["M9", 306.080, 156.080],
+  ["M9", 356.080, 6.080], ["M9", 356.080, 56.080], ["M9", 356.080, 106.080], ["M9", 356.080, 156.080],
+  ["M9", 406.080, 6.080], ["M9", 406.080, 56.080], ["M9", 406.080, 106.080], ["M9", 406.080, 156.080],
+]
+
 # Partitions, hardened at their own level
 [[macro]]
 name = "wfec_slice"

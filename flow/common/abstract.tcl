@@ -13,6 +13,7 @@ read_db $build_dir/final.odb
 # arrival of the built tree.
 set ::env(SDC_NO_PORT_DRIVERS) 1
 set ::env(SDC_FREE_SCAN_EN) 1
+set ::flow_writing_views 1
 set ::clock_tree_built 1
 read_spef $build_dir/final.spef
 read_constraints $level

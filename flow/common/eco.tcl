@@ -15,9 +15,11 @@ report_stage_timing eco_start
 # that drives such an end is swapped for the twin (delay cell or buffer, of
 # another size or threshold) that shares the window best: the hold margin of
 # the repair and a little setup where the window holds both, else the same
-# slack on either side.
+# slack on either side. Sign-off reads the input ports' paths up to 3.3 ps
+# slower than the flow does (its mean clock arrival, which the budgets count
+# from, lies a little later), so setup keeps 6 ps.
 set hold_margin 5
-set setup_keep 3
+set setup_keep 6
 
 proc window_score {pin} {
   global hold_margin setup_keep
@@ -103,12 +105,36 @@ proc balance_hold_cells {} {
   return $swapped
 }
 
+# An end that misses the hold margin with no hold cell ahead of it, such as
+# a port that meets a gate before its register, gets a delay cell at the pin
+# when its setup has room for one. The swaps below then size it.
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_cell_setup 12
+
+proc add_hold_cells {} {
+  global hold_margin setup_keep hold_cell hold_cell_setup
+  set added 0
+  foreach pin [tight_ends] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$hold >= $hold_margin || $setup < $setup_keep + $hold_cell_setup || [llength [hold_chain $pin]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins [list [get_full_name $pin]] \
+      -buffer_name hold_eco -net_name hold_eco
+    incr added
+  }
+  puts "eco: $added hold cells added where none stood"
+  return $added
+}
+
 # Cells of another size need their rows and wires again, which moves the
 # timing a little, so the swaps are made again on the new wires
 set rounds 3
 set routed 0
+set added [add_hold_cells]
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {![balance_hold_cells]} {
+  if {![balance_hold_cells] && !($round == 1 && $added)} {
     break
   }
   detailed_placement

@@ -162,17 +162,34 @@ proc stitch_scan_chains {chains first_stage_pattern} {
       incr index
       set order [lmap flop [strip_order [lrange $flops $first $last] 5.4] {lindex $flop 0}]
 
-      # A synchronizer's first stage may be metastable, so the flop that
-      # drives the scan output is the last one that is not such a stage
-      for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
-        if {![string match $first_stage_pattern [[lindex $order $at] getName]]} {
-          break
+      # The flop that drives the scan output is the one nearest the output
+      # port, so that its path to the port stays short in the functional
+      # timing of the flow, where scan_en is free. A synchronizer's first
+      # stage may be metastable, so it never ends a chain.
+      set port [$block findBTerm "scan_out\[$bit\]"]
+      if {$port eq "NULL"} {
+        error "scan: no port scan_out\[$bit\]"
+      }
+      set port_box [$port getBBox]
+      set px [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+      set py [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+      set at -1
+      set best 0
+      foreach flop [lrange $flops $first $last] {
+        set inst [lindex $flop 0]
+        if {![string match $first_stage_pattern [$inst getName]]} {
+          set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
+          if {$at < 0 || $distance < $best} {
+            set at [lsearch -exact $order $inst]
+            set best $distance
+          }
         }
       }
       if {$at < 0} {
         error "scan: chain $bit holds only synchronizer stages"
       }
       set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
+      puts [format "scan: chain %s ends %.1f um from its output port" $bit $best]
 
       set net [port_net "scan_in\[$bit\]"]
       foreach flop $order {
@@ -180,7 +197,8 @@ proc stitch_scan_chains {chains first_stage_pattern} {
         set net [output_net $flop QN]
       }
       # The last flop holds no reset, so its output is gated by scan_en to
-      # keep the scan output at 0 in functional mode rather than unknown
+      # keep the scan output at 0 in functional mode rather than unknown.
+      # A buffer drives the port, as every output port has one.
       set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$bit"]
       [$gate findITerm A] connect $net
       [$gate findITerm B] connect [port_net scan_en]
@@ -188,7 +206,11 @@ proc stitch_scan_chains {chains first_stage_pattern} {
       $out disconnect
       set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
       [$gate findITerm Y] connect $gated
-      $out connect $gated
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
+      [$buffer findITerm A] connect $gated
+      set buffered [odb::dbNet_create $block "scan_out_buffered_$bit"]
+      [$buffer findITerm Y] connect $buffered
+      $out connect $buffered
       puts "scan: chain $bit on $clock, [llength $order] flops"
     }
   }

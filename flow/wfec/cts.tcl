@@ -39,7 +39,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tree_root_buffer 
 # The builder puts a buffer of its own at the port, and the climb is the net
 # from there to the root
 set climb [[$root findITerm A] getNet]
-set_net_routing -layers $clock_climb_layer [get_nets [$climb getName]]
+route_nets_on $clock_climb_layer [get_nets [$climb getName]]
 puts "cts: the clock climbs on [$climb getName]"
 set ::clock_tree_built 1
 read_constraints $level

@@ -68,5 +68,24 @@ foreach net {VDD VSS} {
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"
   puts "finish: [llength $points] bumps on $net"
+  dict set bumps $net [lsort $points]
 }
 close $sources
+
+# Sign-off's configuration names the same bumps
+set config [open signoff/wfec.toml]
+set text [read $config]
+close $config
+foreach net {VDD VSS} {
+  set start [string first "\nsources.$net = \[" $text]
+  set end [string first "\n\]" $text [expr {$start + 1}]]
+  if {$start < 0 || $end < 0} {
+    error "finish: signoff/wfec.toml names no sources.$net"
+  }
+  set body [string range $text $start $end]
+  set named [lsort [regexp -all -inline {\["M9", [0-9.]+, [0-9.]+\]} $body]]
+  if {$named ne [dict get $bumps $net]} {
+    error "finish: the bumps of $net in signoff/wfec.toml differ from the layout's, which $build_dir/reports/power_sources.toml lists"
+  }
+  puts "finish: signoff/wfec.toml names the layout's [llength $named] bumps on $net"
+}

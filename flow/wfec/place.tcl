@@ -12,10 +12,10 @@ set block [ord::get_db_block]
 # Repairs would buffer every net that runs over a partition against noise
 # from its neighbours, which no limit asks for. At the first global route
 # that took 11,427 buffers. The setting is kept in the database.
-set_signoff_parts -noise_cures 0
+skip_noise_repair
 
 # The scan stage's port buffers stay, also where repair finds them idle
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 global_placement -timing_driven -density $placement_density
 

@@ -10,9 +10,8 @@ free_hold_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file [extraction_rules]] \
-  -route_args [list -output_drc $build_dir/reports/route_drc.rpt]
+repair_on_routes 0 $hold_margin [list -ext_model_file [extraction_rules]] \
+  [list -output_drc $build_dir/reports/route_drc.rpt]
 puts "route: [drc_count $build_dir/reports/route_drc.rpt] router markers"
 write_db $build_dir/route.odb
 

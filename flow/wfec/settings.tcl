@@ -19,6 +19,9 @@ set macro_plan {
 set root_gate_pattern {u_clock_root.*}
 set root_gate_cell ICGx8DC_ASAP7_75t_L
 set channel_limits {between 10.0 under 12.0}
+# The reset pipeline's last stage drives each partition's reset pin from
+# beside it, so it stands in the channel with the root gates
+set channel_register_pattern {u_reset.stage2_n*}
 
 # Units that the corners hold, by the first part of their registers' names.
 # Their logic follows the registers.

@@ -28,12 +28,14 @@ write_db $build_dir/groute.odb
 # Detailed route
 # Hold is repaired with 5 ps in hand, because flat timing across the
 # hierarchy reads hold inside a partition a few ps worse than the partition
-# alone does
+# alone does. Setup keeps 5 ps, because sign-off reads the port paths up to
+# 3.3 ps slower than the flow (its mean clock arrival, which the port budgets
+# count from, lies a little later).
 set hold_margin 5
+set setup_margin 5
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file [extraction_rules]] \
-  -route_args [list -output_drc $build_dir/reports/route_drc.rpt]
+repair_on_routes $setup_margin $hold_margin [list -ext_model_file [extraction_rules]] \
+  [list -output_drc $build_dir/reports/route_drc.rpt]
 puts "route: [drc_count $build_dir/reports/route_drc.rpt] router markers"
 write_db $build_dir/route.odb
 

@@ -13,10 +13,16 @@ global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing groute_first
 
-# Setup repair on the global routes
-# Hold is left to the repair on extracted wires, as after the tree
+# Repair on the global routes
+# The input ports meet registers whose clocks come up to 30 ps after the
+# mean arrival that their budgets count from, so their paths need hold
+# cells of about 50 ps at SS. Left to the repair on extracted wires, those
+# cells cost the same paths their last ps of setup, and the repair takes the
+# whole round back. They go in here, ahead of the setup repair that then
+# counts them; the rest of hold waits for extracted wires, as after the tree.
 global_route -start_incremental
 repair_design
+repair_timing -hold -hold_margin 0
 repair_timing -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
@@ -28,12 +34,14 @@ write_db $build_dir/groute.odb
 # Detailed route
 # Hold is repaired with 5 ps in hand, because flat timing across the
 # hierarchy reads hold inside a partition a few ps worse than the partition
-# alone does
+# alone does. Setup keeps 5 ps, because sign-off reads the port paths up to
+# 3.3 ps slower than the flow (its mean clock arrival, which the port budgets
+# count from, lies a little later).
 set hold_margin 5
+set setup_margin 5
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file [extraction_rules]] \
-  -route_args [list -output_drc $build_dir/reports/route_drc.rpt]
+repair_on_routes $setup_margin $hold_margin [list -ext_model_file [extraction_rules]] \
+  [list -output_drc $build_dir/reports/route_drc.rpt]
 puts "route: [drc_count $build_dir/reports/route_drc.rpt] router markers"
 write_db $build_dir/route.odb
 
