@@ -305,8 +305,23 @@ Not covered
 * What clock gating saves. The root and fine-grained gates are ideal in RTL,
   so a gate that opens more often than it needs to, a redundant term of its
   enable (``sts_active``, ``done_idle``, the register block's busy), or the
-  descriptor SRAM enabled in cycles whose reads nobody uses changes no
-  output, and only the power figures show it.
+  reset term of a gate whose registers have no reset changes no output, and
+  only the power figures show it.
+* The descriptor SRAM enabled in every cycle. Its extra reads are never used,
+  and its extra writes come from good reports that control drops, whose slots
+  are skipped or written again before any release reads them.
+* A fault that flips the same product bit of the recovery array for every
+  survivor. Every pass streams exactly twelve survivors through each
+  accumulator before its write-back, so the flips cancel and the rebuilt
+  packet is still right.
+* Completion fields that control does not use. Control reads ``done_slot``
+  only with ``done_valid`` and ``done_op`` only to find write-backs, so a
+  fault in the other values that all four slices share changes neither the
+  ports nor the lockstep check.
+* The reset of a register that clears itself while reset is held. The
+  slice's command phase registers shift in zeros, and every ``rst_n`` lasts
+  at least 16 cycles with the slices' clocks held open, so they are clear
+  when the reset ends either way.
 * Output values in cycles where ``eg_valid`` or ``rr_valid`` is low. The
   specification leaves them free.
 * Counter wrap at 2^32, and the partition interfaces, which the unit benches

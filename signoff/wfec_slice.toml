@@ -54,3 +54,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
+
+# The slice's own bench, which drives its command and ingress ports directly,
+# counts for coverage and mutants beside the top-level bench
+[[extra_bench]]
+top = "wfec_slice_tb"
+files = ["tests/unit/slice/wfec_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

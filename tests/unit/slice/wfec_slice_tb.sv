@@ -413,6 +413,7 @@ module wfec_slice_tb;
     send_command(`WFEC_OP_ACCUM, 8'd40, 1'b1, '0, random_coef(), 0, 0);
     send_command(`WFEC_OP_WRBACK, 8'd210, 1'b0, '0, '0, 0, 0);
     send_command(`WFEC_OP_ACCUM, 8'd41, 1'b0, '0, random_coef(), 0, 0);
+    send_command(`WFEC_OP_ACCUM, 8'd42, 1'b0, '0, random_coef(), 0, 0);
     send_command(`WFEC_OP_WRBACK, 8'd211, 1'b0, ACC_W'(ACC - 1), '0, 0, 0);
     send_command(`WFEC_OP_RELEASE, 8'd210, 1'b0, '0, '0, 0, 0);
     send_command(`WFEC_OP_RELEASE, 8'd211, 1'b0, '0, '0, 0, 0);

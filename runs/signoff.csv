@@ -1,0 +1,33 @@
+name,figure,value
+wfec_ctrl,bench_idle_end_ns,7169
+wfec_ctrl,bench_idle_start_ns,1523
+wfec_ctrl,bench_no_loss_latency_cycles,15
+wfec_ctrl,bench_throughput_gbps,816.2
+wfec_ctrl,cell_area_um2,1917.05
+wfec_ctrl,core_area_um2,4007.98
+wfec_ctrl,die_area_um2,4095.11
+wfec_ctrl,excepted_endpoints,0
+wfec_ctrl,exceptions,3
+wfec_ctrl,hold_slack_ns,0.003401
+wfec_ctrl,period_ns,0.941
+wfec_ctrl,power_mw,11.4632
+wfec_ctrl,setup_slack_ns,0.003125
+wfec_ctrl,synth_cells,12193
+wfec_ctrl,timed_endpoints,12061
+wfec_ctrl,wire_length_um,66986
+wfec_slice,bench_idle_end_ns,7169
+wfec_slice,bench_idle_start_ns,1523
+wfec_slice,bench_no_loss_latency_cycles,15
+wfec_slice,bench_throughput_gbps,816.2
+wfec_slice,cell_area_um2,2365.23
+wfec_slice,core_area_um2,3030.57
+wfec_slice,die_area_um2,12722.4
+wfec_slice,excepted_endpoints,0
+wfec_slice,exceptions,3
+wfec_slice,hold_slack_ns,0.001283
+wfec_slice,period_ns,0.941
+wfec_slice,power_mw,39.5442
+wfec_slice,setup_slack_ns,0.007859
+wfec_slice,synth_cells,12663
+wfec_slice,timed_endpoints,17324
+wfec_slice,wire_length_um,179166
