@@ -11,8 +11,14 @@ LAYOUT_STAGES := floorplan power scan place
 LAYOUT_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl scan.tcl place.tcl) $(PNR_HOOKS)
 SUMS := $(BUILD_DIR)/sums
 
+# A layout run repeats exactly only at the same thread count, so each level
+# keeps the count that its recorded results were made with
+LAYOUT_THREADS_wfec_slice := 3
+LAYOUT_THREADS_wfec_ctrl  := 3
+LAYOUT_THREADS_wfec       := 8
+
 # What every run of a level reads from its environment
-layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+layout_env = LEVEL=$(1) THREADS=$(LAYOUT_THREADS_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
   TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$(BUILD_DIR)/$(1)/synth.v \

@@ -329,6 +329,22 @@ proc open_modes {level blocks previous} {
   }
 }
 
+# test_mode is held in both modes, so repair sees no slew on its nets, though
+# its buffers switch when the mode changes and sign-off limits their slew.
+# They are repaired with its case analysis lifted.
+proc repair_held_port {port values} {
+  foreach {mode value} $values {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach {mode value} $values {
+    set_mode $mode
+    set_case_analysis $value [get_ports $port]
+  }
+  set_mode func
+}
+
 proc report_shift_timing {stage} {
   set reports build/$::level/reports
   report_checks -path_delay min -scenes {ss_shift ff_shift} -group_path_count 10 -sort_by_slack -digits 1 \

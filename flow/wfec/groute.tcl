@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
+repair_held_port test_mode {func 0 shift 1}
 buffer_top_inputs $port_buffer_cell
 detailed_placement
 clear_channels
