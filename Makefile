@@ -44,7 +44,7 @@ early-wfec: $(BUILD_DIR)/wfec/synth.v
 ci: function-wfec function-wfec_slice function-wfec_ctrl \
     layout-ci equiv-wfec_slice \
     early-wfec_slice early-wfec_ctrl early-wfec \
-    check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case
+    check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case
 
 # Every level to GDS and its views, the whole sign-off of each (partitions
 # first, since the top's run reads theirs), and the project's own checks.

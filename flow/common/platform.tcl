@@ -51,16 +51,17 @@ proc read_constraints {level} {
 }
 
 # From the clock tree on, scan_en is free in the flow's functional timing, so
-# that the shift paths get their hold repair. A partition's scan outputs then
-# show a functional setup path that no mode has: each is driven through an
-# AND gate with scan_en, so with scan_en at 0 (func, and the capture cycles
-# of a test) it stays at 0, and it carries data only in shift, at a tenth of
-# the clock rate, where sign-off times it against the shift budget. The flow
-# times their hold alone. The scan shift check asserts that every partition
-# chain holds its scan_out at 0 while scan_en is low. Sessions that write the
-# timing views set ::flow_writing_views and keep every arc for the top.
+# that the shift paths get their hold repair. The scan outputs then show a
+# functional setup path that no mode has: every chain reaches its output
+# through an AND gate with scan_en, so with scan_en at 0 (func, and the
+# capture cycles of a test) it stays at 0, and it carries data only in
+# shift, at a tenth of the clock rate, where sign-off times it against the
+# shift budget. The flow times their hold alone. The scan shift check
+# asserts that every chain holds its scan_out at 0 while scan_en is low.
+# Sessions that write the timing views set ::flow_writing_views and keep
+# every arc for the top.
 proc relax_scan_outputs {level} {
-  if {$level eq "wfec" || ![info exists ::env(SDC_FREE_SCAN_EN)] || [info exists ::flow_writing_views]} {
+  if {![info exists ::env(SDC_FREE_SCAN_EN)] || [info exists ::flow_writing_views]} {
     return
   }
   set_false_path -setup -to [get_ports scan_out*]

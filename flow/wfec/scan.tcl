@@ -140,14 +140,29 @@ dict for {clock bits} $scan_chains {
     lappend order {*}[lmap flop [strip_order [lindex $group 1] 5.4] {lindex $flop 0}]
   }
 
-  # A synchronizer's first stage may be metastable, so the flop that drives
-  # the scan output is the last one that is not such a stage
-  for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
-    if {![string match $synchronizer_first_stage [[lindex $order $at] getName]]} {
-      break
+  # The flop that drives the scan output is the one nearest the port, so
+  # that its path there stays short. A synchronizer's first stage may be
+  # metastable, so it never ends a chain.
+  set port_box [[$block findBTerm "scan_out\[$bits\]"] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  set at -1
+  set best 0
+  foreach {gate flops} $gates {
+    foreach flop $flops {
+      set inst [lindex $flop 0]
+      if {[string match $synchronizer_first_stage [$inst getName]]} {
+        continue
+      }
+      set distance [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
+      if {$at < 0 || $distance < $best} {
+        set at [lsearch -exact $order $inst]
+        set best $distance
+      }
     }
   }
   set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
+  puts [format "scan: chain %s ends %.1f um from its output port" $bits $best]
 
   set net [port_net "scan_in\[$bits\]"]
   foreach flop $order {
@@ -163,9 +178,12 @@ dict for {clock bits} $scan_chains {
 # Scan outputs
 # A chain ends on the output of its last flop, which may already drive a
 # functional port or logic, and the netlist drove each scan output from a
-# tie cell through a buffer. Each scan output gets a buffer of its own at
-# its pin, on the chain's last net, and the tie's buffer goes.
+# tie cell through a buffer. That flop holds no reset, so an AND gate with
+# scan_en keeps the scan output at 0 rather than unknown in functional
+# mode, as in the partitions. The gate drives a buffer of its own at the
+# pin, and the tie's buffer goes.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 dict for {clock bits} $scan_chains {
   foreach bit $bits {
     set name "scan_out\[$bit\]"
@@ -187,13 +205,20 @@ dict for {clock bits} $scan_chains {
     $port disconnect
     set net [odb::dbNet_create $block $name]
     $port connect $net
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$bit]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect [port_net scan_en]
+    set gated [odb::dbNet_create $block scan_out_gated_$bit]
+    [$gate findITerm Y] connect $gated
     set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$bit]
-    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     set pin [$port getBBox]
     set core [$block getCoreArea]
-    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 1000, [$pin xMin]))}] [$core yMin]
-    $buffer setPlacementStatus PLACED
+    foreach cell [list $buffer $gate] offset {0 1000} {
+      $cell setLocation [expr {max([$core xMin], min([$core xMax] - 2000, [$pin xMin] + $offset))}] [$core yMin]
+      $cell setPlacementStatus PLACED
+    }
     puts "scan: $name buffered behind [[[net_driver $chain_net] getInst] getName]"
   }
 }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Targets of the specification that sign-off computes figures for but does not judge.
 
-    figures.py SIGNOFF_DIR IDLE_DIR
+    figures.py SIGNOFF_DIR IDLE_DIR [CONFIG]
 
 SIGNOFF_DIR holds each level's whole sign-off run (LEVEL/report.json), and
 IDLE_DIR each level's power over the idle run's quiet window
@@ -13,7 +13,10 @@ IDLE_DIR each level's power over the idle run's quiet window
 - standard-cell power over the idle window at most 15% of that over the
   workload, in each level and over the whole chip (the top's own cells, four
   slices and control). Standard-cell power is a level's power less what its
-  macros (SRAMs, and the partitions at the top) draw.
+  macros (SRAMs, and the partitions at the top) draw;
+- the partitions' power that the top's configuration (CONFIG, by default
+  signoff/wfec.toml) gives for its drop: each partition's standard-cell
+  power under load plus the specification's SRAM power, within 2%.
 
 A missing file or figure fails.
 """
@@ -21,6 +24,7 @@ A missing file or figure fails.
 import json
 import os
 import sys
+import tomllib
 
 LEVELS = ("wfec", "wfec_slice", "wfec_ctrl")
 SLICES = 4
@@ -28,6 +32,8 @@ LATENCY_MAX_CYCLES = 18
 THROUGHPUT_MIN_GBPS = 816.0
 IR_MAX_PCT = {"wfec": 2.0, "wfec_slice": 1.0, "wfec_ctrl": 1.0}
 IDLE_MAX_PCT = 15.0
+SRAM_MW = {"wfec_slice": 6 * 2.5, "wfec_ctrl": 2 * 0.8}
+PARTITION_POWER_TOLERANCE = 0.02
 
 failures = []
 
@@ -72,10 +78,11 @@ def cell_power(found, path):
 
 
 def main(arguments):
-    if len(arguments) != 2:
+    if len(arguments) not in (2, 3):
         print(__doc__)
         return 2
-    signoff_dir, idle_dir = arguments
+    signoff_dir, idle_dir = arguments[:2]
+    config = arguments[2] if len(arguments) == 3 else "signoff/wfec.toml"
 
     top, top_path = figures(signoff_dir, "wfec")
     latency = figure(top, top_path, "bench_no_loss_latency_cycles")
@@ -106,6 +113,24 @@ def main(arguments):
             text = "%s: standard-cell power idle %.3f mW, under load %.3f mW, %.1f%%, at most %.0f%%" % (
                 level, idle[level], load[level], share, IDLE_MAX_PCT)
             (ok if share <= IDLE_MAX_PCT else fail)(text)
+
+    try:
+        with open(config, "rb") as handle:
+            stated = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail("%s: %s" % (config, error))
+        stated = {}
+    for level in SRAM_MW:
+        if load[level] is None:
+            continue
+        expected = load[level] + SRAM_MW[level]
+        value = stated.get(level)
+        if not isinstance(value, (int, float)):
+            fail("%s gives no power.macro_mw.%s" % (config, level))
+            continue
+        text = "%s: %s counts %.2f mW for the drop, cells under load and SRAMs give %.2f mW" % (
+            level, config, value, expected)
+        (ok if abs(value - expected) <= PARTITION_POWER_TOLERANCE * expected else fail)(text)
 
     counts = {"wfec": 1, "wfec_slice": SLICES, "wfec_ctrl": 1}
     if all(load[level] is not None and idle[level] is not None for level in LEVELS):
