@@ -3,19 +3,19 @@ wfec,bench_idle_end_ns,7169
 wfec,bench_idle_start_ns,1523
 wfec,bench_no_loss_latency_cycles,15
 wfec,bench_throughput_gbps,816.2
-wfec,cell_area_um2,6921.26
+wfec,cell_area_um2,6915.78
 wfec,core_area_um2,29058.1
 wfec,die_area_um2,82683.7
 wfec,excepted_endpoints,24492
 wfec,exceptions,12
-wfec,hold_slack_ns,0.004896
+wfec,hold_slack_ns,0.009406
 wfec,max_delays_ns,29.882
 wfec,period_ns,0.941
-wfec,power_mw,121.474
-wfec,setup_slack_ns,0.089923
+wfec,power_mw,121.407
+wfec,setup_slack_ns,0.089278
 wfec,synth_cells,23938
 wfec,timed_endpoints,63941
-wfec,wire_length_um,641689
+wfec,wire_length_um,639753
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15

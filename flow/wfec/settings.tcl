@@ -65,7 +65,9 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
 
 # Routing and repair
-# Hold keeps 5 ps in hand, as in the partitions. Detailed routing starts only
-# within 20 ps of setup at global route.
-set hold_margin 5
+# Hold keeps 10 ps in hand. Flat timing reads the paths from control into the
+# top's registers about 5 ps worse than the partitions' views do (a first
+# layout with 5 ps kept +4.9 ps here and -0.1 ps flat at FF). Detailed
+# routing starts only within 20 ps of setup at global route.
+set hold_margin 10
 set setup_limit 20
