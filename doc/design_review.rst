@@ -196,3 +196,39 @@ same review before it is built.
        CRC result, so no write waits on a pending CRC.
      - ``errors`` (packet 2's index names slot 3, packet 3 follows back to
        back). The message model.
+
+Status at RTL freeze
+--------------------
+
+The RTL was frozen at commit ``21930fd``. Each serious row's test or run
+below passed on the frozen RTL, in the whole sign-off runs recorded in
+``runs/signoff.rst`` (bench runs are those of every level's run) or in the
+project's own checks named there.
+
+===== ==========================================================================
+row   passing test or run
+===== ==========================================================================
+R1    bench runs ``losses``, ``workload`` and ``recovery`` at every level, with
+      ``ACCUMULATORS`` = 2 only
+R2    ``FIGURE no_loss_latency_cycles`` of ``workload`` (15 cycles) and
+      ``recovery``
+R3    bench runs ``recovery`` and ``limits``
+R4    first-synthesis counts in ``runs/runs.csv``; bench runs ``backpressure``
+      and ``window``
+R6    the top's detailed route with no router marker, and sign-off's routing
+      and DRC checks, and the channel check (11.96 um). Global route still
+      reads 6% of the die over capacity, up to 165% in the channel under
+      slice 1, which detailed routing absorbs
+R7    control's floorplan check and its whole sign-off run (PASS)
+R10   bench run ``errors``
+R11   gate-level runs from random starts (``gatesim`` at every level), the
+      four-state reset check on RTL, netlists and final netlists, and the
+      ``resets`` run
+R12   the ``shift`` mode of every level's whole sign-off run
+R13   bench run ``backpressure``
+R15   bench run ``retransmit``
+R16   bench run ``retransmit``
+R17   bench runs ``window`` and ``limits``
+R18   bench run ``backpressure``
+R19   bench run ``errors``
+===== ==========================================================================
