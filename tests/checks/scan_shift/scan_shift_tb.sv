@@ -67,6 +67,15 @@ module scan_shift_tb;
   endfunction
 
   int failures;
+
+  // One rising and falling edge of both clocks, ending low
+  task automatic clock_pulse();
+    clk     = 1'b1;
+    reg_clk = 1'b1;
+    #HALF_PERIOD;
+    clk     = 1'b0;
+    reg_clk = 1'b0;
+  endtask
   localparam int CAPTURE_CYCLES = 8;
   int gated_highs [CHAINS];
 
@@ -84,11 +93,7 @@ module scan_shift_tb;
         samples[chain].push_back(scan_out[chain]);
       scan_in = {CHAINS{stream(shift)}};
       #HALF_PERIOD;
-      clk     = 1'b1;
-      reg_clk = 1'b1;
-      #HALF_PERIOD;
-      clk     = 1'b0;
-      reg_clk = 1'b0;
+      clock_pulse();
     end
 
     // Capture cycles with scan_en low: gated outputs must stay at 0. The
@@ -101,11 +106,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++)
         if (CHAIN_GATED[chain] && scan_out[chain] !== 1'b0)
           gated_highs[chain]++;
-      clk     = 1'b1;
-      reg_clk = 1'b1;
-      #HALF_PERIOD;
-      clk     = 1'b0;
-      reg_clk = 1'b0;
+      clock_pulse();
     end
     for (int chain = 0; chain < CHAINS; chain++)
       if (gated_highs[chain] != 0) begin
