@@ -132,6 +132,25 @@ case failed as it must::
 Control's clock arrives at the grant's two ends within 39.4 ps of the
 slices' at SS, inside the 50 ps that the budgets assume.
 
+The top's finish stage reports the clock at each partition from the top's
+tree and the partitions' views (late arrivals at SS, in ps). The per-sink
+reports of the partitions, every port register and SRAM clock pin with its
+arrival at SS and FF, are ``build/LEVEL/reports/clock_sinks.txt``, written by
+the clock tree check.
+
+========== =============== ================ =================
+instance   clock pin       inside the view  registers
+========== =============== ================ =================
+u_slice0   146.8 to 170.2  118.1 to 156.7   264.9 to 326.9
+u_slice1   146.3 to 172.4  117.9 to 156.6   264.3 to 329.0
+u_slice2   138.8 to 162.9  117.9 to 156.5   256.6 to 319.4
+u_slice3   152.6 to 176.0  118.0 to 156.7   270.6 to 332.7
+u_ctrl     155.1 to 182.1  102.3 to 135.4   257.5 to 317.4
+========== =============== ================ =================
+
+The latest registers of the five partitions lie 15.3 ps apart at SS and
+11.6 ps at FF.
+
 RTL freeze
 ----------
 
