@@ -69,7 +69,8 @@ drift more than 2% from the partitions' runs.
 The layouts repeat exactly at a fixed thread count. Partitions run on three
 threads and the top on eight (``flow/flow.mk``). A rebuild of both
 partitions from the floorplan gave the same DEF, database and SPEF, byte for
-byte.
+byte, and ``make signoff`` in a fresh clone of commit ``bb48ee0`` gave the
+same synthesized netlist and the same final DEF at all three levels.
 
 Top run
 -------
