@@ -70,7 +70,9 @@ The layouts repeat exactly at a fixed thread count. Partitions run on three
 threads and the top on eight (``flow/flow.mk``). A rebuild of both
 partitions from the floorplan gave the same DEF, database and SPEF, byte for
 byte, and ``make signoff`` in a fresh clone of commit ``bb48ee0`` gave the
-same synthesized netlist and the same final DEF at all three levels.
+same synthesized netlist and the same final DEF at all three levels. That
+run took 60 minutes on this machine, from synthesis to the last own check,
+and ended with the same three verdicts and every own check passed.
 
 Top run
 -------
