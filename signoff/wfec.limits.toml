@@ -77,3 +77,9 @@ min = 816.0
 [[goal]]
 figure = "bench_no_loss_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: the row of four slices with its gaps sets the width,
+# the 2.5:1 aspect the height
+[[goal]]
+figure = "die_area_um2"
+max = 84300

@@ -30,3 +30,10 @@ name = "*"
 modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze: control's standard cells at 55% of the core
+# outside its two SRAMs, within about one point of utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4020
+max = 4160

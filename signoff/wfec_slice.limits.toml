@@ -29,3 +29,10 @@ name = "*"
 modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze: the slice's standard cells at 54% of the core
+# outside the six SRAMs, within about one point of utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12850
+max = 13050
