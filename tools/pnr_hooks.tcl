@@ -21,3 +21,9 @@ proc keep_port_buffers {} {
 proc route_nets_on {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Crowding of a routed copy of the placed design against what detailed
+# routing fills, written as markers
+proc report_crowding {file} {
+  check_routability -report_file $file
+}
