@@ -27,12 +27,12 @@ set request_height 6.0
 # utilization target.
 set cell_area [standard_cell_area]
 set scan_area [scan_swap_area]
-set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
+set final_area [expr {($cell_area + $scan_area) * $area_growth}]
 set macro_area [expr {$descriptor_width * $descriptor_height + $request_width * $request_height}]
-set core_area [expr {$placed_area / ($utilization_target / 100.0) + $macro_area}]
+set core_area [expr {$final_area / ($utilization_target / 100.0) + $macro_area}]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 puts [format "floorplan: cells %.0f + scan %.0f, x %.2f = %.0f um2; / %.2f + SRAMs %.0f = %.0f um2" \
-  $cell_area $scan_area $placement_growth $placed_area [expr {$utilization_target / 100.0}] \
+  $cell_area $scan_area $area_growth $final_area [expr {$utilization_target / 100.0}] \
   $macro_area $core_area]
 puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 

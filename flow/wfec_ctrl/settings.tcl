@@ -6,9 +6,14 @@ set blocks {}
 # The descriptor SRAM stands on the south edge, which carries no ports, with
 # its pins toward the logic. The request queue SRAM sits on the west side by
 # the top's rr_ stage.
+# Growth factors of the standard-cell area, taps included, measured on the
+# layout of 2026-12-25 (run ctrl-final-3): the synthesized cells with their
+# scan twins (1,839 um2) grew by 1.057 to the finished layout, and by 1.019
+# from placement on
 set utilization_target 55
-set utilization_tolerance 3
-set placement_growth 1.06
+set utilization_tolerance 1
+set area_growth 1.06
+set backend_growth 1.019
 set core_height 49.68
 set port_band 6.48
 set row_halo 2.0

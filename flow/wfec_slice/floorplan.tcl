@@ -33,17 +33,18 @@ set lane_width [expr {2 * $ram_width + $pin_channel}]
 set core_width [snap_up [expr {2 * $edge_margin + 3 * $lane_width}] $site_width]
 
 # Core height from the synthesized area
-# The scan swap and the placement (taps, port buffers, repair) add area to
-# the netlist's cells. What is left after the SRAMs must hold that at the
-# utilization target, and the width is set by the SRAM row.
+# The scan swap, taps, port buffers, the tree, hold cells and repair add
+# area to the netlist's cells, by the measured growth. What is left after
+# the SRAMs must hold the finished cells at the utilization target, and the
+# width is set by the SRAM row.
 set cell_area [standard_cell_area]
 set scan_area [scan_swap_area]
-set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
+set final_area [expr {($cell_area + $scan_area) * $area_growth}]
 set macro_area [expr {6 * $ram_width * $ram_height}]
-set core_area [expr {$placed_area / ($utilization_target / 100.0) + $macro_area}]
+set core_area [expr {$final_area / ($utilization_target / 100.0) + $macro_area}]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 puts [format "floorplan: cells %.0f + scan %.0f, x %.2f = %.0f um2; / %.2f + SRAMs %.0f = %.0f um2" \
-  $cell_area $scan_area $placement_growth $placed_area [expr {$utilization_target / 100.0}] \
+  $cell_area $scan_area $area_growth $final_area [expr {$utilization_target / 100.0}] \
   $macro_area $core_area]
 puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 
@@ -86,32 +87,31 @@ tapcell -distance 25 \
   -halo_width_y $row_halo
 
 # Ports
-# Each lane's 64 bits of ingress and egress data sit under that lane, so the
-# byte lane's logic stays in its own column. Controls, commands and completions
-# sit in the middle, where the slice's clock arrives from the root gate.
-foreach lane {0 1 2} {
-  set low [expr {64 * $lane}]
-  set high [expr {$low + 63}]
-  set data {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend data "ing_data\[$bit\]"
-  }
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend data "egr_data\[$bit\]"
-  }
-  set lane_x [expr {$edge_margin + $lane * $lane_width}]
-  set start [expr {$lane_x + 1.0}]
-  set end [expr {$lane_x + $lane_width - 1.0}]
-  if {$lane == 1} {
-    set end [expr {$lane_x + 0.4 * $lane_width}]
-  }
-  set_io_pin_constraint -pin_names $data -region bottom:$start-$end -group -order
+# Ingress quarters come from the top's west corner and egress quarters go to
+# its east corner, so the ingress data takes the west part of the south edge
+# and the egress data the east part, each in bit order. Commands,
+# completions, the clock and test ports come from control and the root gates
+# at the centre of the top and stand between them. The top's wires then
+# reach each pin from the side they come from.
+set ingress {}
+for {set bit 0} {$bit < 192} {incr bit} {
+  lappend ingress "ing_data\[$bit\]"
 }
-set controls [get_ports {clk rst_n test_mode scan_* ing_valid ing_beat* ing_slot* ing_write \
-  cmd_* done_* egr_valid egr_beat*}]
-set middle [expr {$edge_margin + $lane_width}]
+lappend ingress ing_valid ing_beat\[0\] ing_beat\[1\] ing_write
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend ingress "ing_slot\[$bit\]"
+}
+set egress {egr_valid egr_beat[0] egr_beat[1]}
+for {set bit 0} {$bit < 192} {incr bit} {
+  lappend egress "egr_data\[$bit\]"
+}
+set ingress_end [expr {0.45 * $core_width}]
+set egress_start [expr {0.57 * $core_width}]
+set_io_pin_constraint -pin_names $ingress -region bottom:0.5-$ingress_end -group -order
+set_io_pin_constraint -pin_names $egress -region bottom:$egress_start-[expr {$core_width - 0.5}] -group -order
+set controls [get_ports {clk rst_n test_mode scan_* cmd_* done_*}]
 set_io_pin_constraint -pin_names $controls \
-  -region bottom:[expr {$middle + 0.45 * $lane_width}]-[expr {$middle + $lane_width - 1.0}]
+  -region bottom:[expr {$ingress_end + 0.5}]-[expr {$egress_start - 0.5}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 write_db $build_dir/floorplan.odb

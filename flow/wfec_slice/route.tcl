@@ -8,6 +8,21 @@ open_corners $level $blocks cts
 free_hold_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# Band for the top
+# The top carries its ingress and egress quarters along the slices on M6,
+# over the band of logic under the SRAMs, so the slice routes its own
+# signals there on M5 and below. Its supply straps stay on M6.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : inf}
+}]]
+set band_top [expr {int($sram_bottom - $macro_keepout * $dbu)}]
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $top_routing_layer] \
+  [$die xMin] [$die yMin] [$die xMax] $band_top
+puts [format "route: %s kept for the top under y %.2f um" $top_routing_layer [expr {$band_top / double($dbu)}]]
+
 # Global route
 global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
 estimate_parasitics -global_routing

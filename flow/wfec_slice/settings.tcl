@@ -5,9 +5,15 @@ set blocks {}
 # Floorplan
 # Lane k holds SRAMs k of banks A and B. Bank A is mirrored (MY), so each
 # lane's two pin edges face the channel between them.
+# The core is sized so that the finished layout holds its standard cells at
+# the utilization target. Growth factors are measured on the layout of
+# 2026-12-25 (run slice-final-4, taps included): the synthesized cells with
+# their scan twins (2,123 um2) grew to 2,231 um2 at placement and to
+# 2,377 um2 after the tree, hold repair and routing.
 set utilization_target 54
-set utilization_tolerance 3
-set placement_growth 1.06
+set utilization_tolerance 1
+set area_growth 1.12
+set backend_growth 1.066
 set row_halo 2.0
 set macro_keepout 2.0
 set macro_plan {

@@ -66,10 +66,14 @@ set core [odb::new_Rect \
   [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
   [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+# A placed level has no tree, hold cells or routing repair yet. Its cells
+# count with the growth that the back end added on the last finished layout,
+# so that the target is the finished one.
 if {[info exists utilization_target]} {
-  set utilization [expr {100.0 * $cell_area / $free}]
-  set text [format "utilization %.1f%% against %d%% +/- %d" $utilization $utilization_target \
-    $utilization_tolerance]
+  set placed [expr {100.0 * $cell_area / $free}]
+  set utilization [expr {$placed * $backend_growth}]
+  set text [format "utilization %.1f%% placed, %.1f%% with the back end's growth of %.3f, against %d%% +/- %d" \
+    $placed $utilization $backend_growth $utilization_target $utilization_tolerance]
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail $text
   } else {
