@@ -44,7 +44,14 @@ $(BUILD_DIR)/wfec/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/m
 	  > $(BUILD_DIR)/wfec/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/wfec/gds.log; exit 1; }
 
 .PHONY: layout-wfec
-layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png
+layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png runs/wfec_congestion.png
+
+# Congestion of the top's last global route: guide tracks of each gcell
+# against its tracks
+runs/wfec_congestion.png: $(BUILD_DIR)/wfec/groute.odb $(BUILD_DIR)/wfec/placed.def flow/wfec/congestion_map.py
+	@echo "layout: wfec congestion picture"
+	@python3 flow/wfec/congestion_map.py $(BUILD_DIR)/wfec/reports/groute.guide $(BUILD_DIR)/wfec/placed.def \
+	  $@ $(BUILD_DIR)/wfec/reports/groute_congestion_map.txt $(foreach p,$(PARTITIONS),$(call view_lef,$(p)))
 
 runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl
 	@echo "layout: wfec picture"

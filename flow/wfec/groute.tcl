@@ -10,6 +10,11 @@ free_hold_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # Global route
+# The router counts a quarter less room on every layer than the tracks give,
+# which is about what detailed routing fills, so that it spreads the wires
+# that cross the centre over the channel, control and the slices' bands
+# before any area is fuller than that.
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing groute_first
@@ -33,6 +38,8 @@ estimate_parasitics -global_routing
 report_stage_timing groute
 report_shift_timing groute
 report_hold_cells groute
+write_guides $build_dir/reports/groute.guide
+report_crowding $build_dir/reports/groute_crowding.rpt
 report_flat_clock groute
 check_top_design $macro_plan $asynchronous_inputs
 check_global_route $setup_limit

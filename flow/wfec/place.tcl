@@ -17,7 +17,9 @@ skip_noise_repair
 # The scan stage's port buffers stay, also where repair finds them idle
 keep_port_buffers
 
+set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -timing_driven -density $placement_density
+set_placement_padding -global -left 0 -right 0
 
 # The corner regions fence out every cell that they do not hold, and repair
 # buffers join none, so the regions go once global placement has used them

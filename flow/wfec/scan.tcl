@@ -85,9 +85,10 @@ while {[llength $frontier]} {
 set ctrl_box [[lindex [partitions_in_order] 4] getBBox]
 set core [$block getCoreArea]
 set keepout [expr {round($macro_keepout * $dbu)}]
+set corner_top [expr {[$ctrl_box yMax] - round($free_band * $dbu)}]
 set boxes [list \
-  west [list [$core xMin] [$core yMin] [expr {[$ctrl_box xMin] - $keepout}] [$ctrl_box yMax]] \
-  east [list [expr {[$ctrl_box xMax] + $keepout}] [$core yMin] [$core xMax] [$ctrl_box yMax]]]
+  west [list [$core xMin] [$core yMin] [expr {[$ctrl_box xMin] - $keepout}] $corner_top] \
+  east [list [expr {[$ctrl_box xMax] + $keepout}] [$core yMin] [$core xMax] $corner_top]]
 dict for {corner box} $boxes {
   set region [odb::dbRegion_create $block $corner]
   odb::dbBox_create $region {*}$box

@@ -49,7 +49,14 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set synchronizer_first_stage {*sync*first*}
 
 # Placement
-set placement_density 0.8
+# The CRC and the slot map packed into clusters at a density of 0.8, whose
+# wiring overfilled their areas. A lower density and two sites of padding on
+# each cell during global placement spread them. Buffers that timing-driven
+# placement adds belong to no corner and need rows outside them, so the
+# corners stop a band short of the channel.
+set placement_density 0.6
+set cell_padding 2
+set free_band 2.16
 
 # Reset pins, bounded by a maximum delay to their synchronizers and without
 # an input delay
@@ -71,3 +78,4 @@ set clock_max_skew 40
 # routing starts only within 20 ps of setup at global route.
 set hold_margin 10
 set setup_limit 20
+set routing_adjustment 0.25
