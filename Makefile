@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 -include flow/top.mk
+include flow/handoff.mk
 include tests/checks/checks.mk
 
 SIGNOFF ?= signoff
@@ -46,9 +47,9 @@ ci: function-wfec function-wfec_slice function-wfec_ctrl \
     early-wfec_slice early-wfec_ctrl early-wfec \
     check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case
 
-# Every level to GDS and its views, the whole sign-off of each (partitions
-# first, since the top's run reads theirs), and the project's own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Every level to GDS and its views, the hand-off files, the whole sign-off of
+# each level (partitions first, since the top's run reads theirs), and the
+# project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef,$(p))) layout-wfec
 
@@ -60,7 +61,7 @@ OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check
 
 layouts: $(LAYOUTS)
 
-signoff: layouts
+signoff: layouts handoff
 	@status=0; for level in wfec_slice wfec_ctrl wfec; do \
 	  echo "sign-off: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1 || status=1; \

@@ -29,9 +29,12 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Port drivers and loads
+# Port drivers and loads. Timing views are written with SDC_NO_PORT_DRIVERS
+# set, because a driver on the clock port would be counted into every arc.
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(SDC_NO_PORT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

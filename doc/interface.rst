@@ -398,10 +398,15 @@ east edge, and the register, clock, reset and scan pins on the south edge.
 Each hardened partition (``wfec_slice`` and ``wfec_ctrl``) is handed over as
 a routed layout with its abstract, timing views for the slow and fast
 corners, netlist, parasitics and constraints, and the top as the assembled
-layout with its netlist, parasitics and constraints. The partition timing
-views leave ``scan_en`` free. Every partition port other than clock, reset
-and scan is registered on the partition's side, and the budgets of each
-partition and the clock report (insertion delay at every partition port
-register and macro clock pin) are part of the hand-off. Figures that depend
-on the SRAM models are estimates, because those models are typical-only with
-no internal clock latency.
+layout with the same set of files. ``make handoff`` writes them all into
+``build/handoff/`` together with a generated README that says how each file
+was made. The partition timing views leave ``scan_en`` free. Every partition
+port other than clock, reset and scan is registered on the partition's side,
+and the budgets of each partition and the clock report are part of the
+hand-off. ``make flat-timing`` writes the clock report from the flat design
+at SS and FF (``clock_sinks_ss.txt``, ``clock_sinks_ff.txt``), with the
+insertion delay at every partition port register, SRAM clock pin and top
+register, and the worst setup and hold slack of each group of paths between
+the levels (``boundary_slack.txt``). Figures that depend on the SRAM models
+are estimates, because those models are typical-only with no internal clock
+latency. The timing views derate them by 10% at every corner.

@@ -10,13 +10,25 @@ if {[info exists ::env(FLAT_SDC)]} {
 file mkdir $out
 set report [open $out/${mode}_$corner.rpt w]
 
-# Limits of the clock across both levels, at the slow corner: insertion
-# delay from the clk port to any register or SRAM clock pin, skew over all
-# of them, and the spread between the two ends of a path from control to a
-# slice
+# The clock report and the boundary slack of the functional mode go to the
+# hand-off folder
+set handoff $out
+if {[info exists ::env(FLAT_HANDOFF)]} {
+  set handoff $::env(FLAT_HANDOFF)
+}
+file mkdir $handoff
+
+# Limits of the clock across both levels: insertion delay from the clk port
+# to any register or SRAM clock pin, skew over the sinks of one partition
+# and over all of them, and the spread between the two ends of a path from
+# control to a slice at the slow corner
 set insertion_limit 600.0
-set skew_limit 100.0
-set partition_skew_limit 50.0
+set partition_skew_limit 80.0
+set hierarchy_skew_limit 100.0
+set crossing_spread_limit 50.0
+
+# Every SRAM has its own clock pin: six in each slice and two in control
+set sram_count 26
 
 set failures 0
 proc fail {message} {
@@ -192,7 +204,7 @@ foreach {name pins} $crossings {
       > $out/${mode}_${corner}_${name}_$kind.rpt
     set text [format "%s %s slack %.1f ps over %d ends, clock arrivals at the registers of both ends up to %.1f ps apart" \
       $name $kind $worst [llength $ends] $spread]
-    if {$worst < 0 || ($name eq "grant" && $corner eq "SS" && $spread > $partition_skew_limit)} {
+    if {$worst < 0 || ($name eq "grant" && $corner eq "SS" && $spread > $crossing_spread_limit)} {
       fail $text
     } else {
       pass $text
@@ -200,29 +212,228 @@ foreach {name pins} $crossings {
   }
 }
 
-# Clock across both levels
-# Insertion delay and skew at every register and SRAM clock pin of clk, late
-# arrivals at one corner, derates included
+# Clock report
+# Insertion delay from the clk port to every sink, late arrivals with
+# derates: the registers at a partition's ports, the SRAM clock pins, the
+# partitions' other registers and the top's own registers. Clock gates pass
+# the clock on and are no sinks.
 if {$mode eq "func"} {
-  set arrivals {}
+  set sinks {}
   foreach pin [all_registers -clock_pins] {
     if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
       continue
     }
-    set arrival [clock_arrival $pin]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend arrivals $arrival
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} {
+      continue
+    }
+    set kind register
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      set kind sram
+    }
+    dict set sinks [get_full_name $cell] [list $pin $kind]
+  }
+
+  # A register is a port register when an input port reaches its data pins,
+  # or its output reaches an output port, through logic. rst_n, scan_en and
+  # test_mode reach every register or clock gate, so they are left out.
+  set port_registers {}
+  foreach instance [dict keys $partitions] {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins $instance/*] {
+      if {[get_name $pin] in {clk rst_n scan_en test_mode}} {
+        continue
+      }
+      set leaves [get_pins -quiet -of_objects [get_nets [get_full_name $pin]]]
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs {*}$leaves
+      } else {
+        lappend outputs {*}$leaves
+      }
+    }
+    set reached [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to $outputs -startpoints_only -flat]]
+    foreach pin $reached {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $sinks $cell] && [lindex [dict get $sinks $cell] 1] eq "register"} {
+        dict set port_registers $cell 1
+      }
     }
   }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set text [format "clk reaches %d clock pins %.1f to %.1f ps after its port, skew %.1f ps" \
-    [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
-  if {$corner eq "SS" && ($latest > $insertion_limit || $latest - $earliest > $skew_limit)} {
-    fail "$text; limits $insertion_limit and $skew_limit ps"
+
+  # Arrivals by owner (a partition instance or the top) and group
+  set group_names {port "port registers" sram "SRAM clock pins" other "other registers" top "top registers"}
+  set lines {}
+  set arrivals {}
+  set unclocked {}
+  dict for {cell sink} $sinks {
+    lassign $sink pin kind
+    set arrival [clock_arrival $pin]
+    if {$arrival eq "" || $arrival in {INF -INF}} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set owner top
+    if {[regexp {^([^/]+)/} $cell -> instance] && [dict exists $partitions $instance]} {
+      set owner $instance
+    }
+    if {$kind eq "sram"} {
+      set group sram
+    } elseif {$owner eq "top"} {
+      set group top
+    } elseif {[dict exists $port_registers $cell]} {
+      set group port
+    } else {
+      set group other
+    }
+    dict lappend arrivals $owner/$group $arrival
+    dict lappend arrivals $owner $arrival
+    dict lappend arrivals all $arrival
+    lappend lines [list $owner $group [get_full_name $pin] $arrival]
+  }
+  if {[llength $unclocked]} {
+    fail "[llength $unclocked] clock sinks have no arrival of clk, first [lrange $unclocked 0 2]"
+  }
+
+  proc spread {times} {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    list [llength $times] $earliest $latest [expr {$latest - $earliest}]
+  }
+
+  set owners [concat [lsort [dict keys $partitions]] top]
+  set file [open $handoff/clock_sinks_[string tolower $corner].txt w]
+  puts $file "# Generated by make flat-timing from the flat design (final netlists and extracted parasitics of every level), func mode at $corner."
+  puts $file "# Late clock arrivals from the clk port in ps, on-chip variation derates included. Do not edit."
+  puts $file ""
+  puts $file [format "%-10s %-17s %6s %9s %9s %7s" where group sinks earliest latest skew]
+  foreach owner $owners {
+    foreach {group name} $group_names {
+      if {[dict exists $arrivals $owner/$group]} {
+        puts $file [format "%-10s %-17s %6d %9.1f %9.1f %7.1f" $owner $name {*}[spread [dict get $arrivals $owner/$group]]]
+      }
+    }
+    if {$owner ne "top"} {
+      puts $file [format "%-10s %-17s %6d %9.1f %9.1f %7.1f" $owner "every sink" {*}[spread [dict get $arrivals $owner]]]
+    }
+  }
+  puts $file [format "%-10s %-17s %6d %9.1f %9.1f %7.1f" design "every sink" {*}[spread [dict get $arrivals all]]]
+  puts $file ""
+  puts $file [format "%-10s %-16s %-80s %s" where group "clock pin" arrival]
+  foreach line [lsort -index 2 $lines] {
+    lassign $line owner group pin arrival
+    puts $file [format "%-10s %-16s %-80s %.1f" $owner [lindex [dict get $group_names $group] 0] $pin $arrival]
+  }
+  close $file
+
+  # Limits
+  set sram_pins [llength [lsearch -all -index 1 $lines sram]]
+  set text "$sram_pins SRAM clock pins reached"
+  if {$sram_pins != $sram_count} {
+    fail "$text, expected $sram_count"
   } else {
     pass $text
   }
+  lassign [spread [dict get $arrivals all]] count earliest latest skew
+  set text [format "clk reaches %d sinks %.1f to %.1f ps after its port, skew %.1f ps" $count $earliest $latest $skew]
+  if {$latest > $insertion_limit || $skew > $hierarchy_skew_limit} {
+    fail "$text; limits $insertion_limit and $hierarchy_skew_limit ps"
+  } else {
+    pass $text
+  }
+  foreach owner [lsort [dict keys $partitions]] {
+    lassign [spread [dict get $arrivals $owner]] count earliest latest skew
+    set text [format "%s: %d sinks %.1f to %.1f ps, skew %.1f ps" $owner $count $earliest $latest $skew]
+    if {$skew > $partition_skew_limit} {
+      fail "$text; limit $partition_skew_limit ps"
+    } else {
+      pass $text
+    }
+  }
+}
+
+# Boundary slack
+# The worst setup and hold slack of the paths through each group of partition
+# pins, by the pins' names, one row for each partition that has the group
+if {$mode eq "func"} {
+  set slices [lsort [dict keys [dict filter $partitions value wfec_slice]]]
+  set boundary_groups {
+    "ingress quarters"         "top to slice"       slices  {ing_*}
+    "egress quarters"          "slice to top"       slices  {egr_*}
+    "commands, release grant"  "control to slice"   slices  {cmd_*}
+    "completions"              "slice to control, top" slices {done_valid done_op* done_slot*}
+    "slice idle"               "slice to top"       slices  {done_idle}
+    "arrivals"                 "top to control"     control {arr_*}
+    "releases"                 "control to top"     control {rel_*}
+    "egress credits"           "top to control"     control {crd_valid}
+    "window"                   "control to top"     control {win_*}
+    "retransmission requests"  "control to top"     control {req_valid req_data*}
+    "request ready"            "top to control"     control {req_ready}
+    "register port requests"   "top to control"     control {cfg_*}
+    "register port replies"    "control to top"     control {sts_valid sts_rdata*}
+    "control activity"         "control to top"     control {sts_active}
+    "resets"                   "top to partition"   every   {rst_n}
+    "scan inputs"              "top to partition"   every   {scan_in* scan_en test_mode}
+    "scan outputs"             "partition to top"   every   {scan_out*}
+  }
+  set scopes [list slices $slices control [list $ctrl] every [concat $slices [list $ctrl]]]
+
+  # Worst slack through the pins, and the ends of that path
+  proc boundary_worst {pins delay} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    set worst ""
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    return $worst
+  }
+
+  set rows {}
+  set paths {}
+  foreach {group direction scope patterns} $boundary_groups {
+    foreach instance [dict get $scopes $scope] {
+      set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
+      if {![llength $pins]} {
+        fail "boundary group $group: no pin of $instance matches $patterns"
+        continue
+      }
+      set row [list $group $direction $instance [llength $pins]]
+      foreach delay {max min} {
+        set worst [boundary_worst $pins $delay]
+        if {$worst eq ""} {
+          lappend row "no path"
+          continue
+        }
+        lappend row [format %.1f [lindex $worst 0]]
+        lappend paths [format "%-24s %-9s %-5s %s -> %s" $group $instance \
+          [expr {$delay eq "max" ? "setup" : "hold"}] {*}[lrange $worst 1 2]]
+      }
+      lappend rows $row
+    }
+  }
+
+  set file [open $out/boundary_$corner.txt w]
+  puts $file "Func mode at $corner, slack in ps"
+  puts $file ""
+  puts $file [format "%-24s %-22s %-9s %5s %8s %8s" group direction partition pins setup hold]
+  foreach row $rows {
+    puts $file [format "%-24s %-22s %-9s %5d %8s %8s" {*}$row]
+  }
+  puts $file ""
+  puts $file "A group without a path carries nothing in this mode. The scan outputs stay at 0 while scan_en is low."
+  puts $file ""
+  puts $file "Worst path of each row"
+  puts $file ""
+  foreach path $paths {
+    puts $file $path
+  }
+  puts $file ""
+  close $file
+  pass "boundary slack of [llength $rows] pin groups written"
 }
 
 finish
