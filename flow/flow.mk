@@ -188,4 +188,24 @@ check-backend-cases:
 	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/check_cells_case.log; \
 	  grep -q '^cell share check of wfec_slice: [0-9]* failures' $(BUILD_DIR)/check_cells_case.log
 
-check-backend: $(addprefix check-clock-,$(PARTITIONS)) $(addprefix check-cells-,$(PARTITIONS)) check-backend-cases
+# Cell shares of the top alone and of the chip, each partition counted once
+# for every instance of it
+.PHONY: check-cells-wfec check-cells-chip-case
+
+check-cells-wfec: $(BUILD_DIR)/wfec/final.def $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.def)
+	@env $(call layout_env,wfec) DEF=$< BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(call view_lef,$(p)))" \
+	  PARTITION_DEFS="$(foreach p,$(PARTITIONS),$(p) $(BUILD_DIR)/$(p)/final.def)" \
+	  $(OPENROAD) -exit tests/checks/cell_shares.tcl > $(BUILD_DIR)/wfec/check_cells.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/wfec/check_cells.log; \
+	  grep -q '^cell share check of wfec: passed' $(BUILD_DIR)/wfec/check_cells.log && test $$status -eq 0
+
+check-cells-chip-case: $(foreach p,$(PARTITIONS),$(call view_lef,$(p)))
+	@echo "cell share check of the chip of tests/cases/cell_shares_top_bad.def, which must fail:"
+	@env $(call layout_env,wfec) DEF=tests/cases/cell_shares_top_bad.def BLOCK_LEFS="$^" \
+	  PARTITION_DEFS="wfec_slice tests/cases/cell_shares_bad.def wfec_ctrl tests/cases/cell_shares_bad.def" \
+	  $(OPENROAD) -exit tests/checks/cell_shares.tcl > $(BUILD_DIR)/check_cells_chip_case.log 2>&1; \
+	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/check_cells_chip_case.log; \
+	  grep -q '^FAIL chip: ' $(BUILD_DIR)/check_cells_chip_case.log
+
+check-backend: $(addprefix check-clock-,$(PARTITIONS)) $(addprefix check-cells-,$(PARTITIONS)) check-backend-cases \
+  check-cells-wfec check-cells-chip-case
