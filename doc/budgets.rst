@@ -1,0 +1,242 @@
+Port budgets
+============
+
+Wantage-FEC is timed in three pieces: the four slices (``wfec_slice``), the
+control partition (``wfec_ctrl``) and the top (``wfec``), which holds the
+other five as blocks. Every partition port other than clock, reset and scan
+is registered on the partition's side, so a path between two levels is one
+cycle from a register to a register. Each level is closed and signed off
+against its own constraints, and the budgets below are what keeps those
+separate closures adding up to a flat design that meets the 941 ps period.
+
+Every budget is an input or output delay against the mean clock arrival at
+the registers of the level that owns the port (the ``at_mean_arrival``
+reference in the constraints). The top's clock tree takes each partition's
+clock pin as a sink with the latency of the partition's own tree, so the
+registers of all levels see the clock at nearly the same instant, and the
+budgets of the levels count from it. What remains is the spread of clock
+arrivals at the two ends of a path, which the budgets allow for.
+
+How the budgets follow from the period
+--------------------------------------
+
+Take the one-cycle release grant, from control's ``cmd_*`` registers to the
+input registers of all four slices. Control needs time from its clock to its
+output pin, and a slice needs time from its input pin to its register, and
+the top has to carry the signal about 200 um from control's north edge to
+the farthest slice. We give each partition 20% of the period for its side and
+the top the remaining 60%:
+
+====================================================== ============
+quantity                                               value
+====================================================== ============
+period                                                 941 ps
+kept inside a partition, either end (20%)              188.2 ps
+outside the partition, as input or output delay (80%)  752.8 ps
+top's share of a partition-to-partition path (60%)     564.6 ps
+less the clock arrival spread allowed at both ends     50 ps
+less the setup uncertainty                             28 ps
+left for the top's wires and repeaters                 486.6 ps
+====================================================== ============
+
+A partition cannot tell a path to another partition from a path to the top,
+so the same 80% stands on every data port. A path from a top register to a
+partition input therefore gets the top's clock-to-output plus its wire in
+752.8 ps, which is easier than the partition-to-partition case.
+
+The 50 ps spread is the difference in clock arrival that we allow between
+the launching and the capturing registers of a path between partitions. It
+is checked on the grant in flat timing, where control's clock arrives within
+39.4 ps of the slices' at SS (see Measured slack).
+
+Every minimum delay is 0, so a partition must hold its inputs against data
+that may change right at the mean clock arrival, and its outputs must not
+change before it.
+
+The synchronized ``rst_n`` reaches every register and clock gate of a
+partition, so its tree gets twice the usual share inside. The top drives it
+from a pipeline register placed beside the partition's pin, which needs
+little of the outside share.
+
+Slice
+-----
+
+================================= ===== ================= ================ =========
+ports                             dir   func, outside     func, inside     shift
+================================= ===== ================= ================ =========
+``ing_*`` (ingress quarter)       in    752.8 ps (80%)    188.2 ps         4 ns
+``cmd_*`` (commands, the grant)   in    752.8 ps (80%)    188.2 ps         4 ns
+``done_*`` (completions)          out   752.8 ps (80%)    188.2 ps         4 ns
+``egr_*`` (egress quarter)        out   752.8 ps (80%)    188.2 ps         4 ns
+``rst_n``                         in    564.6 ps (60%)    376.4 ps         4 ns
+``scan_in``                       in    752.8 ps (80%)    188.2 ps         4 ns
+``scan_out``                      out   752.8 ps (80%)    188.2 ps         4 ns
+``scan_en``                       in    held at 0                          4 ns
+``test_mode``                     in    held at 0                          held at 1
+================================= ===== ================= ================ =========
+
+Control
+-------
+
+================================= ===== ================= ================ =========
+ports                             dir   func, outside     func, inside     shift
+================================= ===== ================= ================ =========
+``arr_*`` (arrival reports)       in    752.8 ps (80%)    188.2 ps         4 ns
+``done_*`` (four slices)          in    752.8 ps (80%)    188.2 ps         4 ns
+``crd_valid`` (credits)           in    752.8 ps (80%)    188.2 ps         4 ns
+``req_ready``                     in    752.8 ps (80%)    188.2 ps         4 ns
+``cfg_*`` (register accesses)     in    752.8 ps (80%)    188.2 ps         4 ns
+``cmd_*`` (commands, the grant)   out   752.8 ps (80%)    188.2 ps         4 ns
+``rel_*`` (releases)              out   752.8 ps (80%)    188.2 ps         4 ns
+``win_*`` (base and slot map)     out   752.8 ps (80%)    188.2 ps         4 ns
+``req_valid``, ``req_data``       out   752.8 ps (80%)    188.2 ps         4 ns
+``sts_*`` (answers, activity)     out   752.8 ps (80%)    188.2 ps         4 ns
+``rst_n``                         in    564.6 ps (60%)    376.4 ps         4 ns
+``scan_in``, ``scan_out``         both  752.8 ps (80%)    188.2 ps         4 ns
+``scan_en``                       in    held at 0                          4 ns
+``test_mode``                     in    held at 0                          held at 1
+================================= ===== ================= ================ =========
+
+In shift mode both clocks run at 10 ns and every port, ``scan_en`` and
+``rst_n`` included, gets the specification's 4 ns outside. The layout stages
+after placement, and the timing views, leave ``scan_en`` free with an input
+delay of 0, so that it gets a buffer tree that is timed in ``func`` too and
+the top sees its arcs.
+
+Top
+---
+
+The top's budgets face the chip. They are the specification's figures, set
+against the mean arrival of ``clk`` or ``reg_clk`` at the top's own
+registers.
+
+================================================ ===== ======== ==========================
+ports                                            dir   clock    func
+================================================ ===== ======== ==========================
+``rx_*``                                         in    clk      330 ps
+``eg_*`` (``eg_ready`` in)                       both  clk      470 ps
+``rr_*`` (``rr_ready`` in)                       both  clk      500 ps
+``reg_*``                                        both  reg_clk  4 ns
+``reg_write``, ``reg_addr``, ``reg_wdata``       in    clk      maximum delay of 4 ns
+                                                                plus one clk period
+                                                                (4.941 ns)
+``scan_in[14:0]``, ``scan_out[14:0]``            both  clk      188.2 ps (20%)
+``scan_in[15]``, ``scan_out[15]``                both  reg_clk  2 ns (20%)
+``rst_n``, ``reg_rst_n``                         in    none     one period of their own
+                                                                clock to the
+                                                                synchronizer, no hold
+                                                                check
+``scan_en``                                      in    both     held at 0
+``test_mode``                                    in    none     held at 0
+================================================ ===== ======== ==========================
+
+In shift mode every top port gets 4 ns, as in the partitions, and
+``test_mode`` is held at 1. The scan ports
+carry nothing in ``func``, and their fifth of the period only keeps the
+stitched chains timed without steering repair. The register port's address,
+data and direction are sampled on the ``clk`` side once the synchronized
+request has arrived, which is why they also carry a maximum delay into
+``clk``.
+
+Measured slack
+--------------
+
+The figures below come from the build of the last whole sign-off of every
+level, made on 2026-12-25: runs ``slice-final-4`` and ``ctrl-final-3`` in
+the runs table, and the top's last run in the run record Whole sign-off of
+every level (setup +89.3 ps, hold +9.4 ps at FF). We call it the sign-off of
+2026-12-25 below. All of them rest on the SRAMs' typical-only timing views
+with a 10% derate, so paths through the SRAMs are estimates.
+
+Each side in its own sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's whole sign-off times its ports against the budgets above,
+so these slacks are what each side keeps of its own 20%. A row gives the
+worst slack over every port of the group, in ps, in ``func`` mode.
+
+Source: sign-off of 2026-12-25, the timing reports of the slice's and
+control's whole runs (``build/signoff/LEVEL/timing/func/``).
+
+=============================== ========== ========= ========== =========
+slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
+=============================== ========== ========= ========== =========
+``ing_*``                       +7.9       +22.0     +81.9      +1.3
+``cmd_*``                       +8.1       +22.1     +82.1      +2.1
+``done_*``                      +54.0      +72.8     +105.6     +34.3
+``egr_*``                       +25.1      +66.8     +93.8      +30.6
+``rst_n``                       +40.3      +40.5     +181.3     +11.5
+``scan_in``                     +20.5      +28.0     +82.9      +5.8
+=============================== ========== ========= ========== =========
+
+=============================== ========== ========= ========== =========
+control ports                   setup, SS  hold, SS  setup, FF  hold, FF
+=============================== ========== ========= ========== =========
+``arr_*``                       +5.4       +33.9     +81.7      +7.2
+``done_*``                      +3.1       +38.5     +81.9      +7.9
+``crd_valid``                   +33.2      +37.3     +91.3      +11.4
+``req_ready``                   +20.7      +46.4     +87.6      +10.8
+``cfg_*``                       +4.2       +40.5     +86.4      +3.4
+``cmd_*``                       +43.2      +59.4     +101.6     +28.5
+``rel_*``                       +45.3      +78.8     +97.1      +41.4
+``win_*``                       +45.4      +68.4     +96.9      +33.3
+``req_valid``, ``req_data``     +49.7      +68.7     +103.3     +32.2
+``sts_valid``, ``sts_rdata``    +45.3      +75.0     +97.2      +38.1
+``sts_active``                  +61.9      +70.5     +111.5     +32.5
+``rst_n``                       +31.3      +35.4     +181.2     +15.3
+``scan_in``                     +12.8      +40.4     +85.5      +7.7
+=============================== ========== ========= ========== =========
+
+Note that the slice's worst setup and worst hold both sit on its ingress
+and command inputs. These registers capture data that the budget launches
+at the mean clock arrival, so their hold cells (about 30 ps at FF) come out
+of the same 188.2 ps that setup needs at SS.
+
+Flat, across the boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing check reads the final netlists and extracted parasitics of
+all three levels, links the top with its five partitions, and times the
+whole design in both modes at SS and FF. It reports the grant (every path
+through control's ``cmd_*`` pins) and egress (every path through the
+slices' ``egr_*`` pins) as groups of their own, and the ten worst paths of
+each clock group. A row that says "not reported" has no path among those
+reports, and keeps at least the flat design's worst slack of its column,
+given in the last row.
+
+Source: sign-off of 2026-12-25, flat timing check (``make flat-timing``,
+``build/flat_timing/``). ``make handoff`` writes the slack of every boundary
+group from the same check to ``build/handoff/boundary_slack.txt``, and this
+table is refreshed from it.
+
+========================== ============================ ========= ======== ========= ========
+group                      ports                        setup, SS hold, SS setup, FF hold, FF
+========================== ============================ ========= ======== ========= ========
+grant, control to slices   ``cmd_*``                    +197.4    +141.7   +484.5    +70.1
+egress quarters            ``egr_*``                    +110.3    +81.2    +453.5    +38.5
+ingress quarters           ``ing_*``                    not       not      not       not
+                                                        reported  reported reported  reported
+completions                ``done_*``                   not       not      not       not
+                                                        reported  reported reported  reported
+top to control             ``arr_*``, ``crd_valid``,    not       not      not       not
+                           ``req_ready``, ``cfg_*``     reported  reported reported  reported
+control to top             ``win_*``, ``rel_*``,        not       not      not       not
+                           ``req_*``, ``sts_*``         reported  reported reported  reported
+request ready, chip to top ``rr_ready``                 not       not      +239.6    not
+                                                        reported  reported           reported
+register port into clk     ``reg_write``, ``reg_addr``, +755.7    not      +847.3    not
+                           ``reg_wdata``                          timed              timed
+register request           ``reg_req``                  not       +52.4    not       +15.3
+                                                        reported           reported
+flat design, worst of all                               +30.8     +25.6    +239.6    +8.4
+========================== ============================ ========= ======== ========= ========
+
+The grant's worst setup path ends at a slice's root clock gate, which takes
+``cmd_valid`` as part of its enable. The worst path into a slice's command
+register keeps +234.3 ps at SS. Clock arrivals at the two ends of the grant
+lie at most 39.4 ps apart at SS and 24.2 ps at FF, inside the 50 ps that the
+budgets assume, and those of egress 24.2 ps and 18.1 ps.
+
+In shift mode the flat design keeps +627.4 ps of setup and +25.6 ps of hold
+at SS, and +1,242.9 ps and +8.4 ps at FF, and the grant and egress keep the
+same hold slack as in ``func``.
