@@ -46,5 +46,5 @@ top-signoff-6,wfec,signoff,0,0,8.0,,,,,"top-final-3: slack, electrical, clocks, 
 top-flat-2,wfec,flat,0,0,7.7,,,,,"flat timing of top-final-3 with both partitions' present layouts, both modes: setup +22.0 ps at SS, hold +7.7 ps at FF; grant +166.6 ps, egress +111.1 ps; clock pins 303.9 to 361.0 ps at SS, skew 57.1 ps"
 slice-final-4,wfec_slice,finish,0,0,1.3,0,0,2365,16017,"chains end at their port behind gate and buffer; hold cells at global route on input ports; 5 ps setup kept; ECO adds a delay cell where an end has none; whole sign-off PASS (setup +7.9 ps, hold +1.3 ps at FF, IR 0.31%, 39.5 mW); utilization 56.9%"
 ctrl-final-3,wfec_ctrl,finish,0,0,3.4,0,0,1917,13950,"chains end at their port behind gate and buffer; ECO keeps 6 ps of setup; whole sign-off PASS (setup +3.1 ps, hold +3.4 ps at FF, IR 0.90%, 11.5 mW); utilization 54.8%"
-top-final-1,wfec,finish,0,0,5.4,0,0,7025,39959,"test_mode tree repaired without case analysis; setup +15.0 ps; whole sign-off FAIL on IR 2.86%/2.94% with partitions at their own runs' power, mutants open"
-top-final-2,wfec,finish,0,0,4.9,0,0,6921,38556,"own chains gated by scan_en; partitions at cells plus the specification's SRAM power; setup +89.9 ps; whole sign-off OPEN on mutants alone (IR 1.67%); flat hold -0.1 ps at FF on control's window base into the top"
+top-final-4,wfec,finish,0,0,5.4,0,0,7025,39959,"test_mode tree repaired without case analysis; setup +15.0 ps; whole sign-off FAIL on IR 2.86%/2.94% with partitions at their own runs' power, mutants open"
+top-final-5,wfec,finish,0,0,4.9,0,0,6921,38556,"own chains gated by scan_en; partitions at cells plus the specification's SRAM power; setup +89.9 ps; whole sign-off OPEN on mutants alone (IR 1.67%); flat hold -0.1 ps at FF on control's window base into the top"

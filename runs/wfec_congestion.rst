@@ -1,0 +1,103 @@
+Top congestion
+==============
+
+The top's global route used to report every gcell edge within its tracks
+(0 overflow in the runs table) while the router's own warning read 6% of
+the die over what detailed routing can fill, up to 164% near (197.2,
+39.9) um, over control. Both figures were right, but they measure different
+things, and the table gave only the first. From this run on, the runs table's
+``overflow`` column is the number of gcell edges short of free tracks at the
+stage's last global route (GRT-9010 and GRT-9038 in ``groute.log``), and the
+crowding of the die against what detailed routing fills comes from the
+router's crowding report of the placed design (GRT-9041, written by the
+groute stage to ``reports/groute_crowding.rpt``) and is given in the note.
+
+Cause
+-----
+
+About 850 nets cross the centre of the die: the ingress quarters of slices
+2 and 3 from the west corner, the egress quarters of slices 0 and 1 to the
+east corner, and control's commands. Over the slices the top has only M7,
+which runs vertically, so every horizontal wire had to pass through the 12
+um channel, over control on M6 alone, or through the strip under control.
+The router packed them into the channel and the upper part of control,
+which were over 100% of what detailed routing fills, while M6 over the lower
+part of control stayed half empty. The ingress corner added clusters of
+several hundred CRC and slot-map gates in 10 um circles at a placement
+density of 0.8, whose local wiring was also over 100%.
+
+Trials on the placed design, judged by the router's crowding figure:
+
+=========================================================  ===============
+change (global route of the placed top)                     die over 100%
+=========================================================  ===============
+new slice outline, old top settings                         3.5%
+the 321 nets spanning control held to M6 and M7             3.6%
+the 888 nets crossing the centre held to M4 to M7           2.9%
+placement density 0.6                                       2.9%
+density 0.6 and two sites of padding per cell               2.9%
+the same and a quarter of each layer held back              1.1% (360 edges over the reduced tracks)
+the same and M6 open over the slices' bands                 0.0% (61 edges over the reduced tracks)
+=========================================================  ===============
+
+A layer plan alone moved nothing, because the crossing wires had nowhere
+else to go. Holding back capacity spreads them, but without more room it
+only turns crowding into overflow.
+
+Fix
+---
+
+* Each slice keeps its own signals off M6 in the band under its SRAMs (30.64
+  um from its south edge), and its abstract opens that band to the top, so
+  the top has a horizontal layer along the whole row of slices. The slice
+  routes its supply straps there as before.
+* The slices take their ingress data on the west part of the south edge and
+  give their egress data on the east part, with commands, completions and
+  the clock between, so each wire reaches its pin from the side it comes
+  from.
+* The top's global placement runs at a density of 0.6 with two sites of
+  padding on every cell, which spreads the ingress clusters.
+* The top's global route counts a quarter less room on every layer, which
+  is about what detailed routing fills, so the router spreads the crossing
+  wires over the channel, control and the slices' bands.
+
+Result
+------
+
+From ``build/wfec/groute.log`` and ``reports/groute_crowding.rpt`` of each
+run::
+
+  before  [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill,
+          up to 164% near (197.2, 39.9) um
+  after   [INFO GRT-9010] 72 gcell edges exceed the adjusted capacity by 72 tracks;
+          all have free tracks.
+  after   [INFO GRT-9041] The design will route. The tightest area, (250.8, 52.4)
+          (253.1, 54.7) um, asks for 102% of what detailed routing fills with ease;
+          0% of the die asks for over 100%
+
+The before column is the last layout of the old outline (top-final-5).
+
+========================================  ===============  ===============
+figure                                    before           after
+========================================  ===============  ===============
+die over what detailed routing fills      6% (up to 164%)  0% (up to 102%)
+gcell edges short of free tracks          0                0
+router markers after detailed routing     0                0
+top setup at SS after routing (flow)      +89.9 ps         +7.3 ps
+top hold cells (share of cell area)       2,651 (2.8%)     4,764 (4.9%)
+========================================  ===============  ===============
+
+The pictures ``wfec_congestion_before.png`` and ``wfec_congestion.png``
+show, for each gcell, the tracks that the global route's guides ask for
+against the gcell's tracks less the supply straps, from black (empty)
+through blue and green to yellow (full) and red (over). They are drawn by
+``flow/wfec/congestion_map.py`` (make ``runs/wfec_congestion.png``) from
+our own count, which takes each guide as one wire over its whole box and
+reads higher than the router, so only the router's figures above are
+measures. The before picture is of the new slice outline with the old top
+settings, whose global route read 5% of the die over, up to 161%.
+
+What it cost: the spread placement left the ``rr_ready`` fan-out into the
+request stage as the top's worst setup path (+7.3 ps in the flow), and the
+padding and the longer wires raised the top's hold cells from 2,651 to
+4,764, still under half of the specification's 10% of cell area.
