@@ -78,9 +78,11 @@ same review before it is built.
        quarters of slices 0 and 1, control's commands) cross a 24 um band at
        the die's center, against 656 tracks on M4 and M6.
      - Control routes on M1 to M5 and leaves M6 over it to the top. The band
-       is a plain channel of at most 12 um, with a 36 um logic band as the
-       fallback.
-     - Top global route without overflow, and the channel-width check.
+       is a plain channel of at most 12 um. Each slice keeps its own signals
+       off M6 under its SRAMs and leaves that band to the top, and takes its
+       ingress pins on the west and its egress pins on the east.
+     - Top global route without overflow and the router's crowding report,
+       and the channel-width check.
    * - R7
      - serious
      - A control partition 43 um tall cannot hold the 42 um descriptor SRAM
@@ -215,10 +217,11 @@ R2    ``FIGURE no_loss_latency_cycles`` of ``workload`` (15 cycles) and
 R3    bench runs ``recovery`` and ``limits``
 R4    first-synthesis counts in ``runs/runs.csv``; bench runs ``backpressure``
       and ``window``
-R6    the top's detailed route with no router marker, and sign-off's routing
-      and DRC checks, and the channel check (11.96 um). Global route still
-      reads 6% of the die over capacity, up to 165% in the channel under
-      slice 1, which detailed routing absorbs
+R6    the top's global route with every gcell edge within its free tracks
+      and the router's crowding report at 0% of the die over what detailed
+      routing fills (up to 102%), after the slices opened M6 under their
+      SRAMs to the top; the detailed route with no router marker, sign-off's
+      routing and DRC checks, and the channel check (11.96 um)
 R7    control's floorplan check and its whole sign-off run (PASS)
 R10   bench run ``errors``
 R11   gate-level runs from random starts (``gatesim`` at every level), the
