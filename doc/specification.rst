@@ -886,13 +886,12 @@ is synchronous.
 chains      level    flops per chain         source
 =========== ======== ======================= =================================
 0 to 2      slice    1,015, 1,016, 1,016     Slice placement (run record)
-12, 13      control  1,051, 1,051            Control placement (run record)
-14          top      11,960                  scan log of the latest top layout
+12, 13      control  1,159, 1,160            scan log of control's layout
+14          top      11,964                  scan log of the top's layout
 15          top      40 (``reg_clk``)        Top placement (run record)
 =========== ======== ======================= =================================
 
-The Top placement record counted 11,942 flops on chain 14 before the later
-stitch. At 100 MHz the top's chain sets the shift time, 120 us per load,
+At 100 MHz the top's chain sets the shift time, 120 us per load,
 against about 10 us for a partition chain.
 
 Floorplan
@@ -918,28 +917,30 @@ the height.
 
 Die and core sizes are derived from the synthesized cell area and the
 utilization targets, where utilization is standard-cell area (taps included,
-fill and decap excluded) over core area less macro footprints. The figures
-are from the floorplan logs and the placement records.
+fill and decap excluded) over core area less macro footprints, in the
+finished layout. The area that scan, taps, the clock tree, hold cells and
+repair add is taken from the growth measured on the previous finished layout
+of each partition. The figures are from the floorplan logs.
 
 Slice
 ~~~~~
 
-The slice is 111.132 um by 114.48 um. Its width is set by the SRAM row and its
-height by the cells at 54% utilization:
+The slice is 111.132 um by 116.64 um (12,962 um2). Its width is set by the
+SRAM row and its height by the finished cells at 54% utilization:
 
-==================================== ===========
-quantity                             value
-==================================== ===========
-netlist cells (3,047 registers)      1,901 um2
-scan flops over plain flops          222 um2
-taps, port buffers, repair (x 1.06)  2,251 um2
-free area at 54%                     4,168 um2
-SRAMs (6 x 16.72 x 84)               8,427 um2
-core                                 12,595 um2
-width (6 x 16.72 + 3 x 3.24 + 1.08)  111.132 um
-core height (snapped to rows)        113.40 um
-die (1.08 um under the ports)        111.132 x 114.48 um
-==================================== ===========
+======================================== ===========
+quantity                                 value
+======================================== ===========
+netlist cells (3,047 registers)          1,901 um2
+scan flops over plain flops              222 um2
+finished cells (x 1.12, measured)        2,378 um2
+free area at 54%                         4,404 um2
+SRAMs (6 x 16.72 x 84)                   8,427 um2
+core                                     12,831 um2
+width (6 x 16.72 + 3 x 3.24 + 1.08)      111.132 um
+core height (snapped to rows)            115.56 um
+die (1.08 um under the ports)            111.132 x 116.64 um
+======================================== ===========
 
 The six SRAMs stand in a row along the north edge. Lane ``k`` is bank A
 macro ``k`` mirrored (MY) beside bank B macro ``k`` (R0), so the two pin edges
@@ -948,31 +949,36 @@ from the sides, because a narrow slot between lanes only traps wires. Soft
 blockages keep cells out of each channel mouth (2 um either side, 6 um deep),
 where the lane's 530 SRAM pins leave. The SRAMs block M1 to M4 only, so their
 pins run south on M5 over them and on M3 and M5 in the channels, to the lane's
-logic in a band about 27 um high below the row. Every port is on the south
-edge (M4 and M5), with each lane's 64 bits of ``ing_data`` and ``egr_data``
-under that lane, and the clock, controls, commands and completions in the
-middle. Placed, the cells take 2,231 um2, 53.4% of the core less the SRAMs.
+logic in a band about 29 um high below the row. Every port is on the south
+edge (M5). The ingress data and its controls take the west 45% of the edge
+and the egress data the east 43%, each in bit order, because the top brings
+ingress from its west corner and takes egress to its east corner. The clock,
+test ports, commands and completions stand between them. The slice routes
+its own signals on M5 and below in the band under the SRAMs (up to 30.64 um
+from its south edge) and leaves M6 there to the top, apart from its supply
+straps. Placed, the cells take 2,237 um2, 50.7% of the core less the SRAMs,
+and 54.0% once the measured growth of the back end (1.066) is added.
 
 Control
 ~~~~~~~
 
-Control is 75.384 um by 50.76 um. Its height holds the 42 um descriptor SRAM,
-its keep-out and a band under the north ports, and its width gives the cells
-55% utilization:
+Control is 80.676 um by 50.76 um (4,095 um2). Its height holds the 42 um
+descriptor SRAM, its keep-out and a band under the north ports, and its width
+gives the finished cells 55% utilization:
 
-==================================== ===========
-quantity                             value
-==================================== ===========
-netlist cells                        1,549 um2
-scan flops over plain flops          153 um2
-taps, port buffers, repair (x 1.06)  1,805 um2
-free area at 55%                     3,281 um2
-SRAMs (8.93 x 42 + 14.63 x 6)        463 um2
-core                                 3,744 um2
-core height                          49.68 um
-core width                           75.384 um
-die (1.08 um above the core)         75.384 x 50.76 um
-==================================== ===========
+======================================== ===========
+quantity                                 value
+======================================== ===========
+netlist cells                            1,670 um2
+scan flops over plain flops              169 um2
+finished cells (x 1.06, measured 1.057)  1,950 um2
+free area at 55%                         3,545 um2
+SRAMs (8.93 x 42 + 14.63 x 6)            463 um2
+core                                     4,008 um2
+core height                              49.68 um
+core width                               80.676 um
+die (1.08 um above the core)             80.676 x 50.76 um
+======================================== ===========
 
 Both SRAMs stand on the south edge, which carries no ports. The descriptor
 SRAM (R0) sits 6.5 um in from the east edge with its pins facing west into the
@@ -981,7 +987,7 @@ edge, next to the top's ``rr_*`` stage, with its pins facing east. Commands,
 completions, clock, reset, scan and ``sts_active`` leave on the north edge
 toward the slices and the root gates. Arrivals, slot map operations and
 requests leave on the west edge, and releases, credits and the register block
-on the east edge. Placed, the cells take 1,766 um2, 53.8% of the core less the
+on the east edge. Placed, the cells take 1,908 um2, 53.8% of the core less the
 SRAMs.
 
 Top
@@ -995,11 +1001,12 @@ slice pitch                          111.132 + 2.16 on the 0.432 um grid of
 width                                1.296 + 3 x 113.616 + 111.132 + 1.08
                                      = 454.356 um
 height                               454.356 / 2.5 on the row grid = 181.98 um
-slices (R0)                          x 1.296 to 453.276 um, y 66.42 to 180.90
+slices (R0)                          x 1.296 to 453.276 um, y 64.26 to 180.90
 gaps between slices                  2.484 um, no logic
-control (R0)                         75.384 x 50.76 at (189.648, 3.696)
+control (R0)                         80.676 x 50.76 at (187.056, 1.536)
 channel under the slices             11.964 um, repeaters and root gates only
-utilization of the top's core        25.0% placed (6,657 um2)
+utilization of the top's core        25.9% placed (6,564 um2)
+die                                  82,684 um2
 ==================================== ==========================================
 
 The first estimate of the die, about 480 um by 192 um, shrank because the
@@ -1015,14 +1022,20 @@ south centre.
 Every horizontal bus between the west and east halves crosses the centre: the
 ingress quarters of slices 2 and 3, the egress quarters of slices 0 and 1 and
 control's commands, about 850 nets. M7 is vertical and the slices block M1 to
-M6, so these nets can only use the channel and the space over control.
+M6, so these nets could only use the channel and the space over control.
 Control therefore routes on M1 to M5 and leaves M6 to the top, which adds
-about 780 horizontal tracks over it.
+about 780 horizontal tracks over it. That was not enough: the router read
+the channel and control over what detailed routing fills. Each slice
+therefore also leaves M6 in its band under the SRAMs to the top, which adds
+about 400 horizontal tracks along the whole row, and the top's global route
+counts a quarter of every layer as taken, so that it spreads these nets over
+the channel, control and the bands.
 
 ======== ================= ============ ===============================
 level    routing layers    supply pins  crossed by the top on
 ======== ================= ============ ===============================
-slice    M1 to M6          M6 straps    M7
+slice    M1 to M6          M6 straps    M7, and M6 in the band under
+                                        the SRAMs
 control  M1 to M5          M5 straps    M6 and M7
 top      M1 to M7          --           (M8 and M9 carry power only)
 ======== ================= ============ ===============================
@@ -1093,8 +1106,8 @@ A slice's supply pins are its M6 straps, reached from the top's M7 straps.
 Control's are its M5 straps, reached from the top's M6 straps over it. In the
 slice the M5 straps also cross the SRAMs and reach their M4 supply bars. The
 M8 and M9 mesh repeats at the bump pitch, so each rail has a strap under
-every bump row and column. Bumps stand 50 um apart on each rail: 27 for VDD
-(9 by 3) and 36 for VSS (9 by 4) on this die.
+every bump row and column. Bumps stand 50 um apart on each rail: 36 for VDD
+and 36 for VSS (9 by 4 each) on this die.
 
 Static IR drop is limited to 3% of the supply on each rail. The drops of the
 levels add, so the limit is shared as 1% inside a partition and 2% in the top.
@@ -1110,7 +1123,7 @@ control       2 x 0.8 mW     1.6 mW     2.3 mA
 whole design  26             61.6 mW    88.0 mA
 ============= ============== ========== ========
 
-Spread over the 27 VDD bumps, the SRAMs draw 3.3 mA per bump on average.
+Spread over the 36 VDD bumps, the SRAMs draw 2.4 mA per bump on average.
 The standard cells add their own current, which sign-off takes from the
 workload's activity.
 
