@@ -55,7 +55,7 @@ LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef
 
 OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-backend \
   check-channels check-channels-case flat-timing flat-timing-case idle-power check-figures \
-  check-figures-case check-reset-xstate check-scan-shift
+  check-figures-case check-reset-xstate check-scan-shift check-bench-case
 
 .PHONY: layouts signoff own-checks
 

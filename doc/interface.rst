@@ -227,11 +227,16 @@ The register port is a four-phase handshake on ``reg_clk``:
    next access once it sees ``reg_ack`` low.
 
 The access crosses into ``clk`` through two-flop synchronizers in each
-direction and control answers within 8 ``clk`` cycles, so ``reg_ack`` rises
-within 8 ``reg_clk`` cycles of the edge that samples ``reg_req`` high. A write
-to a read-only or unused address has no effect and is acknowledged, and a
-read of an unused address returns zero. Addresses are byte addresses of
-32-bit registers, and an address that is not a multiple of four is an unused
+direction and control answers within 8 ``clk`` cycles. The ``reg_clk`` edge
+that samples ``reg_req`` high registers the request, and the ``clk`` side
+registers its answer at most 13 ``clk`` cycles (12.2 ns) later, before the
+second ``reg_clk`` edge. Two synchronizer stages and the acknowledge register
+follow, so ``reg_ack`` rises on the third or fourth ``reg_clk`` edge after the
+one that sampled the request. It never rises earlier, because an earlier
+acknowledge could only carry the answer to a previous access. A write to a
+read-only or unused address has no effect and is acknowledged, and a read of
+an unused address returns zero. Addresses are byte addresses of 32-bit
+registers, and an address that is not a multiple of four is an unused
 address.
 
 ======= ================ ====== ========== =====================================

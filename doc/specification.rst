@@ -751,6 +751,22 @@ So the next block is prepared while the current block's passes run, and only
 the first recovery after an idle period waits ``9 + 2e + e(e+1)`` cycles
 (13, 19, 27 and 37) from its start to its first accumulate.
 
+At the ports such a first recovery takes a fixed time. Take a block that loses
+data packets 0 to ``e - 1`` and its parity packets from ``12 + e`` on, so that
+parity packet ``11 + e``, the last one sent, brings it to twelve good packets,
+and let nothing arrive behind it. Rebuilt packet 0 then shows its first beat on
+``eg_*`` at most this many cycles after the first beat of that parity packet
+on ``rx_*``:
+
+=== ======
+e   cycles
+=== ======
+1   89
+2   96
+3   108
+4   118
+=== ======
+
 The release sequencer reads a descriptor ahead of the credits that its release
 needs and holds one, so a backlog of releases drains at one release every four
 cycles, and releases no longer keep recovery off the command port while a

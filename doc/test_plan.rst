@@ -60,9 +60,10 @@ The scoreboard checks:
 * A beat on ``eg_*`` or a request on ``rr_*`` that is not taken must stay,
   unchanged, until it is.
 * ``reg_rdata`` must not change while ``reg_ack`` is high, and ``reg_ack``
-  must rise within 8 ``reg_clk`` cycles of the edge that samples ``reg_req``
-  high. Accesses that meet a reset, or start within 16 ``reg_clk`` cycles of
-  one, are exempt from the second rule.
+  must rise on the third or fourth ``reg_clk`` edge after the one that samples
+  ``reg_req`` high. An earlier acknowledge answers an older access. Accesses
+  that meet a reset, or start within 16 ``reg_clk`` cycles of one, are exempt
+  from the second rule.
 * In every run that keeps ``eg_ready`` high, and in the latency scenarios of
   the others, a packet counted for the no-loss latency must show its first
   beat on ``eg_*`` within 16 cycles of its first beat on ``rx_*``. That is the
@@ -193,6 +194,9 @@ run               scenarios
                   0.75 passes per block and 40 blocks at one pass per block,
                   which the window absorbs, with nothing dropped (R3).
                   Two-pass recoveries against ingress and releases (R5).
+                  The first recovery after an idle period for one to four
+                  lost data packets, with the time to the first rebuilt
+                  packet held to the specification's figures.
 ``limits``        60 blocks with four lost data packets each, far beyond the
                   recovery limit, then idle time and 12 clean blocks (R3). R17
                   with traffic resuming at line rate ahead of the window.
@@ -298,7 +302,9 @@ Not covered
   window, and the head waits only while its block is in the window. Requests
   of retired or given-up blocks leave the head at one every four cycles,
   faster than blocks can retire, so no more than 15 requests ever wait and
-  the 64-entry queue never fills beyond a quarter.
+  the 64-entry queue never fills beyond a quarter. A queue address bit stuck
+  at one folds entries 16 apart onto one word, which shows only with 17 or
+  more requests waiting.
 * Combinations of framing faults in one beat (for example ``rx_sop`` and
   ``rx_eop`` on beat 2 of a packet in progress), and unaligned register
   addresses.
@@ -306,10 +312,19 @@ Not covered
   so a gate that opens more often than it needs to, a redundant term of its
   enable (``sts_active``, ``done_idle``, the register block's busy), or the
   reset term of a gate whose registers have no reset changes no output, and
-  only the power figures show it.
+  only the power figures show it. The specification's rules for the gates
+  (open in reset and under ``test_mode``, closed when the decoder is idle)
+  would have to be checked at the partitions' clock pins and the gated
+  clocks. Sign-off does not let the bench name anything inside ``dut``,
+  neither by a hierarchical name nor by ``bind``, so the bench cannot see
+  them.
+* A clock gate's test enable stuck low. The RTL has no scan chains, so with
+  ``test_mode`` high such a gate still opens for every value that its
+  registers must take, and no output differs.
 * The descriptor SRAM enabled in every cycle. Its extra reads are never used,
   and its extra writes come from good reports that control drops, whose slots
-  are skipped or written again before any release reads them.
+  are skipped or written again before any release reads them. The SRAM pins
+  are inside ``dut`` as well.
 * A fault that flips the same product bit of the recovery array for every
   survivor. Every pass streams exactly twelve survivors through each
   accumulator before its write-back, so the flips cancel and the rebuilt

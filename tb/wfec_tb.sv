@@ -140,6 +140,9 @@ module wfec_tb;
   longint    loose_requests;
   longint    loose_blocks [int];
 
+  // Cycle of the last packet's first beat on rx_*
+  longint    last_packet_cycle;
+
   // Workload figures
   bit        workload_active;
   longint    workload_first_beat;
@@ -224,6 +227,8 @@ module wfec_tb;
       end
 
       if (model_feed) begin
+        if (rx_valid && rx_sop)
+          last_packet_cycle = cycle_count;
         model.ingress(rx_valid, rx_sop, rx_eop, rx_data);
         if (rx_valid && workload_active) begin
           if (workload_first_beat < 0)
@@ -473,8 +478,10 @@ module wfec_tb;
           fail($sformatf("register access to %04h not acknowledged", agent_address));
           reg_req = 0;
         end else if (!reg_master_reset) begin
-          // Acknowledge within 8 cycles of the edge that samples the request
-          if (!agent_touched && waited > 9)
+          // Acknowledge on the third or fourth edge after the one that
+          // samples the request. An earlier one cannot carry this access's
+          // answer through both synchronizers.
+          if (!agent_touched && (waited < 4 || waited > 5))
             fail($sformatf("reg_ack rose %0d reg_clk cycles after the request to %04h was sampled",
                            waited - 1, agent_address));
           agent_rdata     = reg_rdata;
@@ -1330,6 +1337,34 @@ module wfec_tb;
       fail("packets dropped inside the window's reach of the recovery limit");
   endtask
 
+  // First recovery after an idle period: data packets 0 to e-1 and the
+  // parity packets after 11+e are lost, so the last packet sent completes
+  // twelve good ones and nothing arrives behind it
+  task automatic scenario_recovery_from_idle();
+    int limits [4] = '{89, 96, 108, 118};
+    for (int lost = 1; lost <= 4; lost++) begin
+      bit [11:0] block;
+      bit [15:0] mask;
+      longint    taken;
+      begin_scenario($sformatf("first recovery after idle, %0d lost", lost));
+      block = take(1);
+      mask  = 16'((1 << lost) - 1) | 16'(16'hF000 << lost);
+      egress_time.delete({4'd0, block});
+      stim.send_block(block, mask, LOSS_OMIT);
+      wait_sent(4000);
+      wait_cycles(200);
+      if (!egress_time.exists({4'd0, block}))
+        fail($sformatf("rebuilt packet 0 of block %0d not delivered", block));
+      else begin
+        taken = egress_time[{4'd0, block}] - last_packet_cycle;
+        if (taken > limits[lost - 1])
+          fail($sformatf("rebuilt packet 0 of block %0d left %0d cycles after the last packet arrived, limit %0d",
+                         block, taken, limits[lost - 1]));
+      end
+      end_scenario();
+    end
+  endtask
+
   // R5: multi-pass recoveries while ingress and releases use the banks
   task automatic scenario_recovery_collisions();
     bit [11:0] first;
@@ -1889,6 +1924,7 @@ module wfec_tb;
     scenario_pass_limit(80, 3);
     scenario_pass_limit(40, 4);
     scenario_recovery_collisions();
+    scenario_recovery_from_idle();
   endtask
 
   task automatic run_limits();

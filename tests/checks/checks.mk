@@ -85,6 +85,16 @@ check-scan-shift-case: $(CELL_MODELS)
 	    && grep -q '^FAIL  chain 2:' $(CHECKS_DIR)/scan_shift_case.log \
 	    && grep -q '^FAIL  chain 3: scan_out was not 0' $(CHECKS_DIR)/scan_shift_case.log
 
+# The top-level bench on a design with one fault, which it must catch: an
+# early register acknowledge and a late first recovery
+.PHONY: check-bench-case
+
+check-bench-case:
+	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/bench_case/run.sh wfec_regs.v \
+	  tests/cases/register_answer_kept.sed registers "reg_ack rose 1 reg_clk cycles after"
+	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/bench_case/run.sh wfec_ctrl_recover.v \
+	  tests/cases/recovery_late.sed recovery "left 90 cycles after the last packet arrived, limit 89"
+
 # Power over the idle run's quiet window at each level, and the targets that
 # sign-off computes figures for but does not judge, once on a bad input too
 SIGNOFF  ?= signoff
