@@ -411,10 +411,16 @@ proc buffer_top_inputs {buffer_cell} {
     if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$port getName] in {clk reg_clk}} {
       continue
     }
+    # A register's data pin counts as logic, a scan input as a chain's start
     set bare 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB|SDF|DFF|ICG)} [$master getName]]} {
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        set bare 1
+      } elseif {[regexp {^SDF} [$master getName]] && $pin eq "SI"} {
+        continue
+      } elseif {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
         set bare 1
       }
     }
