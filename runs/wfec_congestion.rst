@@ -64,15 +64,15 @@ Fix
 Result
 ------
 
-From ``build/wfec/groute.log`` and ``reports/groute_crowding.rpt`` of each
-run::
+From ``build/wfec/groute.log`` of each run, the after lines with every input
+buffered at its pin::
 
   before  [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill,
           up to 164% near (197.2, 39.9) um
-  after   [INFO GRT-9010] 72 gcell edges exceed the adjusted capacity by 72 tracks;
+  after   [INFO GRT-9010] 115 gcell edges exceed the adjusted capacity by 116 tracks;
           all have free tracks.
-  after   [INFO GRT-9041] The design will route. The tightest area, (250.8, 52.4)
-          (253.1, 54.7) um, asks for 102% of what detailed routing fills with ease;
+  after   [INFO GRT-9041] The design will route. The tightest area, (197.2, 83.2)
+          (199.5, 85.5) um, asks for 105% of what detailed routing fills with ease;
           0% of the die asks for over 100%
 
 The before column is the last layout of the old outline (top-final-5).
@@ -80,11 +80,11 @@ The before column is the last layout of the old outline (top-final-5).
 ========================================  ===============  ===============
 figure                                    before           after
 ========================================  ===============  ===============
-die over what detailed routing fills      6% (up to 164%)  0% (up to 102%)
+die over what detailed routing fills      6% (up to 164%)  0% (up to 105%)
 gcell edges short of free tracks          0                0
 router markers after detailed routing     0                0
-top setup at SS after routing (flow)      +89.9 ps         +7.3 ps
-top hold cells (share of cell area)       2,651 (2.8%)     4,764 (4.9%)
+top setup at SS after routing (flow)      +89.9 ps         +38.1 ps
+top hold cells (share of cell area)       2,651 (2.8%)     3,440 (3.5%)
 ========================================  ===============  ===============
 
 The pictures ``wfec_congestion_before.png`` and ``wfec_congestion.png``
@@ -97,7 +97,8 @@ reads higher than the router, so only the router's figures above are
 measures. The before picture is of the new slice outline with the old top
 settings, whose global route read 5% of the die over, up to 161%.
 
-What it cost: the spread placement left the ``rr_ready`` fan-out into the
-request stage as the top's worst setup path (+7.3 ps in the flow), and the
-padding and the longer wires raised the top's hold cells from 2,651 to
-4,764, still under half of the specification's 10% of cell area.
+What it cost: the spread placement first left the ``rr_ready`` fan-out into
+the request stage at +7.3 ps and raised the top's hold cells to 4,764. A
+later fix, which buffers every data input at its pin (sign-off had found
+``rst_n`` meeting a synchronizer directly), brought setup to +38.1 ps and the
+hold cells to 3,440, 3.5% of the cell area.
