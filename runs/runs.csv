@@ -48,3 +48,7 @@ slice-final-4,wfec_slice,finish,0,0,1.3,0,0,2365,16017,"chains end at their port
 ctrl-final-3,wfec_ctrl,finish,0,0,3.4,0,0,1917,13950,"chains end at their port behind gate and buffer; ECO keeps 6 ps of setup; whole sign-off PASS (setup +3.1 ps, hold +3.4 ps at FF, IR 0.90%, 11.5 mW); utilization 54.8%"
 top-final-4,wfec,finish,0,0,5.4,0,0,7025,39959,"test_mode tree repaired without case analysis; setup +15.0 ps; whole sign-off FAIL on IR 2.86%/2.94% with partitions at their own runs' power, mutants open"
 top-final-5,wfec,finish,0,0,4.9,0,0,6921,38556,"own chains gated by scan_en; partitions at cells plus the specification's SRAM power; setup +89.9 ps; whole sign-off OPEN on mutants alone (IR 1.67%); flat hold -0.1 ps at FF on control's window base into the top"
+slice-final-5,wfec_slice,finish,0,0,2.7,0,0,2374,15945,"outline 111.132 x 116.64 um (12,962 um2) from the measured growth; ingress pins west, egress east; own signals off M6 under the SRAMs; whole sign-off PASS (setup +5.8 ps, hold +2.7 ps at FF, IR 0.38%, 39.9 mW); utilization 53.8%"
+top-groute-3,wfec,groute,0,0,10.9,0,,6958,38509,"new slice outline, top settings of top-final-5; crowding 5% of the die over what detailed routing fills, up to 161%"
+top-final-6,wfec,finish,0,0,12.5,0,0,7096,39920,"density 0.6, padding 2, a quarter of each layer held back in global route, M6 over the slices' bands; crowding 0% (up to 102%); setup +7.3 ps; 4,764 hold cells, 4.9%; sign-off fails electrical on rst_n meeting a synchronizer"
+top-final-7,wfec,finish,0,0,12.7,0,0,7026,39322,"every data input buffered at its pin; crowding 0% (up to 105%); setup +38.1 ps; 3,440 hold cells, 3.5%; whole sign-off: every check passes but mutants (open) and record"
