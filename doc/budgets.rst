@@ -47,7 +47,7 @@ partition input therefore gets the top's clock-to-output plus its wire in
 The 50 ps spread is the difference in clock arrival that we allow between
 the launching and the capturing registers of a path between partitions. It
 is checked on the grant in flat timing, where control's clock arrives within
-39.4 ps of the slices' at SS (see Measured slack).
+18.8 ps of the slices' at SS (see Measured slack).
 
 Every minimum delay is 0, so a partition must hold its inputs against data
 that may change right at the mean clock arrival, and its outputs must not
@@ -141,12 +141,12 @@ request has arrived, which is why they also carry a maximum delay into
 Measured slack
 --------------
 
-The figures below come from the build of the last whole sign-off of every
-level, made on 2026-12-25: runs ``slice-final-4`` and ``ctrl-final-3`` in
-the runs table, and the top's last run in the run record Whole sign-off of
-every level (setup +89.3 ps, hold +9.4 ps at FF). We call it the sign-off of
-2026-12-25 below. All of them rest on the SRAMs' typical-only timing views
-with a 10% derate, so paths through the SRAMs are estimates.
+The figures below come from the release build, made by ``make signoff`` of
+commit ``24eeea5`` (release 1.0): runs ``slice-release-1``,
+``ctrl-release-1`` and ``top-release-1`` in the runs table. The top's own
+run keeps +46.2 ps of setup at SS and +12.0 ps of hold at FF. All of them
+rest on the SRAMs' typical-only timing views with a 10% derate, so paths
+through the SRAMs are estimates.
 
 Each side in its own sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,18 +155,18 @@ Each partition's whole sign-off times its ports against the budgets above,
 so these slacks are what each side keeps of its own 20%. A row gives the
 worst slack over every port of the group, in ps, in ``func`` mode.
 
-Source: sign-off of 2026-12-25, the timing reports of the slice's and
-control's whole runs (``build/signoff/LEVEL/timing/func/``).
+Source: the release build, the timing tables of the slice's and control's
+whole runs (``build/signoff/LEVEL/timing/func/``, ``sta.tsv`` at SS and FF).
 
 =============================== ========== ========= ========== =========
 slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``ing_*``                       +7.9       +22.0     +81.9      +1.3
-``cmd_*``                       +8.1       +22.1     +82.1      +2.1
-``done_*``                      +54.0      +72.8     +105.6     +34.3
-``egr_*``                       +25.1      +66.8     +93.8      +30.6
-``rst_n``                       +40.3      +40.5     +181.3     +11.5
-``scan_in``                     +20.5      +28.0     +82.9      +5.8
+``ing_*``                       +5.8       +24.3     +79.7      +2.7
+``cmd_*``                       +7.5       +25.0     +80.9      +4.1
+``done_*``                      +54.0      +72.9     +107.1     +34.1
+``egr_*``                       +55.7      +65.8     +106.9     +30.2
+``rst_n``                       +55.9      +38.4     +186.1     +8.7
+``scan_in``                     +14.9      +34.6     +84.4      +7.2
 =============================== ========== ========= ========== =========
 
 =============================== ========== ========= ========== =========
@@ -189,54 +189,62 @@ control ports                   setup, SS  hold, SS  setup, FF  hold, FF
 
 Note that the slice's worst setup and worst hold both sit on its ingress
 and command inputs. These registers capture data that the budget launches
-at the mean clock arrival, so their hold cells (about 30 ps at FF) come out
-of the same 188.2 ps that setup needs at SS.
+at the mean clock arrival, so their hold cells come out of the same
+188.2 ps that setup needs at SS.
 
 Flat, across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flat timing check reads the final netlists and extracted parasitics of
 all three levels, links the top with its five partitions, and times the
-whole design in both modes at SS and FF. It reports the grant (every path
-through control's ``cmd_*`` pins) and egress (every path through the
-slices' ``egr_*`` pins) as groups of their own, and the ten worst paths of
-each clock group. A row that says "not reported" has no path among those
-reports, and keeps at least the flat design's worst slack of its column,
-given in the last row.
+whole design in both modes at SS and FF. For every group of partition pins
+it writes the worst setup and hold slack of the paths through them, per
+partition instance, and it reports the grant (every path through control's
+``cmd_*`` pins) and egress (every path through the slices' ``egr_*`` pins)
+on their own. A row below gives the worst over the instances, in ps, in
+``func`` mode.
 
-Source: sign-off of 2026-12-25, flat timing check (``make flat-timing``,
-``build/flat_timing/``). ``make handoff`` writes the slack of every boundary
-group from the same check to ``build/handoff/boundary_slack.txt``, and this
-table is refreshed from it.
+Source: the release build, flat timing check (``make flat-timing``), the
+groups of ``build/handoff/boundary_slack.txt`` and, for the last row, the
+check's own logs (``build/flat_timing/func_SS.log`` and ``func_FF.log``).
 
-========================== ============================ ========= ======== ========= ========
-group                      ports                        setup, SS hold, SS setup, FF hold, FF
-========================== ============================ ========= ======== ========= ========
-grant, control to slices   ``cmd_*``                    +197.4    +141.7   +484.5    +70.1
-egress quarters            ``egr_*``                    +110.3    +81.2    +453.5    +38.5
-ingress quarters           ``ing_*``                    not       not      not       not
-                                                        reported  reported reported  reported
-completions                ``done_*``                   not       not      not       not
-                                                        reported  reported reported  reported
-top to control             ``arr_*``, ``crd_valid``,    not       not      not       not
-                           ``req_ready``, ``cfg_*``     reported  reported reported  reported
-control to top             ``win_*``, ``rel_*``,        not       not      not       not
-                           ``req_*``, ``sts_*``         reported  reported reported  reported
-request ready, chip to top ``rr_ready``                 not       not      +239.6    not
-                                                        reported  reported           reported
-register port into clk     ``reg_write``, ``reg_addr``, +755.7    not      +847.3    not
-                           ``reg_wdata``                          timed              timed
-register request           ``reg_req``                  not       +52.4    not       +15.3
-                                                        reported           reported
-flat design, worst of all                               +30.8     +25.6    +239.6    +8.4
-========================== ============================ ========= ======== ========= ========
+======================================= ============================ ========= ======== ========= ========
+group                                   ports                        setup, SS hold, SS setup, FF hold, FF
+======================================= ============================ ========= ======== ========= ========
+ingress, top to slices                  ``ing_*``                    +197.4    +130.9   +550.2    +47.6
+egress, slices to top                   ``egr_*``                    +209.3    +70.6    +490.8    +30.1
+grant, control to slices                ``cmd_*``                    +202.7    +176.3   +547.3    +85.1
+completions, slices to control and top  ``done_valid``, ``done_op``, +179.6    +122.7   +450.3    +58.1
+                                        ``done_slot``
+slice idle, slices to top               ``done_idle``                +231.0    +389.8   +497.2    +209.6
+arrivals, top to control                ``arr_*``                    +511.8    +148.1   +719.1    +62.0
+egress credits, top to control          ``crd_valid``                +609.3    +160.0   +753.0    +70.6
+request ready, top to control           ``req_ready``                +626.8    +135.5   +766.9    +52.3
+register requests, top to control       ``cfg_*``                    +537.0    +144.5   +728.5    +54.8
+releases, control to top                ``rel_*``                    +347.1    +127.9   +573.2    +63.5
+window, control to top                  ``win_*``                    +263.2    +161.6   +523.9    +70.6
+retransmission requests, control to top ``req_valid``, ``req_data``  +269.0    +133.1   +547.8    +67.0
+register replies, control to top        ``sts_valid``, ``sts_rdata`` +322.8    +167.7   +568.2    +73.3
+control activity, control to top        ``sts_active``               +187.0    +468.5   +498.6    +268.5
+resets, top to partitions               ``rst_n``                    +378.7    +139.9   +640.2    +54.3
+scan inputs, top to partitions          ``scan_in``                  +321.5    +84.6    +505.1    +30.3
+scan outputs, partitions to top         ``scan_out``                 no path   no path  no path   no path
+flat design, worst of all                                            +30.8     +25.3    +221.6    +4.5
+======================================= ============================ ========= ======== ========= ========
 
-The grant's worst setup path ends at a slice's root clock gate, which takes
-``cmd_valid`` as part of its enable. The worst path into a slice's command
-register keeps +234.3 ps at SS. Clock arrivals at the two ends of the grant
-lie at most 39.4 ps apart at SS and 24.2 ps at FF, inside the 50 ps that the
-budgets assume, and those of egress 24.2 ps and 18.1 ps.
+The scan outputs carry nothing in ``func``, because they stay at 0 while
+``scan_en`` is low. The chip-facing ports of the top are not boundary
+groups, and the Integration notes give their slack (section Budgets the chip
+must meet).
 
-In shift mode the flat design keeps +627.4 ps of setup and +25.6 ps of hold
-at SS, and +1,242.9 ps and +8.4 ps at FF, and the grant and egress keep the
+The grant's worst setup path in the flat check runs from control's
+``cmd_valid`` register to control's root clock gate in the top, which takes
+``cmd_valid`` as part of its enable. It keeps +186.8 ps at SS and +494.7 ps
+at FF.
+The table counts only the paths into the slices. Clock arrivals at the two
+ends of the grant lie at most 18.8 ps apart at SS and 14.3 ps at FF, inside
+the 50 ps that the budgets assume, and those of egress 13.6 ps and 14.3 ps.
+
+In shift mode the flat design keeps +349.1 ps of setup and +25.3 ps of hold
+at SS, and +1,129.7 ps and +4.5 ps at FF, and the grant and egress keep the
 same hold slack as in ``func``.

@@ -29,8 +29,8 @@ The top's tree is built from the root with a skew bound of 40 ps. It takes
 each partition's clock pin as a sink whose latency is that of the
 partition's own tree, read from the partition's timing view, and balances
 those pins against the top's own registers. A slice's pin is therefore
-reached about 150 ps after the ``clk`` pin, and its registers about 150 ps
-later, at about the same time as the top's registers. Besides the root
+reached 167 to 207 ps after the ``clk`` pin at SS, and its registers 108 to
+140 ps later, at about the same time as the top's registers. Besides the root
 gates the top has 21 fine-grained gates of its own, on the wide datapath
 registers (input, quarter, CRC, egress buffer, slot map).
 
@@ -80,10 +80,9 @@ trees. The insertion delays are the same as in ``func``.
 Insertion delay and skew
 ------------------------
 
-The figures below come from the build of the last whole sign-off of every
-level, made on 2026-12-25: runs ``slice-final-4`` and ``ctrl-final-3`` in
-the runs table, and the top's last run in the run record Whole sign-off of
-every level. We call it the sign-off of 2026-12-25 below. The sources time
+The figures below come from the release build, made by ``make signoff`` of
+commit ``24eeea5`` (release 1.0): runs ``slice-release-1``,
+``ctrl-release-1`` and ``top-release-1`` in the runs table. The sources time
 the clock in different ways, which the source line of each table gives, so
 figures of different tables do not add up exactly.
 
@@ -97,31 +96,34 @@ Partitions on their own
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Arrival of the rising edge after the partition's ``clk`` pin, late, in ps.
-Port registers are those that sign-off's port skew check counts, every
-register on a path from or to a data, reset or scan port. There are 466 in
-the slice and 1,502 in control, where ``rst_n`` reaches most of them.
+Port registers are those that the flat timing check counts: every register
+whose data pins a data or scan input reaches, or whose output reaches a data
+or scan output. ``rst_n``, ``scan_en`` and ``test_mode`` are left out,
+because they reach every register. There are 441 port registers in the slice
+and 295 in control.
 
-Source: sign-off of 2026-12-25, the clock tree check on the final layouts
+Source: the release build, the clock tree check on the final layouts
 (extracted wires, no derates, the pin driven by a ``BUFx4``), split into
-groups by the port paths of the partitions' sign-off timing.
+groups as ``build/handoff/clock_sinks_ss.txt`` splits ``u_slice0`` and
+``u_ctrl``. The rows of every sink are the check's own figures.
 
 =========== ================ ===== =============== ====== ============= ======
 partition   sinks            count SS              spread FF            spread
 =========== ================ ===== =============== ====== ============= ======
-slice       port registers   466   152.5 to 159.3  6.8    85.7 to 91.5  5.8
-slice       SRAM clock pins  6     133.6 to 137.4  3.8    93.7 to 97.4  3.7
-slice       other registers  2,581 147.9 to 166.8  18.9   82.3 to 93.1  10.8
-slice       every sink       3,053 133.6 to 166.8  33.2   82.3 to 97.4  15.1
-control     port registers   1,502 122.1 to 138.3  16.2   68.0 to 82.4  14.4
+slice       port registers   441   140.5 to 151.7  11.2   78.9 to 85.6  6.7
+slice       SRAM clock pins  6     126.6 to 136.3  9.7    90.1 to 98.5  8.4
+slice       other registers  2,606 139.8 to 150.9  11.1   78.2 to 86.0  7.8
+slice       every sink       3,053 126.6 to 151.7  25.1   78.2 to 98.5  20.3
+control     port registers   295   122.2 to 138.3  16.1   68.6 to 82.4  13.8
 control     SRAM clock pins  2     120.4 to 122.0  1.6    68.9 to 70.4  1.5
-control     other registers  817   121.5 to 148.1  26.6   67.8 to 91.2  23.4
+control     other registers  2,024 121.5 to 148.1  26.6   67.8 to 91.2  23.4
 control     every sink       2,321 120.4 to 148.1  27.8   67.8 to 91.2  23.4
 =========== ================ ===== =============== ====== ============= ======
 
 Both partitions keep their skew well inside the 80 ps of the specification
 and their insertion inside the 250 ps that the clock plan gives a partition.
-Note that the slice's SRAMs come about 20 ps before its registers at SS and
-6 to 10 ps after them at FF, which is the balance described above.
+Note that the slice's SRAMs come 13 to 15 ps before its other registers at
+SS and about 12 ps after them at FF, which is the balance described above.
 
 Partitions in the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -130,64 +132,97 @@ For each partition instance, the arrival at its clock pin from the top's
 tree, inside the partition by its timing view, and at its registers, late,
 in ps.
 
-Source: sign-off of 2026-12-25, the top's finish stage (``clock`` lines of
-``build/wfec/finish.log``), extracted wires with the constraints' 5%
+Source: the release build, the top's finish stage (``final clock`` lines
+of ``build/wfec/finish.log``), extracted wires with the constraints' 5%
 derate.
 
 ========== ========== ============== ============== ==============
 instance   corner     clock pin      inside         registers
 ========== ========== ============== ============== ==============
-u_slice0   SS         146.8 to 170.2 118.1 to 156.7 264.9 to 326.9
-u_slice1   SS         146.3 to 172.4 117.9 to 156.6 264.3 to 329.0
-u_slice2   SS         138.8 to 162.9 117.9 to 156.5 256.6 to 319.4
-u_slice3   SS         152.6 to 176.0 118.0 to 156.7 270.6 to 332.7
-u_ctrl     SS         155.1 to 182.1 102.3 to 135.4 257.5 to 317.4
-u_slice0   FF         95.3 to 110.4  79.4 to 97.7   174.7 to 208.1
-u_slice1   FF         93.1 to 109.3  79.3 to 97.6   172.4 to 206.9
-u_slice2   FF         85.3 to 99.5   79.3 to 97.6   164.6 to 197.0
-u_slice3   FF         95.8 to 110.1  79.4 to 97.7   175.2 to 207.8
-u_ctrl     FF         99.3 to 116.8  63.9 to 91.8   163.2 to 208.6
+u_slice0   SS         167.4 to 193.5 108.0 to 139.9 275.4 to 333.4
+u_slice1   SS         176.1 to 206.6 108.1 to 139.9 284.2 to 346.6
+u_slice2   SS         171.8 to 201.0 108.0 to 139.8 279.8 to 340.8
+u_slice3   SS         172.4 to 198.6 108.2 to 140.1 280.6 to 338.7
+u_ctrl     SS         189.2 to 222.1 102.4 to 135.4 291.6 to 357.5
+u_slice0   FF         107.7 to 124.5 73.6 to 96.1   181.3 to 220.6
+u_slice1   FF         112.3 to 132.1 73.6 to 96.1   185.9 to 228.3
+u_slice2   FF         108.3 to 126.9 73.6 to 96.1   181.9 to 223.0
+u_slice3   FF         107.5 to 123.7 73.7 to 96.2   181.2 to 219.9
+u_ctrl     FF         117.7 to 138.1 64.0 to 91.9   181.6 to 229.9
 ========== ========== ============== ============== ==============
 
-The latest registers of the five partitions lie 15.3 ps apart at SS and
-11.6 ps at FF. The top's part of the insertion delay, from the ``clk`` pin
-to a partition's clock pin with the root gate, is at most 182.1 ps, inside
+The latest registers of the five partitions lie 24.2 ps apart at SS and
+10.0 ps at FF. The top's part of the insertion delay, from the ``clk`` pin
+to a partition's clock pin with the root gate, is at most 222.1 ps, inside
 the 300 ps of the clock plan.
 
 The top's own registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Source: sign-off of 2026-12-25, the top's whole run (clock arrival at every
-register, and the ``port_skew`` items of its ``clocks`` check).
+Source: the release build, the top's whole run (clock arrival at every
+register in its timing tables, ``build/signoff/wfec/timing/func/``, and the
+``port_skew`` items of its ``clocks`` check).
 
 =================================== ================ ================
 sinks                               SS               FF
 =================================== ================ ================
-``clk`` registers (11,964)          298.8 to 324.4   185.0 to 204.6
-mean arrival, ``clk``               305.6            191.1
-``clk`` port registers (1,686)      within 5.3 of    within 5.0 of
+``clk`` registers (11,964)          314.2 to 337.3   192.9 to 212.8
+mean arrival, ``clk``               323.2            201.4
+``clk`` port registers (1,686)      within 10.1 of   within 7.8 of
                                     the mean         the mean
-``reg_clk`` registers (40)          45.1 to 46.8     25.8 to 27.6
-``reg_clk`` port registers (35)     within 1.0 of    within 1.0 of
+``reg_clk`` registers (40)          39.5 to 40.9     23.1 to 24.6
+``reg_clk`` port registers (34)     within 1.1 of    within 1.2 of
                                     the mean         the mean
 =================================== ================ ================
 
 Flat, over both levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Source: sign-off of 2026-12-25, flat timing check (``make flat-timing``),
-every register and SRAM clock pin of ``clk`` in the linked flat design,
-late arrivals after the ``clk`` pin with the 5% derate.
+Source: the release build, flat timing check (``make flat-timing``), every
+register and SRAM clock pin of ``clk`` in the linked flat design, late
+arrivals after the ``clk`` pin with the 5% derate. The groups are those of
+``build/handoff/clock_sinks_ss.txt`` and ``clock_sinks_ff.txt``, and the
+grant and egress spreads come from the check's logs.
+
+========== ================ ====== ============== ====== ============== ======
+where      sinks            count  SS             skew   FF             skew
+========== ================ ====== ============== ====== ============== ======
+u_slice0   port registers   441    332.1 to 343.9 11.8   211.4 to 218.7 7.3
+u_slice0   SRAM clock pins  6      317.8 to 327.9 10.1   221.1 to 230.5 9.4
+u_slice0   other registers  2,606  331.4 to 343.0 11.7   210.6 to 220.0 9.5
+u_slice0   every sink       3,053  317.8 to 343.9 26.1   210.6 to 230.5 19.9
+u_slice1   port registers   441    344.5 to 356.3 11.8   218.3 to 225.6 7.3
+u_slice1   SRAM clock pins  6      330.1 to 340.2 10.1   227.9 to 237.3 9.4
+u_slice1   other registers  2,606  343.8 to 355.4 11.7   217.5 to 227.0 9.5
+u_slice1   every sink       3,053  330.1 to 356.3 26.2   217.5 to 237.3 19.8
+u_slice2   port registers   441    337.4 to 349.2 11.8   212.1 to 219.4 7.3
+u_slice2   SRAM clock pins  6      323.0 to 333.2 10.1   221.7 to 231.1 9.4
+u_slice2   other registers  2,606  336.7 to 348.3 11.7   211.3 to 220.8 9.5
+u_slice2   every sink       3,053  323.0 to 349.2 26.2   211.3 to 231.1 19.8
+u_slice3   port registers   441    337.3 to 349.1 11.8   210.8 to 218.1 7.3
+u_slice3   SRAM clock pins  6      322.9 to 333.0 10.1   220.4 to 229.8 9.4
+u_slice3   other registers  2,606  336.6 to 348.2 11.7   210.0 to 219.5 9.5
+u_slice3   every sink       3,053  322.9 to 349.1 26.2   210.0 to 229.8 19.8
+u_ctrl     port registers   295    337.8 to 354.7 16.9   209.5 to 225.4 15.9
+u_ctrl     SRAM clock pins  2      335.9 to 337.7 1.8    209.4 to 211.1 1.7
+u_ctrl     other registers  2,024  337.2 to 365.1 28.0   208.5 to 235.0 26.5
+u_ctrl     every sink       2,321  335.9 to 365.1 29.2   208.5 to 235.0 26.5
+top        top registers    11,964 340.2 to 364.3 24.1   208.0 to 229.1 21.0
+design     every sink       26,497 317.8 to 365.1 47.3   208.0 to 237.3 29.2
+========== ================ ====== ============== ====== ============== ======
 
 ============================================= ============== ============== ======
 figure                                        SS             FF             limit
 ============================================= ============== ============== ======
-insertion delay over 26,497 clock pins        294.5 to 348.7 188.8 to 220.7 600
-skew over the flat design                     54.2           32.0           100
-arrival spread at the two ends of the grant   39.4           24.2           50
-arrival spread at the two ends of egress      24.2           18.1
+insertion delay over 26,497 clock pins        317.8 to 365.1 208.0 to 237.3 600
+skew over the flat design                     47.3           29.2           100
+arrival spread at the two ends of the grant   18.8           14.3           50
+arrival spread at the two ends of egress      13.6           14.3
 ============================================= ============== ============== ======
 
 The specification's limits are set at SS, where every figure keeps a wide
-margin. The 600 ps insertion limit leaves 251 ps in hand, and the 100 ps
-skew limit 46 ps.
+margin. The 600 ps insertion limit leaves 234.9 ps in hand, and the 100 ps
+skew limit 52.7 ps. Each partition keeps within 29.2 ps in the flat design,
+against its own 80 ps. Note that in the flat design the slices' SRAM clocks
+come 13 to 15 ps ahead of their registers at SS and about 10 ps behind them
+at FF.

@@ -8,45 +8,48 @@ so the accelerator carries eighteen of them. Each is a hardened top level
 (``wfec_ctrl``, ``u_ctrl``) at the south centre, and 26 SRAMs inside the
 partitions.
 
-The figures come from the build of the last whole sign-off of every level,
-made on 2026-12-25: runs ``slice-final-4`` and ``ctrl-final-3`` in the runs
-table, and the top's last run in the run record Whole sign-off of every
-level. We call it the sign-off of 2026-12-25 below.
+The figures come from the release build, made by ``make signoff`` of
+commit ``24eeea5`` (release 1.0): runs ``slice-release-1``,
+``ctrl-release-1`` and ``top-release-1`` in the runs table. We call it the
+release build below.
 
 Outline
 -------
 
-Source: sign-off of 2026-12-25, ``DIEAREA`` and ``COMPONENTS`` of each
-level's final DEF.
+Source: the release build, ``DIEAREA`` and ``COMPONENTS`` of each level's
+final DEF, and the slice's abstract for its M6 band.
 
 =============== ======================== ============ =================================== ==========================
 level           die                      area         placed in the top (lower left, R0)  signal routing
 =============== ======================== ============ =================================== ==========================
 ``wfec``        454.356 x 181.980 um     82,684 um2                                       M1 to M7, M8 and M9 supply
-``wfec_slice``  111.132 x 114.480 um     12,722 um2   x 1.296, 114.912, 228.528, 342.144  M1 to M6
-                                                      at y 66.420
-``wfec_ctrl``   80.676 x 50.760 um       4,095 um2    (187.056, 3.696)                    M1 to M5
+``wfec_slice``  111.132 x 116.640 um     12,962 um2   x 1.296, 114.912, 228.528, 342.144  M1 to M6
+                                                      at y 64.260
+``wfec_ctrl``   80.676 x 50.760 um       4,095 um2    (187.056, 1.536)                    M1 to M5
 =============== ======================== ============ =================================== ==========================
 
-The chip sees only the top. The partitions block M1 to M6 (slices) and M1
-to M5 (control) over their outlines, the top's own wires run up to M7, and
-M8 and M9 carry the supply mesh over the whole die, so chip wires should go
-around the block.
+The chip sees only the top. Control blocks M1 to M5 over its outline. The
+slices block M1 to M5 over theirs and M6 over all but a band 30.64 um high
+along their south edge, below their SRAMs, which they leave to the top's
+wires. The top's own wires run up to M7, and M8 and M9 carry the supply mesh
+over the whole die, so chip wires should go around the block.
 
 Pins
 ----
 
 All signal pins are on the die edge, and the wide buses use both M4 and M6
-pins.
+pins. Every data input drives one cell alone (a buffer, hold buffer or
+inverter) placed at its pin, so the chip sees a single cell input on each.
 
-Source: sign-off of 2026-12-25, ``PINS`` of the top's final DEF.
+Source: the release build, ``PINS`` of the top's final DEF (the placed point
+of each pin).
 
 ================================= ===== ====== ========== ===========================
 ports                             count edge   layers     position along the edge
 ================================= ===== ====== ========== ===========================
-``rx_*``                          771   west   M4, M6     y 16.96 to 63.80 um
-``rr_*``                          66    west   M4, M6     y 1.36 to 16.28 um
-``eg_*``                          772   east   M4, M6     y 10.32 to 59.58 um
+``rx_*``                          771   west   M4, M6     y 13.98 to 58.91 um
+``rr_*``                          66    west   M4, M6     y 1.36 to 13.52 um
+``eg_*``                          772   east   M4, M6     y 13.40 to 57.95 um
 ``clk``                           1     south  M7         x 227.15 um
 ``rst_n``                         1     south  M5         x 185.05 um
 ``scan_*``, ``test_mode``         34    south  M5         x 0.73 to 184.96 um
@@ -89,20 +92,21 @@ SRAM and 0.8 mW for each smaller one. In the top's run each partition
 counts with its standard cells under load plus that SRAM power (22.03 mW a
 slice, 5.82 mW for control).
 
-Source: sign-off of 2026-12-25, the ``ir`` check of each level's whole run.
+Source: the release build, the ``ir`` check of each level's whole run.
 
 ========== =========== =========== ======
 level      VDD         VSS         limit
 ========== =========== =========== ======
-slice      0.31%       0.30%       1%
+slice      0.38%       0.32%       1%
 control    0.90%       0.90%       1%
-top        1.62%       1.67%       2%
+top        1.52%       1.63%       2%
 ========== =========== =========== ======
 
-Added up, the worst partition and the top come to at most 2.57%, 3.0 mV
-under the 21 mV of the specification. The instance draws 121.4 mW on the
-testbench's workload at TT (the top's power check), of which 93.9 mW are the
-partitions at the figures above.
+Added up, the worst partition and the top come to at most 2.53% (6.31 mV in
+control and 11.41 mV in the top, both on ``VSS``), 3.3 mV under the 21 mV of
+the specification. The instance draws 120.6 mW on the testbench's workload
+at TT (the top's power check), of which 93.9 mW are the partitions at the
+figures above.
 
 Clock
 -----
@@ -115,16 +119,16 @@ the top's registers, so that mean is the insertion delay that the chip
 balances against. The chip's registers that talk to the block should see
 their clock that long after the block's ``clk`` pin does.
 
-Source: sign-off of 2026-12-25, the ``clocks`` check of the top's whole run
+Source: the release build, the ``clocks`` check of the top's whole run
 (mean arrival at the top's registers), and the flat timing check (every
 clock pin of the flat design, late, with the 5% derate).
 
 ============================================ ============== ======= ==============
 figure (ps)                                  SS             TT      FF
 ============================================ ============== ======= ==============
-``clk``, mean arrival at the top's registers 305.6          232.1   191.1
-``clk``, every sink of the flat design       294.5 to 348.7 not run 188.8 to 220.7
-``reg_clk``, mean arrival                    45.8           33.2    26.5
+``clk``, mean arrival at the top's registers 323.2          244.5   201.4
+``clk``, every sink of the flat design       317.8 to 365.1 not run 208.0 to 237.3
+``reg_clk``, mean arrival                    40.5           29.9    24.2
 ============================================ ============== ======= ==============
 
 The clock report gives the tree and its figures in full.
@@ -158,7 +162,7 @@ level or a clock domain. Both clocks shift at 10 ns (100 MHz), with
 ``test_mode`` at 1, which opens every clock gate and takes both resets
 straight from their pins.
 
-Source: sign-off of 2026-12-25, the scan stage log of each level
+Source: the release build, the scan stage log of each level
 (``build/LEVEL/scan.log``).
 
 ============ ============ ========== ======================= =========
@@ -200,21 +204,23 @@ In ``func`` the chip must deliver the inputs, and take the outputs, within
 these delays from the mean clock arrival. Each minimum delay is 0. The
 slack is what the block keeps inside against those budgets.
 
-Source for the slack: sign-off of 2026-12-25, the timing reports of the
-top's whole run. The worst slack over every port of the group, in ps.
+Source for the slack: the release build, the timing tables of the top's
+whole run (``build/signoff/wfec/timing/func/``, ``sta.tsv`` at SS and FF).
+The worst slack over every port of the group, in ps.
 
 ============================= ======== ========= ========== ========= ========== =========
 ports                         clock    budget    setup, SS  hold, SS  setup, FF  hold, FF
 ============================= ======== ========= ========== ========= ========== =========
-``rx_*``                      clk      330 ps    +132.6     +43.7     +337.1     +14.9
-``eg_*``                      clk      470 ps    +112.3     +37.7     +254.0     +19.5
-``rr_*``                      clk      500 ps    +89.3      +59.5     +238.3     +23.7
-``reg_*``                     reg_clk  4 ns      +755.7     +52.4     +847.3     +15.3
+``rx_*``                      clk      330 ps    +157.9     +62.4     +341.6     +16.6
+``eg_*``                      clk      470 ps    +91.1      +76.0     +233.3     +34.1
+``rr_*``                      clk      500 ps    +46.2      +71.9     +221.2     +33.2
+``reg_*``                     reg_clk  4 ns      +753.8     +46.8     +846.2     +12.4
 ============================= ======== ========= ========== ========= ========== =========
 
 The setup figure of ``reg_*`` is that of address, data and direction on
 their way to the ``clk`` side, which carry one ``clk`` period beyond the
-4 ns. The document Port budgets gives the budgets of every partition and the
+4 ns. The worst setup of ``eg_*`` and of ``rr_*`` is that of the ready
+inputs (``eg_ready``, ``rr_ready``). The document Port budgets gives the budgets of every partition and the
 flat slack across the boundaries inside the block.
 
 Hand-off
@@ -247,19 +253,28 @@ in before it runs its own DRC and LVS.
 What was run and what was not
 -----------------------------
 
-Each partition passes its whole sign-off (``SIGNOFF PASS``). The top's
-whole run passes every check but mutants (23 of 30 caught against a bar of
-26), so it ends ``SIGNOFF OPEN`` and the block is **not signed off**. The
-seven surviving mutants change only root clock gate enables and SRAM
-accesses in ways that no port shows, and they stand in the pending list
-with their reasons. The slice's mutant score (28 of 30) counts its own unit bench beside the
-top-level bench, which sign-off allows outside a release. A release run
-counts the top-level bench alone, 24 of 30, and would not pass the slice.
+In the release build each partition passes its whole sign-off (``SIGNOFF
+PASS``). The top's whole run passes every check but mutants (23 of 30
+caught against a bar of 26), so it ends ``SIGNOFF OPEN`` and the block is
+**not signed off**. The seven surviving mutants change only root clock gate
+enables and SRAM accesses in ways that no port shows, and they stand in the
+pending list with their reasons.
+
+These runs were made with the everyday bars, not as release runs, and no
+release run was made on this build. At a release only the top-level bench
+counts. The slice's own run catches 28 of 30 mutants and 14 of 20 of the
+control draw, because it counts its unit bench beside the top-level bench.
+The top-level bench alone catches 24 of 30 (80%, against 85%) and 12 of 20
+(60%, against 70%), as the slice's run reports, so a release run would not
+pass the slice either. Control's figures, 26 of 30 and 18 of 20, come from
+the top-level bench and meet both bars.
 
 The project's own checks passed on the same build: flat timing in both
 modes at SS and FF, the clock trees, the floorplan and scan checks, cell
-shares, channels, idle power, the four-state reset simulation and the scan
-shift simulation of every chain.
+shares, channels, idle power (standard cells idle at 2.8% of their load power
+over the whole chip and 6.3% in the top), the four-state reset simulation of
+the RTL, the netlist and the layout, and the scan shift simulation of all 16
+chains.
 
 These rest on estimates or were not run:
 

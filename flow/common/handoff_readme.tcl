@@ -95,7 +95,9 @@ replaced by the real macros.
 Each abstract has the level's signal pins and its supply pins (``VDD`` and
 ``VSS``), and blocks every layer that the level uses over its whole area, so
 the level above crosses it only above its top routing layer (M6 for the
-slice, M5 for control). The top uses M1 to M9, with its supply pins on the M9
+slice, M5 for control). The slice leaves M6 open to the level above in the
+band along its south edge under its SRAMs (up to y 30.64 um), apart from its
+supply straps. The top uses M1 to M9, with its supply pins on the M9
 straps.
 
 Timing views
