@@ -52,3 +52,6 @@ slice-final-5,wfec_slice,finish,0,0,2.7,0,0,2374,15945,"outline 111.132 x 116.64
 top-groute-3,wfec,groute,0,0,10.9,0,,6958,38509,"new slice outline, top settings of top-final-5; crowding 5% of the die over what detailed routing fills, up to 161%"
 top-final-6,wfec,finish,0,0,12.5,0,0,7096,39920,"density 0.6, padding 2, a quarter of each layer held back in global route, M6 over the slices' bands; crowding 0% (up to 102%); setup +7.3 ps; 4,764 hold cells, 4.9%; sign-off fails electrical on rst_n meeting a synchronizer"
 top-final-7,wfec,finish,0,0,12.7,0,0,7026,39322,"every data input buffered at its pin; crowding 0% (up to 105%); setup +38.1 ps; 3,440 hold cells, 3.5%; whole sign-off: every check passes but mutants (open) and record"
+slice-release-1,wfec_slice,signoff,0,0,2.7,0,0,2361,15505,"make signoff of 24eeea5 from a clean checkout: SIGNOFF PASS (setup +5.8 ps, hold +2.7 ps at FF, IR 0.38%, 39.9 mW, mutants 28 of 30); release run FAIL on mutants alone (24 of 30, 12 of 20)"
+ctrl-release-1,wfec_ctrl,signoff,0,0,3.4,0,0,1917,13012,"make signoff of 24eeea5 from a clean checkout: SIGNOFF PASS (setup +3.1 ps, hold +3.4 ps at FF, IR 0.90%, 11.5 mW, mutants 26 of 30); release run SIGNOFF PASS (18 of 20 in control logic)"
+top-release-1,wfec,signoff,0,0,12.0,0,0,6952,36768,"make signoff of 24eeea5 from a clean checkout: SIGNOFF OPEN on mutants alone (setup +46.2 ps, hold +12.0 ps at FF, IR 1.63%, 120.6 mW, 23 of 30); release run FAIL on mutants and on levels (the slice's release run fails)"

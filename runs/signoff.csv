@@ -3,19 +3,19 @@ wfec,bench_idle_end_ns,7169
 wfec,bench_idle_start_ns,1523
 wfec,bench_no_loss_latency_cycles,15
 wfec,bench_throughput_gbps,816.2
-wfec,cell_area_um2,6915.78
-wfec,core_area_um2,29058.1
+wfec,cell_area_um2,6951.53
+wfec,core_area_um2,28081.4
 wfec,die_area_um2,82683.7
 wfec,excepted_endpoints,24492
 wfec,exceptions,12
-wfec,hold_slack_ns,0.009406
+wfec,hold_slack_ns,0.011964
 wfec,max_delays_ns,29.882
 wfec,period_ns,0.941
-wfec,power_mw,121.407
-wfec,setup_slack_ns,0.089278
-wfec,synth_cells,23938
+wfec,power_mw,120.593
+wfec,setup_slack_ns,0.046195
+wfec,synth_cells,23951
 wfec,timed_endpoints,63941
-wfec,wire_length_um,639753
+wfec,wire_length_um,641854
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
@@ -36,15 +36,15 @@ wfec_slice,bench_idle_end_ns,7169
 wfec_slice,bench_idle_start_ns,1523
 wfec_slice,bench_no_loss_latency_cycles,15
 wfec_slice,bench_throughput_gbps,816.2
-wfec_slice,cell_area_um2,2365.23
-wfec_slice,core_area_um2,3030.57
-wfec_slice,die_area_um2,12722.4
+wfec_slice,cell_area_um2,2361.16
+wfec_slice,core_area_um2,3270.61
+wfec_slice,die_area_um2,12962.4
 wfec_slice,excepted_endpoints,0
 wfec_slice,exceptions,3
-wfec_slice,hold_slack_ns,0.001283
+wfec_slice,hold_slack_ns,0.002734
 wfec_slice,period_ns,0.941
-wfec_slice,power_mw,39.5442
-wfec_slice,setup_slack_ns,0.007859
+wfec_slice,power_mw,39.8919
+wfec_slice,setup_slack_ns,0.00576
 wfec_slice,synth_cells,12663
 wfec_slice,timed_endpoints,17324
-wfec_slice,wire_length_um,179166
+wfec_slice,wire_length_um,198067

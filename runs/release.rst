@@ -1,0 +1,113 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``24eeea5``. It was built and judged twice from a
+fresh clone of that commit, with an empty build folder:
+
+1. ``make signoff SIGNOFF_FLAGS=--record``, which rebuilt every level from
+   synthesis to GDS and the hand-off files, ran the whole sign-off of the
+   slice, control and the top in turn (both modes, every corner), and then
+   every own check. It took 77 minutes and exited 0. Its figures are in
+   ``runs/signoff.csv``.
+2. ``signoff run signoff/LEVEL.toml --release`` at every level on that
+   build, each into a folder of its own, which holds the release bars and
+   counts the top-level bench alone for coverage and mutants.
+
+The layouts of this release differ from those of the previous whole runs
+(``runs/signoff.rst``) by the slice's outline at 54% (``wfec_slice_outline.rst``),
+the top's congestion fix (``wfec_congestion.rst``), every top data input
+buffered at its pin, and two more bench checks (``mutants_release.rst``).
+
+Verdicts
+--------
+
+=========== ====================== ============================= ==================
+level       make signoff           release run                   run (runs table)
+=========== ====================== ============================= ==================
+wfec_slice  SIGNOFF PASS           SIGNOFF FAIL, mutants alone   slice-release-1
+wfec_ctrl   SIGNOFF PASS           SIGNOFF PASS                  ctrl-release-1
+wfec        SIGNOFF OPEN, mutants  SIGNOFF FAIL, mutants, levels top-release-1
+=========== ====================== ============================= ==================
+
+From the logs of the two runs::
+
+  SIGNOFF PASS wfec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfec_ctrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN wfec (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+  release wfec_slice:
+  FAIL  mutants      0 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+          fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+  SIGNOFF FAIL wfec_slice (not signed off): 28 passed; failed: mutants
+  release wfec_ctrl:
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS wfec_ctrl: 29 passed
+  release wfec:
+  FAIL  mutants      1 of 2 items passed
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+  FAIL  levels       1 of 2 items passed
+          fail wfec_slice: .../release/wfec_slice/report.json says FAIL
+  SIGNOFF FAIL wfec (not signed off): 28 passed; failed: mutants, levels
+
+The top's release run reads the partitions' release runs, so its levels
+check fails because the slice's does. A release run takes no pending row,
+so the top's mutants fail there where the whole run leaves them open.
+
+Figures
+-------
+
+=========================== ============== ============== ==============
+figure                      wfec_slice     wfec_ctrl      wfec
+=========================== ============== ============== ==============
+die area (goal)             12,962 um2     4,095 um2      82,684 um2
+setup at SS                 +5.8 ps        +3.1 ps        +46.2 ps
+hold at FF                  +2.7 ps        +3.4 ps        +12.0 ps
+static IR drop (worst rail) 0.38%          0.90%          1.63%
+power on the workload       39.9 mW        11.5 mW        120.6 mW
+mutants, whole run          28 of 30       26 of 30       23 of 30
+mutants, release run        24 of 30       26 of 30       23 of 30
+control draw, release run   12 of 20       18 of 20       19 of 20
+=========================== ============== ============== ==============
+
+The top's DRC and LVS passed on the merged GDS, with the partitions traced
+to their pins. Own checks of the same build, every one with its failing
+case failing as it must::
+
+  floorplan check of wfec_slice / wfec_ctrl / wfec: passed
+    utilization 50.7% placed, 54.0% with the back end's growth of 1.066, against 54% +/- 1
+    utilization 53.8% placed, 54.8% with the back end's growth of 1.019, against 55% +/- 1
+  clock tree check: slice 126.6 to 151.7 ps, skew 25.1 ps at SS; control 120.4 to 148.1 ps, skew 27.8 ps
+  cell share check: slice hold cells 3.7%, SLVT 3.2%, utilization 53.8%; control 1.3%, 4.1%, 54.8%
+                    top 3.5%, 1.9%; chip 3.4%, 2.9%
+  channel check of wfec: passed (11.96 um under the slices, 2.48 um between them)
+  flat timing, func at SS: setup 30.8 ps, grant 186.8 ps, clk 317.8 to 365.1 ps, skew 47.3 ps
+  flat timing, func at FF: hold 4.5 ps, grant hold 79.6 ps, egress hold 30.1 ps
+  flat timing in shift at SS and FF: passed
+  figure check: latency 15 cycles, 816.2 Gb/s, IR 0.38% / 0.90% / 1.63%,
+    idle standard-cell power 0.1% slice, 0.2% control, 6.3% top, 2.8% chip
+  reset check of the rtl, the netlist and the layout: passed
+  scan shift check of wfec_slice, wfec_ctrl, wfec: passed (16 chains, 12,020 shifts at the top)
+  bench cases: the register acknowledge and the recovery time fail on edited RTL, as they must
+
+The top's global route read 0% of the die over what detailed routing fills
+(tightest area 105%), and every gcell edge kept free tracks.
+
+What is open
+------------
+
+* The top's mutants (23 of 30 against 26), in ``signoff/pending``. The
+  survivors change only root clock gate enables, the descriptor SRAM's
+  enable and a queue address bit beyond the window's reach. Sign-off does not
+  let the bench observe the partitions' clock pins or the SRAM pins, and its
+  equivalence proofs of these mutants do not finish at this size.
+* The slice's mutants at a release (24 of 30 and 12 of 20), for the same
+  kind of reason (local gate enables, gate reset terms, product bits that
+  cancel, unused completion fields). The slice passes its whole run, where
+  its own unit bench counts as well.
+* The slice's figure in the top's power configuration (22.03 mW for the
+  drop) is 1.5% below what the slice's run gives now (22.37 mW), inside the
+  2% that the figure check allows.
+* Not run or only estimated: SRAM paths on typical-only views with a 10%
+  derate; the SRAMs' internal clock latency; recovery with ``ACCUMULATORS``
+  other than 2.
