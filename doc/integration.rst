@@ -260,14 +260,13 @@ caught against a bar of 26), so it ends ``SIGNOFF OPEN`` and the block is
 enables and SRAM accesses in ways that no port shows, and they stand in the
 pending list with their reasons.
 
-These runs were made with the everyday bars, not as release runs, and no
-release run was made on this build. At a release only the top-level bench
-counts. The slice's own run catches 28 of 30 mutants and 14 of 20 of the
-control draw, because it counts its unit bench beside the top-level bench.
-The top-level bench alone catches 24 of 30 (80%, against 85%) and 12 of 20
-(60%, against 70%), as the slice's run reports, so a release run would not
-pass the slice either. Control's figures, 26 of 30 and 18 of 20, come from
-the top-level bench and meet both bars.
+The release runs (``signoff run ... --release``) on the same build count
+the top-level bench alone. Control passes its release run, with 26 of 30
+mutants and 18 of 20 of the control draw. The slice fails its release run
+on mutants alone: the top-level bench catches 24 of 30 (80%, against 85%)
+and 12 of 20 (60%, against 70%), where its whole run catches 28 and 14 with
+its unit bench beside. The top's release run fails on mutants (23 of 30)
+and on its levels check, which reads the slice's failed release run.
 
 The project's own checks passed on the same build: flat timing in both
 modes at SS and FF, the clock trees, the floorplan and scan checks, cell
