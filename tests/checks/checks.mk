@@ -117,4 +117,4 @@ check-figures-case:
 	@status=0; python3 tests/checks/figures.py tests/cases/figures_bad/signoff tests/cases/figures_bad/idle \
 	  tests/cases/figures_bad/wfec.toml > $(BUILD_DIR)/check_figures_case.log 2>&1 || status=$$?; \
 	  cat $(BUILD_DIR)/check_figures_case.log; \
-	  test $$status -eq 1 && grep -q '^figure check: 6 failures' $(BUILD_DIR)/check_figures_case.log
+	  test $$status -eq 1 && grep -q '^figure check: 7 failures' $(BUILD_DIR)/check_figures_case.log

@@ -14,6 +14,8 @@ IDLE_DIR each level's power over the idle run's quiet window
   workload, in each level and over the whole chip (the top's own cells, four
   slices and control). Standard-cell power is a level's power less what its
   macros (SRAMs, and the partitions at the top) draw;
+- standard-cell power under load at most 2.8 mW in control and 57.3 mW over
+  the whole chip, the power goals of release 1.1;
 - the partitions' power that the top's configuration (CONFIG, by default
   signoff/wfec.toml) gives for its drop: each partition's standard-cell
   power under load plus the specification's SRAM power, within 2%.
@@ -34,6 +36,8 @@ IR_MAX_PCT = {"wfec": 2.0, "wfec_slice": 1.0, "wfec_ctrl": 1.0}
 IDLE_MAX_PCT = 15.0
 SRAM_MW = {"wfec_slice": 6 * 2.5, "wfec_ctrl": 2 * 0.8}
 PARTITION_POWER_TOLERANCE = 0.02
+LOAD_MAX_MW = {"wfec_ctrl": 2.8}
+CHIP_LOAD_MAX_MW = 57.3
 
 failures = []
 
@@ -113,6 +117,10 @@ def main(arguments):
             text = "%s: standard-cell power idle %.3f mW, under load %.3f mW, %.1f%%, at most %.0f%%" % (
                 level, idle[level], load[level], share, IDLE_MAX_PCT)
             (ok if share <= IDLE_MAX_PCT else fail)(text)
+        if level in LOAD_MAX_MW and load[level] is not None:
+            text = "%s: standard-cell power under load %.3f mW, at most %.1f mW" % (
+                level, load[level], LOAD_MAX_MW[level])
+            (ok if load[level] <= LOAD_MAX_MW[level] else fail)(text)
 
     try:
         with open(config, "rb") as handle:
@@ -143,6 +151,9 @@ def main(arguments):
             text = "chip: standard-cell power idle %.3f mW, under load %.3f mW, %.1f%%, at most %.0f%%" % (
                 chip_idle, chip_load, share, IDLE_MAX_PCT)
             (ok if share <= IDLE_MAX_PCT else fail)(text)
+        text = "chip: standard-cell power under load %.3f mW, at most %.1f mW" % (
+            chip_load, CHIP_LOAD_MAX_MW)
+        (ok if chip_load <= CHIP_LOAD_MAX_MW else fail)(text)
 
     if failures:
         print("figure check: %d failures" % len(failures))
