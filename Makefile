@@ -45,7 +45,8 @@ early-wfec: $(BUILD_DIR)/wfec/synth.v
 ci: function-wfec function-wfec_slice function-wfec_ctrl \
     layout-ci equiv-wfec_slice \
     early-wfec_slice early-wfec_ctrl early-wfec \
-    check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case
+    check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case \
+    check-power-breakdown-case
 
 # Every level to GDS and its views, the hand-off files, the whole sign-off of
 # each level (partitions first, since the top's run reads theirs), and the

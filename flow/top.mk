@@ -46,12 +46,15 @@ $(BUILD_DIR)/wfec/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/m
 .PHONY: layout-wfec
 layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png runs/wfec_congestion.png
 
-# Congestion of the top's last global route: guide tracks of each gcell
-# against its tracks
+# Congestion of the top's last global route: guide wires over each gcell
+# edge against the capacity that the router keeps after its adjustment
+ROUTING_ADJUSTMENT = $(shell sed -n 's/^set routing_adjustment //p' flow/wfec/settings.tcl)
+
 runs/wfec_congestion.png: $(BUILD_DIR)/wfec/groute.odb $(BUILD_DIR)/wfec/placed.def flow/wfec/congestion_map.py
 	@echo "layout: wfec congestion picture"
 	@python3 flow/wfec/congestion_map.py $(BUILD_DIR)/wfec/reports/groute.guide $(BUILD_DIR)/wfec/placed.def \
-	  $@ $(BUILD_DIR)/wfec/reports/groute_congestion_map.txt $(foreach p,$(PARTITIONS),$(call view_lef,$(p)))
+	  $@ $(BUILD_DIR)/wfec/reports/groute_congestion_map.txt $(BUILD_DIR)/wfec/reports/groute_congestion.rpt \
+	  $(ROUTING_ADJUSTMENT) $(foreach p,$(PARTITIONS),$(call view_lef,$(p)))
 
 runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl
 	@echo "layout: wfec picture"

@@ -87,15 +87,44 @@ top setup at SS after routing (flow)      +89.9 ps         +38.1 ps
 top hold cells (share of cell area)       2,651 (2.8%)     3,440 (3.5%)
 ========================================  ===============  ===============
 
-The pictures ``wfec_congestion_before.png`` and ``wfec_congestion.png``
-show, for each gcell, the tracks that the global route's guides ask for
-against the gcell's tracks less the supply straps, from black (empty)
-through blue and green to yellow (full) and red (over). They are drawn by
-``flow/wfec/congestion_map.py`` (make ``runs/wfec_congestion.png``) from
-our own count, which takes each guide as one wire over its whole box and
-reads higher than the router, so only the router's figures above are
-measures. The before picture is of the new slice outline with the old top
-settings, whose global route read 5% of the die over, up to 161%.
+The picture ``wfec_congestion.png`` is drawn by ``flow/wfec/congestion_map.py``
+(make ``runs/wfec_congestion.png``) from the global route guides. It counts
+wires as the router does: a guide uses the gcell edges inside its box along
+its layer, and a box of one gcell (a via or pin access) uses none. At the
+108 gcells of the router's congestion report (``groute_congestion.rpt``) the
+script finds the same usage at 83. The capacity is our estimate: each
+layer's tracks in a gcell, less the supply straps and the partitions'
+obstructions, less the 25% that the global route holds back
+(``routing_adjustment``). Where the router's report gives a capacity, the
+script takes that instead. Each gcell is coloured by the fuller of its east
+and north edges, and the picture and the summary both say so.
+
+========================================  ==================  ==================
+figure (release build, top-release-1)     script before       script now
+========================================  ==================  ==================
+what is counted                           every guide box as  wires crossing a
+                                          a wire over it      gcell edge
+capacity                                  tracks less straps, tracks less straps,
+                                          half of M2          25% held back
+gcells over capacity                      2.93%               1.15%
+fullest                                   215% (a gcell)      133% (an edge)
+gcell edges over capacity                 not counted         3,079
+========================================  ==================  ==================
+
+The router reads 115 edges over its adjusted capacity (``GRT-9010`` in
+``groute.log``), all with free tracks, and 0% of the die over what detailed
+routing fills, with the tightest area at 105%. Our count still reads 3,079
+edges. We could not rebuild the router's capacity from its reports, which
+state it only at the edges that are over. There our estimate was often
+above it (26 tracks against 21 or 22 where an M6 strap crosses a row, and
+about 25 against 4 to 6 over the slices' bands). Most of our edges over lie
+over control and the slices' band next to it, where our estimate must be
+below the router's, since the router found them within capacity. The router's crowding figure also averages over areas of
+about 4 by 4 gcells. Its figures remain the measures, and the picture
+shows where the wires are crowded, not a second verdict.
+
+``wfec_congestion_before.png`` was drawn by the earlier script, which read
+higher than the router, and is kept as it was.
 
 What it cost: the spread placement first left the ``rr_ready`` fan-out into
 the request stage at +7.3 ps and raised the top's hold cells to 4,764. A

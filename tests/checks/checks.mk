@@ -118,3 +118,21 @@ check-figures-case:
 	  tests/cases/figures_bad/wfec.toml > $(BUILD_DIR)/check_figures_case.log 2>&1 || status=$$?; \
 	  cat $(BUILD_DIR)/check_figures_case.log; \
 	  test $$status -eq 1 && grep -q '^figure check: 7 failures' $(BUILD_DIR)/check_figures_case.log
+
+# Workload power of every level and the chip by clock network, registers,
+# logic and macros, from the whole sign-off runs, and once on a bad input
+.PHONY: power-breakdown check-power-breakdown-case
+
+power-breakdown:
+	@python3 flow/common/power_breakdown.py $(BUILD_DIR)/signoff $(BUILD_DIR)/power_breakdown.rst
+
+POWER_CASE := tests/cases/power_breakdown_bad
+
+check-power-breakdown-case:
+	@echo "power breakdown of $(POWER_CASE), which must fail:"
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; python3 flow/common/power_breakdown.py $(POWER_CASE)/signoff $(CHECKS_DIR)/power_breakdown_case.rst \
+	  --config $(POWER_CASE)/config > $(CHECKS_DIR)/power_breakdown_case.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_DIR)/power_breakdown_case.log; \
+	  test $$status -eq 1 && grep -q '^power breakdown: FAIL wfec_ctrl: power_mw is 1.3300 mW here' \
+	    $(CHECKS_DIR)/power_breakdown_case.log
