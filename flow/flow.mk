@@ -14,7 +14,7 @@ SUMS := $(BUILD_DIR)/sums
 # A layout run repeats exactly only at the same thread count, so each level
 # keeps the count that its recorded results were made with
 LAYOUT_THREADS_wfec_slice := 3
-LAYOUT_THREADS_wfec_ctrl  := 3
+LAYOUT_THREADS_wfec_ctrl  := 8
 LAYOUT_THREADS_wfec       := 8
 
 # What every run of a level reads from its environment

@@ -89,6 +89,7 @@ module wfec_ctrl (
   wfec_ctrl_table u_table (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .arr_valid     (arr_valid),
     .arr_kind      (arr_kind),
     .arr_header    (arr_header),
@@ -151,6 +152,7 @@ module wfec_ctrl (
   wfec_ctrl_release u_release (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .done_valid    (done_valid),
     .done_op       (done_op),
     .done_slot     (done_slot),
@@ -197,6 +199,7 @@ module wfec_ctrl (
   wfec_ctrl_recover u_recover (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .good         (good),
     .full         (full),
     .recovering   (recovering),
@@ -228,6 +231,7 @@ module wfec_ctrl (
   wfec_ctrl_request u_request (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .base_valid     (base_valid),
     .base           (base),
     .base_set       (base_set),
@@ -255,6 +259,7 @@ module wfec_ctrl (
   wfec_ctrl_regs u_regs (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

@@ -9,6 +9,7 @@
 module wfec_ctrl_recover (
   input  wire                   clk,
   input  wire                   rst_n,
+  input  wire                   test_mode,
 
   input  wire [255:0]           good,
   input  wire [15:0]            full,
@@ -104,8 +105,18 @@ module wfec_ctrl_recover (
   assign next_parity = lowest({12'd0, parity_left});
 
   integer slot;
+  wire    prepare_clk;
 
-  always @(posedge clk) begin
+  // The preparing stage and the solver, which starts in the first cycle of
+  // SOLVE and is done before it ends
+  wfec_icg u_prepare_gate (
+    .clk        (clk),
+    .enable     (start | (state == LOAD) | (state == SORT) | (state == SOLVE) | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (prepare_clk)
+  );
+
+  always @(posedge prepare_clk) begin
     if (start)
       entry <= pick;
 
@@ -146,7 +157,7 @@ module wfec_ctrl_recover (
   assign solve_end = (state == SOLVE) && (solved || solver_done) && !reserve_valid;
 
   wfec_ctrl_solver u_solver (
-    .clk    (clk),
+    .clk    (prepare_clk),
     .rst_n  (rst_n),
     .start  (solver_start),
     .count  (count),
@@ -216,18 +227,26 @@ module wfec_ctrl_recover (
   reg  [15:0]  feed_survivors;
   reg  [127:0] feed_inverse;
   wire [15:0]  survivors;
+  wire         copy_clk;
 
   assign survivors = {parity_used, kept};
 
-  always @(posedge clk) begin
-    if (hand_over) begin
-      feed_entry     <= entry;
-      feed_count     <= count;
-      feed_lost      <= lost;
-      feed_rows      <= rows;
-      feed_survivors <= survivors;
-      feed_inverse   <= inverse;
-    end
+  // The copy is clocked only for a hand-over, or in reset, when it may take
+  // any value, so its registers need no hold of their own
+  wfec_icg u_copy_gate (
+    .clk        (clk),
+    .enable     (hand_over | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (copy_clk)
+  );
+
+  always @(posedge copy_clk) begin
+    feed_entry     <= entry;
+    feed_count     <= count;
+    feed_lost      <= lost;
+    feed_rows      <= rows;
+    feed_survivors <= survivors;
+    feed_inverse   <= inverse;
   end
 
   // Pass state
@@ -244,6 +263,7 @@ module wfec_ctrl_recover (
   wire        last_feed;
   wire        last_write;
   wire        pass_end;
+  wire        feed_clk;
 
   assign write_row      = {1'b0, first_row} + write_acc;
   assign next_first_row = {1'b0, first_row} + ACC;
@@ -251,8 +271,16 @@ module wfec_ctrl_recover (
   assign last_write     = (write_acc == LAST_ACC) || (write_row + 3'd1 == feed_count);
   assign pass_end       = (feed_state == FEED_WRITE) && cmd_taken && last_write;
 
+  // Pass state and coefficients, which are only read while a block is fed
+  wfec_icg u_feed_gate (
+    .clk        (clk),
+    .enable     (hand_over | (feed_state != FEED_IDLE) | (feed_wait != 2'd0) | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (feed_clk)
+  );
+
   wfec_ctrl_coef u_coef (
-    .clk      (clk),
+    .clk      (feed_clk),
     .inverse  (feed_inverse),
     .count    (feed_count),
     .rows     (feed_rows),
@@ -281,7 +309,7 @@ module wfec_ctrl_recover (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge feed_clk) begin
     if (hand_over) begin
       feed_left   <= survivors & (survivors - 16'd1);
       feed_packet <= lowest(survivors);

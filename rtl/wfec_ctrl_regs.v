@@ -4,6 +4,7 @@
 module wfec_ctrl_regs (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire         cfg_valid,
   input  wire         cfg_write,
@@ -56,11 +57,20 @@ module wfec_ctrl_regs (
   // Timer settings, clamped on write
   wire write_end;
   wire write_retx;
+  wire access_clk;
 
   assign write_end  = access_valid && access_write && (access_addr == 16'h0008);
   assign write_retx = access_valid && access_write && (access_addr == 16'h000c);
 
-  always @(posedge clk) begin
+  // Settings and read data change only behind an access
+  wfec_icg u_access_gate (
+    .clk        (clk),
+    .enable     (access_valid | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (access_clk)
+  );
+
+  always @(posedge access_clk) begin
     if (!rst_n) begin
       end_timeout  <= 8'd128;
       retx_timeout <= 10'd512;
@@ -90,6 +100,8 @@ module wfec_ctrl_regs (
   // paths that decide them. Order follows the register map from 0x0010.
   reg  [2*COUNTERS-1:0] step;
   wire [32*COUNTERS-1:0] counts;
+  wire                   traffic_clk;
+  wire                   event_clk;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -107,12 +119,35 @@ module wfec_ctrl_regs (
                1'b0, event_good};
   end
 
+  // Good arrivals and releases count in most busy cycles, the other events
+  // seldom, so each kind of counter shares one gate
+  wfec_icg u_traffic_gate (
+    .clk        (clk),
+    .enable     ((|step[1:0]) | (|step[17:16]) | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (traffic_clk)
+  );
+
+  wfec_icg u_event_gate (
+    .clk        (clk),
+    .enable     ((|step[15:2]) | (|step[19:18]) | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (event_clk)
+  );
+
   genvar c;
   generate
     for (c = 0; c < COUNTERS; c = c + 1) begin : g_counter
       reg [31:0] value;
+      wire       counter_clk;
 
-      always @(posedge clk) begin
+      if ((c == 0) || (c == 8)) begin : g_traffic
+        assign counter_clk = traffic_clk;
+      end else begin : g_event
+        assign counter_clk = event_clk;
+      end
+
+      always @(posedge counter_clk) begin
         if (!rst_n)
           value <= 32'd0;
         else
@@ -153,7 +188,7 @@ module wfec_ctrl_regs (
       sts_valid <= access_valid;
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (access_valid)
       sts_rdata <= access_write ? 32'd0 : read_value;
   end

@@ -10,6 +10,7 @@
 module wfec_ctrl_release (
   input  wire                   clk,
   input  wire                   rst_n,
+  input  wire                   test_mode,
 
   input  wire [3:0]             done_valid,
   input  wire [7:0]             done_op,
@@ -136,10 +137,13 @@ module wfec_ctrl_release (
       pending_count <= count_after_pop + {2'b00, issue};
   end
 
+  // Entries move only for an issue or a completion
+  wire command_clk;
+
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_pending
-      always @(posedge clk) begin
+      always @(posedge command_clk) begin
         if (issue && (count_after_pop == p))
           pending_entry[p] <= issue_entry;
         else if (completion_pop && (p < 3))
@@ -203,6 +207,8 @@ module wfec_ctrl_release (
 
   // Descriptor store ports
   reg         store_enable;
+  wire        store_clk;
+  wire        memory_clk;
   reg         store_write;
   reg  [7:0]  store_address;
   reg  [32:0] store_data;
@@ -217,8 +223,10 @@ module wfec_ctrl_release (
   // keep their sequence.
   reg         fetch_wait;
   reg         fetch_ready;
-  reg  [7:0]  fetch_slot [0:1];
-  reg         fetch_gap [0:1];
+  reg  [7:0]  wait_slot;
+  reg  [7:0]  ready_slot;
+  reg         wait_gap;
+  reg         ready_gap;
   reg         held_valid;
   reg  [7:0]  held_slot;
   reg  [32:0] held_descriptor;
@@ -238,9 +246,9 @@ module wfec_ctrl_release (
 
   assign fetch_busy      = fetch_wait || fetch_ready || held_valid;
   assign head_valid      = fetch_ready || held_valid;
-  assign head_slot       = held_valid ? held_slot : fetch_slot[1];
+  assign head_slot       = held_valid ? held_slot : ready_slot;
   assign head_descriptor = held_valid ? held_descriptor : store_read[32:0];
-  assign head_gap        = held_valid ? held_gap : fetch_gap[1];
+  assign head_gap        = held_valid ? held_gap : ready_gap;
   assign send            = head_valid && affordable;
 
   assign skip          = candidate && !candidate_ready && candidate_dead;
@@ -289,11 +297,21 @@ module wfec_ctrl_release (
     end
   end
 
-  always @(posedge clk) begin
-    fetch_slot[0] <= release_slot;
-    fetch_slot[1] <= fetch_slot[0];
-    fetch_gap[0]  <= gap_pending;
-    fetch_gap[1]  <= fetch_gap[0];
+  // Read staging
+  // The store's port registers and the read stages load only around an
+  // access.
+  wfec_icg u_store_gate (
+    .clk        (clk),
+    .enable     (decide_good | !marks_idle | fetch | fetch_wait | fetch_ready | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (store_clk)
+  );
+
+  always @(posedge store_clk) begin
+    wait_slot  <= release_slot;
+    wait_gap   <= gap_pending;
+    ready_slot <= wait_slot;
+    ready_gap  <= wait_gap;
   end
 
   // Held descriptor
@@ -304,19 +322,19 @@ module wfec_ctrl_release (
       held_valid <= head_valid && !send;
   end
 
-  always @(posedge clk) begin
+  always @(posedge store_clk) begin
     if (fetch_ready) begin
-      held_slot       <= fetch_slot[1];
+      held_slot       <= ready_slot;
       held_descriptor <= store_read[32:0];
-      held_gap        <= fetch_gap[1];
+      held_gap        <= ready_gap;
     end
   end
 
   // Base block passed, with no read or command of it left
   wire base_staged;
 
-  assign base_staged = (fetch_wait && (fetch_slot[0][7:4] == base[3:0])) ||
-                       (fetch_ready && (fetch_slot[1][7:4] == base[3:0])) ||
+  assign base_staged = (fetch_wait && (wait_slot[7:4] == base[3:0])) ||
+                       (fetch_ready && (ready_slot[7:4] == base[3:0])) ||
                        (held_valid && (held_slot[7:4] == base[3:0]));
 
   assign base_released = (release_block != base) && !base_pending && !base_staged;
@@ -330,7 +348,7 @@ module wfec_ctrl_release (
       store_enable <= decide_good ? decide_accept : (!marks_idle || fetch);
   end
 
-  always @(posedge clk) begin
+  always @(posedge store_clk) begin
     if (decide_good) begin
       store_write   <= 1'b1;
       store_address <= {decide_header[3:0], decide_header[15:12]};
@@ -345,8 +363,16 @@ module wfec_ctrl_release (
     end
   end
 
+  // The store is clocked only for an access
+  wfec_icg u_memory_gate (
+    .clk        (clk),
+    .enable     (store_enable | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (memory_clk)
+  );
+
   wfec_sram_256x34 u_descriptors (
-    .clk       (clk),
+    .clk       (memory_clk),
     .enable    (store_enable),
     .write     (store_write),
     .address   (store_address),
@@ -368,6 +394,15 @@ module wfec_ctrl_release (
   end
 
   // Command and release ports
+  // A command is issued only from a good arrival in the decide stage, a
+  // descriptor at the head or a recovery command, and it completes later.
+  wfec_icg u_command_gate (
+    .clk        (clk),
+    .enable     (decide_good | head_valid | recover_valid | completed | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (command_clk)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
@@ -378,7 +413,7 @@ module wfec_ctrl_release (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge command_clk) begin
     if (fast) begin
       cmd_op     <= `WFEC_OP_RELEASE;
       cmd_slot   <= {decide_header[3:0], decide_header[15:12]};

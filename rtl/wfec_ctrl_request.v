@@ -8,6 +8,7 @@
 module wfec_ctrl_request (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire         base_valid,
   input  wire [11:0]  base,
@@ -103,14 +104,32 @@ module wfec_ctrl_request (
     end
   end
 
-  always @(posedge clk) begin
+  // Port registers, the head and the memory are clocked only around an access
+  wire port_clk;
+  wire memory_clk;
+
+  wfec_icg u_port_gate (
+    .clk        (clk),
+    .enable     (queued | (stored != 7'd0) | fetch_ready | holding | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (port_clk)
+  );
+
+  wfec_icg u_memory_gate (
+    .clk        (clk),
+    .enable     (memory_enable | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (memory_clk)
+  );
+
+  always @(posedge port_clk) begin
     memory_write   <= enqueue;
     memory_address <= enqueue ? tail : head;
     memory_data    <= {missing, scan_block};
   end
 
   wfec_sram_64x28 u_queue (
-    .clk       (clk),
+    .clk       (memory_clk),
     .enable    (memory_enable),
     .write     (memory_write),
     .address   (memory_address),
@@ -152,7 +171,7 @@ module wfec_ctrl_request (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge port_clk) begin
     if (fetch_ready)
       held <= memory_read;
     if (send)

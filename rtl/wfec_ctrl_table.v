@@ -9,6 +9,7 @@
 module wfec_ctrl_table (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire         arr_valid,
   input  wire [2:0]   arr_kind,
@@ -151,6 +152,7 @@ module wfec_ctrl_table (
   reg [15:0] decide_entry;
   reg [15:0] decide_index;
   reg        last_accept;
+  wire       decide_clk;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +164,17 @@ module wfec_ctrl_table (
     end
   end
 
-  always @(posedge clk) begin
+  // The decide stage loads only behind a valid read. A repeat is then
+  // compared with the last arrival loaded, which matters only when that
+  // arrival was accepted in the cycle before, so it is the same header.
+  wfec_icg u_decide_gate (
+    .clk        (clk),
+    .enable     (read_valid | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (decide_clk)
+  );
+
+  always @(posedge decide_clk) begin
     decide_kind     <= read_kind;
     decide_header   <= read_header;
     decide_inside   <= read_inside;
@@ -227,6 +239,7 @@ module wfec_ctrl_table (
   wire       open_new;
   wire       open_close;
   wire       end_expire;
+  wire       window_clk;
 
   assign open_new   = decide_accept && !entry_ended && !entry_live && (decide_slot_index != 4'd15);
   assign open_close = decide_accept && !entry_ended && (decide_slot_index == 4'd15);
@@ -241,7 +254,7 @@ module wfec_ctrl_table (
       open_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
+  always @(posedge window_clk) begin
     if (open_new) begin
       open_entry   <= decide_slot_entry;
       end_deadline <= now + {2'b00, end_timeout};
@@ -281,8 +294,25 @@ module wfec_ctrl_table (
   wire [15:0] retire_entry;
   wire [15:0] mark_index;
 
+  wire [15:0] entry_enable;
+  wire [3:0]  group_clk;
+
   assign retire_entry = retire ? one_hot(base[3:0]) : 16'd0;
   assign mark_index   = one_hot(mark_slot[3:0]);
+
+  // Entries are gated in groups of four, each open for every event that
+  // may write one of its entries
+  genvar q;
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_group
+      wfec_icg u_entry_gate (
+        .clk        (clk),
+        .enable     ((|entry_enable[4*q +: 4]) | ~rst_n),
+        .test_enable(test_mode),
+        .gated_clk  (group_clk[q])
+      );
+    end
+  endgenerate
 
   genvar e;
   generate
@@ -307,7 +337,11 @@ module wfec_ctrl_table (
       assign queued      = request_queued && (request_entry == e);
       assign retx_expire = requested_flag && !given_up_flag && !full[e] && (now == retx_deadline);
 
-      always @(posedge clk) begin
+      assign entry_enable[e] = retire_entry[e] || (decide_good && (decide_entry[e] || decide_end_mask[e])) ||
+                               ahead_event || mark || (end_expire && (open_entry == e)) || queued ||
+                               retx_expire || (recover_start && (recover_entry == e));
+
+      always @(posedge group_clk[e / 4]) begin
         if (!rst_n || retire_entry[e]) begin
           good_row        <= 16'd0;
           rebuilt_row     <= 12'd0;
@@ -345,7 +379,7 @@ module wfec_ctrl_table (
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge group_clk[e / 4]) begin
         if (queued)
           retx_deadline <= now + retx_timeout;
       end
@@ -380,7 +414,15 @@ module wfec_ctrl_table (
       mark_mask <= (mark_issue ? 16'd0 : mark_mask) | (mark_valid ? mark_index : 16'd0);
   end
 
-  always @(posedge clk) begin
+  // End timer and slot map operands
+  wfec_icg u_window_gate (
+    .clk        (clk),
+    .enable     (decide_good | !marks_idle | mark_valid | retire | reserve_valid | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (window_clk)
+  );
+
+  always @(posedge window_clk) begin
     if (mark_valid)
       mark_entry <= mark_slot[7:4];
   end
@@ -400,7 +442,7 @@ module wfec_ctrl_table (
       win_op <= `WFEC_WIN_NONE;
   end
 
-  always @(posedge clk) begin
+  always @(posedge window_clk) begin
     if (clear_slot) begin
       win_block <= decide_slot_entry;
       win_mask  <= decide_index;

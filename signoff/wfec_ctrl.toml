@@ -56,7 +56,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "control has no clock gate of its own, and the port stays so that every partition takes the same test controls"

@@ -55,7 +55,9 @@ proc clock_iterm {inst} {
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers. Their clock pins are taken off before the tree
-# is built and hung on the register tree after it.
+# is built and hung on the register tree after it. Where an SRAM's clock
+# comes from a clock gate of its own, the gate's clock pin is taken off
+# instead, and the gate later stands where the SRAM's buffer would.
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [block_instances] {
@@ -63,11 +65,37 @@ proc detach_macro_clocks {} {
     if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
       error "SRAM [$inst getName] has no clock pin on a net"
     }
-    lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate [macro_clock_gate $iterm]
+    if {$gate ne ""} {
+      set gate_clock [clock_iterm $gate]
+      lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [[$gate_clock getNet] getName] \
+        [$gate getName] [[$gate_clock getMTerm] getName]]
+      $gate_clock disconnect
+    } else {
+      lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] {} {}]
+      $iterm disconnect
+    }
   }
-  puts "cts: [llength $detached] SRAM clock pins detached"
+  puts "cts: [llength $detached] SRAM clocks detached"
   return $detached
+}
+
+# The clock gate that drives an SRAM clock pin alone, if any
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver getInst] eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  set gate_clock [clock_iterm $inst]
+  if {$gate_clock eq "" || [$gate_clock getNet] eq "NULL"} {
+    return ""
+  }
+  return $inst
 }
 
 proc iterm_location {iterm} {
@@ -123,17 +151,21 @@ proc net_driver {net} {
 # SRAM, about 50 ps at FF. The buffers are therefore fed from higher up the
 # tree, at the level that brings the SRAM clocks nearest to the registers'
 # mean arrival.
-proc attach_macro_clocks {detached buffer_cell row_gap} {
+proc attach_macro_clocks {detached buffer_cell row_gap {gate_cell ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set attached {}
   set index 0
   foreach entry $detached {
-    lassign $entry inst_name pin_name net_name
+    lassign $entry inst_name pin_name net_name gate_name gate_pin
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set net [$block findNet $net_name]
-    $iterm connect $net
+    if {$gate_name eq ""} {
+      $iterm connect $net
+    } else {
+      [[$block findInst $gate_name] findITerm $gate_pin] connect $net
+    }
     set location [buffer_site $inst $iterm $row_gap]
 
     set best ""
@@ -166,17 +198,31 @@ proc attach_macro_clocks {detached buffer_cell row_gap} {
       set feed [[[$driver getInst] findITerm A] getNet]
     }
 
-    set buffer [insert_buffer -buffer_cell $buffer_cell \
-      -load_pins [list [sta::find_pin $inst_name/$pin_name]] \
-      -buffer_name sram_clock_$index -net_name sram_clock_$index -location $location]
-    lappend attached [list [sta::sta_to_db_inst $buffer] $inst_name/$pin_name [lrange $feeds 0 end-1]]
+    if {$gate_name eq ""} {
+      set buffer [insert_buffer -buffer_cell $buffer_cell \
+        -load_pins [list [sta::find_pin $inst_name/$pin_name]] \
+        -buffer_name sram_clock_$index -net_name sram_clock_$index -location $location]
+      set cell [sta::sta_to_db_inst $buffer]
+      set input_pin A
+    } else {
+      # The gate was left out of the tree and kept its size, which is far too
+      # weak for an SRAM clock pin
+      set cell [$block findInst $gate_name]
+      if {$gate_cell ne ""} {
+        $cell swapMaster [[ord::get_db] findMaster $gate_cell]
+      }
+      $cell setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+      $cell setPlacementStatus PLACED
+      set input_pin $gate_pin
+    }
+    lappend attached [list $cell $inst_name/$pin_name [lrange $feeds 0 end-1] $input_pin]
     incr index
   }
 
   # The earliest feed is a buffer of the SRAMs' own at the clock port, so
   # that their wires do not load the port
   set port [lindex [[lindex $feeds end] getBTerms] 0]
-  set inputs [lmap entry $attached {sta::find_pin [[lindex $entry 0] getName]/A}]
+  set inputs [lmap entry $attached {sta::find_pin [[lindex $entry 0] getName]/[lindex $entry 3]}]
   set root [insert_buffer -buffer_cell $buffer_cell -load_pins $inputs \
     -buffer_name sram_clock_root -net_name sram_clock_root -location [port_location $port]]
   set root [sta::sta_to_db_inst $root]
@@ -253,8 +299,8 @@ proc balance_macro_clocks {buffers early_limit} {
   set best_cost 1e9
   for {set level 0} {$level < $levels} {incr level} {
     foreach entry $attached {
-      lassign $entry buffer pin feeds
-      set input [$buffer findITerm A]
+      lassign $entry buffer pin feeds input_pin
+      set input [$buffer findITerm $input_pin]
       $input disconnect
       $input connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
     }
@@ -279,8 +325,8 @@ proc balance_macro_clocks {buffers early_limit} {
     }
   }
   foreach entry $attached {
-    lassign $entry buffer pin feeds
-    set input [$buffer findITerm A]
+    lassign $entry buffer pin feeds input_pin
+    set input [$buffer findITerm $input_pin]
     $input disconnect
     $input connect [lindex $feeds [expr {min($best_level, [llength $feeds] - 1)}]]
   }

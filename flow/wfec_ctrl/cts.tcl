@@ -10,7 +10,9 @@ buffer_logic_ports BUFx4_ASAP7_75t_R
 
 # Register tree
 set sram_clocks [detach_macro_clocks]
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The fine-grained gates leave many leaves of 10 to 30 registers, for which
+# the smaller buffers are enough
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # The tree builder spends skew on internal setup up to its bound. At 40 ps it
 # clocked the register port flops 35 ps after the mean, which the port budgets
@@ -21,7 +23,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # SRAM clocks
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_buffers [attach_macro_clocks $sram_clocks $sram_clock_buffer 3.0]
+set sram_clock_gate ICGx4_ASAP7_75t_L
+set sram_buffers [attach_macro_clocks $sram_clocks $sram_clock_buffer 3.0 $sram_clock_gate]
 balance_macro_clocks $sram_buffers 50
 
 # Port budgets now count from the mean arrival at the registers

@@ -30,10 +30,23 @@ set scan_area [scan_swap_area]
 set final_area [expr {($cell_area + $scan_area) * $area_growth}]
 set macro_area [expr {$descriptor_width * $descriptor_height + $request_width * $request_height}]
 set core_area [expr {$final_area / ($utilization_target / 100.0) + $macro_area}]
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+set derived_width [snap_up [expr {$core_area / $core_height}] $site_width]
 puts [format "floorplan: cells %.0f + scan %.0f, x %.2f = %.0f um2; / %.2f + SRAMs %.0f = %.0f um2" \
   $cell_area $scan_area $area_growth $final_area [expr {$utilization_target / 100.0}] \
   $macro_area $core_area]
+
+# A frozen outline overrides the derived width, within the utilization's tolerance
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set utilization [expr {100.0 * $final_area / ($core_width * $core_height - $macro_area)}]
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    error [format "floorplan: the frozen outline gives %.1f%% utilization" $utilization]
+  }
+  puts [format "floorplan: derived width %.3f um, frozen width %.3f um, %.1f%% utilization" \
+    $derived_width $core_width $utilization]
+} else {
+  set core_width $derived_width
+}
 puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 
 # Die and rows. A margin of a few rows under the north edge keeps the port

@@ -15,6 +15,9 @@ set utilization_tolerance 1
 set area_growth 1.06
 set backend_growth 1.019
 set core_height 49.68
+# The outline stays as frozen with the top's floorplan, and the floorplan
+# only checks that it still meets the utilization target
+set frozen_core_width 80.676
 set port_band 6.48
 set row_halo 2.0
 set macro_keepout 2.0

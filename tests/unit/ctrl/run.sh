@@ -23,9 +23,9 @@ for acc in $counts; do
   if ! $verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --top-module wfec_ctrl_tb -Mdir "$work/obj" -I"$work" -I"$root/rtl" \
       "$here/wfec_ctrl_tb.sv" \
-      "$root"/rtl/wfec_ctrl*.v "$root"/rtl/wfec_gf_*.v \
+      "$root"/rtl/wfec_ctrl*.v "$root"/rtl/wfec_gf_*.v "$root/rtl/wfec_icg.v" \
       "$root/rtl/wfec_sram_256x34.v" "$root/rtl/wfec_sram_64x28.v" \
-      "$root/tb/models/fakeram7_256x34.v" "$root/tb/models/fakeram7_64x28.v" \
+      "$root/tb/models/fakeram7_256x34.v" "$root/tb/models/fakeram7_64x28.v" "$root/tb/models/ICGx1_ASAP7_75t_R.v" \
       > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     echo "control bench: build with $acc accumulators failed"
