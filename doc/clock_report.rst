@@ -38,13 +38,23 @@ Partitions
 ~~~~~~~~~~
 
 Each partition builds its own tree from its ``clk`` pin with LVT buffers
-(``BUFx12``, ``BUFx12f``, ``BUFx16f``) and a ``BUFx24`` root. The slice's
-tree has a skew bound of 40 ps and passes through the slice's eight clock
-gates. A bound of 15 ps made it 45 ps longer, because the builder then
-balanced the gated branches against the free ones. Control has no clock
-gate of its own, and its bound is 15 ps, because at 40 ps the builder
+and a ``BUFx24`` root. The slice's tree (``BUFx12``, ``BUFx12f``,
+``BUFx16f``) has a skew bound of 40 ps and passes through the slice's eight
+clock gates. A bound of 15 ps made it 45 ps longer, because the builder then
+balanced the gated branches against the free ones.
+
+Control's tree passes through its 15 register clock gates, which hold 2,012
+of its 2,319 flops, and keeps a bound of 15 ps, because at 40 ps the builder
 clocked the register port's flops 35 ps after the mean arrival, which the
-port budgets cannot carry.
+port budgets cannot carry. The gates split the registers into many small
+leaves of 10 to 30 flops, so control's tree also takes the smaller
+``BUFx6f`` and ``BUFx8``. With the slice's buffers alone it took 176 cells
+and 46.5 um2 (run ctrl-gate-2), which left the finished cells at 57.3% of
+the core. The gates themselves are sized by the tree builder. Routing
+spreads the gated leaves more than the free ones: in run ctrl-gate-4 the
+tree was balanced within 10.6 ps on placement estimates and came out at
+37.3 ps after routing at SS, 31.3 ps at the port registers, still within
+the limits.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -59,6 +69,16 @@ no level balances both corners. We count a late SRAM clock at FF at 2.5
 times an early one at SS, the price of hold cells in setup at SS, and allow
 no SRAM clock more than 50 ps ahead of the registers' mean at SS. In the slice the
 six SRAM buffers hang on a buffer of their own at the clock port.
+
+Control's two SRAMs are clocked through gates of their own, which open only
+in a cycle with an access. In the workload the descriptor SRAM is accessed
+in about a third of the cycles and the request queue in none, and an SRAM's
+clock pin is charged at every edge, enabled or not. Here the gate takes the
+place of the SRAM's buffer. Its clock pin is taken off before the tree is
+built, and afterwards the gate is moved beside the SRAM's clock pin, resized
+to ``ICGx4`` (LVT) and hung on the level that the same rule picks. Left at
+the wrapper's ``ICGx1``, the gate took 196 ps into the SRAM's 25 fF with a
+slew of 385 ps at SS (run ctrl-gate-1).
 
 The SRAMs' timing views are typical only and give no internal clock
 latency, so the arrival at an SRAM clock pin is the whole of what we know
@@ -124,6 +144,26 @@ Both partitions keep their skew well inside the 80 ps of the specification
 and their insertion inside the 250 ps that the clock plan gives a partition.
 Note that the slice's SRAMs come 13 to 15 ps before its other registers at
 SS and about 12 ps after them at FF, which is the balance described above.
+
+Control with its fine-grained gates (run ctrl-gate-4, the same check on its
+final layout, ``build/wfec_ctrl/reports/clock_sinks.txt``) is no longer the
+control of the release build, and its figures below replace the control rows
+above for that layout. The top's and the flat figures further down are still
+those of the release build.
+
+=========== ================ ===== =============== ====== ============= ======
+partition   sinks            count SS              spread FF            spread
+=========== ================ ===== =============== ====== ============= ======
+control     gated registers  2,012 151.4 to 172.7  21.3   85.2 to 104.6 19.4
+control     free registers   307   154.5 to 188.7  34.2   86.7 to 115.8 29.1
+control     SRAM clock pins  2     167.3 to 173.1  5.8    93.0 to 99.6  6.6
+control     every sink       2,321 151.4 to 188.7  37.3   85.2 to 115.8 30.6
+=========== ================ ===== =============== ====== ============= ======
+
+The registers' mean arrival is 157.7 ps at SS and 90.9 ps at FF, so the SRAM
+clocks come 10 to 15 ps after it at SS and 2 to 9 ps after it at FF. Sign-off
+of that layout reads 37.3 ps of skew, the port registers within 31.3 ps of
+the mean, and a latency of 152.2 ps.
 
 Partitions in the top
 ~~~~~~~~~~~~~~~~~~~~~

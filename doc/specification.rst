@@ -498,8 +498,9 @@ wrapper               cell                    count use
 ``wfec_sram_256x128`` ``fakeram_256x128``     24    packet buffer, six per slice
 ``wfec_sram_256x34``  ``fakeram7_256x34``     1     descriptors, one per slot
 ``wfec_sram_64x28``   ``fakeram7_64x28``      1     retransmission request queue
-``wfec_icg``          ``ICGx1_ASAP7_75t_R``   58    clock gates, 26 in the top
-                                                    and 8 in each slice
+``wfec_icg``          ``ICGx1_ASAP7_75t_R``   75    clock gates, 26 in the top,
+                                                    8 in each slice and 17 in
+                                                    control
 ``wfec_sync``         two flip-flops          5     ``rst_n`` and ``reg_rst_n``,
                                                     the register port's request
                                                     and answer, and ``rst_n``
@@ -668,6 +669,48 @@ that no input register holds a pulse while its clock is stopped. A slice's gate
 likewise stays open for the cycle after each beat or command sent to it. Each
 enable is asserted at least one cycle before the partition must capture an
 input.
+
+Control's clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Inside control, fine-grained gates stop the register groups that hold in most
+busy cycles, and the two SRAMs in every cycle without an access. Each gate's
+enable is the load conditions of its registers, or a simple superset of them,
+so the registers keep their own hold logic where they need it. Like every
+other gate, each is open while ``rst_n`` is asserted and, through its test
+enable, while ``test_mode`` is high.
+
+===================== ============================================= =====
+gate                  open for                                      flops
+===================== ============================================= =====
+table entries, four   any event that may write one of its four       784
+                      entries: a good arrival for it or one that
+                      ends it, a mark, a request, a timer,
+                      recovery or retirement
+decide stage          a valid arrival in the read stage               87
+end timer, slot map   a good arrival in the decide stage, a mark      38
+                      or reserve pending, a retirement
+release staging       a descriptor write or read, or a read in       102
+                      flight
+commands              a good arrival in the decide stage, a           78
+                      descriptor at the head, a recovery command
+                      or a completion
+request staging       a request to queue, a stored or held request    91
+preparing, solver     a recovery start, and the states that list     207
+                      ``L`` and ``K`` and solve
+block copy            the hand-over to the feeding stage             175
+feeding stage         a block being fed and the two cycles after      80
+                      (pass state and coefficients)
+access                a register access                               50
+counters, two         any good arrival or release (two counters),    320
+                      any other event (eight counters)
+descriptor SRAM       an access (``store_enable``)
+request SRAM          an access (``memory_enable``)
+===================== ============================================= =====
+
+The gates hold 2,012 of control's 2,319 flops. The rest (the arrival input
+registers, completion inputs, pointers, counts and the state of the
+sequencers) load in most cycles or steer the gates themselves.
 
 Latency
 -------
@@ -1006,6 +1049,11 @@ requests leave on the west edge, and releases, credits and the register block
 on the east edge. Placed, the cells take 1,908 um2, 53.8% of the core less the
 SRAMs.
 
+The outline is kept as it stands. With its clock gates control's netlist
+takes 1,657 um2, which would give a core 80.190 um wide, and the layout keeps
+80.676 um (run ctrl-gate-4). Its cells take 1,893 um2 placed, 53.4% of the
+core less the SRAMs, and 1,972 um2 finished, 55.6%.
+
 Top
 ~~~
 
@@ -1067,8 +1115,9 @@ gates use the strongest gate cell of the library. The gates open ahead of
 traffic (see Root clock gates) and close when a partition is idle, which is
 how the idle power target is met. Fine-grained gates inside the top and the
 slices stop the wide datapath registers (input, quarter, CRC, egress entries
-and output, slot map, the slices' read, ring and output registers). Control's
-netlist has no fine-grained gates of its own.
+and output, slot map, the slices' read, ring and output registers). Those in
+control stop its block table, staging, recovery and register groups and its
+two SRAMs (see Control's clock gates).
 
 The top's tree takes each partition's clock pin as a sink with the latency of
 the partition's own tree, so that the partitions' registers and the top's own
@@ -1089,8 +1138,9 @@ arrivals at both ends of a path between partitions 50 ps
 The top's 300 ps include the climb, the root buffer and the root gate.
 
 The tree builders are bounded tighter than the budget (40 ps in the slice and
-at the top, 15 ps in control), and the SRAM clocks in the slice are balanced
-against the register tree from buffers of their own.
+at the top, 15 ps in control), and the SRAM clocks are balanced against the
+register tree from buffers of their own in the slice and from their own clock
+gates in control.
 
 A path between partitions, such as the one-cycle release grant from control's
 ``cmd_*`` registers to all four slices' input registers, splits the 941 ps

@@ -55,3 +55,8 @@ top-final-7,wfec,finish,0,0,12.7,0,0,7026,39322,"every data input buffered at it
 slice-release-1,wfec_slice,signoff,0,0,2.7,0,0,2361,15505,"make signoff of 24eeea5 from a clean checkout: SIGNOFF PASS (setup +5.8 ps, hold +2.7 ps at FF, IR 0.38%, 39.9 mW, mutants 28 of 30); release run FAIL on mutants alone (24 of 30, 12 of 20)"
 ctrl-release-1,wfec_ctrl,signoff,0,0,3.4,0,0,1917,13012,"make signoff of 24eeea5 from a clean checkout: SIGNOFF PASS (setup +3.1 ps, hold +3.4 ps at FF, IR 0.90%, 11.5 mW, mutants 26 of 30); release run SIGNOFF PASS (18 of 20 in control logic)"
 top-release-1,wfec,signoff,0,0,12.0,0,0,6952,36768,"make signoff of 24eeea5 from a clean checkout: SIGNOFF OPEN on mutants alone (setup +46.2 ps, hold +12.0 ps at FF, IR 1.63%, 120.6 mW, 23 of 30); release run FAIL on mutants and on levels (the slice's release run fails)"
+ctrl-gate-1,wfec_ctrl,finish,0,0,5.0,0,0,2038,14568,"43 fine-grained gates and gated SRAM clocks; the SRAM gates kept ICGx1 and came 70 to 80 ps after the registers' mean at SS (slew 385 ps); utilization 57.5%"
+ctrl-gate-2,wfec_ctrl,finish,0,0,-4.2,0,0,2030,14471,"SRAM gates resized to ICGx4 (+8 to +11 ps at SS); 176 clock buffers and gates sized to ICGx8DC, utilization 57.3%; sign-off slack fails hold at FF by 5.5 ps on cfg_wdata[0]; power 4.76 mW, 1.82 mW standard cells"
+ctrl-gate-3,wfec_ctrl,finish,0,0,5.3,0,0,1991,14311,"17 gates (entries four to a gate, counters two gates, staging one gate a unit); BUFx6f and BUFx8 in the tree, 105 clock buffers; utilization 56.2%"
+ctrl-gate-4,wfec_ctrl,finish,0,0,5.4,0,0,1972,14107,"block copy without hold muxes, synthesized area 2,098 um2; routed skew 37.5 ps at SS; utilization 55.6%"
+ctrl-gate-signoff,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"whole sign-off of run ctrl-gate-4 with --record: SIGNOFF PASS (setup +5.2 ps, hold +6.7 ps at FF, skew 37.3 ps, IR 0.27%, 4.67 mW of which 1.73 mW standard cells, mutants 26 of 30 and 18 of 20); release run SIGNOFF PASS with the same mutants"

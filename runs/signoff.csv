@@ -20,18 +20,18 @@ wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
 wfec_ctrl,bench_throughput_gbps,816.2
-wfec_ctrl,cell_area_um2,1917.05
+wfec_ctrl,cell_area_um2,1945.09
 wfec_ctrl,core_area_um2,4007.98
 wfec_ctrl,die_area_um2,4095.11
 wfec_ctrl,excepted_endpoints,0
 wfec_ctrl,exceptions,3
-wfec_ctrl,hold_slack_ns,0.003401
+wfec_ctrl,hold_slack_ns,0.006669
 wfec_ctrl,period_ns,0.941
-wfec_ctrl,power_mw,11.4632
-wfec_ctrl,setup_slack_ns,0.003125
-wfec_ctrl,synth_cells,12193
-wfec_ctrl,timed_endpoints,12061
-wfec_ctrl,wire_length_um,66986
+wfec_ctrl,power_mw,4.66962
+wfec_ctrl,setup_slack_ns,0.005236
+wfec_ctrl,synth_cells,12024
+wfec_ctrl,timed_endpoints,12095
+wfec_ctrl,wire_length_um,68855.6
 wfec_slice,bench_idle_end_ns,7169
 wfec_slice,bench_idle_start_ns,1523
 wfec_slice,bench_no_loss_latency_cycles,15
