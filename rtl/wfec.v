@@ -309,6 +309,7 @@ module wfec (
   wfec_rr_stage u_rr_stage (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .test_mode(test_mode),
     .req_valid(req_valid),
     .req_data (req_data),
     .req_ready(req_ready),

@@ -106,18 +106,25 @@ module wfec_egress (
       release_in <= rel_valid;
   end
 
-  always @(posedge clk) begin
-    if (rel_valid) begin
-      release_header <= rel_header;
-      release_status <= rel_status;
-    end
+  wire release_clk;
+
+  wfec_icg u_gate_release (
+    .clk        (clk),
+    .enable     (rel_valid || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (release_clk)
+  );
+
+  always @(posedge release_clk) begin
+    release_header <= rel_header;
+    release_status <= rel_status;
   end
 
   // Entries are written in turn and read in turn, so that eg_ready only
   // moves the read pointer
-  reg [34*RELEASES-1:0] queue;
-  reg [RELEASES-1:0]    queue_write;
-  reg [RELEASES-1:0]    queue_read;
+  wire [34*RELEASES-1:0] queue;
+  reg  [RELEASES-1:0]    queue_write;
+  reg  [RELEASES-1:0]    queue_read;
 
   wire release_done = load && (head_beat == 2'd3);
   integer j;
@@ -134,12 +141,26 @@ module wfec_egress (
     end
   end
 
-  always @(posedge clk) begin
-    for (j = 0; j < RELEASES; j = j + 1) begin
-      if (release_in && queue_write[j])
-        queue[34*j +: 34] <= {release_status, release_header};
+  genvar r;
+  generate
+    for (r = 0; r < RELEASES; r = r + 1) begin : g_release
+      wire        release_entry_clk;
+      reg  [33:0] entry;
+
+      wfec_icg u_gate_release_entry (
+        .clk        (clk),
+        .enable     ((release_in && queue_write[r]) || !rst_n),
+        .test_enable(test_mode),
+        .gated_clk  (release_entry_clk)
+      );
+
+      always @(posedge release_entry_clk) begin
+        entry <= {release_status, release_header};
+      end
+
+      assign queue[34*r +: 34] = entry;
     end
-  end
+  endgenerate
 
   reg [33:0] queue_head;
 

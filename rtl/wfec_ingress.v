@@ -135,24 +135,19 @@ module wfec_ingress (
   reg        hold_valid;
   reg [31:0] hold_header;
 
-  // Report data registers only load while a packet or a report is on its way
-  wire report_clk;
-  wire report_enable = in_valid || in_packet || early_drop || early_valid ||
-                       judge_drop || judge_valid || hold_valid || !rst_n;
-
-  wfec_icg u_gate_report (
-    .clk        (clk),
-    .enable     (report_enable),
-    .test_enable(test_mode),
-    .gated_clk  (report_clk)
-  );
-
   // Header of the packet in progress
   reg [31:0] header;
+  wire       header_clk;
 
-  always @(posedge report_clk) begin
-    if (beat_start)
-      header <= in_data[31:0];
+  wfec_icg u_gate_header (
+    .clk        (clk),
+    .enable     (beat_start || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (header_clk)
+  );
+
+  always @(posedge header_clk) begin
+    header <= in_data[31:0];
   end
 
   wire [7:0] header_slot = {header[3:0], header[15:12]};
@@ -298,11 +293,34 @@ module wfec_ingress (
     end
   end
 
-  always @(posedge report_clk) begin
+  // Report data loads only with a report, one gate per stage. Under load a
+  // packet ends in one cycle of four, so each stage is stopped in the other
+  // three.
+  wire early_clk;
+  wire judge_clk;
+
+  wfec_icg u_gate_early (
+    .clk        (clk),
+    .enable     (beat_event || drop_packet || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (early_clk)
+  );
+
+  wfec_icg u_gate_judge (
+    .clk        (clk),
+    .enable     (early_valid || early_drop || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (judge_clk)
+  );
+
+  always @(posedge early_clk) begin
     early_drop_header <= header;
     early_complete    <= packet_end;
     early_written     <= packet_write;
     early_header      <= beat_header;
+  end
+
+  always @(posedge judge_clk) begin
     judge_drop_header <= early_drop_header;
     judge_complete    <= early_complete;
     judge_written     <= early_written;
@@ -321,7 +339,16 @@ module wfec_ingress (
     end
   end
 
-  always @(posedge report_clk) begin
+  wire arrival_clk;
+
+  wfec_icg u_gate_arrival (
+    .clk        (clk),
+    .enable     (hold_valid || judge_drop || judge_valid || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (arrival_clk)
+  );
+
+  always @(posedge arrival_clk) begin
     if (hold_valid || judge_drop)
       arr_kind <= `WFEC_ARR_FRAME;
     else

@@ -2,6 +2,7 @@
 module wfec_rr_stage (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire        req_valid,
   input  wire [27:0] req_data,
@@ -23,9 +24,17 @@ module wfec_rr_stage (
       request_in <= req_valid;
   end
 
-  always @(posedge clk) begin
-    if (req_valid)
-      request <= req_data;
+  wire request_clk;
+
+  wfec_icg u_gate_request (
+    .clk        (clk),
+    .enable     (req_valid || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    request <= req_data;
   end
 
   // Four entries, filled from entry 0, which is the head
@@ -44,9 +53,20 @@ module wfec_rr_stage (
   wire       ready_taken  = !used_taken[1] && !(used_taken[0] && req_valid);
   wire       ready_kept   = !used_kept[1] && !(used_kept[0] && req_valid);
 
+  // The queue's clock runs while a request comes in or an entry is used.
+  // Its gate leaves rr_ready out, because that input arrives late.
+  wire queue_clk;
+
+  wfec_icg u_gate_queue (
+    .clk        (clk),
+    .enable     (request_in || used[0] || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (queue_clk)
+  );
+
   integer i;
 
-  always @(posedge clk) begin
+  always @(posedge queue_clk) begin
     for (i = 0; i < 4; i = i + 1) begin
       if (request_in && place[i])
         queue[28*i +: 28] <= request;

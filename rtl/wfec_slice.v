@@ -78,6 +78,7 @@ module wfec_slice (
   wfec_slice_issue u_issue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .cmd_valid      (cmd_valid),
     .cmd_op         (cmd_op),
     .cmd_slot       (cmd_slot),

@@ -7,6 +7,7 @@
 module wfec_slice_issue (
   input  wire                       clk,
   input  wire                       rst_n,
+  input  wire                       test_mode,
 
   input  wire                       cmd_valid,
   input  wire [1:0]                 cmd_op,
@@ -87,10 +88,17 @@ module wfec_slice_issue (
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
       reg [COMMAND_W-1:0] entry;
+      wire                entry_clk;
 
-      always @(posedge clk) begin
-        if (command_valid_q & write_select[e])
-          entry <= command_q;
+      wfec_icg u_entry_gate (
+        .clk        (clk),
+        .enable     ((command_valid_q & write_select[e]) | ~rst_n),
+        .test_enable(test_mode),
+        .gated_clk  (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= command_q;
       end
 
       assign queue[e] = entry;

@@ -1,4 +1,4 @@
-# Last repairs on the routed database: the hold cells at ends where setup and hold leave no room between them
+# Last repairs on the routed database: the hold cells at ends where setup and hold leave no room between them, and those that break a slew limit
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/common/platform.tcl
@@ -17,8 +17,9 @@ report_stage_timing eco_start
 # the repair and a little setup where the window holds both, else the same
 # slack on either side. Sign-off reads the input ports' paths up to 3.3 ps
 # slower than the flow does (its mean clock arrival, which the budgets count
-# from, lies a little later), so setup keeps 6 ps.
-set hold_margin 5
+# from, lies a little later), so setup keeps 6 ps. A level may ask for more
+# hold in hand.
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]
 set setup_keep 6
 
 proc window_score {pin} {
@@ -105,6 +106,48 @@ proc balance_hold_cells {} {
   return $swapped
 }
 
+# A hold cell that breaks a slew limit, such as one that the repair left on
+# a long wire to an SRAM pin, takes the twin with the least slew, because
+# the swaps above look at timing alone.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  lsort -unique $pins
+}
+
+proc mend_hold_cell_slews {} {
+  set mended 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    if {![string match hold* [get_name $cell]]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set best $master
+    set best_slew [get_property $pin slew_max]
+    foreach twin [twins $master] {
+      replace_cell $cell $twin
+      set slew [get_property $pin slew_max]
+      if {$slew < $best_slew} {
+        set best $twin
+        set best_slew $slew
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      incr mended
+    }
+  }
+  puts "eco: $mended hold cells swapped for slew"
+  return $mended
+}
+
 # An end that misses the hold margin with no hold cell ahead of it, such as
 # a port that meets a gate before its register, gets a delay cell at the pin
 # when its setup has room for one. The swaps below then size it.
@@ -134,7 +177,9 @@ set rounds 3
 set routed 0
 set added [add_hold_cells]
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {![balance_hold_cells] && !($round == 1 && $added)} {
+  set swapped [balance_hold_cells]
+  incr swapped [mend_hold_cell_slews]
+  if {!$swapped && !($round == 1 && $added)} {
     break
   }
   detailed_placement

@@ -42,11 +42,13 @@ set scan_area [scan_swap_area]
 set final_area [expr {($cell_area + $scan_area) * $area_growth}]
 set macro_area [expr {6 * $ram_width * $ram_height}]
 set core_area [expr {$final_area / ($utilization_target / 100.0) + $macro_area}]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set sized_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set core_height [expr {$core_rows * $row_height}]
 puts [format "floorplan: cells %.0f + scan %.0f, x %.2f = %.0f um2; / %.2f + SRAMs %.0f = %.0f um2" \
   $cell_area $scan_area $area_growth $final_area [expr {$utilization_target / 100.0}] \
   $macro_area $core_area]
-puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um, frozen (the area alone gives %.3f um)" \
+  $core_width $core_height $sized_height]
 
 # Die and rows. A margin of a few rows under the core keeps the port pins on
 # M5 clear of the supply straps on the same layer.

@@ -934,6 +934,7 @@ module tb_top_units;
   wfec_rr_stage u_rr_stage (
     .clk      (clk),
     .rst_n    (rr_rst_n),
+    .test_mode(1'b0),
     .req_valid(req_valid),
     .req_data (req_data),
     .req_ready(req_ready),
