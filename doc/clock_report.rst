@@ -31,17 +31,20 @@ partition's own tree, read from the partition's timing view, and balances
 those pins against the top's own registers. A slice's pin is therefore
 reached 167 to 207 ps after the ``clk`` pin at SS, and its registers 108 to
 140 ps later, at about the same time as the top's registers. Besides the root
-gates the top has 21 fine-grained gates of its own, on the wide datapath
-registers (input, quarter, CRC, egress buffer, slot map).
+gates the top has 30 fine-grained gates of its own. They stop the wide
+datapath registers (input, quarter, CRC, egress buffer, slot map) and the
+registers that load only with an event (packet header, report stages,
+release queue, request queue).
 
 Partitions
 ~~~~~~~~~~
 
 Each partition builds its own tree from its ``clk`` pin with LVT buffers
-and a ``BUFx24`` root. The slice's tree (``BUFx12``, ``BUFx12f``,
-``BUFx16f``) has a skew bound of 40 ps and passes through the slice's eight
-clock gates. A bound of 15 ps made it 45 ps longer, because the builder then
-balanced the gated branches against the free ones.
+(``BUFx12``, ``BUFx12f``, ``BUFx16f``) and a ``BUFx24`` root. The slice's
+tree has a skew bound of 40 ps and passes through the slice's twelve clock
+gates, four of them on the command queue's entries. A bound of 15 ps made it
+45 ps longer, because the builder then balanced the gated branches against
+the free ones.
 
 Control's tree passes through its 15 register clock gates, which hold 2,012
 of its 2,319 flops, and keeps a bound of 15 ps, because at 40 ps the builder
@@ -164,6 +167,14 @@ The registers' mean arrival is 157.7 ps at SS and 90.9 ps at FF, so the SRAM
 clocks come 10 to 15 ps after it at SS and 2 to 9 ps after it at FF. Sign-off
 of that layout reads 37.3 ps of skew, the port registers within 31.3 ps of
 the mean, and a latency of 152.2 ps.
+
+The slice's four command queue gates came after the release build, and its
+own figures are those of run slice-gate-2. Its clock tree check reads 133.2
+to 163.5 ps at SS (30.2 ps over every sink) and 77.1 to 98.1 ps at FF
+(21.0 ps), and sign-off reads 18.7 ps of skew over its registers. The gated
+read registers of the array and of egress now come 8 to 10 ps after the
+other registers. The tables below, and the top's nine new gates, have not
+been rebuilt since the release build.
 
 Partitions in the top
 ~~~~~~~~~~~~~~~~~~~~~

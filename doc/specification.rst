@@ -498,8 +498,8 @@ wrapper               cell                    count use
 ``wfec_sram_256x128`` ``fakeram_256x128``     24    packet buffer, six per slice
 ``wfec_sram_256x34``  ``fakeram7_256x34``     1     descriptors, one per slot
 ``wfec_sram_64x28``   ``fakeram7_64x28``      1     retransmission request queue
-``wfec_icg``          ``ICGx1_ASAP7_75t_R``   75    clock gates, 26 in the top,
-                                                    8 in each slice and 17 in
+``wfec_icg``          ``ICGx1_ASAP7_75t_R``   100   clock gates, 35 in the top,
+                                                    12 in each slice and 17 in
                                                     control
 ``wfec_sync``         two flip-flops          5     ``rst_n`` and ``reg_rst_n``,
                                                     the register port's request
@@ -1001,6 +1001,12 @@ core height (snapped to rows)            115.56 um
 die (1.08 um under the ports)            111.132 x 116.64 um
 ======================================== ===========
 
+These 428 rows of core are frozen with the RTL, so that the top's floorplan
+does not move with a later netlist of the slice, and the utilization checks
+judge whether its cells still fit. With the command queue gated (run
+slice-gate-1) the netlist holds 1,880 um2 of cells, which alone would size
+the core one row lower, and the finished layout is at 54.6%.
+
 The six SRAMs stand in a row along the north edge. Lane ``k`` is bank A
 macro ``k`` mirrored (MY) beside bank B macro ``k`` (R0), so the two pin edges
 face a 3.24 um channel between them. The lanes stand back to back, 0.54 um in
@@ -1113,11 +1119,43 @@ stand the five root gates, one per slice and one for control, in a row across
 control's width. A slice's gate drives a wire of up to 180 um, so the root
 gates use the strongest gate cell of the library. The gates open ahead of
 traffic (see Root clock gates) and close when a partition is idle, which is
-how the idle power target is met. Fine-grained gates inside the top and the
-slices stop the wide datapath registers (input, quarter, CRC, egress entries
-and output, slot map, the slices' read, ring and output registers). Those in
-control stop its block table, staging, recovery and register groups and its
-two SRAMs (see Control's clock gates).
+how the idle power target is met. Inside the top and the slices,
+fine-grained gates stop the registers that hold in most cycles under load:
+the wide datapath registers, which load only with a beat, and the report,
+release, request and command registers, which load only with their event.
+Those in control stop its block table, staging, recovery and register
+groups and its two SRAMs (see Control's clock gates).
+
+================================================ ===== ==========================================
+registers                                        gates enable
+================================================ ===== ==========================================
+top: ingress input register                      1     ``rx_valid``
+top: header of the packet in progress            1     a first beat in the input register
+top: report stages (early, judge, arrival)       3     a report or a dropped packet in the stage
+                                                       before
+top: quarter registers to the slices             4     a beat is sent
+top: CRC partial sums, CRC state                 2     a beat in the stage before
+top: slot map                                    1     a map operation or a judged packet
+top: egress entries                              11    a beat from the slices for that entry
+top: egress output register                      1     the head entry moves out
+top: release header and status                   1     ``rel_valid``
+top: release queue entries                       3     a release written to that entry
+top: request register                            1     ``req_valid``
+top: request queue                               1     a request coming in or an entry used
+slice: ingress even-beat register                1     an even beat in the input register
+slice: egress odd-beat and output registers      2     the release's read phases
+slice: array read, matrix and ring registers     5     the accumulate's read and fold phases (one
+                                                       ring gate for each accumulator)
+slice: command queue entries                     4     a command written to that entry
+================================================ ===== ==========================================
+
+Every enable also holds its gate open while reset is asserted, and
+``test_mode`` opens it. The request queue's gate looks at the queue's own
+state and not at ``rr_ready``, which arrives late. The top's header, report,
+release and request gates and the slices' command queue gates were added
+after release 1.0 (run slice-gate-1), because under the workload these
+registers hold in 77% to 100% of cycles. The three report stage gates
+replace one gate that was open whenever a packet was on its way.
 
 The top's tree takes each partition's clock pin as a sink with the latency of
 the partition's own tree, so that the partitions' registers and the top's own

@@ -60,3 +60,5 @@ ctrl-gate-2,wfec_ctrl,finish,0,0,-4.2,0,0,2030,14471,"SRAM gates resized to ICGx
 ctrl-gate-3,wfec_ctrl,finish,0,0,5.3,0,0,1991,14311,"17 gates (entries four to a gate, counters two gates, staging one gate a unit); BUFx6f and BUFx8 in the tree, 105 clock buffers; utilization 56.2%"
 ctrl-gate-4,wfec_ctrl,finish,0,0,5.4,0,0,1972,14107,"block copy without hold muxes, synthesized area 2,098 um2; routed skew 37.5 ps at SS; utilization 55.6%"
 ctrl-gate-signoff,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"whole sign-off of run ctrl-gate-4 with --record: SIGNOFF PASS (setup +5.2 ps, hold +6.7 ps at FF, skew 37.3 ps, IR 0.27%, 4.67 mW of which 1.73 mW standard cells, mutants 26 of 30 and 18 of 20); release run SIGNOFF PASS with the same mutants"
+slice-gate-1,wfec_slice,signoff,0,0,-0.9,0,0,2396,16239,"command queue entries behind four gates; outline frozen at 428 rows of core; flow +5.3 ps setup, +5.1 ps hold at FF; whole sign-off FAIL on hold at FF (-0.9 ps, 6 input ports), slew of one hold cell into an SRAM (444 ps against 320) and record"
+slice-gate-2,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"last repairs keep 8 ps of hold and swap hold cells that break slew; whole sign-off PASS (setup +14.8 ps, hold +2.1 ps at FF, IR 0.38%, 39.79 mW, standard cells 7.29 mW, mutants 28 of 30 and 14 of 20); release run FAIL on mutants alone (24 of 30, 12 of 20)"

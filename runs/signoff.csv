@@ -36,15 +36,15 @@ wfec_slice,bench_idle_end_ns,7169
 wfec_slice,bench_idle_start_ns,1523
 wfec_slice,bench_no_loss_latency_cycles,15
 wfec_slice,bench_throughput_gbps,816.2
-wfec_slice,cell_area_um2,2361.16
+wfec_slice,cell_area_um2,2398.51
 wfec_slice,core_area_um2,3270.61
 wfec_slice,die_area_um2,12962.4
 wfec_slice,excepted_endpoints,0
 wfec_slice,exceptions,3
-wfec_slice,hold_slack_ns,0.002734
+wfec_slice,hold_slack_ns,0.002134
 wfec_slice,period_ns,0.941
-wfec_slice,power_mw,39.8919
-wfec_slice,setup_slack_ns,0.00576
-wfec_slice,synth_cells,12663
-wfec_slice,timed_endpoints,17324
-wfec_slice,wire_length_um,198067
+wfec_slice,power_mw,39.7913
+wfec_slice,setup_slack_ns,0.014792
+wfec_slice,synth_cells,12414
+wfec_slice,timed_endpoints,17332
+wfec_slice,wire_length_um,191286
