@@ -310,9 +310,12 @@ Not covered
   addresses.
 * What clock gating saves. The root and fine-grained gates are ideal in RTL,
   so a gate that opens more often than it needs to, a redundant term of its
-  enable (``sts_active``, ``done_idle``, the register block's busy), or the
-  reset term of a gate whose registers have no reset changes no output, and
-  only the power figures show it. The specification's rules for the gates
+  enable (``sts_active``, ``done_idle``, the register block's busy), a
+  fine-grained gate's enable term held at one (for example ``|step[15:2]``
+  in the gate of control's eight seldom counters, or ``fetch_ready`` in the
+  descriptor SRAM's gate), or the reset term of a gate whose registers have
+  no reset (the slices' command queue entries) changes no output, and only
+  the power figures show it. The specification's rules for the gates
   (open in reset and under ``test_mode``, closed when the decoder is idle)
   would have to be checked at the partitions' clock pins and the gated
   clocks. Sign-off does not let the bench name anything inside ``dut``,
