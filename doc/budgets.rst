@@ -47,7 +47,7 @@ partition input therefore gets the top's clock-to-output plus its wire in
 The 50 ps spread is the difference in clock arrival that we allow between
 the launching and the capturing registers of a path between partitions. It
 is checked on the grant in flat timing, where control's clock arrives within
-18.8 ps of the slices' at SS (see Measured slack).
+25.4 ps of the slices' at SS (see Measured slack).
 
 Every minimum delay is 0, so a partition must hold its inputs against data
 that may change right at the mean clock arrival, and its outputs must not
@@ -141,10 +141,10 @@ request has arrived, which is why they also carry a maximum delay into
 Measured slack
 --------------
 
-The figures below come from the release build, made by ``make signoff`` of
-commit ``24eeea5`` (release 1.0): runs ``slice-release-1``,
-``ctrl-release-1`` and ``top-release-1`` in the runs table. The top's own
-run keeps +46.2 ps of setup at SS and +12.0 ps of hold at FF. All of them
+The figures below come from the release 1.1 build, made by ``make signoff``
+of commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
+``ctrl-release-2`` and ``top-release-2`` in the runs table. The top's own
+run keeps +39.6 ps of setup at SS and +12.1 ps of hold at FF. All of them
 rest on the SRAMs' typical-only timing views with a 10% derate, so paths
 through the SRAMs are estimates.
 
@@ -155,36 +155,36 @@ Each partition's whole sign-off times its ports against the budgets above,
 so these slacks are what each side keeps of its own 20%. A row gives the
 worst slack over every port of the group, in ps, in ``func`` mode.
 
-Source: the release build, the timing tables of the slice's and control's
+Source: the release 1.1 build, the timing tables of the slice's and control's
 whole runs (``build/signoff/LEVEL/timing/func/``, ``sta.tsv`` at SS and FF).
 
 =============================== ========== ========= ========== =========
 slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``ing_*``                       +5.8       +24.3     +79.7      +2.7
-``cmd_*``                       +7.5       +25.0     +80.9      +4.1
-``done_*``                      +54.0      +72.9     +107.1     +34.1
-``egr_*``                       +55.7      +65.8     +106.9     +30.2
-``rst_n``                       +55.9      +38.4     +186.1     +8.7
-``scan_in``                     +14.9      +34.6     +84.4      +7.2
+``ing_*``                       +14.8      +24.1     +81.5      +2.3
+``cmd_*``                       +15.7      +26.8     +84.2      +2.1
+``done_*``                      +54.8      +71.8     +106.9     +32.7
+``egr_*``                       +19.5      +65.5     +92.8      +28.5
+``rst_n``                       +50.1      +36.3     +185.6     +11.6
+``scan_in``                     +18.8      +32.1     +87.8      +6.3
 =============================== ========== ========= ========== =========
 
 =============================== ========== ========= ========== =========
 control ports                   setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``arr_*``                       +5.4       +33.9     +81.7      +7.2
-``done_*``                      +3.1       +38.5     +81.9      +7.9
-``crd_valid``                   +33.2      +37.3     +91.3      +11.4
-``req_ready``                   +20.7      +46.4     +87.6      +10.8
-``cfg_*``                       +4.2       +40.5     +86.4      +3.4
-``cmd_*``                       +43.2      +59.4     +101.6     +28.5
-``rel_*``                       +45.3      +78.8     +97.1      +41.4
-``win_*``                       +45.4      +68.4     +96.9      +33.3
-``req_valid``, ``req_data``     +49.7      +68.7     +103.3     +32.2
-``sts_valid``, ``sts_rdata``    +45.3      +75.0     +97.2      +38.1
-``sts_active``                  +61.9      +70.5     +111.5     +32.5
-``rst_n``                       +31.3      +35.4     +181.2     +15.3
-``scan_in``                     +12.8      +40.4     +85.5      +7.7
+``arr_*``                       +6.7       +30.4     +78.7      +6.8
+``done_*``                      +5.6       +30.3     +79.1      +8.0
+``crd_valid``                   +26.4      +36.0     +87.1      +12.6
+``req_ready``                   +8.7       +49.3     +80.6      +15.1
+``cfg_*``                       +5.2       +39.1     +79.0      +7.3
+``cmd_*``                       +66.0      +50.1     +113.3     +21.5
+``rel_*``                       +58.6      +57.0     +109.3     +27.5
+``win_*``                       +53.2      +58.4     +100.4     +27.9
+``req_valid``, ``req_data``     +59.1      +55.0     +107.3     +29.7
+``sts_valid``, ``sts_rdata``    +53.4      +65.9     +95.5      +30.0
+``sts_active``                  +68.5      +67.9     +116.1     +30.5
+``rst_n``                       +34.5      +43.3     +172.4     +19.8
+``scan_in``                     +11.2      +34.1     +86.2      +6.7
 =============================== ========== ========= ========== =========
 
 Note that the slice's worst setup and worst hold both sit on its ingress
@@ -204,32 +204,32 @@ partition instance, and it reports the grant (every path through control's
 on their own. A row below gives the worst over the instances, in ps, in
 ``func`` mode.
 
-Source: the release build, flat timing check (``make flat-timing``), the
+Source: the release 1.1 build, flat timing check (``make flat-timing``), the
 groups of ``build/handoff/boundary_slack.txt`` and, for the last row, the
 check's own logs (``build/flat_timing/func_SS.log`` and ``func_FF.log``).
 
 ======================================= ============================ ========= ======== ========= ========
 group                                   ports                        setup, SS hold, SS setup, FF hold, FF
 ======================================= ============================ ========= ======== ========= ========
-ingress, top to slices                  ``ing_*``                    +197.4    +130.9   +550.2    +47.6
-egress, slices to top                   ``egr_*``                    +209.3    +70.6    +490.8    +30.1
-grant, control to slices                ``cmd_*``                    +202.7    +176.3   +547.3    +85.1
-completions, slices to control and top  ``done_valid``, ``done_op``, +179.6    +122.7   +450.3    +58.1
+ingress, top to slices                  ``ing_*``                    +191.6    +117.0   +557.6    +39.1
+egress, slices to top                   ``egr_*``                    +170.5    +63.3    +495.3    +27.0
+grant, control to slices                ``cmd_*``                    +219.3    +146.3   +561.3    +68.6
+completions, slices to control and top  ``done_valid``, ``done_op``, +202.3    +195.6   +491.3    +90.5
                                         ``done_slot``
-slice idle, slices to top               ``done_idle``                +231.0    +389.8   +497.2    +209.6
-arrivals, top to control                ``arr_*``                    +511.8    +148.1   +719.1    +62.0
-egress credits, top to control          ``crd_valid``                +609.3    +160.0   +753.0    +70.6
-request ready, top to control           ``req_ready``                +626.8    +135.5   +766.9    +52.3
-register requests, top to control       ``cfg_*``                    +537.0    +144.5   +728.5    +54.8
-releases, control to top                ``rel_*``                    +347.1    +127.9   +573.2    +63.5
-window, control to top                  ``win_*``                    +263.2    +161.6   +523.9    +70.6
-retransmission requests, control to top ``req_valid``, ``req_data``  +269.0    +133.1   +547.8    +67.0
-register replies, control to top        ``sts_valid``, ``sts_rdata`` +322.8    +167.7   +568.2    +73.3
-control activity, control to top        ``sts_active``               +187.0    +468.5   +498.6    +268.5
-resets, top to partitions               ``rst_n``                    +378.7    +139.9   +640.2    +54.3
-scan inputs, top to partitions          ``scan_in``                  +321.5    +84.6    +505.1    +30.3
+slice idle, slices to top               ``done_idle``                +269.2    +362.6   +513.8    +202.4
+arrivals, top to control                ``arr_*``                    +546.8    +141.2   +737.8    +57.9
+egress credits, top to control          ``crd_valid``                +515.0    +242.7   +718.9    +110.8
+request ready, top to control           ``req_ready``                +358.7    +367.0   +645.6    +168.2
+register requests, top to control       ``cfg_*``                    +549.6    +154.4   +742.9    +62.0
+releases, control to top                ``rel_*``                    +441.9    +58.9    +646.9    +24.8
+window, control to top                  ``win_*``                    +383.8    +46.3    +598.0    +20.9
+retransmission requests, control to top ``req_valid``, ``req_data``  +380.0    +113.3   +600.9    +56.1
+register replies, control to top        ``sts_valid``, ``sts_rdata`` +424.2    +58.6    +626.8    +24.7
+control activity, control to top        ``sts_active``               +266.1    +401.8   +519.7    +227.4
+resets, top to partitions               ``rst_n``                    +335.2    +136.1   +619.9    +57.1
+scan inputs, top to partitions          ``scan_in``                  +262.9    +80.5    +492.0    +28.2
 scan outputs, partitions to top         ``scan_out``                 no path   no path  no path   no path
-flat design, worst of all                                            +30.8     +25.3    +221.6    +4.5
+flat design, worst of all                                            +32.9     +22.2    +212.9    +7.2
 ======================================= ============================ ========= ======== ========= ========
 
 The scan outputs carry nothing in ``func``, because they stay at 0 while
@@ -237,14 +237,19 @@ The scan outputs carry nothing in ``func``, because they stay at 0 while
 groups, and the Integration notes give their slack (section Budgets the chip
 must meet).
 
-The grant's worst setup path in the flat check runs from control's
-``cmd_valid`` register to control's root clock gate in the top, which takes
-``cmd_valid`` as part of its enable. It keeps +186.8 ps at SS and +494.7 ps
-at FF.
-The table counts only the paths into the slices. Clock arrivals at the two
-ends of the grant lie at most 18.8 ps apart at SS and 14.3 ps at FF, inside
-the 50 ps that the budgets assume, and those of egress 13.6 ps and 14.3 ps.
+The table counts only the grant's paths into the slices. The flat check's
+own grant figure covers all 122 ends of the ``cmd_*`` pins, the path from
+``cmd_valid`` to control's root clock gate in the top included. At SS its
+worst is the slice path of the table (+219.3 ps). At FF it reads +518.4 ps
+on an end outside the slices, which the check reports at SS only, so that
+path is not named here. Clock arrivals at the two ends of the grant lie at
+most 25.4 ps apart at SS and 19.9 ps at FF, inside the 50 ps that the
+budgets assume, and those of egress 14.2 ps and 13.4 ps.
 
-In shift mode the flat design keeps +349.1 ps of setup and +25.3 ps of hold
-at SS, and +1,129.7 ps and +4.5 ps at FF, and the grant and egress keep the
+The hold slack of the releases and the window fell most against release 1.0
+(from +127.9 ps to +58.9 ps and from +161.6 ps to +46.3 ps at SS), but both
+keep more than 20 ps at FF.
+
+In shift mode the flat design keeps +421.7 ps of setup and +22.2 ps of hold
+at SS, and +1,136.4 ps and +7.2 ps at FF, and the grant and egress keep the
 same hold slack as in ``func``.

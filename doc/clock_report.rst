@@ -29,9 +29,11 @@ The top's tree is built from the root with a skew bound of 40 ps. It takes
 each partition's clock pin as a sink whose latency is that of the
 partition's own tree, read from the partition's timing view, and balances
 those pins against the top's own registers. A slice's pin is therefore
-reached 167 to 207 ps after the ``clk`` pin at SS, and its registers 108 to
-140 ps later, at about the same time as the top's registers. Besides the root
-gates the top has 30 fine-grained gates of its own. They stop the wide
+reached 160 to 191 ps after the ``clk`` pin at SS, and its registers 118 to
+157 ps later, at about the same time as the top's registers. Control's tree
+is the longer one since its gates came in, so its pin is reached earlier,
+149 to 175 ps after the ``clk`` pin. Besides the root gates the top has 30
+fine-grained gates of its own. They stop the wide
 datapath registers (input, quarter, CRC, egress buffer, slot map) and the
 registers that load only with an event (packet header, report stages,
 release queue, request queue).
@@ -54,10 +56,9 @@ leaves of 10 to 30 flops, so control's tree also takes the smaller
 ``BUFx6f`` and ``BUFx8``. With the slice's buffers alone it took 176 cells
 and 46.5 um2 (run ctrl-gate-2), which left the finished cells at 57.3% of
 the core. The gates themselves are sized by the tree builder. Routing
-spreads the gated leaves more than the free ones: in run ctrl-gate-4 the
-tree was balanced within 10.6 ps on placement estimates and came out at
-37.3 ps after routing at SS, 31.3 ps at the port registers, still within
-the limits.
+spreads the leaves: in the release 1.1 build the tree was balanced within
+10.6 ps on placement estimates and came out at 37.3 ps after routing at SS,
+and sign-off reads 31.3 ps at its port registers, still within the limits.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -103,11 +104,15 @@ trees. The insertion delays are the same as in ``func``.
 Insertion delay and skew
 ------------------------
 
-The figures below come from the release build, made by ``make signoff`` of
-commit ``24eeea5`` (release 1.0): runs ``slice-release-1``,
-``ctrl-release-1`` and ``top-release-1`` in the runs table. The sources time
-the clock in different ways, which the source line of each table gives, so
-figures of different tables do not add up exactly.
+The figures below come from the release 1.1 build, made by ``make signoff``
+of commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
+``ctrl-release-2`` and ``top-release-2`` in the runs table. We call it the
+release build below. The sources time the clock in different ways, which
+the source line of each table gives, so figures of different tables do not
+add up exactly. Every table of this section but the last was printed by
+``python3 flow/common/clock_tables.py`` in the build's checkout (``--build``
+names another build folder), and the last takes its figures from the flat
+table and the flat check's logs.
 
 The full per-sink reports, with every register and SRAM clock pin of the
 flat design and its arrival, are written by ``make handoff`` to
@@ -123,58 +128,57 @@ Port registers are those that the flat timing check counts: every register
 whose data pins a data or scan input reaches, or whose output reaches a data
 or scan output. ``rst_n``, ``scan_en`` and ``test_mode`` are left out,
 because they reach every register. There are 441 port registers in the slice
-and 295 in control.
+and 296 in control. The other registers are split into gated ones, which
+have a clock gate between them and the partition's ``clk`` pin, and free
+ones, which have only the tree's buffers. Counting the port registers, 2,737
+of the slice's 3,047 flops and 2,012 of control's 2,319 are gated.
 
 Source: the release build, the clock tree check on the final layouts
-(extracted wires, no derates, the pin driven by a ``BUFx4``), split into
-groups as ``build/handoff/clock_sinks_ss.txt`` splits ``u_slice0`` and
-``u_ctrl``. The rows of every sink are the check's own figures.
+(``build/LEVEL/reports/clock_sinks.txt``: extracted wires, no derates, the
+pin driven by a ``BUFx4``). The port registers are those of
+``build/handoff/clock_sinks_ss.txt`` in ``u_slice0`` and ``u_ctrl``, and a
+register counts as gated when its clock, traced back through buffers and
+inverters in ``build/LEVEL/final.v``, comes from a clock gate. The spread
+over every sink is the check's own figure.
 
-=========== ================ ===== =============== ====== ============= ======
-partition   sinks            count SS              spread FF            spread
-=========== ================ ===== =============== ====== ============= ======
-slice       port registers   441   140.5 to 151.7  11.2   78.9 to 85.6  6.7
-slice       SRAM clock pins  6     126.6 to 136.3  9.7    90.1 to 98.5  8.4
-slice       other registers  2,606 139.8 to 150.9  11.1   78.2 to 86.0  7.8
-slice       every sink       3,053 126.6 to 151.7  25.1   78.2 to 98.5  20.3
-control     port registers   295   122.2 to 138.3  16.1   68.6 to 82.4  13.8
-control     SRAM clock pins  2     120.4 to 122.0  1.6    68.9 to 70.4  1.5
-control     other registers  2,024 121.5 to 148.1  26.6   67.8 to 91.2  23.4
-control     every sink       2,321 120.4 to 148.1  27.8   67.8 to 91.2  23.4
-=========== ================ ===== =============== ====== ============= ======
+========= =============== ===== ============== ====== ============= ======
+partition sinks           count SS             spread FF            spread
+========= =============== ===== ============== ====== ============= ======
+slice     port registers  441   148.3 to 155.9 7.6    82.3 to 88.5  6.2
+slice     gated registers 2,544 145.6 to 163.5 17.9   77.1 to 94.4  17.3
+slice     free registers  62    148.0 to 155.6 7.6    82.4 to 88.1  5.7
+slice     SRAM clock pins 6     133.2 to 137.5 4.3    94.1 to 98.1  4.0
+slice     every sink      3,053 133.2 to 163.5 30.2   77.1 to 98.1  21.0
+control   port registers  296   151.4 to 182.6 31.2   85.2 to 110.2 25.0
+control   gated registers 1,868 152.3 to 172.7 20.4   85.6 to 104.6 19.0
+control   free registers  155   154.5 to 188.7 34.2   86.7 to 115.8 29.1
+control   SRAM clock pins 2     167.3 to 173.1 5.8    93.0 to 99.6  6.6
+control   every sink      2,321 151.4 to 188.7 37.3   85.2 to 115.8 30.6
+========= =============== ===== ============== ====== ============= ======
 
 Both partitions keep their skew well inside the 80 ps of the specification
 and their insertion inside the 250 ps that the clock plan gives a partition.
-Note that the slice's SRAMs come 13 to 15 ps before its other registers at
-SS and about 12 ps after them at FF, which is the balance described above.
+The registers' mean arrival is 151.4 ps at SS and 85.3 ps at FF in the
+slice, and 157.7 ps and 90.9 ps in control.
 
-Control with its fine-grained gates (run ctrl-gate-4, the same check on its
-final layout, ``build/wfec_ctrl/reports/clock_sinks.txt``) is no longer the
-control of the release build, and its figures below replace the control rows
-above for that layout. The top's and the flat figures further down are still
-those of the release build.
+The fine-grained gates made both trees longer and wider. At release 1.0 the
+slice's sinks came 126.6 to 151.7 ps after its pin at SS (25.1 ps), and
+control's 120.4 to 148.1 ps (27.8 ps). Routing spreads the gated leaves of
+the slice more than its free ones, 17.9 ps against 7.6 ps at SS, and its
+latest sinks are the gated beat registers of the array (``u_array.beat``,
+12 ps after the mean). Control's gated registers spread about as much
+(20.4 ps), but its latest leaf is a free one. It holds five of the ten
+flops of the block table's free-running cycle counter (``u_table.now[3]`` to
+``now[7]``) at 188.7 ps, 31 ps after the mean, and sets control's skew. Without them its free registers would span 19.6 ps. Among
+control's port registers the register port's write data
+(``u_regs.access_data``) comes latest, up to 182.6 ps.
 
-=========== ================ ===== =============== ====== ============= ======
-partition   sinks            count SS              spread FF            spread
-=========== ================ ===== =============== ====== ============= ======
-control     gated registers  2,012 151.4 to 172.7  21.3   85.2 to 104.6 19.4
-control     free registers   307   154.5 to 188.7  34.2   86.7 to 115.8 29.1
-control     SRAM clock pins  2     167.3 to 173.1  5.8    93.0 to 99.6  6.6
-control     every sink       2,321 151.4 to 188.7  37.3   85.2 to 115.8 30.6
-=========== ================ ===== =============== ====== ============= ======
-
-The registers' mean arrival is 157.7 ps at SS and 90.9 ps at FF, so the SRAM
-clocks come 10 to 15 ps after it at SS and 2 to 9 ps after it at FF. Sign-off
-of that layout reads 37.3 ps of skew, the port registers within 31.3 ps of
-the mean, and a latency of 152.2 ps.
-
-The slice's four command queue gates came after the release build, and its
-own figures are those of run slice-gate-2. Its clock tree check reads 133.2
-to 163.5 ps at SS (30.2 ps over every sink) and 77.1 to 98.1 ps at FF
-(21.0 ps), and sign-off reads 18.7 ps of skew over its registers. The gated
-read registers of the array and of egress now come 8 to 10 ps after the
-other registers. The tables below, and the top's nine new gates, have not
-been rebuilt since the release build.
+The SRAM clocks keep the balance described above. The slice's SRAMs come
+14 to 18 ps before its registers' mean at SS and 9 to 13 ps after it at FF.
+Control's two SRAMs, clocked from their own gates, now come after the mean
+at both corners, 10 to 15 ps at SS and 2 to 9 ps at FF, where at release 1.0
+they came first. The request queue (167.3 ps at SS) is the earlier of the
+two, and the descriptor SRAM (173.1 ps) the later.
 
 Partitions in the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -187,25 +191,28 @@ Source: the release build, the top's finish stage (``final clock`` lines
 of ``build/wfec/finish.log``), extracted wires with the constraints' 5%
 derate.
 
-========== ========== ============== ============== ==============
-instance   corner     clock pin      inside         registers
-========== ========== ============== ============== ==============
-u_slice0   SS         167.4 to 193.5 108.0 to 139.9 275.4 to 333.4
-u_slice1   SS         176.1 to 206.6 108.1 to 139.9 284.2 to 346.6
-u_slice2   SS         171.8 to 201.0 108.0 to 139.8 279.8 to 340.8
-u_slice3   SS         172.4 to 198.6 108.2 to 140.1 280.6 to 338.7
-u_ctrl     SS         189.2 to 222.1 102.4 to 135.4 291.6 to 357.5
-u_slice0   FF         107.7 to 124.5 73.6 to 96.1   181.3 to 220.6
-u_slice1   FF         112.3 to 132.1 73.6 to 96.1   185.9 to 228.3
-u_slice2   FF         108.3 to 126.9 73.6 to 96.1   181.9 to 223.0
-u_slice3   FF         107.5 to 123.7 73.7 to 96.2   181.2 to 219.9
-u_ctrl     FF         117.7 to 138.1 64.0 to 91.9   181.6 to 229.9
-========== ========== ============== ============== ==============
+======== ====== ============== ============== ==============
+instance corner clock pin      inside         registers
+======== ====== ============== ============== ==============
+u_slice0 SS     162.5 to 187.5 119.0 to 156.7 281.5 to 344.2
+u_slice1 SS     161.3 to 189.9 118.0 to 155.6 279.3 to 345.5
+u_slice2 SS     162.3 to 191.0 118.1 to 155.8 280.5 to 346.8
+u_slice3 SS     160.1 to 184.2 118.4 to 156.0 278.5 to 340.2
+u_ctrl   SS     149.4 to 174.7 129.9 to 174.9 279.3 to 349.6
+u_slice0 FF     103.4 to 119.4 75.3 to 99.8   178.7 to 219.2
+u_slice1 FF     99.3 to 116.1  74.7 to 99.1   173.9 to 215.2
+u_slice2 FF     99.7 to 116.6  74.8 to 99.2   174.5 to 215.8
+u_slice3 FF     100.5 to 115.5 74.9 to 99.4   175.4 to 214.9
+u_ctrl   FF     93.1 to 109.2  80.3 to 114.9  173.4 to 224.2
+======== ====== ============== ============== ==============
 
-The latest registers of the five partitions lie 24.2 ps apart at SS and
-10.0 ps at FF. The top's part of the insertion delay, from the ``clk`` pin
-to a partition's clock pin with the root gate, is at most 222.1 ps, inside
-the 300 ps of the clock plan.
+The latest registers of the five partitions lie 9.4 ps apart at SS and
+9.3 ps at FF, where they lay 24.2 ps and 10.0 ps apart at release 1.0.
+Control's own tree now takes 130 to 175 ps at SS by its timing view, against
+118 to 157 ps in a slice, so the top reaches control's pin 10 to 16 ps
+earlier than the slices' pins. The top's part of the insertion delay, from
+the ``clk`` pin to a partition's clock pin with the root gate, is at most
+191.0 ps, inside the 300 ps of the clock plan.
 
 The top's own registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,17 +221,19 @@ Source: the release build, the top's whole run (clock arrival at every
 register in its timing tables, ``build/signoff/wfec/timing/func/``, and the
 ``port_skew`` items of its ``clocks`` check).
 
-=================================== ================ ================
-sinks                               SS               FF
-=================================== ================ ================
-``clk`` registers (11,964)          314.2 to 337.3   192.9 to 212.8
-mean arrival, ``clk``               323.2            201.4
-``clk`` port registers (1,686)      within 10.1 of   within 7.8 of
-                                    the mean         the mean
-``reg_clk`` registers (40)          39.5 to 40.9     23.1 to 24.6
-``reg_clk`` port registers (34)     within 1.1 of    within 1.2 of
-                                    the mean         the mean
-=================================== ================ ================
+=============================== ======================= =======================
+sinks                           SS                      FF
+=============================== ======================= =======================
+``clk`` registers (11,964)      304.8 to 324.6          186.2 to 204.0
+mean arrival, ``clk``           311.2                   192.9
+``clk`` port registers (1,686)  within 12.8 of the mean within 10.7 of the mean
+``reg_clk`` registers (40)      39.9 to 41.1            23.4 to 24.7
+mean arrival, ``reg_clk``       40.6                    24.2
+``reg_clk`` port registers (35) within 0.7 of the mean  within 0.8 of the mean
+=============================== ======================= =======================
+
+In ``func`` the ``clocks`` check counts 35 ``reg_clk`` port registers, and
+in ``shift`` all 40.
 
 Flat, over both levels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -233,47 +242,49 @@ Source: the release build, flat timing check (``make flat-timing``), every
 register and SRAM clock pin of ``clk`` in the linked flat design, late
 arrivals after the ``clk`` pin with the 5% derate. The groups are those of
 ``build/handoff/clock_sinks_ss.txt`` and ``clock_sinks_ff.txt``, and the
-grant and egress spreads come from the check's logs.
+grant and egress spreads come from the check's logs
+(``build/flat_timing/func_SS.log`` and ``func_FF.log``).
 
-========== ================ ====== ============== ====== ============== ======
-where      sinks            count  SS             skew   FF             skew
-========== ================ ====== ============== ====== ============== ======
-u_slice0   port registers   441    332.1 to 343.9 11.8   211.4 to 218.7 7.3
-u_slice0   SRAM clock pins  6      317.8 to 327.9 10.1   221.1 to 230.5 9.4
-u_slice0   other registers  2,606  331.4 to 343.0 11.7   210.6 to 220.0 9.5
-u_slice0   every sink       3,053  317.8 to 343.9 26.1   210.6 to 230.5 19.9
-u_slice1   port registers   441    344.5 to 356.3 11.8   218.3 to 225.6 7.3
-u_slice1   SRAM clock pins  6      330.1 to 340.2 10.1   227.9 to 237.3 9.4
-u_slice1   other registers  2,606  343.8 to 355.4 11.7   217.5 to 227.0 9.5
-u_slice1   every sink       3,053  330.1 to 356.3 26.2   217.5 to 237.3 19.8
-u_slice2   port registers   441    337.4 to 349.2 11.8   212.1 to 219.4 7.3
-u_slice2   SRAM clock pins  6      323.0 to 333.2 10.1   221.7 to 231.1 9.4
-u_slice2   other registers  2,606  336.7 to 348.3 11.7   211.3 to 220.8 9.5
-u_slice2   every sink       3,053  323.0 to 349.2 26.2   211.3 to 231.1 19.8
-u_slice3   port registers   441    337.3 to 349.1 11.8   210.8 to 218.1 7.3
-u_slice3   SRAM clock pins  6      322.9 to 333.0 10.1   220.4 to 229.8 9.4
-u_slice3   other registers  2,606  336.6 to 348.2 11.7   210.0 to 219.5 9.5
-u_slice3   every sink       3,053  322.9 to 349.1 26.2   210.0 to 229.8 19.8
-u_ctrl     port registers   295    337.8 to 354.7 16.9   209.5 to 225.4 15.9
-u_ctrl     SRAM clock pins  2      335.9 to 337.7 1.8    209.4 to 211.1 1.7
-u_ctrl     other registers  2,024  337.2 to 365.1 28.0   208.5 to 235.0 26.5
-u_ctrl     every sink       2,321  335.9 to 365.1 29.2   208.5 to 235.0 26.5
-top        top registers    11,964 340.2 to 364.3 24.1   208.0 to 229.1 21.0
-design     every sink       26,497 317.8 to 365.1 47.3   208.0 to 237.3 29.2
-========== ================ ====== ============== ====== ============== ======
+======== =============== ====== ============== ==== ============== ====
+where    sinks           count  SS             skew FF             skew
+======== =============== ====== ============== ==== ============== ====
+u_slice0 port registers  441    340.8 to 348.8 8.0  213.8 to 220.1 6.3
+u_slice0 SRAM clock pins 6      325.0 to 329.4 4.4  224.0 to 228.8 4.7
+u_slice0 other registers 2,606  338.0 to 356.7 18.7 206.8 to 227.8 20.9
+u_slice0 every sink      3,053  325.0 to 356.7 31.7 206.8 to 228.8 21.9
+u_slice1 port registers  441    337.6 to 345.5 8.0  206.2 to 212.4 6.3
+u_slice1 SRAM clock pins 6      321.7 to 326.2 4.4  216.4 to 221.1 4.7
+u_slice1 other registers 2,606  334.7 to 353.5 18.7 199.2 to 220.1 20.9
+u_slice1 every sink      3,053  321.7 to 353.5 31.7 199.2 to 221.1 22.0
+u_slice2 port registers  441    339.0 to 347.0 8.0  206.7 to 212.9 6.3
+u_slice2 SRAM clock pins 6      323.2 to 327.6 4.4  216.9 to 221.6 4.7
+u_slice2 other registers 2,606  336.2 to 354.9 18.7 199.7 to 220.6 20.9
+u_slice2 every sink      3,053  323.2 to 354.9 31.7 199.7 to 221.6 22.0
+u_slice3 port registers  441    336.8 to 344.7 8.0  209.4 to 215.6 6.3
+u_slice3 SRAM clock pins 6      320.9 to 325.4 4.4  219.6 to 224.3 4.7
+u_slice3 other registers 2,606  333.9 to 352.7 18.7 202.4 to 223.3 20.9
+u_slice3 every sink      3,053  320.9 to 352.7 31.7 202.4 to 224.3 22.0
+u_ctrl   port registers  296    321.7 to 354.5 32.8 198.5 to 225.3 26.9
+u_ctrl   SRAM clock pins 2      338.5 to 344.6 6.1  206.5 to 213.4 6.9
+u_ctrl   other registers 2,023  322.7 to 360.9 38.2 198.6 to 231.5 32.9
+u_ctrl   every sink      2,321  321.7 to 360.9 39.2 198.5 to 231.5 33.0
+top      top registers   11,964 330.4 to 348.1 17.7 201.1 to 218.7 17.6
+design   every sink      26,497 320.9 to 360.9 40.0 198.5 to 231.5 33.0
+======== =============== ====== ============== ==== ============== ====
 
 ============================================= ============== ============== ======
 figure                                        SS             FF             limit
 ============================================= ============== ============== ======
-insertion delay over 26,497 clock pins        317.8 to 365.1 208.0 to 237.3 600
-skew over the flat design                     47.3           29.2           100
-arrival spread at the two ends of the grant   18.8           14.3           50
-arrival spread at the two ends of egress      13.6           14.3
+insertion delay over 26,497 clock pins        320.9 to 360.9 198.5 to 231.5 600
+skew over the flat design                     40.0           33.0           100
+arrival spread at the two ends of the grant   25.4           19.9           50
+arrival spread at the two ends of egress      14.2           13.4
 ============================================= ============== ============== ======
 
 The specification's limits are set at SS, where every figure keeps a wide
-margin. The 600 ps insertion limit leaves 234.9 ps in hand, and the 100 ps
-skew limit 52.7 ps. Each partition keeps within 29.2 ps in the flat design,
-against its own 80 ps. Note that in the flat design the slices' SRAM clocks
-come 13 to 15 ps ahead of their registers at SS and about 10 ps behind them
-at FF.
+margin. The 600 ps insertion limit leaves 239.1 ps in hand, and the 100 ps
+skew limit 60.0 ps. Control spreads the most of the partitions in the flat
+design, 39.2 ps against its own 80 ps. In the flat design the slices' SRAM clocks
+come 15 to 19 ps ahead of their registers' mean at SS and 7 to 12 ps behind
+it at FF, and control's come 10 to 16 ps after its registers' mean at SS and
+1 to 8 ps after it at FF.

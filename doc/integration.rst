@@ -8,9 +8,9 @@ so the accelerator carries eighteen of them. Each is a hardened top level
 (``wfec_ctrl``, ``u_ctrl``) at the south centre, and 26 SRAMs inside the
 partitions.
 
-The figures come from the release build, made by ``make signoff`` of
-commit ``24eeea5`` (release 1.0): runs ``slice-release-1``,
-``ctrl-release-1`` and ``top-release-1`` in the runs table. We call it the
+The figures come from the release 1.1 build, made by ``make signoff`` of
+commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
+``ctrl-release-2`` and ``top-release-2`` in the runs table. We call it the
 release build below.
 
 Outline
@@ -47,12 +47,12 @@ of each pin).
 ================================= ===== ====== ========== ===========================
 ports                             count edge   layers     position along the edge
 ================================= ===== ====== ========== ===========================
-``rx_*``                          771   west   M4, M6     y 13.98 to 58.91 um
-``rr_*``                          66    west   M4, M6     y 1.36 to 13.52 um
-``eg_*``                          772   east   M4, M6     y 13.40 to 57.95 um
+``rx_*``                          771   west   M4, M6     y 14.08 to 61.88 um
+``rr_*``                          66    west   M4, M6     y 1.31 to 15.70 um
+``eg_*``                          772   east   M4, M6     y 14.03 to 60.44 um
 ``clk``                           1     south  M7         x 227.15 um
-``rst_n``                         1     south  M5         x 185.05 um
-``scan_*``, ``test_mode``         34    south  M5         x 0.73 to 184.96 um
+``rst_n``                         1     south  M5         x 182.46 um
+``scan_*``, ``test_mode``         34    south  M5         x 0.73 to 185.05 um
 ``reg_*`` (``reg_clk`` included)  85    south  M5         x 269.82 to 277.88 um
 ``VDD``, ``VSS``                  2     none   M9         straps over the whole die
 ================================= ===== ====== ========== ===========================
@@ -89,24 +89,26 @@ and no share of it is left to the chip. The chip must therefore deliver the
 nominal 0.7 V at these bumps, and any drop in its own grid, bumps or package
 stands outside this budget. Sign-off counts 2.5 mW for each 256x128
 SRAM and 0.8 mW for each smaller one. In the top's run each partition
-counts with its standard cells under load plus that SRAM power (22.03 mW a
-slice, 5.82 mW for control).
+counts with its standard cells under load plus that SRAM power (22.29 mW a
+slice, 3.33 mW for control).
 
 Source: the release build, the ``ir`` check of each level's whole run.
 
 ========== =========== =========== ======
 level      VDD         VSS         limit
 ========== =========== =========== ======
-slice      0.38%       0.32%       1%
-control    0.90%       0.90%       1%
-top        1.52%       1.63%       2%
+slice      0.35%       0.38%       1%
+control    0.23%       0.27%       1%
+top        1.54%       1.65%       2%
 ========== =========== =========== ======
 
-Added up, the worst partition and the top come to at most 2.53% (6.31 mV in
-control and 11.41 mV in the top, both on ``VSS``), 3.3 mV under the 21 mV of
-the specification. The instance draws 120.6 mW on the testbench's workload
-at TT (the top's power check), of which 93.9 mW are the partitions at the
-figures above.
+Added up, the worst partition and the top come to at most 2.02% (2.64 mV in
+the slice and 11.53 mV in the top, both on ``VSS``), 6.8 mV under the 21 mV
+of the specification. Control's drop fell from 0.90% at release 1.0 to
+0.27%, because its standard cells draw 1.73 mW under load with their clock
+gates, where they drew 4.22 mW. The instance draws 118.6 mW on the
+testbench's workload at TT (the top's power check), of which 92.5 mW are the
+partitions at the figures above.
 
 Clock
 -----
@@ -126,9 +128,9 @@ clock pin of the flat design, late, with the 5% derate).
 ============================================ ============== ======= ==============
 figure (ps)                                  SS             TT      FF
 ============================================ ============== ======= ==============
-``clk``, mean arrival at the top's registers 323.2          244.5   201.4
-``clk``, every sink of the flat design       317.8 to 365.1 not run 208.0 to 237.3
-``reg_clk``, mean arrival                    40.5           29.9    24.2
+``clk``, mean arrival at the top's registers 311.2          234.7   192.9
+``clk``, every sink of the flat design       320.9 to 360.9 not run 198.5 to 231.5
+``reg_clk``, mean arrival                    40.6           29.8    24.2
 ============================================ ============== ======= ==============
 
 The clock report gives the tree and its figures in full.
@@ -211,16 +213,19 @@ The worst slack over every port of the group, in ps.
 ============================= ======== ========= ========== ========= ========== =========
 ports                         clock    budget    setup, SS  hold, SS  setup, FF  hold, FF
 ============================= ======== ========= ========== ========= ========== =========
-``rx_*``                      clk      330 ps    +157.9     +62.4     +341.6     +16.6
-``eg_*``                      clk      470 ps    +91.1      +76.0     +233.3     +34.1
-``rr_*``                      clk      500 ps    +46.2      +71.9     +221.2     +33.2
-``reg_*``                     reg_clk  4 ns      +753.8     +46.8     +846.2     +12.4
+``rx_*``                      clk      330 ps    +128.7     +57.5     +312.9     +21.0
+``eg_*``                      clk      470 ps    +94.4      +76.1     +242.1     +43.1
+``rr_*``                      clk      500 ps    +39.6      +73.7     +213.1     +30.9
+``reg_*``                     reg_clk  4 ns      +764.2     +50.1     +851.2     +13.9
 ============================= ======== ========= ========== ========= ========== =========
 
 The setup figure of ``reg_*`` is that of address, data and direction on
 their way to the ``clk`` side, which carry one ``clk`` period beyond the
 4 ns. The worst setup of ``eg_*`` and of ``rr_*`` is that of the ready
-inputs (``eg_ready``, ``rr_ready``). The document Port budgets gives the budgets of every partition and the
+inputs (``eg_ready``, ``rr_ready``). The worst setup of ``rx_*`` and of
+``eg_*`` ends at a clock gate's enable: ``rx_valid`` at the input
+register's gate and ``eg_ready`` at the output register's. The document
+Port budgets gives the budgets of every partition and the
 flat slack across the boundaries inside the block.
 
 Hand-off
@@ -256,9 +261,10 @@ What was run and what was not
 In the release build each partition passes its whole sign-off (``SIGNOFF
 PASS``). The top's whole run passes every check but mutants (23 of 30
 caught against a bar of 26), so it ends ``SIGNOFF OPEN`` and the block is
-**not signed off**. The seven surviving mutants change only root clock gate
-enables and SRAM accesses in ways that no port shows, and they stand in the
-pending list with their reasons.
+**not signed off**. Its control draw passes with 18 of 20. The seven
+surviving mutants change only root clock gate enables and SRAM accesses in
+ways that no port shows, and they stand in the pending list with their
+reasons.
 
 The release runs (``signoff run ... --release``) on the same build count
 the top-level bench alone. Control passes its release run, with 26 of 30
@@ -270,8 +276,8 @@ and on its levels check, which reads the slice's failed release run.
 
 The project's own checks passed on the same build: flat timing in both
 modes at SS and FF, the clock trees, the floorplan and scan checks, cell
-shares, channels, idle power (standard cells idle at 2.8% of their load power
-over the whole chip and 6.3% in the top), the four-state reset simulation of
+shares, channels, idle power (standard cells idle at 2.3% of their load power
+over the whole chip and 4.8% in the top), the four-state reset simulation of
 the RTL, the netlist and the layout, and the scan shift simulation of all 16
 chains.
 
