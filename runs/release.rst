@@ -1,5 +1,86 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``44a598a``. It adds fine-grained clock gates to
+control, to the slices' command queue and to the top's report, release and
+request registers, for the power goals of ``power_recovery.rst``, and
+changes nothing else that the ports show. It was built and judged from a
+fresh clone of that commit, with an empty build folder, in the same two
+steps as release 1.0 below: ``make signoff SIGNOFF_FLAGS=--record`` (87
+minutes, exit 0, figures in ``runs/signoff.csv``), then ``signoff run
+signoff/LEVEL.toml --release`` at every level on that build.
+
+=========== ====================== ============================= ==================
+level       make signoff           release run                   run (runs table)
+=========== ====================== ============================= ==================
+wfec_slice  SIGNOFF PASS           SIGNOFF FAIL, mutants alone   slice-release-2
+wfec_ctrl   SIGNOFF PASS           SIGNOFF PASS                  ctrl-release-2
+wfec        SIGNOFF OPEN, mutants  SIGNOFF FAIL, mutants, levels top-release-2
+=========== ====================== ============================= ==================
+
+From the logs of the two runs::
+
+  SIGNOFF PASS wfec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfec_ctrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN wfec (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+  release wfec_slice:
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+          fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+  SIGNOFF FAIL wfec_slice (not signed off): 28 passed; failed: mutants
+  release wfec_ctrl:
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS wfec_ctrl: 29 passed
+  release wfec:
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+  SIGNOFF FAIL wfec (not signed off): 28 passed; failed: mutants, levels
+
+=========================== ============== ============== ==============
+figure                      wfec_slice     wfec_ctrl      wfec
+=========================== ============== ============== ==============
+die area (goal)             12,962 um2     4,095 um2      82,684 um2
+setup at SS                 +14.8 ps       +5.2 ps        +39.6 ps
+hold at FF                  +2.1 ps        +6.7 ps        +12.1 ps
+static IR drop (worst rail) 0.38%          0.27%          1.65%
+power on the workload       39.8 mW        4.67 mW        118.6 mW
+standard cells under load   7.29 mW        1.73 mW        26.07 mW
+mutants, whole run          28 of 30       26 of 30       23 of 30
+mutants, release run        24 of 30       26 of 30       23 of 30
+control draw, release run   12 of 20       18 of 20       18 of 20
+=========================== ============== ============== ==============
+
+The top's DRC and LVS passed on the merged GDS. Own checks of the same
+build, every one with its failing case failing as it must::
+
+  floorplan check of wfec_slice / wfec_ctrl / wfec: passed
+    utilization 50.4% placed, 53.7% with the back end's growth of 1.066, against 54% +/- 1
+    utilization 53.4% placed, 54.4% with the back end's growth of 1.019, against 55% +/- 1
+  clock tree check: slice 133.2 to 163.5 ps, skew 30.2 ps at SS; control 151.4 to 188.7 ps, skew 37.3 ps
+  cell share check: slice hold cells 5.6%, SLVT 3.7%, utilization 54.6%; control 2.1%, 5.2%, 55.6%
+                    top 3.1%, 2.7%; chip 4.3%, 3.6%
+  channel check of wfec: passed (11.96 um under the slices, 2.48 um between them)
+  flat timing, func at SS: setup 32.9 ps, grant 219.3 ps, clk 320.9 to 360.9 ps, skew 40.0 ps
+  flat timing, func at FF: hold 7.2 ps, grant hold 68.6 ps, egress hold 27.0 ps
+  flat timing in shift at SS and FF: passed
+  figure check: latency 15 cycles, 816.2 Gb/s, IR 0.38% / 0.27% / 1.65%,
+    idle standard-cell power 0.1% slice, 0.8% control, 4.8% top, 2.3% chip,
+    standard cells under load 1.735 mW control (at most 2.8), 56.969 mW chip (at most 57.3)
+  reset check of the rtl, the netlist and the layout: passed
+  scan shift check of wfec_slice, wfec_ctrl, wfec: passed (16 chains, 12,020 shifts at the top)
+
+The top's global route read 0% of the die over what detailed routing fills
+(tightest area 103%).
+
+Open in release 1.1, as in release 1.0: the top's mutants (23 of 30 against
+26, in ``signoff/pending``) and the slice's mutants at a release (24 of 30
+and 12 of 20), for the reasons given below. Release 1.1 is therefore not
+signed off either.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``24eeea5``. It was built and judged twice from a
 fresh clone of that commit, with an empty build folder:
@@ -19,7 +100,7 @@ the top's congestion fix (``wfec_congestion.rst``), every top data input
 buffered at its pin, and two more bench checks (``mutants_release.rst``).
 
 Verdicts
---------
+~~~~~~~~
 
 =========== ====================== ============================= ==================
 level       make signoff           release run                   run (runs table)
@@ -55,7 +136,7 @@ check fails because the slice's does. A release run takes no pending row,
 so the top's mutants fail there where the whole run leaves them open.
 
 Figures
--------
+~~~~~~~
 
 =========================== ============== ============== ==============
 figure                      wfec_slice     wfec_ctrl      wfec
@@ -94,7 +175,7 @@ The top's global route read 0% of the die over what detailed routing fills
 (tightest area 105%), and every gcell edge kept free tracks.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 * The top's mutants (23 of 30 against 26), in ``signoff/pending``. The
   survivors change only root clock gate enables, the descriptor SRAM's

@@ -62,3 +62,7 @@ ctrl-gate-4,wfec_ctrl,finish,0,0,5.4,0,0,1972,14107,"block copy without hold mux
 ctrl-gate-signoff,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"whole sign-off of run ctrl-gate-4 with --record: SIGNOFF PASS (setup +5.2 ps, hold +6.7 ps at FF, skew 37.3 ps, IR 0.27%, 4.67 mW of which 1.73 mW standard cells, mutants 26 of 30 and 18 of 20); release run SIGNOFF PASS with the same mutants"
 slice-gate-1,wfec_slice,signoff,0,0,-0.9,0,0,2396,16239,"command queue entries behind four gates; outline frozen at 428 rows of core; flow +5.3 ps setup, +5.1 ps hold at FF; whole sign-off FAIL on hold at FF (-0.9 ps, 6 input ports), slew of one hold cell into an SRAM (444 ps against 320) and record"
 slice-gate-2,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"last repairs keep 8 ps of hold and swap hold cells that break slew; whole sign-off PASS (setup +14.8 ps, hold +2.1 ps at FF, IR 0.38%, 39.79 mW, standard cells 7.29 mW, mutants 28 of 30 and 14 of 20); release run FAIL on mutants alone (24 of 30, 12 of 20)"
+top-gate-1,wfec,signoff,0,0,12.1,0,0,6895,35734,"ten new top gates with the gated control and slice views; crowding 0% (up to 103%); sign-off slack and power only: setup +39.6 ps, hold +12.1 ps at FF, 118.56 mW, own cells 26.07 mW (chip 56.97 mW with the partitions' runs); flat timing of these runs +32.9 ps setup, +7.2 ps hold at FF"
+slice-release-2,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"make signoff of 44a598a from a clean checkout: SIGNOFF PASS (setup +14.8 ps, hold +2.1 ps at FF, IR 0.38%, 39.8 mW, 7.29 mW standard cells, mutants 28 of 30); release run FAIL on mutants alone (24 of 30, 12 of 20)"
+ctrl-release-2,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"make signoff of 44a598a from a clean checkout: SIGNOFF PASS (setup +5.2 ps, hold +6.7 ps at FF, IR 0.27%, 4.67 mW, 1.73 mW standard cells, mutants 26 of 30); release run SIGNOFF PASS (26 of 30, 18 of 20 in control logic)"
+top-release-2,wfec,signoff,0,0,12.1,0,0,6895,35734,"make signoff of 44a598a from a clean checkout: SIGNOFF OPEN on mutants alone (setup +39.6 ps, hold +12.1 ps at FF, IR 1.65%, 118.6 mW, 26.07 mW own cells, 23 of 30); release run FAIL on mutants and on levels (the slice's release run fails)"

@@ -3,19 +3,19 @@ wfec,bench_idle_end_ns,7169
 wfec,bench_idle_start_ns,1523
 wfec,bench_no_loss_latency_cycles,15
 wfec,bench_throughput_gbps,816.2
-wfec,cell_area_um2,6951.53
+wfec,cell_area_um2,6894.69
 wfec,core_area_um2,28081.4
 wfec,die_area_um2,82683.7
 wfec,excepted_endpoints,24492
 wfec,exceptions,12
-wfec,hold_slack_ns,0.011964
+wfec,hold_slack_ns,0.012074
 wfec,max_delays_ns,29.882
 wfec,period_ns,0.941
-wfec,power_mw,120.593
-wfec,setup_slack_ns,0.046195
-wfec,synth_cells,23951
-wfec,timed_endpoints,63941
-wfec,wire_length_um,641854
+wfec,power_mw,118.558
+wfec,setup_slack_ns,0.039554
+wfec,synth_cells,23561
+wfec,timed_endpoints,63959
+wfec,wire_length_um,644023
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
@@ -27,7 +27,7 @@ wfec_ctrl,excepted_endpoints,0
 wfec_ctrl,exceptions,3
 wfec_ctrl,hold_slack_ns,0.006669
 wfec_ctrl,period_ns,0.941
-wfec_ctrl,power_mw,4.66962
+wfec_ctrl,power_mw,4.67119
 wfec_ctrl,setup_slack_ns,0.005236
 wfec_ctrl,synth_cells,12024
 wfec_ctrl,timed_endpoints,12095
