@@ -123,6 +123,15 @@ below the router's, since the router found them within capacity. The router's cr
 about 4 by 4 gcells. Its figures remain the measures, and the picture
 shows where the wires are crowded, not a second verdict.
 
+The picture now in ``runs/`` is that of the release 1.1 build
+(top-release-2), whose top carries ten more clock gates. There the script
+reads 1.38% of gcells with an edge over its estimate (fullest edge 200%,
+at (209.2, 33.6) um, over control) and 3,728 edges over. The router's last
+global route reads 841 edges over its adjusted capacity, all with free
+tracks, of which its congestion report lists 730 and the script finds the
+same usage at 658. Its crowding report reads 0% of the die over what
+detailed routing fills, with the tightest area at 103%.
+
 ``wfec_congestion_before.png`` was drawn by the earlier script, which read
 higher than the router, and is kept as it was.
 
