@@ -259,14 +259,27 @@ address name             access reset      fields
 0x002C  RETX_DISCARDED   RO     0          requests dropped unsent
 0x0030  RELEASED_PACKETS RO     0          data packets delivered
 0x0034  BLOCKS_RETIRED   RO     0          blocks retired
+0x0038  COUNTER_CLEAR    WO     \-          [0] clear: a write with bit 0 set
+                                           clears all ten counters; added by
+                                           ECO 1 (release 1.2), an unused
+                                           address in release 1.1
 ======= ================ ====== ========== =====================================
 
 A write to END_TIMEOUT is clamped to 16..255 and one to RETX_TIMEOUT to
 16..640, using the whole 32-bit value (a write of 0x10020 to END_TIMEOUT
 gives 255). Unused bits read as zero. A new timer value applies to timers
 started after the write, and a running timer keeps its deadline. Counters
-are 32 bits, wrap, and are cleared only by ``rst_n``. ``reg_rst_n`` does not
-touch any register.
+are 32 bits, wrap, and are cleared by ``rst_n`` and by a write to
+COUNTER_CLEAR with bit 0 set. ``reg_rst_n`` does not touch any register.
+
+COUNTER_CLEAR (ECO 1) is write-only. A write with bit 0 set sets GOOD_PACKETS
+to BLOCKS_RETIRED to zero at the ``clk`` edge that takes the write in
+control; the other 31 bits are ignored. A write with bit 0 clear does
+nothing. A read returns zero, as a read of an unused address does. Nothing
+else changes: the datapath, the other registers and the ports behave as in
+release 1.1, and the write is acknowledged as any other. Release 1.1 treats
+0x0038 as an unused address, so software for both releases clears by this
+write only after reading ID and knowing the release.
 
 Resets
 ------
@@ -349,9 +362,38 @@ order is free and lists what may be seen.
      - Requests wait in order. Timers run on, so blocks are given up and
        skipped on time, and stale requests are discarded.
    * - A register write and a counter update.
-     - Counters are read-only, so a write has no effect. A read of a counter
+     - Counters are read-only, so a write to one has no effect. A read of a counter
        in the cycle that it counts returns the value before or after the
        event (order free).
+   * - A COUNTER_CLEAR write and counted events (ECO 1).
+     - The clear takes effect at one ``clk`` edge inside control, after the
+       write has crossed the register port and before ``reg_ack`` rises.
+       An event that the counters take at that same edge is lost: the
+       counter reads zero after it, not one. An event taken one cycle later
+       counts from zero. Seen at the pins the order is free within the
+       access: every event counted before ``reg_req`` rises is cleared,
+       every event counted after ``reg_ack`` is seen high is kept, and an
+       event counted in between is either cleared or kept. Each counter
+       takes its events two cycles after control sees them, so an event
+       near the access may fall on either side.
+   * - A COUNTER_CLEAR write and a counter read (ECO 1).
+     - Accesses are served one at a time, so they never meet. A read whose
+       ``reg_req`` rises after the clear's ``reg_ack`` returns only events
+       counted after the clear; a read acknowledged before the clear's
+       ``reg_req`` rises returns the value before it.
+   * - A COUNTER_CLEAR write right after ``rst_n`` (ECO 1).
+     - The counters are zero after ``rst_n``, and the register port serves
+       no access until some cycles after ``rst_n`` rises (the request
+       crosses two synchronizers and is served only once seen low after
+       the reset). A clear served first after the reset leaves the counters
+       at zero less any event counted before it, as in the first case; an
+       access held through ``rst_n`` is served from the start afterwards
+       and clears then.
+   * - A COUNTER_CLEAR write while ``reg_rst_n`` is asserted (ECO 1).
+     - As for any write: ``reg_ack`` falls and the access is not
+       acknowledged, and the order is free: the counters may or may not have
+       been cleared. A clear whose ``reg_req`` stays high through the reset
+       is served again afterwards and clears then.
    * - A register write to a timer while a timer of a block runs.
      - The running timer keeps its deadline. Timers started after the write
        use the new value.
