@@ -10,20 +10,23 @@ ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 ECO1_SOURCES := $(wildcard rtl/*.v rtl/*.vh model/*.sv tb/*.sv tb/*.f tb/models/*.v) constraints/wfec_ctrl.sdc constraints/wfec.sdc
 
 .PHONY: eco1-src
-eco1-src: $(ECO1_SRC)/.patched
+eco1-src: $(ECO1_SRC)/manifest
 
-$(ECO1_SRC)/.patched: $(ECO1_SOURCES) $(wildcard $(ECO1_PATCHES))
+# The manifest lists every patched file by its hash, so that what reads the
+# copy is made again only when the copy's content changes
+$(ECO1_SRC)/manifest: $(call sums,$(ECO1_SOURCES) $(ECO1_PATCHES))
 	@echo "eco1: patched sources"
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl model tb constraints $(ECO1_SRC)/
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
+	@cp -r rtl model tb constraints $(ECO1_SRC).new/
 	@for p in $(ECO1_PATCHES); do \
-	  test -f $$p || continue; \
-	  (cd $(ECO1_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$p) || exit 1; \
+	  (cd $(ECO1_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$p) || exit 1; \
 	done
-	@touch $@
+	@(cd $(ECO1_SRC).new && find rtl model tb constraints -type f | sort | xargs sha256sum) > $(ECO1_SRC).new/manifest.new
+	@if [ -f $@ ] && cmp -s $(ECO1_SRC).new/manifest.new $@; then rm -rf $(ECO1_SRC).new; touch $@; \
+	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC) && mv $(ECO1_SRC)/manifest.new $@; fi
 
 # The patched control, synthesised by the project's script from the copy
-$(ECO1_DIR)/wfec_ctrl/synth.v: $(ECO1_SRC)/.patched $(SYNTH_SCRIPT)
+$(ECO1_DIR)/wfec_ctrl/synth.v: $(call sums,$(ECO1_SRC)/manifest $(SYNTH_SCRIPT))
 	@echo "eco1: synthesis of wfec_ctrl"
 	@mkdir -p $(@D)
 	@cd $(ECO1_SRC) && env SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
@@ -31,3 +34,78 @@ $(ECO1_DIR)/wfec_ctrl/synth.v: $(ECO1_SRC)/.patched $(SYNTH_SCRIPT)
 	  $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) wfec_ctrl $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
 	  || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	@cat $(@D)/synth_counts.rpt
+
+# The layout's netlist with the changed cones from the new synthesis: the
+# 320 counter flops' data pins and the enables of the counters' two clock
+# gates, the 322 points that differ between the patched RTL and release 1.1
+ECO1_CTRL    := $(ECO1_DIR)/wfec_ctrl
+ECO1_ENDPOINTS := 'u_regs.g_counter[*].value[*]$$_SDFF_PP0_:D' 'u_regs.u_traffic_gate.u_cell:ENA' \
+  'u_regs.u_event_gate.u_cell:ENA'
+
+$(ECO1_CTRL)/target.v: $(call sums,$(ECO1_CTRL)/synth.v $(BUILD_DIR)/wfec_ctrl/final.v flow/common/eco_cones.py)
+	@echo "eco1: cones of the changed registers"
+	@python3 flow/common/eco_cones.py --new $(ECO1_CTRL)/synth.v --old $(BUILD_DIR)/wfec_ctrl/final.v \
+	  $(foreach lef,$(SC_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach e,$(ECO1_ENDPOINTS),--endpoint $(e)) \
+	  --prefix eco1_ --out $@ --report $(ECO1_CTRL)/cones.txt
+
+# The ECO's project view: the project's scripts, with build/wfec_ctrl the
+# ECO's folder, so that the layout scripts write there and nowhere else
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+
+$(ECO1_LAYOUT)/.made:
+	@mkdir -p $(ECO1_LAYOUT)/build $(ECO1_CTRL)
+	@for d in flow tools constraints; do ln -sfn $(CURDIR)/$$d $(ECO1_LAYOUT)/$$d; done
+	@ln -sfn $(abspath $(ECO1_CTRL)) $(ECO1_LAYOUT)/build/wfec_ctrl
+	@touch $@
+
+ECO1_THREADS := 8
+eco1_env = $(call backend_env,wfec_ctrl) THREADS=$(ECO1_THREADS)
+
+# The ECO stage on the routed database
+$(ECO1_CTRL)/final.odb $(ECO1_CTRL)/final.def $(ECO1_CTRL)/final.v $(ECO1_CTRL)/final.spef &: \
+    $(call sums,$(ECO1_CTRL)/target.v $(BUILD_DIR)/wfec_ctrl/final.odb flow/wfec_ctrl/eco1.tcl \
+    $(BACKEND_COMMON) flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) | $(ECO1_LAYOUT)/.made
+	@echo "eco1: layout of wfec_ctrl"
+	@cd $(ECO1_LAYOUT) && env $(eco1_env) ECO_START=$(abspath $(BUILD_DIR)/wfec_ctrl/final.odb) \
+	  ECO_NETLIST=$(abspath $(ECO1_CTRL)/target.v) $(PNR_RUN) flow/wfec_ctrl/eco1.tcl \
+	  > $(abspath $(ECO1_CTRL))/eco1.log 2>&1 || { tail -20 $(abspath $(ECO1_CTRL))/eco1.log; exit 1; }
+
+.PHONY: eco1
+eco1: $(ECO1_CTRL)/final.odb
+
+# Views of the ECO'd control, one corner a run, by the release's script
+ECO1_VIEWS := $(ECO1_CTRL)/wfec_ctrl.lef $(foreach c,ss ff tt,$(ECO1_CTRL)/wfec_ctrl_$(c).lib)
+
+$(ECO1_VIEWS) &: $(call sums,$(ECO1_CTRL)/final.odb $(ECO1_CTRL)/final.spef flow/common/abstract.tcl \
+    flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) | $(ECO1_LAYOUT)/.made
+	@echo "eco1: views of wfec_ctrl"
+	@for corner in ss ff tt; do \
+	  (cd $(ECO1_LAYOUT) && env $(eco1_env) CORNER=$$corner $(PNR_RUN) flow/common/abstract.tcl) \
+	    > $(ECO1_CTRL)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO1_CTRL)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# GDS of the ECO'd control, and the chip: release 1.1's top with it
+$(ECO1_CTRL)/final.gds: $(call sums,$(ECO1_CTRL)/final.def flow/common/merge_gds.py)
+	@echo "eco1: gds of wfec_ctrl"
+	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd design=$(ECO1_CTRL)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec_ctrl -rd out=$@ -rd empty='^fakeram' \
+	  > $(ECO1_CTRL)/gds.log 2>&1 || { tail -20 $(ECO1_CTRL)/gds.log; exit 1; }
+
+ECO1_TOP := $(ECO1_DIR)/wfec
+ECO1_BLOCK_GDS := wfec_slice=$(BUILD_DIR)/wfec_slice/final.gds wfec_ctrl=$(ECO1_CTRL)/final.gds
+ECO1_BLOCK_LEFS := $(abspath $(call view_lef,wfec_slice) $(ECO1_CTRL)/wfec_ctrl.lef)
+
+$(ECO1_TOP)/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_gds.py \
+    $(BUILD_DIR)/wfec_slice/final.gds $(ECO1_CTRL)/final.gds $(ECO1_CTRL)/wfec_ctrl.lef)
+	@echo "eco1: gds of wfec"
+	@mkdir -p $(@D)
+	@$(KLAYOUT) -zz -r flow/wfec/merge_gds.py -rd design=$(BUILD_DIR)/wfec/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(ECO1_BLOCK_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec \
+	  -rd blocks="$(ECO1_BLOCK_GDS)" -rd out=$@ -rd empty='^fakeram' \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+.PHONY: eco1-layouts
+eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds
