@@ -278,8 +278,9 @@ control; the other 31 bits are ignored. A write with bit 0 clear does
 nothing. A read returns zero, as a read of an unused address does. Nothing
 else changes: the datapath, the other registers and the ports behave as in
 release 1.1, and the write is acknowledged as any other. Release 1.1 treats
-0x0038 as an unused address, so software for both releases clears by this
-write only after reading ID and knowing the release.
+0x0038 as an unused address, where the same write does nothing. ID reads
+the same in both releases and no register tells them apart, so software
+must know the release from outside the block.
 
 Resets
 ------
@@ -366,34 +367,44 @@ order is free and lists what may be seen.
        in the cycle that it counts returns the value before or after the
        event (order free).
    * - A COUNTER_CLEAR write and counted events (ECO 1).
-     - The clear takes effect at one ``clk`` edge inside control, after the
-       write has crossed the register port and before ``reg_ack`` rises.
-       An event that the counters take at that same edge is lost: the
-       counter reads zero after it, not one. An event taken one cycle later
-       counts from zero. Seen at the pins the order is free within the
-       access: every event counted before ``reg_req`` rises is cleared,
-       every event counted after ``reg_ack`` is seen high is kept, and an
-       event counted in between is either cleared or kept. Each counter
-       takes its events two cycles after control sees them, so an event
-       near the access may fall on either side.
+     - The clear takes effect at one ``clk`` edge inside control, the edge
+       after the write reaches control: 9 to 12 ``clk`` cycles after
+       ``reg_req`` rises within its input budget, and well before ``reg_ack``
+       rises. An event that a counter takes at that edge is lost (the
+       counter reads zero after it, not one), and one taken a cycle later
+       counts from zero. Counters take their events inside the design, not
+       at the pins: the ingress counters (GOOD_PACKETS to DROPPED_PACKETS) a
+       few cycles after the packet's last beat on ``rx_*`` (8 for a good
+       packet); RELEASED_PACKETS and LOST_PACKETS when control releases or
+       skips a packet, up to three packets ahead of ``eg_*``; RETX_REQUESTS
+       when a request enters the four-entry output stage, up to four
+       requests ahead of ``rr_*``; RETX_DISCARDED, REBUILT_PACKETS and
+       BLOCKS_RETIRED at decisions inside. Seen at the pins: an ingress
+       event whose last beat came before ``reg_req`` rose is cleared; an
+       event counted after ``reg_ack`` is seen high is kept; up to three
+       packets that leave on ``eg_*`` and four requests that leave on
+       ``rr_*`` after ``reg_ack`` may have been counted before the clear and
+       so be cleared. Everything else near the access is order free.
    * - A COUNTER_CLEAR write and a counter read (ECO 1).
      - Accesses are served one at a time, so they never meet. A read whose
        ``reg_req`` rises after the clear's ``reg_ack`` returns only events
        counted after the clear; a read acknowledged before the clear's
        ``reg_req`` rises returns the value before it.
    * - A COUNTER_CLEAR write right after ``rst_n`` (ECO 1).
-     - The counters are zero after ``rst_n``, and the register port serves
-       no access until some cycles after ``rst_n`` rises (the request
-       crosses two synchronizers and is served only once seen low after
-       the reset). A clear served first after the reset leaves the counters
-       at zero less any event counted before it, as in the first case; an
-       access held through ``rst_n`` is served from the start afterwards
-       and clears then.
+     - The counters are zero after ``rst_n``. The register port serves no
+       access in the first cycles after ``rst_n`` rises (the request crosses
+       two synchronizers and is served only once seen low after the reset),
+       so a clear can never meet the reset's own clearing edge. A clear
+       served soon after the reset clears what was counted since it, as in
+       the first case. An access held through ``rst_n`` is served from the
+       start afterwards and clears then.
    * - A COUNTER_CLEAR write while ``reg_rst_n`` is asserted (ECO 1).
      - As for any write: ``reg_ack`` falls and the access is not
        acknowledged, and the order is free: the counters may or may not have
        been cleared. A clear whose ``reg_req`` stays high through the reset
-       is served again afterwards and clears then.
+       is served again afterwards and clears again, even if its first
+       ``reg_ack`` had been seen: events counted between the two clears are
+       lost.
    * - A register write to a timer while a timer of a block runs.
      - The running timer keeps its deadline. Timers started after the write
        use the new value.

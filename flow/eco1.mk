@@ -109,3 +109,11 @@ $(ECO1_TOP)/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_g
 
 .PHONY: eco1-layouts
 eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds
+
+# Picture of the ECO'd control with the ECO's cells and nets highlighted
+runs/eco1_wfec_ctrl.png: $(ECO1_CTRL)/final.def flow/wfec_ctrl/eco1_picture.tcl
+	@echo "eco1: picture of wfec_ctrl"
+	@env $(call layout_env,wfec_ctrl) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/wfec_ctrl/eco1_picture.tcl > $(ECO1_CTRL)/picture.log 2>&1 \
+	  || { tail -20 $(ECO1_CTRL)/picture.log; exit 1; }
+	@test -s $@

@@ -62,11 +62,9 @@ reason = "scan flops are swapped in and stitched by the layout flow, and the RTL
 
 
 # Against release 1.1's finished control: ports, pins, their order, the
-# outline, the clock tree and the place of every start cell. Only fill may
-# differ: the ECO takes the fillers out, places its new cells and fills the
-# gaps again, so some fillers stand at other sites or under other numbers.
+# outline, the clock tree and the place of every start cell. The ECO takes
+# the fill out and puts it back around its new cells, which the check does
+# not count as a change.
 [frozen]
 start = "build/wfec_ctrl/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fill is taken out for the new cells and put back around them"
