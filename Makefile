@@ -63,8 +63,11 @@ OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check
 
 layouts: $(LAYOUTS)
 
-signoff: layouts handoff
-	@status=0; for level in wfec_slice wfec_ctrl wfec; do \
+# ECO 1 follows release 1.1: the ECO'd control and the chip with it
+SIGNOFF_LEVELS := wfec_slice wfec_ctrl wfec wfec_ctrl_eco1 wfec_eco1
+
+signoff: layouts eco1-layouts handoff
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1 || status=1; \
 	  tail -1 $(BUILD_DIR)/signoff-$$level.log; \

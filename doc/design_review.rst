@@ -235,3 +235,96 @@ R17   bench runs ``window`` and ``limits``
 R18   bench run ``backpressure``
 R19   bench run ``errors``
 ===== ==========================================================================
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (ECO 1 plan: COUNTER_CLEAR) and its rows of Interface
+specification were reviewed before the bench, the model and the layout
+work, by working concrete cases through them: the counters' clock gates,
+the register port's crossing, the resets, the base bench's own use of
+0x0038 and the ECO flow. The cases were run on the RTL patch in short
+simulations. Each row is a fault that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The patch step skipped a missing patch. With only the RTL patch in
+       place the ECO's copy held the base bench and model, and the base
+       ``registers`` and ``resets`` runs passed on the patched RTL: their
+       only write to 0x0038 comes while every counter is zero, so the ECO's
+       bench check would pass without testing the clear.
+     - A missing patch stops make. The ECO'd control's configuration
+       plants a clear that decodes bit 1 of the write data, which its bench
+       must catch.
+     - ``make eco1-src`` with a patch removed; the ``faults`` check of the
+       ECO'd control.
+   * - E2
+     - moderate
+     - The rule "every event counted after ``reg_ack`` is seen high is
+       kept" fails for RELEASED_PACKETS: with ``eg_ready`` low over a clear,
+       12 packets left on ``eg_*`` after ``reg_ack`` and the counter read 9,
+       since three were counted at release, before the clear. RETX_REQUESTS
+       counts at the output stage, up to four requests ahead of ``rr_*``.
+     - The row states where each counter takes its events relative to the
+       pins and gives the order-free window in those terms.
+     - ``registers`` of the patched bench: clears in mid-traffic checked
+       against that window.
+   * - E3
+     - moderate
+     - The plan asked the top-level bench to clear in the same cycle as
+       counted events and to compare exactly with the model. The bench sees
+       only pins, the model counts at its own times, and the clear's edge
+       moves by two cycles with the reg_clk phase, so neither can be done.
+     - The top-level bench checks exactly only clears with nothing in
+       flight and ranges otherwise. A unit bench of the register file checks
+       clears at the same edge as events, cycle by cycle.
+     - tests/unit/eco1_regs; ``registers`` of the patched bench.
+   * - E4
+     - moderate
+     - Every write with bit 0 set to an address other than 0x0038 in the
+       bench came while the counters were zero, so a decode that ignored
+       address bit 3 (0x0030 also clearing) would pass. The plan's reason
+       for changing the bench was wrong: the base bench's all-ones write
+       to 0x0038 clears counters that are still zero.
+     - With every counter nonzero, the patched bench writes bit-0-set data
+       to 0x0030, 0x0034, 0x0039, 0x003A, 0x003C, 0x0078, 0x00B8 and 0x8038
+       and checks that nothing clears; 0x0038 keeps a read check.
+     - ``registers`` of the patched bench; tests/unit/eco1_regs; mutants.
+   * - E5
+     - moderate
+     - The specification told software to clear only after reading ID and
+       knowing the release, but ID and every other register read the same
+       in both releases.
+     - The specification says that no register tells the releases apart
+       and that the release must be known from outside the block. A read of
+       0x0038 stays zero, as the change requires.
+     - Interface specification, "Registers".
+   * - E6
+     - minor
+     - A clear whose ``reg_req`` stayed high through a ``reg_rst_n`` pulse
+       after its ``reg_ack`` was served again and cleared events counted
+       after that ``reg_ack`` (FRAMING_ERRORS 2 to 0, 138 cycles later).
+     - The row for ``reg_rst_n`` states that the clear is repeated and
+       events between the two clears are lost.
+     - Interface specification, "Where requests meet".
+   * - E7
+     - minor
+     - The ECO configuration had no frozen table and no goals, the top's
+       did not exist, the trial's figures named no run, and the timing
+       paragraph missed the reset's own 40% budget into control, which the
+       cone transfer puts on the new gates.
+     - Both configurations carry frozen tables and goals set from the plan
+       before the first whole run; the trial is in the ECO record; the plan
+       names the reset's budget, which the first layout trial then missed by
+       105 ps and the leaf join mends.
+     - The whole sign-off runs of the ECO'd control and top (``frozen``,
+       ``goals``, ``slack``).

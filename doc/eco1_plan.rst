@@ -46,15 +46,32 @@ Model and bench
 ---------------
 
 eco/eco1/model.patch adds the clear to the reference model's register
-file, at the same edge as the RTL. eco/eco1/bench.patch changes the
-top-level bench: its check of 0x0038 as an unused address (which writes
-all ones there, and would clear the counters under the ECO) leaves 0x0038
-out, and the ``registers`` run gains clears in mid-traffic, clears in the
-cycle of counted events, clears right after each reset and a write with
-bit 0 clear, each followed by a check of every counter against the
-patched model. The patched bench must fail on the unpatched RTL. The base
-bench and model stay in the lock unchanged. make applies the three
-patches to a copy of the sources under build/eco1/src.
+file. The top-level bench sees the design only at its pins, and the clear
+lands 9 to 12 ``clk`` cycles after ``reg_req``, with the reg_clk phase, so
+the bench cannot place a clear at the same edge as a counted event nor
+predict that edge's outcome. The checks are therefore split:
+
+- eco/eco1/bench.patch changes the top-level bench. 0x0038 leaves the list
+  of unused addresses (whose check writes all ones there) and gets its own
+  checks: it reads zero, and a write with bit 0 clear changes nothing. With
+  every counter nonzero, writes with bit 0 set to nearby addresses (0x0030,
+  0x0034, 0x0039, 0x003A, 0x003C, 0x0078, 0x00B8, 0x8038) must clear
+  nothing. The ``registers`` run clears with nothing in flight (exact
+  check of every counter against the model), in mid-traffic (each counter
+  within the window of Interface specification, "Where requests meet"),
+  and right after each reset. The patched bench must fail on the unpatched
+  RTL.
+- tests/unit/eco1_regs checks ``wfec_ctrl_regs`` alone, cycle by cycle
+  against its own reference, with clears at the same edge as events of
+  every counter, with test_mode, and after reset. It must fail on the
+  unpatched RTL.
+- The sign-off configuration of the ECO'd control plants a clear that
+  decodes the wrong bit of the write data (tests/faults), which the bench
+  must catch.
+
+The base bench and model stay in the lock unchanged. make applies the
+three patches to a copy of the sources under build/eco1/src, and stops if
+any is missing.
 
 Netlist and layout ECO
 ----------------------
@@ -74,6 +91,16 @@ of release 1.1 (routed, filled, as signed off):
 #. The place-and-route tool brings the database to that netlist. It keeps
    every cell whose signal still serves, so that only the cells that the
    change needs are added.
+#. The tool joins the clear to the counters' reset at the root of control's
+   reset tree. The reset enters control with 40% of the period (376 ps)
+   for its own paths, by the port budgets of Port budgets and timing, and
+   release 1.1 left 58 ps of it at the counter gates and 65 ps at the
+   counters. A trial of the whole stage with the root join missed setup by
+   105 ps on these paths and repair could not mend it. The stage therefore
+   joins the clear at each leaf of the reset tree that fed the counters:
+   one AND with not-clear on an active-low leaf, one OR with clear on an
+   active-high leaf, each leaf keeping its buffer. The reset path gains one
+   gate; the clear, launched by the access registers, has most of a cycle.
 #. Every cell of the start database is locked in place. New cells are
    placed, fillers give way where a new cell needs room, the changed nets
    are routed again incrementally, and hold and setup are repaired on
@@ -89,12 +116,12 @@ The top's database is not touched. The ECO'd chip is the top of release
 Expected figures
 ----------------
 
-A trial of steps 1 to 3 on release 1.1's database (before any placement)
-added 7 cells and removed 7 (seven repair buffers of the old reset
-fan-out), moved 334 pins of cells that stay and changed 24 nets. The new
-clear-qualified reset reaches 283 pins from one inverter, so repair will
-buffer it. The sign-off goals of the ECO, set here before the first whole
-run:
+A trial of steps 1 to 3 on release 1.1's database (before any placement;
+recorded in ECO 1 record, "What failed on the way") added 7 cells and
+removed 7 (seven repair buffers of the old reset fan-out), moved 334 pins
+of cells that stay and changed 24 nets. The new clear-qualified reset
+reached 283 pins from one inverter. The sign-off goals of the ECO, set here
+before the first whole run:
 
 ================= ======= ======================================================
 figure            bound   reason
@@ -109,12 +136,14 @@ nets_rerouted     ≤ 150   24 changed nets, the new buffer tree, nets whose
 ================= ======= ======================================================
 
 Timing: the clear runs from the access registers through the address
-decode (two to three gates, shared with the timer registers' decode)
-and the buffer tree to the counters' reset gates, a path that release 1.1
-does not have. The counters' own paths start at their event registers and
-stay as they are. Setup and hold at SS with OCV and hold at FF must keep
-every release 1.1 bar; control's own margins are +5.2 ps setup and +6.7 ps
-hold in release 1.1.
+decode (shared with the timer registers' decode) to the gates at the reset
+leaves, a path that release 1.1 does not have, with most of a cycle. The
+reset's paths to the counters and to the counters' clock gates gain one
+gate each, inside the 58 to 65 ps that release 1.1 left there. The
+counters' own paths start at their event registers and stay as they are.
+Setup and hold at SS with OCV and hold at FF must keep every release 1.1
+bar; control's own margins are +5.2 ps setup and +6.7 ps hold in release
+1.1.
 
 Power: the two counter gates open in one more cycle per clear, which is
 nothing under the workload. The added cells are under 0.1% of control's.

@@ -108,7 +108,7 @@ $(ECO1_TOP)/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_g
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 .PHONY: eco1-layouts
-eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds
+eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds runs/eco1_wfec_ctrl.png
 
 # Picture of the ECO'd control with the ECO's cells and nets highlighted
 runs/eco1_wfec_ctrl.png: $(ECO1_CTRL)/final.def flow/wfec_ctrl/eco1_picture.tcl

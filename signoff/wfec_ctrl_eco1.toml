@@ -68,3 +68,31 @@ reason = "scan flops are swapped in and stitched by the layout flow, and the RTL
 [frozen]
 start = "build/wfec_ctrl/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Bounds on the ECO, from its plan (ECO 1 plan, "Expected figures"), set
+# before the first whole run
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
+# The bench must catch a clear that decodes the wrong bit of the write data
+[[fault]]
+patch = "tests/faults/eco1_clear_bit1.patch"
+build = "make eco1-src"
+fails = "bench"
