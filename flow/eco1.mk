@@ -9,8 +9,12 @@ ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 # that is made again whenever a source or a patch changes
 ECO1_SOURCES := $(wildcard rtl/*.v rtl/*.vh model/*.sv tb/*.sv tb/*.f tb/models/*.v) constraints/wfec_ctrl.sdc constraints/wfec.sdc
 
-.PHONY: eco1-src
-eco1-src: $(ECO1_SRC)/manifest
+.PHONY: eco1-src eco1-patches
+eco1-src: eco1-patches $(ECO1_SRC)/manifest
+
+# Every patch must be there, also where an earlier copy stands
+eco1-patches:
+	@for p in $(ECO1_PATCHES); do test -f $$p || { echo "eco1: $$p is missing"; exit 1; }; done
 
 # The manifest lists every patched file by its hash, so that what reads the
 # copy is made again only when the copy's content changes
@@ -26,7 +30,7 @@ $(ECO1_SRC)/manifest: $(call sums,$(ECO1_SOURCES) $(ECO1_PATCHES))
 	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC) && mv $(ECO1_SRC)/manifest.new $@; fi
 
 # The patched control, synthesised by the project's script from the copy
-$(ECO1_DIR)/wfec_ctrl/synth.v: $(call sums,$(ECO1_SRC)/manifest $(SYNTH_SCRIPT))
+$(ECO1_DIR)/wfec_ctrl/synth.v: $(call sums,$(ECO1_SRC)/manifest $(SYNTH_SCRIPT)) | eco1-patches
 	@echo "eco1: synthesis of wfec_ctrl"
 	@mkdir -p $(@D)
 	@cd $(ECO1_SRC) && env SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
@@ -61,14 +65,21 @@ $(ECO1_LAYOUT)/.made:
 ECO1_THREADS := 8
 eco1_env = $(call backend_env,wfec_ctrl) THREADS=$(ECO1_THREADS)
 
-# The ECO stage on the routed database
-$(ECO1_CTRL)/final.odb $(ECO1_CTRL)/final.def $(ECO1_CTRL)/final.v $(ECO1_CTRL)/final.spef &: \
-    $(call sums,$(ECO1_CTRL)/target.v $(BUILD_DIR)/wfec_ctrl/final.odb flow/wfec_ctrl/eco1.tcl \
-    $(BACKEND_COMMON) flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) | $(ECO1_LAYOUT)/.made
+# The ECO stage on the routed database, then the release's finish stage
+$(ECO1_CTRL)/eco.odb: $(call sums,$(ECO1_CTRL)/target.v $(BUILD_DIR)/wfec_ctrl/final.odb \
+    flow/wfec_ctrl/eco1.tcl $(BACKEND_COMMON) flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) \
+    | $(ECO1_LAYOUT)/.made
 	@echo "eco1: layout of wfec_ctrl"
 	@cd $(ECO1_LAYOUT) && env $(eco1_env) ECO_START=$(abspath $(BUILD_DIR)/wfec_ctrl/final.odb) \
 	  ECO_NETLIST=$(abspath $(ECO1_CTRL)/target.v) $(PNR_RUN) flow/wfec_ctrl/eco1.tcl \
 	  > $(abspath $(ECO1_CTRL))/eco1.log 2>&1 || { tail -20 $(abspath $(ECO1_CTRL))/eco1.log; exit 1; }
+
+$(ECO1_CTRL)/final.odb $(ECO1_CTRL)/final.def $(ECO1_CTRL)/final.v $(ECO1_CTRL)/final.spef &: \
+    $(call sums,$(ECO1_CTRL)/eco.odb flow/wfec_ctrl/finish.tcl $(BACKEND_COMMON) \
+    flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) | $(ECO1_LAYOUT)/.made
+	@echo "eco1: finish of wfec_ctrl"
+	@cd $(ECO1_LAYOUT) && env $(eco1_env) $(PNR_RUN) flow/wfec_ctrl/finish.tcl \
+	  > $(abspath $(ECO1_CTRL))/finish.log 2>&1 || { tail -20 $(abspath $(ECO1_CTRL))/finish.log; exit 1; }
 
 .PHONY: eco1
 eco1: $(ECO1_CTRL)/final.odb
@@ -111,9 +122,27 @@ $(ECO1_TOP)/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_g
 eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds runs/eco1_wfec_ctrl.png
 
 # Picture of the ECO'd control with the ECO's cells and nets highlighted
-runs/eco1_wfec_ctrl.png: $(ECO1_CTRL)/final.def flow/wfec_ctrl/eco1_picture.tcl
+runs/eco1_wfec_ctrl.png: $(ECO1_CTRL)/final.def flow/common/picture.tcl
 	@echo "eco1: picture of wfec_ctrl"
-	@env $(call layout_env,wfec_ctrl) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/wfec_ctrl/eco1_picture.tcl > $(ECO1_CTRL)/picture.log 2>&1 \
+	@env $(call layout_env,wfec_ctrl) DEF=$< PICTURE=$@ HIGHLIGHT='eco1*' QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/picture.tcl > $(ECO1_CTRL)/picture.log 2>&1 \
 	  || { tail -20 $(ECO1_CTRL)/picture.log; exit 1; }
 	@test -s $@
+
+# COUNTER_CLEAR bench of the register file, on the patched copy, and on
+# release 1.1's register file, which has no clear, where it must fail with
+# mismatches and not in its build
+.PHONY: unit-eco1 check-unit-eco1-case
+
+unit-eco1: eco1-src
+	@BUILD_DIR=$(BUILD_DIR)/unit/eco1_regs sh tests/unit/eco1_regs/run.sh $(ECO1_SRC)/rtl
+
+ECO1_UNIT_CASE := $(BUILD_DIR)/unit/eco1_regs_case
+
+check-unit-eco1-case:
+	@echo "register bench on rtl/, which must fail:"
+	@mkdir -p $(ECO1_UNIT_CASE)
+	@status=0; BUILD_DIR=$(ECO1_UNIT_CASE) sh tests/unit/eco1_regs/run.sh rtl \
+	  > $(ECO1_UNIT_CASE).log 2>&1 || status=$$?; \
+	  tail -5 $(ECO1_UNIT_CASE).log; \
+	  test $$status -ne 0 && grep -q '^MISMATCH cycle' $(ECO1_UNIT_CASE).log

@@ -26,7 +26,40 @@ proc draw_picture {} {
   if {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] > 300} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
+  if {[info exists ::env(HIGHLIGHT)]} {
+    highlight_cells $::env(HIGHLIGHT)
+  }
   gui::fit
   save_image -width 1000 $::env(PICTURE)
+}
+
+# Cells whose names match a pattern, and their signal nets, in colour
+proc highlight_cells {pattern} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    lappend cells [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  if {![llength $cells]} {
+    error "no cell matches $pattern"
+  }
+  set nets [lsort -unique $nets]
+  puts "picture: [llength $cells] cells match $pattern, with [llength $nets] nets"
+  foreach net $nets {
+    gui::highlight_net $net 4
+  }
+  foreach cell $cells {
+    gui::highlight_inst $cell 1
+  }
 }
 gui::show draw_picture false

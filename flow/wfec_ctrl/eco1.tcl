@@ -1,7 +1,7 @@
 # ECO 1 (COUNTER_CLEAR) on control's finished database of release 1.1: the
 # new netlist in, only the cells that the change needs added, every start
 # cell locked in place, the changed nets routed again, hold and setup
-# repaired, fill, checks and the hand-off files.
+# repaired. The release's finish stage follows.
 #
 # Runs in the ECO's own project view (flow/eco1.mk), where build/wfec_ctrl
 # is the ECO's folder. ECO_START is the release's database and ECO_NETLIST
@@ -10,7 +10,6 @@
 source flow/wfec_ctrl/settings.tcl
 source flow/common/platform.tcl
 source flow/common/route.tcl
-source flow/common/finish.tcl
 
 read_corner_views $blocks
 read_db $::env(ECO_START)
@@ -268,7 +267,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-write_db $build_dir/eco1_routed.odb
 
 # What changed against the start
 set now [cell_table]
@@ -277,7 +275,7 @@ set removed 0
 set resized 0
 set moved 0
 set report [open $build_dir/reports/eco1_cells.txt w]
-puts $report "# Written by flow/wfec_ctrl/eco1.tcl: cells of the ECO'd control against release 1.1's finished database"
+puts $report "# Written by flow/wfec_ctrl/eco1.tcl: cells of the ECO'd control against release 1.1's finished database, fill aside"
 dict for {name row} $now {
   if {![dict exists $start $name]} {
     incr added
@@ -295,19 +293,14 @@ dict for {name row} $now {
   }
 }
 dict for {name row} $start {
-  if {![dict exists $now $name]} {
+  if {![dict exists $now $name] && ![is_filler [lindex $row 0]]} {
     incr removed
     puts $report "removed $name [lindex $row 0]"
   }
 }
 close $report
-puts "eco1: before fill: $added cells added, $removed removed, $resized resized, $moved moved"
+puts "eco1: $added cells added, $removed removed, $resized resized, $moved moved"
 
-fill_rows
-check_finished_layout $macro_plan
-write_handoff
-extract_parasitics -ext_model_file [extraction_rules]
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_stage_timing final
-report_clock_tree final
+# The release's finish stage takes it from here: fill, the checks of the
+# finished layout and the hand-off files
+write_db $build_dir/eco.odb
