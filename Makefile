@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include tests/checks/checks.mk
+include flow/eco1_checks.mk
 
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD_DIR)/ci
@@ -73,6 +74,7 @@ signoff: layouts eco1-layouts handoff
 	  tail -1 $(BUILD_DIR)/signoff-$$level.log; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-eco1 || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

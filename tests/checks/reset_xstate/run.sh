@@ -11,10 +11,15 @@ source=${1:?usage: run.sh rtl|netlist|layout [FILE.v EDIT.sed]}
 edited=${2:-}
 edit=${3:-}
 build_dir=${BUILD_DIR:-build}
-build=$build_dir/checks/reset_xstate/$source${edit:+_case}
+build=${RESET_BUILD:-$build_dir/checks/reset_xstate}/$source${edit:+_case}
 models=${CELL_MODELS:?CELL_MODELS must name the cell models}
 simulate=${SIM_RUN:-sh tools/sim.sh}
 seeds=${RANDOM_SEEDS:-1 2 3 4 5 6}
+
+# Sources, by default those of the checkout and its build
+rtl_dir=${RTL_DIR:-rtl}
+synth_netlists=${SYNTH_NETLISTS:-$build_dir/wfec/synth.v $build_dir/wfec_slice/synth.v $build_dir/wfec_ctrl/synth.v}
+final_netlists=${FINAL_NETLISTS:-$build_dir/wfec/final.v $build_dir/wfec_slice/final.v $build_dir/wfec_ctrl/final.v}
 
 test -s "$models" || { echo "reset_xstate: FAILED, no cell models at $models"; exit 1; }
 rm -rf "$build"
@@ -25,7 +30,7 @@ macros="tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakera
 case $source in
   rtl)
     design=""
-    for file in rtl/*.v; do
+    for file in "$rtl_dir"/*.v; do
       if [ -n "$edit" ] && [ "$(basename "$file")" = "$edited" ]; then
         sed -f "$edit" "$file" > "$build/$edited"
         if cmp -s "$file" "$build/$edited"; then
@@ -38,10 +43,10 @@ case $source in
     done
     ;;
   netlist)
-    design="$build_dir/wfec/synth.v $build_dir/wfec_slice/synth.v $build_dir/wfec_ctrl/synth.v"
+    design=$synth_netlists
     ;;
   layout)
-    design="$build_dir/wfec/final.v $build_dir/wfec_slice/final.v $build_dir/wfec_ctrl/final.v"
+    design=$final_netlists
     ;;
   *)
     echo "reset_xstate: unknown source $source" >&2
@@ -52,7 +57,7 @@ for file in $design $macros; do
   test -s "$file" || { echo "reset_xstate: FAILED, $file is missing"; exit 1; }
 done
 if [ -n "$edit" ] && ! echo "$design" | grep -q "$build/$edited"; then
-  echo "reset_xstate: FAILED, no rtl/$edited to edit"
+  echo "reset_xstate: FAILED, no $rtl_dir/$edited to edit"
   exit 1
 fi
 
@@ -65,7 +70,7 @@ run() {
   name=$1
   shift
   status=0
-  $simulate --top reset_xstate_tb --log "$build/$name.log" --include rtl $netlist "$@" \
+  $simulate --top reset_xstate_tb --log "$build/$name.log" --include "$rtl_dir" $netlist "$@" \
     $design $macros "$models" "$here/reset_xstate_tb.sv" || status=$?
   result=$(grep -E '^reset_xstate: (passed|FAILED)' "$build/$name.log" | tail -1 || true)
   if [ $status -eq 0 ] && echo "$result" | grep -q '^reset_xstate: passed'; then
