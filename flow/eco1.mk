@@ -118,8 +118,14 @@ $(ECO1_TOP)/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_g
 	  -rd blocks="$(ECO1_BLOCK_GDS)" -rd out=$@ -rd empty='^fakeram' \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
+# The ECO'd chip's layout is the release's top, copied, so that sign-off
+# can hold it against the release's
+$(ECO1_TOP)/final.def: $(call sums,$(BUILD_DIR)/wfec/final.def)
+	@mkdir -p $(@D)
+	@cp $(BUILD_DIR)/wfec/final.def $@
+
 .PHONY: eco1-layouts
-eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds runs/eco1_wfec_ctrl.png
+eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.def runs/eco1_wfec_ctrl.png
 
 # Picture of the ECO'd control with the ECO's cells and nets highlighted
 runs/eco1_wfec_ctrl.png: $(ECO1_CTRL)/final.def flow/common/picture.tcl

@@ -27,7 +27,8 @@ eco1_errors = grep -E '^(\[ERROR|Error)' $(1) | head -3
   check-cells-chip-eco1 check-reset-xstate-eco1 check-scan-shift-eco1 idle-power-eco1 check-figures-eco1
 
 # The short checks first, so that a bad input stops the run early
-own-checks-eco1: check-backend-eco1 check-reset-xstate-eco1 check-scan-shift-eco1 flat-timing-eco1 \
+own-checks-eco1: check-eco1-top-frozen check-eco1-top-frozen-case check-backend-eco1 check-reset-xstate-eco1 \
+  check-scan-shift-eco1 flat-timing-eco1 \
   idle-power-eco1 check-figures-eco1
 
 # Flat timing
@@ -224,3 +225,26 @@ handoff-eco1: $(ECO1_HANDOFF_FILES) $(ECO1_HANDOFF)/README.rst
 	  $(foreach suffix,.lef _ss.lib _ff.lib,$(ECO1_CONTROL)/wfec_ctrl$(suffix)))
 
 handoff: handoff-eco1
+
+# The ECO'd top against release 1.1's: sign-off's frozen check refuses a
+# start equal to the final layout, which is the ECO'd top's case, so this
+# check stands in: every GDS cell outside control unchanged, and the DEF the
+# release's. Once on a copy with one shape moved, which must fail.
+ECO1_FROZEN_RUN = $(KLAYOUT) -zz -r tests/checks/eco1_top_frozen.py -rd base=$(BUILD_DIR)/wfec/final.gds \
+  -rd eco=$(ECO1_TOP)/final.gds -rd base_def=$(BUILD_DIR)/wfec/final.def -rd eco_def=$(ECO1_TOP)/final.def \
+  -rd changed=wfec_ctrl
+
+.PHONY: check-eco1-top-frozen check-eco1-top-frozen-case
+
+check-eco1-top-frozen:
+	@mkdir -p $(ECO1_CHECKS)
+	@$(ECO1_FROZEN_RUN) > $(ECO1_CHECKS)/top_frozen.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|frozen top check)' $(ECO1_CHECKS)/top_frozen.log; \
+	  grep -q '^frozen top check of wfec: passed' $(ECO1_CHECKS)/top_frozen.log && test $$status -eq 0
+
+check-eco1-top-frozen-case:
+	@mkdir -p $(ECO1_CHECKS)
+	@echo "frozen top check with one shape of the top moved, which must fail:"
+	@$(ECO1_FROZEN_RUN) -rd case=1 > $(ECO1_CHECKS)/top_frozen_case.log 2>&1; \
+	  grep -E '^(ok|FAIL|frozen top check)' $(ECO1_CHECKS)/top_frozen_case.log; \
+	  grep -q '^frozen top check of wfec: [0-9]* failures' $(ECO1_CHECKS)/top_frozen_case.log

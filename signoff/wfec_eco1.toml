@@ -7,7 +7,7 @@ design = "designs/wfec_eco1.json"
 
 [files]
 synth = "build/wfec/synth.v"
-def = "build/wfec/final.def"
+def = "build/eco1/wfec/final.def"
 gds = "build/eco1/wfec/final.gds"
 
 [[mode]]
@@ -133,7 +133,8 @@ names = [
 ]
 reason = "a retransmission request carries zero in rr_data bits 15:12 and 63:32"
 
-# The top's own layout is release 1.1's: nothing of it may differ
+# The top's own layout is release 1.1's, copied by the ECO flow: nothing of
+# it may differ
 [frozen]
 start = "build/wfec/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
