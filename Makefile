@@ -44,7 +44,7 @@ early-wfec: $(BUILD_DIR)/wfec/synth.v
 	$(SIGNOFF) run signoff/wfec.toml --early $< --out $(CI_OUT)/early-wfec
 
 # What CI runs
-ci: function-wfec function-wfec_slice function-wfec_ctrl \
+ci: function-wfec function-wfec_slice function-wfec_ctrl function-wfec_ctrl_eco1 unit-eco1 check-unit-eco1-case \
     layout-ci equiv-wfec_slice \
     early-wfec_slice early-wfec_ctrl early-wfec \
     check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case \

@@ -213,7 +213,8 @@ run               scenarios
                   shifted by a few cycles each round, so that every block
                   entry starts it at eight or nine spread values of the
                   design's cycle count (all must agree within 2 cycles), and
-                  both timers at the clamped minimum.
+                  both timers at the clamped minimum. With ECO 1 the run also
+                  has the COUNTER_CLEAR scenarios given below.
 ``resets``        ``rst_n`` alone in traffic at block 1995, with beats presented
                   through the reset (R14), and an access in the first register
                   cycle after it. ``reg_rst_n`` alone in traffic, cutting an
@@ -289,6 +290,111 @@ when, at its first beat, every earlier data packet has been released and all
 released packets not yet seen on ``eg_*`` count as well. A packet queued
 behind a recovery, a retransmission or a backlog of credits is not counted.
 
+ECO 1: COUNTER_CLEAR
+--------------------
+
+Release 1.2 adds COUNTER_CLEAR at 0x0038 (ECO 1). The bench and the model of
+release 1.1 stay as they are, and the ECO's changes to both are patches that
+make applies to a copy of the sources under ``build/eco1/src`` (``make
+eco1-src``). The ECO'd control's configuration runs the patched bench, and so
+will the ECO'd top's. The patched bench takes 0x0038 off its list of unused
+addresses, because it writes all ones to each of them, and the ``registers``
+run gains the scenarios below. Every other run is the same, with the counter
+check of the next paragraph.
+
+The model keeps its counts of the last 2,048 cycles. After a clear the bench
+tells it the ``clk`` edge at which control took the write, and the model
+removes the events that the counters took at that edge or before. The bench
+finds the edge from the ports: control takes an access at the fifth ``clk``
+edge after the ``reg_clk`` edge that registers the request, and ``reg_clk``
+registers a request only once it has seen both resets high for three edges.
+An arrival report reaches its counter seven cycles after the beat that ends
+the packet, so for ``GOOD_PACKETS``, ``CRC_ERRORS``, ``FRAMING_ERRORS`` and
+``DROPPED_PACKETS`` the model knows exactly which events a clear removed.
+Recovery, release and the request queue run on the design's own time, and
+the model gives the other counters a range instead. An event that it counts
+at most this far from the clear may fall on either side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - counter
+     - design's count after the model's
+   * - ``REBUILT_PACKETS``
+     - 48 to 1,024 cycles
+   * - ``LOST_PACKETS``, ``RELEASED_PACKETS``, ``BLOCKS_RETIRED``
+     - 0 to 1,024 cycles
+   * - ``RETX_REQUESTS``
+     - up to 64 cycles earlier, because the model counts a request when it
+       is seen on ``rr_*``
+   * - ``RETX_DISCARDED``
+     - checked with ``RETX_REQUESTS``: the two together must equal the
+       requests queued after the clear, plus at most those still waiting at
+       it
+
+A drain settles every count, so a clear after a drain is exact for all ten
+counters. The ranges hold while ``eg_ready`` and ``rr_ready`` are high, and
+no clear is written while either is low. The interface leaves the order free
+within the access. The edge and the seven cycles are the design's own
+pipeline, which the bench needs to place a clear on an event, and a design
+that took the clear one edge earlier or later would fail the exact checks.
+
+Every row below is in the ``registers`` run and is marked ECO 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - scenario
+     - checks (ECO 1)
+   * - ``register map``
+     - COUNTER_CLEAR reads zero before any write, after a write of
+       0xFFFFFFFE and after a clear.
+   * - ``read-only counters in use``
+     - With every counter in use, reads of 0x0038 (one of them with all ones
+       on ``reg_wdata``, which a master need not drive for a read), writes of
+       0xFFFFFFFE and 0 to it, and a write of all ones to each of the sixteen
+       addresses one bit away from it change no counter.
+   * - ``counter clear after traffic``
+     - Traffic that moves all ten counters (recovery, CRC and framing errors,
+       a duplicate, blocks given up, two requests sent and four discarded), a
+       drain, the counters against the model, and then one clear with
+       nothing in flight, so that both counter clock gates open for the clear
+       alone. Every counter must read zero.
+   * - ``counter clear on counted events``
+     - Clears that meet arrival events at their own edge. Each round sends a
+       block whose first three data packets come each with a copy that fails
+       its CRC, a duplicate and a stray beat, starts it one cycle later
+       against ``reg_clk`` than the round before, clears, drains and checks
+       every counter. The rounds go on (13 at least, 39 at most) until clears
+       have met a good, a CRC, a framing and a dropped event at their edge,
+       which the run checks.
+   * - ``counter clear in traffic``
+     - Four clears at random times in 20 blocks of traffic with recovery,
+       requests, resent packets and stray beats, with random values in bits
+       31 to 1.
+   * - ``counter clear after rst_n``
+     - ``rst_n`` in traffic, then a clear in the first register cycle after
+       it, with beats from the tenth cycle after the reset. Some events must
+       reach the counters before the clear.
+   * - ``counter clear held through rst_n``
+     - A clear whose request is raised while ``rst_n`` is held. It must be
+       taken after the reset has ended and remove the events counted in
+       between.
+   * - ``counter clear after reg_rst_n``
+     - ``reg_rst_n`` in traffic, then a clear in the first ``reg_clk`` cycle
+       after it.
+   * - ``reg_rst_n in each cycle of a clear``
+     - ``reg_rst_n`` starting in each of the first six ``reg_clk`` cycles of
+       a clear. Once ``reg_clk`` has registered the request, the ``clk`` side
+       serves it, so the bench knows whether and where the clear was taken.
+
+Every scenario ends with every counter read and compared with the model. On
+the RTL of release 1.1, with only the model and bench patches applied, the
+``registers`` run fails at its first clear scenario (``counter clear after
+traffic``), where no counter clears.
+
 Not covered
 -----------
 
@@ -344,3 +450,11 @@ Not covered
   specification leaves them free.
 * Counter wrap at 2^32, and the partition interfaces, which the unit benches
   of the slice and control cover.
+* ECO 1: a clear whose ``reg_req`` stays high through ``reg_rst_n``. The
+  bench's register master shares ``reg_rst_n`` and drops its request, so the
+  access that the interface says is served again afterwards never occurs.
+* ECO 1: a clear in the cycle of a beat that ends two packets. The design
+  reports the second packet a cycle later, while the model counts both at
+  once, so no clear scenario sends such a beat.
+* ECO 1: clears while ``eg_ready`` or ``rr_ready`` is low, where the model's
+  ranges for the release and request counters would not hold.

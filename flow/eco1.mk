@@ -23,11 +23,15 @@ $(ECO1_SRC)/manifest: $(call sums,$(ECO1_SOURCES) $(ECO1_PATCHES))
 	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
 	@cp -r rtl model tb constraints $(ECO1_SRC).new/
 	@for p in $(ECO1_PATCHES); do \
-	  (cd $(ECO1_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$p) || exit 1; \
+	  (cd $(ECO1_SRC).new && patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(CURDIR)/$$p) \
+	    || { echo "eco1: $$p does not apply"; exit 1; }; \
 	done
 	@(cd $(ECO1_SRC).new && find rtl model tb constraints -type f | sort | xargs sha256sum) > $(ECO1_SRC).new/manifest.new
 	@if [ -f $@ ] && cmp -s $(ECO1_SRC).new/manifest.new $@; then rm -rf $(ECO1_SRC).new; touch $@; \
 	else rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC) && mv $(ECO1_SRC)/manifest.new $@; fi
+
+# Bench, coverage and mutants of the ECO'd control run on the patched copy
+function-wfec_ctrl_eco1: eco1-src
 
 # The patched control, synthesised by the project's script from the copy
 $(ECO1_DIR)/wfec_ctrl/synth.v: $(call sums,$(ECO1_SRC)/manifest $(SYNTH_SCRIPT)) | eco1-patches

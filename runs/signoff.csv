@@ -16,6 +16,22 @@ wfec,setup_slack_ns,0.039554
 wfec,synth_cells,23561
 wfec,timed_endpoints,63959
 wfec,wire_length_um,644023
+wfec-eco1,bench_idle_end_ns,7169
+wfec-eco1,bench_idle_start_ns,1523
+wfec-eco1,bench_no_loss_latency_cycles,15
+wfec-eco1,bench_throughput_gbps,816.2
+wfec-eco1,cell_area_um2,6894.69
+wfec-eco1,core_area_um2,28081.4
+wfec-eco1,die_area_um2,82683.7
+wfec-eco1,excepted_endpoints,24492
+wfec-eco1,exceptions,12
+wfec-eco1,hold_slack_ns,0.012074
+wfec-eco1,max_delays_ns,29.882
+wfec-eco1,period_ns,0.941
+wfec-eco1,setup_slack_ns,0.039554
+wfec-eco1,synth_cells,23561
+wfec-eco1,timed_endpoints,63959
+wfec-eco1,wire_length_um,644023
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
@@ -32,6 +48,22 @@ wfec_ctrl,setup_slack_ns,0.005236
 wfec_ctrl,synth_cells,12024
 wfec_ctrl,timed_endpoints,12095
 wfec_ctrl,wire_length_um,68855.6
+wfec_ctrl-eco1,bench_idle_end_ns,7169
+wfec_ctrl-eco1,bench_idle_start_ns,1523
+wfec_ctrl-eco1,bench_no_loss_latency_cycles,15
+wfec_ctrl-eco1,bench_throughput_gbps,816.2
+wfec_ctrl-eco1,cell_area_um2,1948.25
+wfec_ctrl-eco1,core_area_um2,4007.98
+wfec_ctrl-eco1,die_area_um2,4095.11
+wfec_ctrl-eco1,excepted_endpoints,0
+wfec_ctrl-eco1,exceptions,3
+wfec_ctrl-eco1,hold_slack_ns,0.006212
+wfec_ctrl-eco1,period_ns,0.941
+wfec_ctrl-eco1,power_mw,4.67196
+wfec_ctrl-eco1,setup_slack_ns,0.004438
+wfec_ctrl-eco1,synth_cells,11903
+wfec_ctrl-eco1,timed_endpoints,12095
+wfec_ctrl-eco1,wire_length_um,69128.3
 wfec_slice,bench_idle_end_ns,7169
 wfec_slice,bench_idle_start_ns,1523
 wfec_slice,bench_no_loss_latency_cycles,15
