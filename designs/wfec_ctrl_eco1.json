@@ -8,7 +8,7 @@
     "build/eco1/src/rtl/wfec_sram_64x28.v"
   ],
   "inc": [
-    "rtl"
+    "build/eco1/src/rtl"
   ],
   "clocks": [
     {
@@ -43,8 +43,8 @@
       "build/eco1/src/tb/wfec_tb.sv"
     ],
     "inc": [
-      "rtl",
-      "tb"
+      "build/eco1/src/rtl",
+      "build/eco1/src/tb"
     ],
     "plusargs": [
       "+test=workload",

@@ -171,10 +171,13 @@ Risks and how they are covered
 - A counter whose gate stays shut in the clear's cycle: the bench clears
   with no event of either kind in flight (``registers`` after traffic),
   and checks every counter.
-- A clear in the same cycle as counted events: the bench forces such
-  clears and compares with the model, which clears at the same edge.
-- The base bench's own write of all ones to 0x0038: left out in the
-  patched bench only, with the lines named in the ECO record.
+- A clear in the same cycle as counted events: the unit bench of the
+  register file clears at the same edge as events of every counter and
+  checks each cycle; the top-level bench arranges such clears from the
+  ports for the ingress counters and checks them exactly.
+- The base bench's own write of all ones to 0x0038, which clears counters
+  that are still zero: 0x0038 leaves the unused list in the patched bench
+  only, with the lines named in the ECO record, and gets its own checks.
 - Reuse of the timer registers' decode: the equivalence check of the
   final netlist against the patched RTL's synthesis (sign-off ``equiv``)
   and against the RTL (``rtl``).
