@@ -71,8 +71,8 @@ eco1_env = $(call backend_env,wfec_ctrl) THREADS=$(ECO1_THREADS)
 
 # The ECO stage on the routed database, then the release's finish stage
 $(ECO1_CTRL)/eco.odb: $(call sums,$(ECO1_CTRL)/target.v $(BUILD_DIR)/wfec_ctrl/final.odb \
-    flow/wfec_ctrl/eco1.tcl $(BACKEND_COMMON) flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) \
-    | $(ECO1_LAYOUT)/.made
+    flow/wfec_ctrl/eco1.tcl tools/pnr_eco_hooks.tcl $(BACKEND_COMMON) flow/wfec_ctrl/settings.tcl \
+    constraints/wfec_ctrl.sdc) | $(ECO1_LAYOUT)/.made
 	@echo "eco1: layout of wfec_ctrl"
 	@cd $(ECO1_LAYOUT) && env $(eco1_env) ECO_START=$(abspath $(BUILD_DIR)/wfec_ctrl/final.odb) \
 	  ECO_NETLIST=$(abspath $(ECO1_CTRL)/target.v) $(PNR_RUN) flow/wfec_ctrl/eco1.tcl \

@@ -10,6 +10,7 @@
 source flow/wfec_ctrl/settings.tcl
 source flow/common/platform.tcl
 source flow/common/route.tcl
+source tools/pnr_eco_hooks.tcl
 
 read_corner_views $blocks
 read_db $::env(ECO_START)
@@ -226,8 +227,8 @@ extract_parasitics -for_timing -ext_model_file [extraction_rules]
 report_stage_timing eco1_start
 
 # The new netlist. The tool keeps every cell whose signal still serves.
-follow_edits
-set changed [update_netlist $::env(ECO_NETLIST)]
+place_and_route_edits
+set changed [take_netlist $::env(ECO_NETLIST)]
 puts "eco1: $changed nets changed by the new netlist"
 
 split_joined_resets $start_nets $start
@@ -248,11 +249,11 @@ puts "eco1: $locked start cells locked"
 
 set rules [list -ext_model_file [extraction_rules]]
 set drc $build_dir/reports/eco1_drc.rpt
-set edits [follow_edits]
+set edits [place_and_route_edits]
 puts "eco1: placed and routed globally: $edits"
 estimate_parasitics -global_routing
 repair_design
-set edits [follow_edits -detailed -route_args [list -output_drc $drc] -extract_args $rules]
+set edits [route_edits_in_detail [list -output_drc $drc] $rules]
 puts "eco1: routed: $edits"
 global_route -end_incremental
 report_stage_timing eco1_routed
