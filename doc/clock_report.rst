@@ -288,3 +288,29 @@ design, 39.2 ps against its own 80 ps. In the flat design the slices' SRAM clock
 come 15 to 19 ps ahead of their registers' mean at SS and 7 to 12 ps behind
 it at FF, and control's come 10 to 16 ps after its registers' mean at SS and
 1 to 8 ps after it at FF.
+
+Release 1.2: the ECO'd chip
+---------------------------
+
+ECO 1 adds no flop, clock gate or clock buffer, and the frozen check of the
+ECO'd control finds its clock tree unchanged (cells, places and sinks). The
+router moved some clock wires beside the nets it routed again, so control's
+latest sinks come a little later. From the own checks of the ECO'd chip in
+the release 1.2 build (``make own-checks-eco1`` in the ``make signoff`` of
+commit ``f8ef68a``):
+
+============================================= ============== ============== ======
+figure                                        SS             FF             limit
+============================================= ============== ============== ======
+insertion delay over 26,497 clock pins        320.9 to 362.2 198.5 to 232.7 600
+skew over the flat design                     41.2           34.2           100
+control in the flat design                    321.9 to 362.2 198.5 to 232.7
+control's skew in the flat design             40.3           34.2           80
+control on its own (clock tree check)         skew 38.4      skew 31.7      80
+arrival spread at the two ends of the grant   25.3           19.9           50
+arrival spread at the two ends of egress      14.2           13.4
+============================================= ============== ============== ======
+
+Against release 1.1, the latest sink of control is 1.3 ps later at SS and
+1.2 ps at FF (its other registers, 2,023 sinks, 322.9 to 362.2 ps at SS), and
+the slices and the top's own registers are unchanged.

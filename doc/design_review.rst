@@ -328,3 +328,28 @@ simulations. Each row is a fault that a case showed.
        105 ps and the leaf join mends.
      - The whole sign-off runs of the ECO'd control and top (``frozen``,
        ``goals``, ``slack``).
+
+Each row's test or run passed in the release 1.2 build (``make signoff`` of
+commit ``f8ef68a``, runs ``ctrl-eco1-release`` and ``top-eco1-release`` in
+the runs table):
+
+===== ==========================================================================
+row   passing test or run
+===== ==========================================================================
+E1    the ``faults`` check of the ECO'd control (the planted clear is caught);
+      make stops on a missing patch (``eco1: eco/eco1/model.patch is
+      missing``)
+E2    ``registers`` of the patched bench (the ECO'd control's and top's
+      ``bench`` checks)
+E3    ``make unit-eco1``, and ``make check-unit-eco1-case`` failing on release
+      1.1's register file, both in CI
+E4    ``make unit-eco1``; ``registers`` of the patched bench; the ECO'd
+      control's mutants (26 of 30, 18 of 20)
+E5    Interface specification, "Registers" (a document fix, no test)
+E6    Interface specification, "Where requests meet" (a document fix; the
+      bench does not hold ``reg_req`` through ``reg_rst_n``, Test plan, "Not
+      covered")
+E7    the ECO'd control's ``frozen`` and ``goals`` checks; the ECO'd top's
+      frozen check is open with a 'tool:' reason and ``make
+      check-eco1-top-frozen`` stands in
+===== ==========================================================================

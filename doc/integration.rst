@@ -13,6 +13,18 @@ commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
 ``ctrl-release-2`` and ``top-release-2`` in the runs table. We call it the
 release build below.
 
+Release 1.2 (ECO 1) adds the write-only register COUNTER_CLEAR at 0x0038
+(Interface specification, "Registers") and changes nothing else that the
+block's pins, outline or timing views show: the top's own layout is
+release 1.1's, and control's layout is release 1.1's with 21 cells added.
+``make handoff`` writes the ECO'd control and the top with it into
+``build/handoff/eco1/``, beside release 1.1's files. The figures below are
+release 1.1's; those of the ECO'd chip that differ are in the README's
+targets table and in ECO 1 record: COUNTER_CLEAR (control's setup +4.4 ps
+and hold +6.2 ps on its own, flat setup +32.5 ps, flat skew 41.2 ps). Its
+ID register reads the same as release 1.1's, so software must know the
+release from outside the block.
+
 Outline
 -------
 

@@ -259,7 +259,7 @@ address name             access reset      fields
 0x002C  RETX_DISCARDED   RO     0          requests dropped unsent
 0x0030  RELEASED_PACKETS RO     0          data packets delivered
 0x0034  BLOCKS_RETIRED   RO     0          blocks retired
-0x0038  COUNTER_CLEAR    WO     \-          [0] clear: a write with bit 0 set
+0x0038  COUNTER_CLEAR    WO     \-         [0] clear: a write with bit 0 set
                                            clears all ten counters; added by
                                            ECO 1 (release 1.2), an unused
                                            address in release 1.1

@@ -326,8 +326,9 @@ Registers
 
 The register port is described in the interface document. The registers hold
 the timers and read the status and the counters. Counters are 32 bits, wrap,
-are read-only, and are cleared only by ``rst_n``. A write to a read-only or
-unused address has no effect and is acknowledged. A read of an unused address
+are read-only, and are cleared by ``rst_n`` and, from release 1.2 (ECO 1), by
+a write to COUNTER_CLEAR with bit 0 set. A write to a read-only or unused
+address has no effect and is acknowledged. A read of an unused address
 returns zero.
 
 ======= ================= ====== =========== ==================================
@@ -351,6 +352,9 @@ address name              access reset       meaning
 0x002C  RETX_DISCARDED    RO     0           requests dropped unsent
 0x0030  RELEASED_PACKETS  RO     0           data packets delivered
 0x0034  BLOCKS_RETIRED    RO     0           blocks retired
+0x0038  COUNTER_CLEAR     WO     \-          [0] clears all ten counters;
+                                             reads zero; ECO 1, release 1.2
+                                             (unused in release 1.1)
 ======= ================= ====== =========== ==================================
 
 Units

@@ -395,6 +395,28 @@ the RTL of release 1.1, with only the model and bench patches applied, the
 ``registers`` run fails at its first clear scenario (``counter clear after
 traffic``), where no counter clears.
 
+Beside the top-level bench, three checks cover ECO 1:
+
+* ``make unit-eco1`` runs tests/unit/eco1_regs, a bench of the register file
+  alone against its own cycle-by-cycle reference, with random accesses to
+  every address, events on every counter input, ``rst_n`` pulses and
+  ``test_mode``. It counts and requires clears at the same edge as events
+  of each counter, clears with no event in flight and with one kind of
+  counter stepping, clears under ``test_mode`` and in the first cycles after
+  ``rst_n``, and writes with bit 0 set to 0x0030, 0x0034, 0x0039, 0x003A,
+  0x003C, 0x0078, 0x00B8 and 0x8038 while every counter is nonzero. It
+  fails on the register file of release 1.1 (``make
+  check-unit-eco1-case``, in CI) and failed on nine hand mutants of the
+  patched one (each gate's clear term, the address and data bits of the
+  decode, the write and valid terms, a clear that keeps its edge's events,
+  a read of 0x0038 returning a counter, a clear taken one edge early).
+* The ECO'd control's configuration plants a clear that decodes bit 1 of
+  the write data (tests/faults/eco1_clear_bit1.patch), which its bench must
+  catch (sign-off's ``faults`` check).
+* ``make check-eco1-top-frozen`` holds the ECO'd chip's GDS, outside
+  control, and the top's DEF against release 1.1's, and fails on a copy
+  with one shape of the top moved (``check-eco1-top-frozen-case``).
+
 Not covered
 -----------
 

@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``f8ef68a``: release 1.1 with ECO 1, which adds
+COUNTER_CLEAR at 0x0038 to control by a functional ECO on control's routed
+database of release 1.1 (``eco1_counter_clear.rst``). It was built and judged
+from a fresh clone of that commit, with an empty build folder, in the same
+two steps: ``make signoff SIGNOFF_FLAGS=--record`` (136 minutes, exit
+0), which builds release 1.1, then the ECO, and runs the whole sign-off of
+all five configurations and the own checks on both chips; then ``signoff run
+signoff/LEVEL.toml --release`` for each configuration on that build, each
+into a folder of its own (``build/release/LEVEL``).
+
+============== ====================== ================================== ===================
+configuration  make signoff           release run                        run (runs table)
+============== ====================== ================================== ===================
+wfec_slice     SIGNOFF PASS           SIGNOFF FAIL, mutants alone        slice-release-3
+wfec_ctrl      SIGNOFF PASS           SIGNOFF PASS                       ctrl-release-3
+wfec           SIGNOFF OPEN, mutants  SIGNOFF FAIL, mutants, levels      top-release-3
+wfec_ctrl_eco1 SIGNOFF PASS           SIGNOFF PASS                       ctrl-eco1-release
+wfec_eco1      SIGNOFF OPEN, mutants, SIGNOFF FAIL, mutants, frozen,     top-eco1-release
+               frozen, goals          levels, goals
+============== ====================== ================================== ===================
+
+From the logs of the two steps::
+
+  SIGNOFF PASS wfec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfec_ctrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN wfec (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS wfec_ctrl-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF OPEN wfec-eco1 (not signed off): 27 passed; open: mutants, frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+  SIGNOFF FAIL wfec_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS wfec_ctrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL wfec (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS wfec_ctrl-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF FAIL wfec-eco1 (not signed off): 27 passed; failed: mutants, frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+Release 1.1's three levels give release 1.1's figures exactly (the table
+under Release 1.1 below). The ECO'd configurations:
+
+=========================== ============== ==============
+figure                      wfec_ctrl_eco1 wfec_eco1
+=========================== ============== ==============
+setup at SS                 +4.4 ps        +39.6 ps
+hold at FF                  +6.2 ps        +12.1 ps
+static IR drop (worst rail) 0.27%          1.65%
+power on the workload       4.67 mW        118.6 mW
+standard cells under load   1.736 mW       26.07 mW
+mutants, whole run          26 of 30       23 of 30
+mutants, release run        26 of 30       23 of 30
+control draw, release run   18 of 20       18 of 20
+cells added / removed       21 / 0         frozen refused
+cells resized / moved       0 / 0          (own check)
+nets rerouted               123
+=========================== ============== ==============
+
+The ECO'd control's release run also passes its planted fault (a clear that
+decodes bit 1 of the write data, caught by the bench). The ECO'd top's
+release run fails on mutants and frozen as its whole run is open on them,
+on goals, whose ECO figures the refused frozen check does not measure, and
+on levels, which reads the slice's failed release run. Own checks of the
+ECO'd chip in the same build, every one with its failing case failing as it
+must::
+
+  frozen top check of wfec: passed (208 cells outside wfec_ctrl unchanged, the top's DEF the release's)
+  clock tree check of wfec_ctrl: skew 38.4 ps at SS, 31.7 ps at FF
+  cell share check: control hold cells 2.1%, SLVT 5.2%, utilization 55.7%; top 3.1%, 2.7%; chip 4.3%, 3.6%
+  reset check of the rtl, the netlist and the layout: passed
+  scan shift check of wfec_slice, wfec_ctrl, wfec: passed
+  flat timing, func at SS: setup 32.5 ps, grant 219.2 ps, clk 320.9 to 362.2 ps, skew 41.2 ps (control 40.3 ps)
+  flat timing, func at FF: hold 7.2 ps, grant hold 68.6 ps, egress hold 27.0 ps
+  flat timing in shift at SS and FF: passed
+  figure check: latency 15 cycles, 816.2 Gb/s, IR 0.38% / 0.27% / 1.65%,
+    idle standard-cell power 0.1% slice, 0.8% control, 4.8% top, 2.3% chip,
+    standard cells under load 1.736 mW control (at most 2.8), 56.970 mW chip (at most 57.3)
+
+Open in release 1.2, as in release 1.1: the top's mutants (also on the
+ECO'd top) and the slice's mutants at a release. New and open with 'tool:'
+reasons: the ECO'd top's frozen check and its goals on the ECO figures, for
+which ``make check-eco1-top-frozen`` stands in. Release 1.2 is therefore not
+signed off either.
+
 Release 1.1
 -----------
 

@@ -66,3 +66,16 @@ top-gate-1,wfec,signoff,0,0,12.1,0,0,6895,35734,"ten new top gates with the gate
 slice-release-2,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"make signoff of 44a598a from a clean checkout: SIGNOFF PASS (setup +14.8 ps, hold +2.1 ps at FF, IR 0.38%, 39.8 mW, 7.29 mW standard cells, mutants 28 of 30); release run FAIL on mutants alone (24 of 30, 12 of 20)"
 ctrl-release-2,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"make signoff of 44a598a from a clean checkout: SIGNOFF PASS (setup +5.2 ps, hold +6.7 ps at FF, IR 0.27%, 4.67 mW, 1.73 mW standard cells, mutants 26 of 30); release run SIGNOFF PASS (26 of 30, 18 of 20 in control logic)"
 top-release-2,wfec,signoff,0,0,12.1,0,0,6895,35734,"make signoff of 44a598a from a clean checkout: SIGNOFF OPEN on mutants alone (setup +39.6 ps, hold +12.1 ps at FF, IR 1.65%, 118.6 mW, 26.07 mW own cells, 23 of 30); release run FAIL on mutants and on levels (the slice's release run fails)"
+eco1-cones-1,wfec_ctrl,eco,,,,,,,,"trial: the patched synthesis netlist given to the place-and-route tool as it stands turned all 2,319 scan flops into plain flops and tied scan_out low; the cone transfer into the layout's own netlist replaced it"
+eco1-cones-2,wfec_ctrl,eco,,,,,,,,"cone transfer of the 322 changed endpoints (969 cells in, 1,032 out) and the tool's update: 7 cells in, 7 out, 334 pins moved, 24 nets changed; the ECO'd netlist proved equal to the patched RTL with scan_en at 0"
+eco1-layout-1,wfec_ctrl,eco,-104.7,-15855.2,5.4,0,0,1975,14146,"clear joined to the reset at the tree's root by the tool: setup -171.8 ps after routing, -104.7 ps after repair on extracted wires, on rst_n to the counter gates' enables and the counters (the reset has 40% of the period inside control)"
+eco1-layout-2,wfec_ctrl,eco,,,,,,,,"leaf join stopped where the tool had removed a leaf's buffer with its net; buffers now put back by name and place"
+eco1-layout-3,wfec_ctrl,eco,6.0,0,5.4,0,0,1976,14128,"clear joined at the 16 reset leaves that fed the counters: 21 cells added, none removed, resized or moved; flow's own figures at SS (setup) and FF (hold), as release 1.1's finish (6.1 / 5.4 ps)"
+ctrl-eco1-1,wfec_ctrl,signoff,0,0,6.2,0,0,1948,,"whole run of the ECO'd control before the bench patches: all checks pass but faults (the patches were missing, so the fault's build stopped) and record; setup +4.4 ps, hold +6.2 ps at FF, 4.672 mW, IR 0.27%; frozen 6 of 6, 21 added, 123 nets rerouted"
+top-eco1-1,wfec,signoff,0,0,12.1,0,0,6895,,"whole run of the ECO'd top before the bench patches: timing as release 1.1 (+39.6 / +12.1 ps); frozen refuses a start equal to the final layout (pending, tool:), mutants 23 of 30 as release 1.1, power and IR waited on the control run's report, goals on the frozen figures unmeasured"
+ctrl-eco1-2,wfec_ctrl,signoff,0,0,6.2,0,0,1948,,"whole run of the ECO'd control with the bench and model patches: SIGNOFF PASS, 30 checks, the planted fault (clear decoding data bit 1) caught by the bench; mutants 26 of 30, 18 of 20 in control logic"
+slice-release-3,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"make signoff of f8ef68a (release 1.2) from a clean checkout, release 1.1's slice rebuilt unchanged: SIGNOFF PASS, figures as slice-release-2; release run FAIL on mutants alone (24 of 30, 12 of 20)"
+ctrl-release-3,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"make signoff of f8ef68a, release 1.1's control rebuilt unchanged: SIGNOFF PASS, figures as ctrl-release-2; release run SIGNOFF PASS (26 of 30, 18 of 20)"
+top-release-3,wfec,signoff,0,0,12.1,0,0,6895,35734,"make signoff of f8ef68a, release 1.1's top rebuilt unchanged: SIGNOFF OPEN on mutants alone (23 of 30), figures as top-release-2; release run FAIL on mutants and levels"
+ctrl-eco1-release,wfec_ctrl,signoff,0,0,6.2,0,0,1948,13190,"make signoff of f8ef68a: ECO'd control SIGNOFF PASS (30 checks; setup +4.4 ps, hold +6.2 ps at FF, IR 0.27%, 4.672 mW; frozen 6 of 6, 21 cells added, 0 removed, resized or moved, 123 nets rerouted; planted fault caught); release run SIGNOFF PASS (31 checks, 26 of 30, 18 of 20)"
+top-eco1-release,wfec,signoff,0,0,12.1,0,0,6895,35734,"make signoff of f8ef68a: ECO'd top SIGNOFF OPEN on mutants (23 of 30), frozen and the ECO goals (tool: start equal to the final layout refused; own check passed); setup +39.6 ps, hold +12.1 ps, IR 1.65%, 118.6 mW; release run FAIL on mutants, frozen, levels, goals"

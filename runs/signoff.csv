@@ -28,6 +28,7 @@ wfec-eco1,exceptions,12
 wfec-eco1,hold_slack_ns,0.012074
 wfec-eco1,max_delays_ns,29.882
 wfec-eco1,period_ns,0.941
+wfec-eco1,power_mw,118.558
 wfec-eco1,setup_slack_ns,0.039554
 wfec-eco1,synth_cells,23561
 wfec-eco1,timed_endpoints,63959
