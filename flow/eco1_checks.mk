@@ -211,7 +211,7 @@ $(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_handoff_level,$(level))))
 ECO1_HANDOFF_FILES := $(foreach level,$(ECO1_LEVELS),$(addprefix $(ECO1_HANDOFF)/$(level),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
-$(ECO1_HANDOFF)/README.rst: $(ECO1_HANDOFF_FILES) flow/common/handoff_eco1_readme.tcl
+$(ECO1_HANDOFF)/README.rst: $(ECO1_HANDOFF_FILES) flow/common/handoff_eco1_readme.tcl flow/common/handoff_files.tcl
 	@echo "hand-off: $(ECO1_HANDOFF)"
 	@tclsh flow/common/handoff_eco1_readme.tcl $(ECO1_HANDOFF) $(ECO1_LEVELS) > $@.new && mv $@.new $@
 

@@ -63,7 +63,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
-$(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) flow/common/handoff_readme.tcl
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) flow/common/handoff_readme.tcl flow/common/handoff_files.tcl
 	@echo "hand-off: $(HANDOFF_DIR)"
 	@tclsh flow/common/handoff_readme.tcl $(HANDOFF_DIR) $(LEVELS) > $@.new && mv $@.new $@
 
