@@ -7,7 +7,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include tests/checks/checks.mk
-include flow/eco1_checks.mk
 
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD_DIR)/ci
@@ -29,7 +28,10 @@ unit:
 	  sh tests/unit/$$bench/run.sh || exit 1; \
 	done
 
-# Bench, coverage and mutants of one level, from the sources alone
+# Bench, coverage and mutants of one level, from the sources alone. The
+# top's design is the copy with ECO 1's patches.
+function-wfec: eco1-src
+
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-$*
 
@@ -40,7 +42,7 @@ early-wfec_slice: $(BUILD_DIR)/wfec_slice/placed.def
 early-wfec_ctrl: $(BUILD_DIR)/wfec_ctrl/synth.v
 	$(SIGNOFF) run signoff/wfec_ctrl.toml --early $< --out $(CI_OUT)/early-wfec_ctrl
 
-early-wfec: $(BUILD_DIR)/wfec/synth.v
+early-wfec: $(BUILD_DIR)/wfec/synth.v eco1-src
 	$(SIGNOFF) run signoff/wfec.toml --early $< --out $(CI_OUT)/early-wfec
 
 # What CI runs
@@ -58,14 +60,15 @@ LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef
 
 OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-backend \
   check-channels check-channels-case flat-timing flat-timing-case idle-power check-figures \
-  check-figures-case check-reset-xstate check-scan-shift check-bench-case
+  check-figures-case check-reset-xstate check-scan-shift check-scan-shift-top-cases check-bench-case
 
 .PHONY: layouts signoff own-checks
 
 layouts: $(LAYOUTS)
 
-# ECO 1 follows release 1.1: the ECO'd control and the chip with it
-SIGNOFF_LEVELS := wfec_slice wfec_ctrl wfec wfec_ctrl_eco1 wfec_eco1
+# Release 1.3: the slice of release 1.1, control after ECO 1 and the top
+# placed against them. Control of release 1.1 is laid out as the ECO's start.
+SIGNOFF_LEVELS := wfec_slice wfec_ctrl_eco1 wfec
 
 signoff: layouts eco1-layouts handoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
@@ -74,7 +77,6 @@ signoff: layouts eco1-layouts handoff
 	  tail -1 $(BUILD_DIR)/signoff-$$level.log; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k own-checks-eco1 || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -349,7 +349,82 @@ E5    Interface specification, "Registers" (a document fix, no test)
 E6    Interface specification, "Where requests meet" (a document fix; the
       bench does not hold ``reg_req`` through ``reg_rst_n``, Test plan, "Not
       covered")
-E7    the ECO'd control's ``frozen`` and ``goals`` checks; the ECO'd top's
-      frozen check is open with a 'tool:' reason and ``make
-      check-eco1-top-frozen`` stands in
+E7    the ECO'd control's ``frozen`` and ``goals`` checks. The ECO'd top's
+      ``[frozen]`` table and goals did not apply: ECO 1 left the top's own
+      layout as it was, so the table compared that layout with a copy of
+      itself, which the frozen check refuses by design. Its pending rows
+      gave a wrong 'tool:' reason. ``make check-eco1-top-frozen`` (at
+      commit ``f8ef68a``) checked the chip's GDS merge, not a sign-off item
 ===== ==========================================================================
+
+Scan rebalance review
+---------------------
+
+The scan rebalance plan (Scan rebalance plan) was reviewed before the top's
+layout by working cases through it on release 1.2's netlists, placement and
+timing reports: a chain's order from port to port, shift hold at the level
+boundary at FF, the equivalence points, the reset stages beside the
+partitions' reset pins, the scan output gating, the segment arithmetic and
+the clock domains of the segments. The chain order, both gates, the
+equivalence argument and the hop timing held. Each row is a fault that a
+case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - moderate
+     - The plan's cost (wire from a chain's start to a flop and on to its
+       port) depends on a corner flop's x alone, since every partition pin
+       lies at y = 52 to 64 um and every port at y = 0. Solved exactly on
+       release 1.2's placement, it gave 138.9 mm of scan hops against
+       32.6 mm for release 1.2's chain 14, and 45 hops across control
+       against 11. Slice 3's three chains shared almost every 10 um tile.
+       The claimed placement of the reset stages on their own partition's
+       chains did not follow, and the routing risk named a channel south
+       of control that does not exist.
+     - The chains take consecutive pieces of one path through the top's
+       flops (gate by gate, in strips), in the order of their starts from
+       west to east. The stage logs each chain's hops. The plan drops the
+       claim on the reset stages and names the real crossing.
+     - The scan stage's chain table (hops per chain and in total); the
+       top's congestion and routed wire in the scan rebalance record.
+   * - S2
+     - moderate
+     - The plan left the Interface specification, the specification and
+       the integration notes saying that no chain crosses a level, with
+       chain lengths that the change makes wrong, which a chip's ATPG set-up
+       would read.
+     - One chain table of sixteen rows in the specification (ports,
+       partition chain passed, segment, length, polarity), which the scan
+       shift simulation reads; the rule goes from all three documents.
+     - The scan shift simulation against the table, and its case with a
+       table one flop short.
+   * - S3
+     - minor
+     - The plan's arithmetic: chain 11's segment is 748 flops, not 749 or
+       750, and chain 14 holds 1,764; 9,552 flops in the south-east corner
+       include the 40 ``reg_clk`` flops; all 16 scan ports lie west of
+       control, not 11; chains 0 to 5 and 14 need 6,260 flops where the west
+       corner holds 2,447.
+     - The plan gives the full segment table, and the stage derives the
+       sizes from the netlists and stops if they do not add up.
+     - The scan stage's count check; the floorplan and scan check of the
+       placed top.
+   * - S4
+     - minor
+     - No check required the top's scan output gate on chains 0 to 13: the
+       shift simulation checked the gate only on chains that the netlist
+       showed gated, and the floorplan check accepted a plain buffer to the
+       port. A segment ending on a buffer would pass both while the port
+       showed a flop without reset in ``func``.
+     - At the top the chain tracer fails every chain that does not reach
+       its port through a gate that ``scan_en`` closes.
+     - The scan shift simulation of the top; its case with a broken link.
+

@@ -171,28 +171,32 @@ Interface document gives what the pins show during and after each reset
 Scan
 ----
 
-Full scan uses sixteen chains, stitched in the layout. No chain crosses a
-level or a clock domain. Both clocks shift at 10 ns (100 MHz), with
+Full scan uses sixteen chains, stitched in the layout. Chains 0 to 13 pass a
+partition's chain and then a segment of the top's ``clk`` flops, chain 14
+holds only top ``clk`` flops and chain 15 the top's ``reg_clk`` flops. No
+chain crosses a clock domain. Both clocks shift at 10 ns (100 MHz), with
 ``test_mode`` at 1, which opens every clock gate and takes both resets
-straight from their pins.
+straight from their pins. The specification gives the rule by which the
+segments are cut (section Scan) and the table of every chain.
 
-Source: the release build, the scan stage log of each level
-(``build/LEVEL/scan.log``).
+Source: the release build, the top's scan stage log (``build/wfec/scan.log``)
+and the chain table that ``make scan-table`` writes from the final netlists.
 
-============ ============ ========== ======================= =========
-chains       level        instance   flops per chain         clock
-============ ============ ========== ======================= =========
-0 to 2       slice        u_slice0   1,015, 1,016, 1,016     ``clk``
-3 to 5       slice        u_slice1   1,015, 1,016, 1,016     ``clk``
-6 to 8       slice        u_slice2   1,015, 1,016, 1,016     ``clk``
-9 to 11      slice        u_slice3   1,015, 1,016, 1,016     ``clk``
-12, 13       control      u_ctrl     1,159, 1,160            ``clk``
-14           top                     11,964                  ``clk``
-15           top                     40                      ``reg_clk``
-============ ============ ========== ======================= =========
+============ ========================= ============ ========== =========
+chains       passes                    top flops    flops      clock
+============ ========================= ============ ========== =========
+0 to 2       ``u_slice0`` chains 0-2   750/749/749  1,765      ``clk``
+3 to 5       ``u_slice1`` chains 0-2   750/749/749  1,765      ``clk``
+6 to 8       ``u_slice2`` chains 0-2   750/749/749  1,765      ``clk``
+9, 10        ``u_slice3`` chains 0, 1  750/749      1,765      ``clk``
+11           ``u_slice3`` chain 2      748          1,764      ``clk``
+12, 13       ``u_ctrl`` chains 0, 1    605/604      1,764      ``clk``
+14           top only                  1,764        1,764      ``clk``
+15           top only                  40           40         ``reg_clk``
+============ ========================= ============ ========== =========
 
-Chain 14 sets the shift time, 11,964 cycles or about 120 us per load at
-100 MHz.
+A load shifts 1,765 cycles, 17.65 us at 100 MHz (release 1.2: 11,964 cycles,
+120 us, set by the top's single ``clk`` chain).
 
 Modes and constraints
 ---------------------

@@ -426,17 +426,21 @@ In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 clocks run at 10 ns, ``test_mode`` is 1, which opens every clock gate and
 takes both resets straight from their pins, and ``scan_en`` selects shift.
 
-=================== ============ ===================================
-chains              clock        level
-=================== ============ ===================================
-``scan_*[3q+2:3q]`` ``clk``      slice ``q`` (``u_slice0`` to ``u_slice3``)
-``scan_*[13:12]``   ``clk``      control (``u_ctrl``)
-``scan_*[14]``      ``clk``      top
-``scan_*[15]``      ``reg_clk``  top, register port side
-=================== ============ ===================================
+=================== ============ ===============================================
+chains              clock        passes
+=================== ============ ===============================================
+``scan_*[3q+2:3q]`` ``clk``      slice ``q``'s chains 0 to 2, then top flops
+``scan_*[13:12]``   ``clk``      control's chains 0 and 1, then top flops
+``scan_*[14]``      ``clk``      top flops
+``scan_*[15]``      ``reg_clk``  top flops of the register port side
+=================== ============ ===============================================
 
 The RTL ties the scan outputs low, and the chains are stitched in the layout.
-No chain crosses a level or a clock domain.
+A chain that passes a partition goes on from the partition's scan output
+through a segment of the top's flops to its port, so that the fifteen
+``clk`` chains are of about equal length. No chain crosses a clock domain.
+The length and polarity of every chain are given in the specification
+(section Scan), and every scan output is 0 while ``scan_en`` is 0.
 
 Integration notes
 -----------------

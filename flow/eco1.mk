@@ -1,5 +1,6 @@
 # ECO 1 (COUNTER_CLEAR): the patched sources, their synthesis, and the ECO of
-# control's routed database of release 1.1
+# control's routed database of release 1.1. Release 1.3's top places this
+# control.
 
 ECO1_DIR     := $(BUILD_DIR)/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
@@ -100,7 +101,7 @@ $(ECO1_VIEWS) &: $(call sums,$(ECO1_CTRL)/final.odb $(ECO1_CTRL)/final.spef flow
 	    || { tail -20 $(ECO1_CTRL)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# GDS of the ECO'd control, and the chip: release 1.1's top with it
+# GDS of the ECO'd control
 $(ECO1_CTRL)/final.gds: $(call sums,$(ECO1_CTRL)/final.def flow/common/merge_gds.py)
 	@echo "eco1: gds of wfec_ctrl"
 	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd design=$(ECO1_CTRL)/final.def \
@@ -108,28 +109,8 @@ $(ECO1_CTRL)/final.gds: $(call sums,$(ECO1_CTRL)/final.def flow/common/merge_gds
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec_ctrl -rd out=$@ -rd empty='^fakeram' \
 	  > $(ECO1_CTRL)/gds.log 2>&1 || { tail -20 $(ECO1_CTRL)/gds.log; exit 1; }
 
-ECO1_TOP := $(ECO1_DIR)/wfec
-ECO1_BLOCK_GDS := wfec_slice=$(BUILD_DIR)/wfec_slice/final.gds wfec_ctrl=$(ECO1_CTRL)/final.gds
-ECO1_BLOCK_LEFS := $(abspath $(call view_lef,wfec_slice) $(ECO1_CTRL)/wfec_ctrl.lef)
-
-$(ECO1_TOP)/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_gds.py \
-    $(BUILD_DIR)/wfec_slice/final.gds $(ECO1_CTRL)/final.gds $(ECO1_CTRL)/wfec_ctrl.lef)
-	@echo "eco1: gds of wfec"
-	@mkdir -p $(@D)
-	@$(KLAYOUT) -zz -r flow/wfec/merge_gds.py -rd design=$(BUILD_DIR)/wfec/final.def \
-	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(ECO1_BLOCK_LEFS)" \
-	  -rd cells="$(CELL_GDS)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec \
-	  -rd blocks="$(ECO1_BLOCK_GDS)" -rd out=$@ -rd empty='^fakeram' \
-	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-
-# The ECO'd chip's layout is the release's top, copied, so that sign-off
-# can hold it against the release's
-$(ECO1_TOP)/final.def: $(call sums,$(BUILD_DIR)/wfec/final.def)
-	@mkdir -p $(@D)
-	@cp $(BUILD_DIR)/wfec/final.def $@
-
 .PHONY: eco1-layouts
-eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.def runs/eco1_wfec_ctrl.png
+eco1-layouts: $(ECO1_CTRL)/final.gds $(ECO1_VIEWS) runs/eco1_wfec_ctrl.png
 
 # Picture of the ECO'd control with the ECO's cells and nets highlighted
 runs/eco1_wfec_ctrl.png: $(ECO1_CTRL)/final.def flow/common/picture.tcl

@@ -22,7 +22,40 @@ layout_env = LEVEL=$(1) THREADS=$(LAYOUT_THREADS_$(1)) PLATFORM_DIR=$(PLATFORM_D
   TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$(BUILD_DIR)/$(1)/synth.v \
-  BLOCKS="$(if $(filter wfec,$(1)),$(PARTITIONS))"
+  BLOCKS="$(if $(filter wfec,$(1)),$(PARTITIONS))" \
+  $(if $(filter wfec,$(1)),PARTITION_CHAINS=$(PARTITION_CHAINS))
+
+# The chip's partitions
+# Release 1.3 places its top against release 1.2's partitions: the slice of
+# release 1.1 and control after ECO 1. Everything that reads the partitions
+# at the top runs in a view of the tree in which build/wfec_ctrl is the
+# ECO's folder, so that the scripts find the ECO'd control under its own
+# name and nothing reads the control of release 1.1.
+chip_dir = $(if $(filter wfec_ctrl,$(1)),$(BUILD_DIR)/eco1/wfec_ctrl,$(BUILD_DIR)/$(1))
+chip_lef = $(call chip_dir,$(1))/$(1).lef
+chip_lib = $(call chip_dir,$(1))/$(1)_$(2).lib
+
+TOP_VIEW := $(BUILD_DIR)/top_view
+in_top_view = $(if $(filter wfec,$(1)),cd $(TOP_VIEW) &&)
+
+.PHONY: top-view
+top-view:
+	@mkdir -p $(TOP_VIEW)/build
+	@for entry in $(filter-out build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(TOP_VIEW)/$$entry; done
+	@$(foreach level,$(LEVELS),ln -sfn $(abspath $(call chip_dir,$(level))) $(TOP_VIEW)/build/$(level) &&) true
+
+# Chain lengths of the partitions, from their final netlists, which the top's
+# scan stage sizes its segments by
+PARTITION_CHAINS := $(BUILD_DIR)/wfec/partition_chains.txt
+CHAIN_TRACER := tests/checks/scan_shift/scan_chains.py
+
+$(PARTITION_CHAINS): $(call sums,$(foreach p,$(PARTITIONS),$(call chip_dir,$(p))/final.v) $(CHAIN_TRACER))
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@$(foreach p,$(PARTITIONS),python3 $(CHAIN_TRACER) $(p) $(@D)/chains_$(p).svh $(call chip_dir,$(p))/final.v \
+	  > $(@D)/chains_$(p).txt || { cat $(@D)/chains_$(p).txt; exit 1; }; \
+	  sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/$(p) \1 \2/p' $(@D)/chains_$(p).txt >> $@.new;) true
+	@test -s $@.new && mv $@.new $@
 
 # Content stamps
 # A stage depends on the stamps of its inputs. A stamp is rewritten only when
@@ -40,7 +73,7 @@ $(SUMS)/%.sum: %
 .SECONDARY:
 
 # The top places its partitions from their abstracts and timing views
-blocks_of = $(if $(filter wfec,$(1)),$(foreach p,$(PARTITIONS),$(call view_lef,$(p)) $(call view_lib,$(p),ss)))
+blocks_of = $(if $(filter wfec,$(1)),$(foreach p,$(PARTITIONS),$(call chip_lef,$(p)) $(call chip_lib,$(p),ss)))
 
 previous_floorplan :=
 previous_power     := floorplan
@@ -49,13 +82,17 @@ previous_place     := scan
 
 outputs_place = $(BUILD_DIR)/$(1)/placed.def
 
+# The top's scan stage also reads the partitions' chain lengths
+scan_inputs = $(if $(filter wfec,$(1)),$(if $(filter scan,$(2)),$(PARTITION_CHAINS)))
+
 define layout_stage
 $(BUILD_DIR)/$(1)/$(2).odb $(call outputs_$(2),$(1)) &: $(call sums,flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
-    constraints/$(1).sdc $(call blocks_of,$(1)) \
-    $(if $(previous_$(2)),$(BUILD_DIR)/$(1)/$(previous_$(2)).odb,$(BUILD_DIR)/$(1)/synth.v))
+    constraints/$(1).sdc $(call blocks_of,$(1)) $(call scan_inputs,$(1),$(2)) \
+    $(if $(previous_$(2)),$(BUILD_DIR)/$(1)/$(previous_$(2)).odb,$(BUILD_DIR)/$(1)/synth.v)) \
+    | $(if $(filter wfec,$(1)),top-view)
 	@echo "layout: $(1) $(2)"
 	@mkdir -p $$(@D)
-	@env $(call layout_env,$(1)) $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
+	@$(call in_top_view,$(1)) env $(call layout_env,$(1)) $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -139,8 +176,8 @@ runs/%_placed.png: $(BUILD_DIR)/%/placed.def flow/common/picture.tcl
 
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD_DIR)/%/placed.def runs/%_placed.png
 
-$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def
-	@env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl \
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def | top-view
+	@$(call in_top_view,$*) env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl \
 	  > $(BUILD_DIR)/$*/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|floorplan check)' $(BUILD_DIR)/$*/check_floorplan.log; \
 	  grep -q '^floorplan check of $*: passed' $(BUILD_DIR)/$*/check_floorplan.log && test $$status -eq 0
@@ -162,18 +199,22 @@ layout-ci: check-floorplan-wfec_slice check-floorplan-case
 .PHONY: $(addprefix check-clock-,$(PARTITIONS)) $(addprefix check-cells-,$(PARTITIONS)) \
   check-backend-cases check-backend
 
-$(addprefix check-clock-,$(PARTITIONS)): check-clock-%: $(BUILD_DIR)/%/final.def
-	@env $(call layout_env,$*) DEF=$< \
-	  REPORT=$(BUILD_DIR)/$*/reports/clock_sinks.txt $(OPENROAD) -exit tests/checks/clock_tree.tcl \
-	  > $(BUILD_DIR)/$*/check_clock.log 2>&1; status=$$?; \
-	  grep -E '^(ok|FAIL|clock tree check)' $(BUILD_DIR)/$*/check_clock.log; \
-	  grep -q '^clock tree check of $*: passed' $(BUILD_DIR)/$*/check_clock.log && test $$status -eq 0
+define partition_backend_checks
+check-clock-$(1): $(call chip_dir,$(1))/final.def
+	@env $(call layout_env,$(1)) DEF=$$< \
+	  REPORT=$(call chip_dir,$(1))/reports/clock_sinks.txt $(OPENROAD) -exit tests/checks/clock_tree.tcl \
+	  > $(call chip_dir,$(1))/check_clock.log 2>&1; status=$$$$?; \
+	  grep -E '^(ok|FAIL|clock tree check)' $(call chip_dir,$(1))/check_clock.log; \
+	  grep -q '^clock tree check of $(1): passed' $(call chip_dir,$(1))/check_clock.log && test $$$$status -eq 0
 
-$(addprefix check-cells-,$(PARTITIONS)): check-cells-%: $(BUILD_DIR)/%/final.def
-	@env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/checks/cell_shares.tcl \
-	  > $(BUILD_DIR)/$*/check_cells.log 2>&1; status=$$?; \
-	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/$*/check_cells.log; \
-	  grep -q '^cell share check of $*: passed' $(BUILD_DIR)/$*/check_cells.log && test $$status -eq 0
+check-cells-$(1): $(call chip_dir,$(1))/final.def
+	@env $(call layout_env,$(1)) DEF=$$< $(OPENROAD) -exit tests/checks/cell_shares.tcl \
+	  > $(call chip_dir,$(1))/check_cells.log 2>&1; status=$$$$?; \
+	  grep -E '^(ok|FAIL|cell share check)' $(call chip_dir,$(1))/check_cells.log; \
+	  grep -q '^cell share check of $(1): passed' $(call chip_dir,$(1))/check_cells.log && test $$$$status -eq 0
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_backend_checks,$(partition))))
 
 check-backend-cases:
 	@echo "clock tree check of tests/cases/clock_tree_bad.def, which must fail:"
@@ -192,9 +233,9 @@ check-backend-cases:
 # for every instance of it
 .PHONY: check-cells-wfec check-cells-chip-case
 
-check-cells-wfec: $(BUILD_DIR)/wfec/final.def $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.def)
-	@env $(call layout_env,wfec) DEF=$< BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(call view_lef,$(p)))" \
-	  PARTITION_DEFS="$(foreach p,$(PARTITIONS),$(p) $(BUILD_DIR)/$(p)/final.def)" \
+check-cells-wfec: $(BUILD_DIR)/wfec/final.def $(foreach p,$(PARTITIONS),$(call chip_dir,$(p))/final.def)
+	@env $(call layout_env,wfec) DEF=$< BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(call chip_lef,$(p)))" \
+	  PARTITION_DEFS="$(foreach p,$(PARTITIONS),$(p) $(call chip_dir,$(p))/final.def)" \
 	  $(OPENROAD) -exit tests/checks/cell_shares.tcl > $(BUILD_DIR)/wfec/check_cells.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/wfec/check_cells.log; \
 	  grep -q '^cell share check of wfec: passed' $(BUILD_DIR)/wfec/check_cells.log && test $$status -eq 0

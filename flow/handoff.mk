@@ -12,10 +12,11 @@ TOP_VIEW_FILES := $(call view_lef,wfec) $(foreach corner,$(HANDOFF_CORNERS),$(ca
 
 $(TOP_VIEW_FILES) &: $(call sums,$(BUILD_DIR)/wfec/final.odb $(BUILD_DIR)/wfec/final.spef \
     flow/common/abstract.tcl flow/wfec/settings.tcl constraints/wfec.sdc \
-    $(foreach p,$(PARTITIONS),$(call view_lef,$(p)) $(foreach corner,$(HANDOFF_CORNERS),$(call view_lib,$(p),$(corner)))))
+    $(foreach p,$(PARTITIONS),$(call chip_lef,$(p)) $(foreach corner,$(HANDOFF_CORNERS),$(call chip_lib,$(p),$(corner))))) \
+    | top-view
 	@echo "layout: wfec views"
 	@for corner in $(HANDOFF_CORNERS); do \
-	  env $(call layout_env,wfec) CORNER=$$corner $(PNR_RUN) flow/common/abstract.tcl \
+	  ($(call in_top_view,wfec) env $(call layout_env,wfec) CORNER=$$corner $(PNR_RUN) flow/common/abstract.tcl) \
 	    > $(BUILD_DIR)/wfec/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/wfec/abstract_$$corner.log; exit 1; }; \
 	done
@@ -26,14 +27,14 @@ $(TOP_VIEW_FILES) &: $(call sums,$(BUILD_DIR)/wfec/final.odb $(BUILD_DIR)/wfec/f
 # corner, so each corner's SPEF is the same extraction under the corner's
 # name. Each mode's SDC is the level's own with the mode set ahead of it,
 # which is how sign-off reads it.
-level_netlists = $(BUILD_DIR)/$(1)/final.v $(if $(filter wfec,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.v))
+level_netlists = $(call chip_dir,$(1))/final.v $(if $(filter wfec,$(1)),$(foreach p,$(PARTITIONS),$(call chip_dir,$(p))/final.v))
 
 define handoff_level
-$(HANDOFF_DIR)/$(1).gds: $(BUILD_DIR)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1).gds: $(call chip_dir,$(1))/final.gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(HANDOFF_DIR)/$(1).lef: $(call view_lef,$(1))
+$(HANDOFF_DIR)/$(1).lef: $(call chip_lef,$(1))
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
@@ -42,11 +43,11 @@ $(HANDOFF_DIR)/$(1).v: $(call level_netlists,$(1))
 	@cat $$^ > $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_DIR)/$(1)_$(corner).lib: $(call view_lib,$(1),$(corner))
+$(HANDOFF_DIR)/$(1)_$(corner).lib: $(call chip_lib,$(1),$(corner))
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)_$(corner).spef: $(BUILD_DIR)/$(1)/final.spef
+$(HANDOFF_DIR)/$(1)_$(corner).spef: $(call chip_dir,$(1))/final.spef
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 )

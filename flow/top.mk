@@ -9,7 +9,7 @@ $(BUILD_DIR)/wfec/floorplan.odb $(BUILD_DIR)/wfec/scan.odb $(BUILD_DIR)/wfec/pla
 # views of the partitions as well
 TOP_STAGES := cts groute route finish
 TOP_COMMON := $(LAYOUT_COMMON) $(addprefix flow/common/,cts.tcl route.tcl finish.tcl) $(TOP_QUERIES)
-TOP_VIEWS  := $(call blocks_of,wfec) $(foreach p,$(PARTITIONS),$(call view_lib,$(p),ff))
+TOP_VIEWS  := $(call blocks_of,wfec) $(foreach p,$(PARTITIONS),$(call chip_lib,$(p),ff))
 
 top_previous_cts    := place
 top_previous_groute := cts
@@ -21,10 +21,10 @@ top_outputs_finish := $(addprefix $(BUILD_DIR)/wfec/,final.def final.v final.spe
 define top_stage
 $(BUILD_DIR)/wfec/$(call stage_db,$(1)).odb $(top_outputs_$(1)) &: $(call sums,flow/wfec/$(1).tcl \
     flow/wfec/settings.tcl $(TOP_COMMON) constraints/wfec.sdc $(TOP_VIEWS) \
-    $(BUILD_DIR)/wfec/$(call stage_db,$(top_previous_$(1))).odb)
+    $(BUILD_DIR)/wfec/$(call stage_db,$(top_previous_$(1))).odb) | top-view
 	@echo "layout: wfec $(1)"
 	@mkdir -p $$(@D)
-	@env $(call backend_env,wfec) $(PNR_RUN) flow/wfec/$(1).tcl > $(BUILD_DIR)/wfec/$(1).log 2>&1 \
+	@$(call in_top_view,wfec) env $(call backend_env,wfec) $(PNR_RUN) flow/wfec/$(1).tcl > $(BUILD_DIR)/wfec/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/wfec/$(1).log; exit 1; }
 endef
 
@@ -32,19 +32,19 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 # GDS: the top's DEF streamed with the platform's layer map, with the cells'
 # layouts and each partition's own GDS merged in as instances
-TOP_BLOCK_GDS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)
+TOP_BLOCK_GDS := $(foreach p,$(PARTITIONS),$(call chip_dir,$(p))/final.gds)
 
 $(BUILD_DIR)/wfec/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_gds.py $(TOP_BLOCK_GDS))
 	@echo "layout: wfec gds"
 	@$(KLAYOUT) -zz -r flow/wfec/merge_gds.py -rd design=$(BUILD_DIR)/wfec/final.def \
-	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(foreach p,$(PARTITIONS),$(abspath $(call view_lef,$(p))))" \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(foreach p,$(PARTITIONS),$(abspath $(call chip_lef,$(p))))" \
 	  -rd cells="$(CELL_GDS)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec \
-	  -rd blocks="$(foreach p,$(PARTITIONS),$(p)=$(BUILD_DIR)/$(p)/final.gds)" \
+	  -rd blocks="$(foreach p,$(PARTITIONS),$(p)=$(call chip_dir,$(p))/final.gds)" \
 	  -rd out=$@ -rd empty='^fakeram' \
 	  > $(BUILD_DIR)/wfec/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/wfec/gds.log; exit 1; }
 
 .PHONY: layout-wfec
-layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png runs/wfec_congestion.png
+layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png runs/wfec_congestion.png runs/wfec_scan.png
 
 # Congestion of the top's last global route: guide wires over each gcell
 # edge against the capacity that the router keeps after its adjustment
@@ -54,20 +54,29 @@ runs/wfec_congestion.png: $(BUILD_DIR)/wfec/groute.odb $(BUILD_DIR)/wfec/placed.
 	@echo "layout: wfec congestion picture"
 	@python3 flow/wfec/congestion_map.py $(BUILD_DIR)/wfec/reports/groute.guide $(BUILD_DIR)/wfec/placed.def \
 	  $@ $(BUILD_DIR)/wfec/reports/groute_congestion_map.txt $(BUILD_DIR)/wfec/reports/groute_congestion.rpt \
-	  $(ROUTING_ADJUSTMENT) $(foreach p,$(PARTITIONS),$(call view_lef,$(p)))
+	  $(ROUTING_ADJUSTMENT) $(foreach p,$(PARTITIONS),$(call chip_lef,$(p)))
 
-runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl
+runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl | top-view
 	@echo "layout: wfec picture"
-	@env $(call layout_env,wfec) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	@$(call in_top_view,wfec) env $(call layout_env,wfec) DEF=$< PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(BUILD_DIR)/wfec/picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/wfec/picture.log; exit 1; }
+	@test -s $@
+
+# The scan segments of the finished top, each chain's flops in its colour
+runs/wfec_scan.png: $(BUILD_DIR)/wfec/final.def $(BUILD_DIR)/wfec/reports/scan_segments.txt flow/wfec/scan_picture.tcl \
+    | top-view
+	@echo "layout: wfec scan picture"
+	@$(call in_top_view,wfec) env $(call layout_env,wfec) DEF=$< SEGMENTS=$(BUILD_DIR)/wfec/reports/scan_segments.txt \
+	  PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/wfec/scan_picture.tcl \
+	  > $(BUILD_DIR)/wfec/scan_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/wfec/scan_picture.log; exit 1; }
 	@test -s $@
 
 # Plain channels of the finished top, and once on a bad input, which must fail
 .PHONY: check-channels check-channels-case
 
-check-channels: $(BUILD_DIR)/wfec/final.def
-	@env $(call layout_env,wfec) DEF=$< $(OPENROAD) -exit tests/checks/channels.tcl \
+check-channels: $(BUILD_DIR)/wfec/final.def | top-view
+	@$(call in_top_view,wfec) env $(call layout_env,wfec) DEF=$< $(OPENROAD) -exit tests/checks/channels.tcl \
 	  > $(BUILD_DIR)/wfec/check_channels.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|channel check)' $(BUILD_DIR)/wfec/check_channels.log; \
 	  grep -q '^channel check of wfec: passed' $(BUILD_DIR)/wfec/check_channels.log && test $$status -eq 0
@@ -88,7 +97,7 @@ check-channels-case:
 STA ?= sta
 FLAT_DIR := $(BUILD_DIR)/flat_timing
 FLAT_FOLDERS = FLAT_WFEC=$(BUILD_DIR)/signoff/wfec FLAT_WFEC_SLICE=$(BUILD_DIR)/signoff/wfec_slice \
-  FLAT_WFEC_CTRL=$(BUILD_DIR)/signoff/wfec_ctrl
+  FLAT_WFEC_CTRL=$(BUILD_DIR)/signoff/wfec_ctrl-eco1
 FLAT_RUN = env $(FLAT_FOLDERS) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   $(STA) -exit tests/checks/flat_timing.tcl
 

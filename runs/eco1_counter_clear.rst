@@ -204,17 +204,23 @@ What failed on the way
 - The first frozen check could not read the ECO'd netlist: a new cell and
   its net shared a name. An ``except`` of the fill matched no change, since
   fill does not count, and was removed.
-- The top's frozen check refuses a start equal to the final layout, which
-  is the ECO'd top's case (see below).
+- The ECO'd top's configuration carried a ``[frozen]`` table and goals
+  against release 1.1's top. ECO 1 did not change the top's own layout, so
+  the table compared that layout with a copy of itself, which the frozen
+  check refuses by design. The table did not apply to that level, and the
+  command was not at fault (see below).
 
 What went unchecked or stays open
 ---------------------------------
 
-- The top's frozen check and its goals on the ECO figures: open in
-  ``signoff/pending`` with 'tool:' reasons; the own check ``make
-  check-eco1-top-frozen`` (every GDS cell outside control and the top's
-  DEF against release 1.1, and a case with one shape moved that fails)
-  stands in.
+- The ECO'd top's frozen check and its goals on the ECO figures stood open
+  in ``signoff/pending`` with 'tool:' reasons. Those reasons were wrong: the
+  table did not apply, since the top's own layout was release 1.1's, and
+  the check's refusal was its designed answer. ``make check-eco1-top-frozen``
+  (every GDS cell outside control and the top's DEF against release 1.1,
+  and a case with one shape moved that fails) is a check of the chip's GDS
+  merge, not a stand-in for a sign-off check. Release 1.3 places a new top
+  and carries no such table.
 - The top's mutants: the seven survivors of release 1.1, unchanged.
 - The top-level bench does not hold ``reg_req`` through a ``reg_rst_n``
   pulse during a clear, nor clear while ``eg_ready`` or ``rr_ready`` is low

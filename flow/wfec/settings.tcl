@@ -44,7 +44,10 @@ set pin_sides {
 }
 
 # Scan
+# Chains 14 and 15 hold only the top's flops. Chains 0 to 13 pass a partition
+# and then a segment of the top's clk flops.
 set scan_chains {clk {14} reg_clk {15}}
+set scan_partition_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}}
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set synchronizer_first_stage {*sync*first*}
 

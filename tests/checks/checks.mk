@@ -21,6 +21,12 @@ $(CELL_MODELS): tests/checks/reset_xstate/cell_models.py $(TT_LIBS) $(SC_LEFS)
 
 check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN)"
 
+# The chip of release 1.3: its RTL is the copy with ECO 1's patches, and its
+# control the ECO'd one
+chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call chip_dir,$(level))/$(1).v)
+chip_check_env = $(check_env) RTL_DIR=$(ECO1_SRC)/rtl SYNTH_NETLISTS="$(call chip_netlists,synth)" \
+  FINAL_NETLISTS="$(call chip_netlists,final)"
+
 .PHONY: check-reset-xstate check-reset-xstate-rtl check-reset-xstate-netlist \
   check-reset-xstate-layout check-reset-xstate-case check-scan-shift \
   $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-case
@@ -31,14 +37,14 @@ check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN
 check-reset-xstate: check-reset-xstate-rtl check-reset-xstate-netlist check-reset-xstate-layout \
   check-reset-xstate-case
 
-check-reset-xstate-rtl: $(CELL_MODELS)
-	@$(check_env) sh tests/checks/reset_xstate/run.sh rtl
+check-reset-xstate-rtl: $(CELL_MODELS) eco1-src
+	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh rtl
 
-check-reset-xstate-netlist: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/synth.v)
-	@$(check_env) sh tests/checks/reset_xstate/run.sh netlist
+check-reset-xstate-netlist: $(CELL_MODELS) $(call chip_netlists,synth)
+	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh netlist
 
-check-reset-xstate-layout: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.v)
-	@$(check_env) sh tests/checks/reset_xstate/run.sh layout
+check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final) eco1-src
+	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh layout
 
 # The bad case must fail in the bench, not before it
 RESET_CASE := tests/cases/reset_gates_closed.sed
@@ -53,7 +59,7 @@ check-reset-xstate-case: $(CELL_MODELS)
 # The stitched netlist of a level: the final one, or with SCAN_STAGE=place one
 # written from the placed database before the back end has run
 SCAN_STAGE ?= final
-scan_netlist = $(BUILD_DIR)/$(1)/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
+scan_netlist = $(call chip_dir,$(1))/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
 scan_netlists = $(call scan_netlist,$(1)) \
   $(if $(filter wfec,$(1)),$(foreach partition,$(PARTITIONS),$(call scan_netlist,$(partition))))
 
@@ -76,7 +82,7 @@ SCAN_CASE := tests/cases/scan_shift_bad.v
 
 check-scan-shift-case: $(CELL_MODELS)
 	@echo "scan shift check of $(SCAN_CASE), which must fail:"
-	@status=0; $(check_env) SCAN_BUILD=$(CHECKS_DIR)/scan_shift/case \
+	@status=0; $(check_env) SCAN_BUILD=$(CHECKS_DIR)/scan_shift/case SCAN_TABLE=tests/cases/scan_shift_bad.csv \
 	  sh tests/checks/scan_shift/run.sh wfec_slice $(SCAN_CASE) \
 	  > $(CHECKS_DIR)/scan_shift_case.log 2>&1 || status=$$?; \
 	  cat $(CHECKS_DIR)/scan_shift_case.log; \
@@ -84,6 +90,41 @@ check-scan-shift-case: $(CELL_MODELS)
 	    && grep -q '^FAIL  chain 1:' $(CHECKS_DIR)/scan_shift_case.log \
 	    && grep -q '^FAIL  chain 2:' $(CHECKS_DIR)/scan_shift_case.log \
 	    && grep -q '^FAIL  chain 3: scan_out was not 0' $(CHECKS_DIR)/scan_shift_case.log
+
+# The chain table of the specification, from the top's final netlist and its
+# partitions'
+.PHONY: scan-table check-scan-shift-top-cases check-scan-table-case check-scan-link-case
+
+scan-table: $(call scan_netlists,wfec)
+	@python3 tests/checks/scan_shift/scan_chains.py --write-table doc/scan_chains.csv wfec \
+	  $(CHECKS_DIR)/scan_table.svh $(call scan_netlists,wfec) | tail -1
+
+# The top's chains against a table one flop short of chain 3, and with the
+# link after chain 3's first top flop cut: both must fail
+check-scan-shift-top-cases: check-scan-table-case check-scan-link-case
+
+check-scan-table-case: $(CELL_MODELS) $(call scan_netlists,wfec)
+	@echo "scan shift check of the top with a table one flop short of chain 3, which must fail:"
+	@mkdir -p $(CHECKS_DIR)
+	@awk -v chain=3 -f tests/cases/scan_table_short.awk doc/scan_chains.csv > $(CHECKS_DIR)/scan_table_short.csv
+	@status=0; $(check_env) SCAN_TABLE=$(CHECKS_DIR)/scan_table_short.csv SCAN_BUILD=$(CHECKS_DIR)/scan_shift/table_case \
+	  sh tests/checks/scan_shift/run.sh wfec $(call scan_netlists,wfec) > $(CHECKS_DIR)/scan_table_case.log 2>&1 \
+	  || status=$$?; \
+	  cat $(CHECKS_DIR)/scan_table_case.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  chain 3: [0-9]* flops, the table gives [0-9]*$$' $(CHECKS_DIR)/scan_table_case.log \
+	    && test $$(grep -c '^FAIL' $(CHECKS_DIR)/scan_table_case.log) -eq 1
+
+check-scan-link-case: $(CELL_MODELS) $(call scan_netlists,wfec)
+	@echo "scan shift check of the top with one link of chain 3 cut, which must fail:"
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/checks/scan_shift/cut_link.py wfec 3 $(call scan_netlist,wfec) $(CHECKS_DIR)/scan_link_cut.v \
+	  $(foreach p,$(PARTITIONS),$(call scan_netlist,$(p)))
+	@status=0; $(check_env) SCAN_BUILD=$(CHECKS_DIR)/scan_shift/link_case sh tests/checks/scan_shift/run.sh wfec \
+	  $(CHECKS_DIR)/scan_link_cut.v $(foreach p,$(PARTITIONS),$(call scan_netlist,$(p))) \
+	  > $(CHECKS_DIR)/scan_link_case.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_DIR)/scan_link_case.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  wfec: chain 3 ends at net .* without reaching a scan input or scan_out' \
+	    $(CHECKS_DIR)/scan_link_case.log
 
 # The top-level bench on a design with one fault, which it must catch: an
 # early register acknowledge and a late first recovery
@@ -102,15 +143,23 @@ IDLE_DIR := $(BUILD_DIR)/idle_power
 
 .PHONY: idle-power check-figures check-figures-case
 
+# Control's configuration is the ECO's
+idle_config = tests/checks/idle_power/$(if $(filter wfec_ctrl,$(1)),wfec_ctrl_eco1,$(1)).toml
+
 idle-power:
-	@for level in $(LEVELS); do \
-	  echo "idle power: $$level"; \
-	  $(SIGNOFF) run tests/checks/idle_power/$$level.toml --only power --out $(IDLE_DIR)/$$level \
-	    > $(IDLE_DIR)-$$level.log 2>&1 || { tail -5 $(IDLE_DIR)-$$level.log; exit 1; }; \
-	done
+	@$(foreach level,$(LEVELS),echo "idle power: $(level)" && \
+	  $(SIGNOFF) run $(call idle_config,$(level)) --only power --out $(IDLE_DIR)/$(level) \
+	    > $(IDLE_DIR)-$(level).log 2>&1 || { tail -5 $(IDLE_DIR)-$(level).log; exit 1; };) true
+
+# The figure script reads each level's run by its level name, so the chip's
+# runs are linked under those names
+FIGURE_RUNS := $(CHECKS_DIR)/figures/signoff
+chip_run = $(BUILD_DIR)/signoff/$(if $(filter wfec_ctrl,$(1)),wfec_ctrl-eco1,$(1))
 
 check-figures:
-	@python3 tests/checks/figures.py $(BUILD_DIR)/signoff $(IDLE_DIR)
+	@rm -rf $(FIGURE_RUNS) && mkdir -p $(FIGURE_RUNS)
+	@$(foreach level,$(LEVELS),ln -s $(abspath $(call chip_run,$(level))) $(FIGURE_RUNS)/$(level) &&) true
+	@python3 tests/checks/figures.py $(FIGURE_RUNS) $(IDLE_DIR)
 
 check-figures-case:
 	@echo "figure check of tests/cases/figures_bad, which must fail:"

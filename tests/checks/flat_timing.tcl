@@ -353,6 +353,21 @@ if {$mode eq "func"} {
   }
 }
 
+# Worst slack through the pins, optionally from given startpoints, and the
+# ends of that path
+proc boundary_worst {pins delay {from {}}} {
+  set start [expr {[llength $from] ? [list -from $from] : {}}]
+  set ends [find_timing_paths {*}$start -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+
 # Boundary slack
 # The worst setup and hold slack of the paths through each group of partition
 # pins, by the pins' names, one row for each partition that has the group
@@ -378,19 +393,6 @@ if {$mode eq "func"} {
     "scan outputs"             "partition to top"   every   {scan_out*}
   }
   set scopes [list slices $slices control [list $ctrl] every [concat $slices [list $ctrl]]]
-
-  # Worst slack through the pins, and the ends of that path
-  proc boundary_worst {pins delay} {
-    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    set worst ""
-    foreach end $ends {
-      set slack [get_property $end slack]
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-      }
-    }
-    return $worst
-  }
 
   set rows {}
   set paths {}
@@ -434,6 +436,78 @@ if {$mode eq "func"} {
   puts $file ""
   close $file
   pass "boundary slack of [llength $rows] pin groups written"
+}
+
+# Scan hops
+# Every partition chain runs on from its scan_out pin into a segment of the
+# top's flops, so each partition must have shift paths through its scan
+# outputs, and none of the hops may miss setup or hold. The scan outputs are
+# timed from the partition's own registers, because the paths from the
+# scan_en port through the partition's output gates are always the worst
+# for setup and say nothing about the hop.
+if {$mode eq "shift"} {
+  set rows {}
+  set paths {}
+  set hop_faults {}
+  foreach instance [lsort [dict keys $partitions]] {
+    foreach {group direction pattern} {
+      "scan inputs"  "top to partition" scan_in*
+      "scan outputs" "partition to top" scan_out*
+    } {
+      set pins [get_pins -quiet $instance/$pattern]
+      set from {}
+      if {$group eq "scan outputs"} {
+        set from [get_pins -quiet $instance/*/CLK]
+      }
+      if {![llength $pins] || ($group eq "scan outputs" && ![llength $from])} {
+        lappend hop_faults "$instance has no pins $pattern or no registers"
+        continue
+      }
+      set row [list $group $direction $instance [llength $pins]]
+      foreach delay {max min} {
+        set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+        set worst [boundary_worst $pins $delay $from]
+        if {$worst eq ""} {
+          lappend row "no path"
+          if {$group eq "scan outputs"} {
+            lappend hop_faults "$instance: no $kind path through its scan outputs"
+          }
+          continue
+        }
+        lassign $worst slack
+        lappend row [format %.1f $slack]
+        lappend paths [format "%-24s %-9s %-5s %s -> %s" $group $instance $kind {*}[lrange $worst 1 2]]
+        if {$slack < 0} {
+          lappend hop_faults [format "%s %s: %s slack %.1f ps" $instance $group $kind $slack]
+        }
+      }
+      lappend rows $row
+    }
+  }
+
+  set file [open $out/scan_hops_$corner.txt w]
+  puts $file "Shift mode at $corner, slack in ps"
+  puts $file ""
+  puts $file [format "%-24s %-22s %-9s %5s %8s %8s" group direction partition pins setup hold]
+  foreach row $rows {
+    puts $file [format "%-24s %-22s %-9s %5d %8s %8s" {*}$row]
+  }
+  puts $file ""
+  puts $file "The scan outputs' paths start at the partition's own registers."
+  puts $file ""
+  puts $file "Worst path of each row"
+  puts $file ""
+  foreach path $paths {
+    puts $file $path
+  }
+  puts $file ""
+  close $file
+  set text "scan hops of [llength [dict keys $partitions]] partitions at $corner in $out/scan_hops_$corner.txt"
+  if {[llength $hop_faults]} {
+    fail "$text: [join $hop_faults {; }]"
+  } else {
+    pass $text
+  }
 }
 
 finish

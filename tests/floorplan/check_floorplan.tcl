@@ -344,6 +344,7 @@ if {[llength $plain]} {
 proc scan_loads {net} {
   set flops {}
   set ports {}
+  set partition_pins {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -357,6 +358,8 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$pin getMTerm] getName] eq "SI"} {
         lappend flops $inst
+      } elseif {[[$inst getMaster] isBlock] && [string match {scan_in\[*} [[$pin getMTerm] getName]]} {
+        lappend partition_pins $pin
       } elseif {([regexp {^(BUF|INV|HB)} $master] || [string match scan_out_gate_* [$inst getName]])
                 && [$pin isInputSignal]} {
         set out [[$inst findITerm Y] getNet]
@@ -366,56 +369,237 @@ proc scan_loads {net} {
       }
     }
   }
-  list $flops $ports
+  list $flops $ports $partition_pins
+}
+
+# Partition chains
+# At the top the partitions' chains come first, in the order of the blocks
+# and of the instances' names, so slice q holds chains 3q to 3q+2 and control
+# the two after the slices. A chain counts the flops of its partition's own
+# chain from the file that PARTITION_CHAINS names (lines MASTER CHAIN FLOPS),
+# and the chains that the settings do not list take the partition's clock.
+proc partition_pin {name index} {
+  return "$name/scan_in\[$index\]"
+}
+
+set chain_clocks {}
+dict for {clock bits} $scan_chains {
+  foreach bit $bits {
+    dict set chain_clocks $bit $clock
+  }
+}
+set partition_flops {}
+set expected {}
+if {[llength $blocks]} {
+  if {![info exists ::env(PARTITION_CHAINS)]} {
+    fail "PARTITION_CHAINS names no file of partition chain lengths"
+  } elseif {![file readable $::env(PARTITION_CHAINS)]} {
+    fail "no partition chain lengths in $::env(PARTITION_CHAINS)"
+  } else {
+    set file [open $::env(PARTITION_CHAINS)]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s*$} $line -> master index count]} {
+        dict set partition_flops $master $index $count
+      } elseif {[string trim $line] ne ""} {
+        fail "$::env(PARTITION_CHAINS): no MASTER CHAIN FLOPS in '$line'"
+      }
+    }
+    close $file
+  }
+
+  set number 0
+  foreach master $blocks {
+    set names [lsort -dictionary [lmap inst $macros {
+      if {[[$inst getMaster] getName] ne $master} continue
+      $inst getName
+    }]]
+    foreach name $names {
+      set indices [lsort -integer [lmap mterm [[[$block findInst $name] getMaster] getMTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$mterm getName] -> index]} continue
+        set index
+      }]]
+      foreach index $indices {
+        dict set expected $number [list $name $index]
+        incr number
+      }
+    }
+  }
+  foreach port [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> bit] && ![dict exists $chain_clocks $bit]} {
+      dict set chain_clocks $bit ""
+    }
+  }
+}
+
+# Centre of a port, a pin or a cell, in um
+proc centre_of {box} {
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [um $x] [um $y]
+}
+
+proc hop {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
 set chained 0
-dict for {clock bits} $scan_chains {
-  foreach bit $bits {
-    set port [$block findBTerm "scan_in\[$bit\]"]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      fail "scan_in\[$bit\] drives nothing"
+set entered {}
+set lengths {}
+set longest_hop {0 ""}
+set all_hops 0
+foreach bit [lsort -integer [dict keys $chain_clocks]] {
+  set clock [dict get $chain_clocks $bit]
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$bit\] drives nothing"
+    continue
+  }
+  set net [$port getNet]
+  set at [centre_of [$port getBBox]]
+  set hops 0
+  set longest 0
+  set length 0
+  set top_flops 0
+  set passes ""
+  set broken 0
+  set last ""
+  set domains {}
+  set ends {}
+  while {$net ne "NULL"} {
+    lassign [scan_loads $net] next ends pins
+    if {[llength $next] + [llength $pins] != 1} {
+      if {[llength $next] + [llength $pins] > 1} {
+        fail "chain $bit forks after [expr {$last eq "" ? "scan_in\[$bit\]" : $last}]"
+        set broken 1
+      }
+      break
+    }
+
+    # Through a partition
+    if {[llength $pins]} {
+      set inst [[lindex $pins 0] getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      regexp {\[(\d+)\]} [[[lindex $pins 0] getMTerm] getName] -> index
+      dict set entered $bit 1
+      set wanted "no partition"
+      if {[dict exists $expected $bit]} {
+        set wanted [partition_pin {*}[dict get $expected $bit]]
+      }
+      if {$passes ne "" || $wanted ne [partition_pin $name $index]} {
+        fail "chain $bit enters [partition_pin $name $index], expected $wanted"
+        set broken 1
+        break
+      }
+      if {![dict exists $partition_flops $master $index]} {
+        fail "chain $bit: no length of $master chain $index in the partition chain lengths"
+        set broken 1
+        break
+      }
+      incr length [dict get $partition_flops $master $index]
+      set domain [clock_source [$inst findITerm clk]]
+      if {$clock eq ""} {
+        set clock $domain
+      }
+      dict set domains $domain 1
+      set passes [format " (%d in %s chain %d)" [dict get $partition_flops $master $index] $name $index]
+      set last "$name/scan_out\[$index\]"
+      set step [hop $at [pin_centre [lindex $pins 0]]]
+      set hops [expr {$hops + $step}]
+      set longest [expr {max($longest, $step)}]
+      set at [pin_centre [$inst findITerm "scan_out\[$index\]"]]
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
       continue
     }
-    set net [$port getNet]
-    set length 0
-    set last ""
-    set domains {}
-    set ends {}
-    while {$net ne "NULL"} {
-      lassign [scan_loads $net] next ends
-      if {[llength $next] != 1} {
-        if {[llength $next] > 1} {
-          fail "chain $bit forks after $last"
-        }
-        break
-      }
-      set next [lindex $next 0]
-      set name [$next getName]
-      if {![dict exists $flops $name] || [dict get $flops $name]} {
-        fail "chain $bit runs into $name twice or off scan flops"
-        break
-      }
-      dict set flops $name 1
-      incr length
-      dict set domains [clock_source [$next findITerm CLK]] 1
-      set last $name
-      set net [[$next findITerm QN] getNet]
+
+    set next [lindex $next 0]
+    set name [$next getName]
+    if {![dict exists $flops $name] || [dict get $flops $name]} {
+      fail "chain $bit runs into $name twice or off scan flops"
+      break
     }
-    if {$length == 0} {
-      fail "chain $bit holds no flop"
-    } elseif {"scan_out\[$bit\]" ni $ends} {
-      fail "chain $bit ends at $last, not at scan_out\[$bit\]"
-    } elseif {[dict keys $domains] ne [list $clock]} {
-      fail "chain $bit crosses clock domains [dict keys $domains]"
-    } elseif {[string match $synchronizer_first_stage $last]} {
-      fail "chain $bit ends on synchronizer stage $last"
-    } else {
-      pass "chain $bit on $clock, $length flops"
-    }
-    incr chained $length
+    dict set flops $name 1
+    incr length
+    incr top_flops
+    dict set domains [clock_source [$next findITerm CLK]] 1
+    set last $name
+    set step [hop $at [centre_of [$next getBBox]]]
+    set hops [expr {$hops + $step}]
+    set longest [expr {max($longest, $step)}]
+    set at [centre_of [$next getBBox]]
+    set net [[$next findITerm QN] getNet]
+  }
+  incr chained $top_flops
+  set out [$block findBTerm "scan_out\[$bit\]"]
+  if {$out ne "NULL"} {
+    set step [hop $at [centre_of [$out getBBox]]]
+    set hops [expr {$hops + $step}]
+    set longest [expr {max($longest, $step)}]
+  }
+  set all_hops [expr {$all_hops + $hops}]
+  if {$longest > [lindex $longest_hop 0]} {
+    set longest_hop [list $longest $bit]
+  }
+  if {$broken} {
+    continue
+  }
+  if {$length == 0} {
+    fail "chain $bit holds no flop"
+  } elseif {"scan_out\[$bit\]" ni $ends} {
+    fail "chain $bit ends at $last, not at scan_out\[$bit\]"
+  } elseif {$clock eq ""} {
+    fail "chain $bit passes no partition and has no clock in the settings"
+  } elseif {[dict keys $domains] ne [list $clock]} {
+    fail "chain $bit crosses clock domains [dict keys $domains]"
+  } elseif {[string match $synchronizer_first_stage $last]} {
+    fail "chain $bit ends on synchronizer stage $last"
+  } else {
+    set through [expr {$passes eq "" ? "" : "$passes and $top_flops at the top"}]
+    pass [format "chain %d on %s, %d flops%s, hops %.1f um, longest %.1f um" $bit $clock $length $through \
+      $hops $longest]
+    dict lappend lengths $clock [list $bit $length]
   }
 }
+dict for {bit pin} $expected {
+  if {![dict exists $entered $bit]} {
+    fail "chain $bit never reaches [partition_pin {*}$pin]"
+  }
+}
+
+# Balance
+# Shift time follows the longest chain. Scan target: every chain of a clock
+# within 5% of the chains' mean.
+set balance_limit 5.0
+dict for {clock chains} $lengths {
+  if {[llength $chains] < 2} {
+    continue
+  }
+  set counts [lmap chain $chains {lindex $chain 1}]
+  set mean [expr {[tcl::mathop::+ {*}$counts] / double([llength $counts])}]
+  set low [expr {$mean * (1 - $balance_limit / 100.0)}]
+  set high [expr {$mean * (1 + $balance_limit / 100.0)}]
+  set outside [lmap chain $chains {
+    lassign $chain bit count
+    if {$count >= $low && $count <= $high} continue
+    format "%d (%d)" $bit $count
+  }]
+  set text [format "%d chains on %s hold %d to %d flops, mean %.1f" [llength $chains] $clock \
+    [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] $mean]
+  if {[llength $outside]} {
+    fail [format "%s; outside %.1f to %.1f (%.1f%% of the mean): %s" \
+      $text $low $high $balance_limit [join $outside {, }]]
+  } else {
+    pass "$text, all within $balance_limit% of it"
+  }
+}
+
+# Scan wire, as Manhattan hops between the pins and cells of each chain at
+# this level
+pass [format "scan hops %.1f um in total, longest %.1f um (chain %s)" $all_hops {*}$longest_hop]
+
 set loose [lmap {name on} $flops {
   if {$on} continue
   set name

@@ -13,6 +13,7 @@ shift
 netlists="$*"
 build=${SCAN_BUILD:-${BUILD_DIR:-build}/checks/scan_shift/$level}
 models=${CELL_MODELS:?CELL_MODELS must name the cell models}
+table=${SCAN_TABLE:-doc/scan_chains.csv}
 simulate=${SIM_RUN:-sh tools/sim.sh}
 
 rm -rf "$build"
@@ -21,12 +22,13 @@ for file in "$models" $netlists; do
   test -s "$file" || { echo "scan shift check of $level: FAILED, $file is missing"; exit 1; }
 done
 
-# Chains as the netlist has them
-if ! python3 "$here/scan_chains.py" "$level" "$build/chains.svh" $netlists > "$build/chains.txt" 2>&1; then
+# Chains as the netlist has them, against the chain table
+if ! python3 "$here/scan_chains.py" --table "$table" "$level" "$build/chains.svh" $netlists > "$build/chains.txt" 2>&1; then
   grep -E '^(FAIL|scan chains)' "$build/chains.txt" || tail -5 "$build/chains.txt"
   echo "scan shift check of $level: FAILED"
   exit 1
 fi
+grep '^ok' "$build/chains.txt" || true
 
 macros="tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x28.v"
 status=0

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Scan chains of a stitched netlist, traced from scan_in to scan_out."""
 
+import csv
 import re
 import sys
 
-USAGE = "usage: scan_chains.py LEVEL HEADER.svh NETLIST...\n"
+USAGE = "usage: scan_chains.py [--table CHAINS.csv | --write-table CHAINS.csv] LEVEL HEADER.svh NETLIST...\n"
+
+TABLE_FIELDS = ["chain", "clock", "level", "instance", "partition_chain", "partition_flops", "top_flops", "flops"]
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -256,6 +259,8 @@ def trace(module, chain, partitions, traced):
     flops = 0
     inverted = 0
     passes = []
+    shares = []
+    members = []
     seen = set()
     last = None
     # Whether the last flop reaches the port through a gate that scan_en
@@ -299,11 +304,13 @@ def trace(module, chain, partitions, traced):
         if kind == "port":
             if target != "scan_out[%d]" % chain:
                 return None, "chain %d arrives at %s" % (chain, target)
-            return {"flops": flops, "inverted": inverted, "passes": passes, "last": last, "gated": gated}, None
+            return {"flops": flops, "inverted": inverted, "passes": passes, "shares": shares,
+                    "members": members, "last": last, "gated": gated}, None
         if kind == "flop":
             if target in seen:
                 return None, "chain %d loops at %s" % (chain, target)
             seen.add(target)
+            members.append(target)
             last = target.lstrip("\\")
             flops += 1
             inverted ^= 1
@@ -322,6 +329,7 @@ def trace(module, chain, partitions, traced):
         gated = inner["gated"]
         last = "%s.%s" % (name.lstrip("\\"), inner["last"])
         passes.append("%s.%s" % (name.lstrip("\\"), pin))
+        shares.append((master, name.lstrip("\\"), index, inner["flops"]))
         net = partition_output(module, name, pin, partitions)
         if net is None:
             return None, "chain %d: %s has no scan_out[%d]" % (chain, name, index)
@@ -332,7 +340,133 @@ def chain_count(module):
     return abs(high - low) + 1
 
 
+def read_table(path):
+    """Rows of the chain table by chain number, or an error."""
+    try:
+        with open(path, newline="") as source:
+            rows = list(csv.reader(source))
+    except OSError as error:
+        return None, "no chain table %s (%s)" % (path, error.strerror)
+    if not rows or rows[0] != TABLE_FIELDS:
+        return None, "%s does not begin with the header %s" % (path, ",".join(TABLE_FIELDS))
+    table = {}
+    for line, row in enumerate(rows[1:], 2):
+        where = "line %d of %s" % (line, path)
+        if len(row) != len(TABLE_FIELDS):
+            return None, "%s has %d fields, not %d" % (where, len(row), len(TABLE_FIELDS))
+        entry = dict(zip(TABLE_FIELDS, row))
+        try:
+            for field in ("chain", "partition_flops", "top_flops", "flops"):
+                entry[field] = int(entry[field])
+            entry["partition_chain"] = int(entry["partition_chain"]) if entry["partition_chain"] else None
+        except ValueError:
+            return None, "%s holds a count that is not a number" % where
+        if (entry["instance"] == "") != (entry["partition_chain"] is None):
+            return None, "%s gives an instance without a partition chain, or the reverse" % where
+        if entry["instance"] == "" and entry["partition_flops"]:
+            return None, "%s gives partition flops without a partition" % where
+        if entry["partition_flops"] + entry["top_flops"] != entry["flops"]:
+            return None, "%s: %d and %d flops do not make %d" % (
+                where, entry["partition_flops"], entry["top_flops"], entry["flops"])
+        if entry["chain"] in table:
+            return None, "%s repeats chain %d" % (where, entry["chain"])
+        table[entry["chain"]] = entry
+    return table, None
+
+
+def compare_top(chains, table):
+    """Differences between the top's chains and the table, one line a chain."""
+    faults = []
+    for chain, result in enumerate(chains):
+        if result is None:
+            continue
+        row = table.get(chain)
+        if row is None:
+            faults.append("chain %d: no row in the table" % chain)
+            continue
+        wanted = "none"
+        if row["instance"]:
+            wanted = "%s %s chain %d" % (row["level"], row["instance"], row["partition_chain"])
+        found = ", ".join("%s %s chain %d" % share[:3] for share in result["shares"]) or "none"
+        if result["flops"] != row["flops"]:
+            faults.append("chain %d: %d flops, the table gives %d" % (chain, result["flops"], row["flops"]))
+        elif found != wanted:
+            faults.append("chain %d: passes partition %s, the table gives %s" % (chain, found, wanted))
+        elif result["shares"] and result["shares"][0][3] != row["partition_flops"]:
+            faults.append("chain %d: %d flops in %s, the table gives %d" % (
+                chain, result["shares"][0][3], row["instance"], row["partition_flops"]))
+    for chain in sorted(set(table) - set(range(len(chains)))):
+        faults.append("chain %d: in the table, not in the netlist" % chain)
+    return faults
+
+
+def compare_partition(level, chains, table):
+    """Differences between a partition's own chains and the table's rows of that level."""
+    faults = []
+    rows = [row for row in table.values() if row["level"] == level and row["partition_chain"] is not None]
+    for chain, result in enumerate(chains):
+        if result is None:
+            continue
+        counts = sorted({row["partition_flops"] for row in rows if row["partition_chain"] == chain})
+        if not counts:
+            faults.append("chain %d: no row of %s chain %d in the table" % (chain, level, chain))
+        elif counts != [result["flops"]]:
+            faults.append("chain %d: %d flops, the table gives %s" % (
+                chain, result["flops"], " and ".join(str(count) for count in counts)))
+    for chain in sorted({row["partition_chain"] for row in rows} - set(range(len(chains)))):
+        faults.append("chain %d: in the table for %s, not in the netlist" % (chain, level))
+    return faults
+
+
+# The clock port that reaches a flop's clock pin through buffers, inverters
+# and clock gates
+def clock_of(module, flop):
+    if getattr(module, "drivers", None) is None:
+        module.drivers = {}
+        for name, (master, pins) in module.instances.items():
+            for pin in ("Y", "GCLK"):
+                nets = bits(module, pins.get(pin, []))
+                if nets:
+                    module.drivers[find(module, nets[0])] = (name, master)
+    net = output_net(module, flop, "CLK")
+    for _step in range(64):
+        if net is None:
+            return None
+        root = find(module, net)
+        if root in ("clk", "reg_clk"):
+            return root
+        name, master = module.drivers.get(root, (None, ""))
+        if BUFFER.match(master) or INVERTER.match(master):
+            net = output_net(module, name, "A")
+        elif master.startswith("ICG"):
+            net = output_net(module, name, "CLK")
+        else:
+            return None
+    return None
+
+
+def write_table(path, module, chains):
+    with open(path, "w", newline="") as out:
+        writer = csv.writer(out, lineterminator="\n")
+        writer.writerow(TABLE_FIELDS)
+        for chain, result in enumerate(chains):
+            share = result["shares"][0] if result["shares"] else None
+            own = [member for member in result["members"]]
+            clock = clock_of(module, own[0]) if own else "clk"
+            writer.writerow([chain, clock, share[0] if share else module.name, share[1] if share else "",
+                             share[2] if share else "", share[3] if share else 0,
+                             len(own), result["flops"]])
+
+
 def main(arguments):
+    table_path = None
+    written_table = None
+    if arguments[:1] == ["--table"] and len(arguments) > 1:
+        table_path = arguments[1]
+        arguments = arguments[2:]
+    elif arguments[:1] == ["--write-table"] and len(arguments) > 1:
+        written_table = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) < 3:
         sys.stderr.write(USAGE)
         return 2
@@ -366,16 +500,42 @@ def main(arguments):
             chains.append(None)
             continue
         chains.append(result)
+        # At the top every chain must reach its port through a gate that
+        # scan_en closes, so that no port shows a flop without reset in func
+        if partitions and not result["gated"]:
+            errors.append("%s: chain %d reaches scan_out[%d] through no gate that scan_en closes" % (
+                level, chain, chain))
         through = " through " + ", ".join(result["passes"]) if result["passes"] else ""
         print("chain %d: %d flops, %s%s, last %s%s" % (
             chain, result["flops"], "inverting" if result["inverted"] else "not inverting", through,
             result["last"], ", gated by scan_en" if result["gated"] else ""))
 
-    for error in errors:
+    # Chain table of the specification
+    # At the top every chain is held to its row, with its partition's share;
+    # a partition's own chains to the rows of that level
+    faults = []
+    if table_path is not None:
+        table, error = read_table(table_path)
+        if error:
+            faults.append(error)
+        elif partitions:
+            faults = compare_top(chains, table)
+        else:
+            faults = compare_partition(level, chains, table)
+
+    for error in errors + faults:
         print("FAIL  " + error)
-    if errors:
-        print("scan chains of %s: FAILED, %d faults" % (level, len(errors)))
+    if errors or faults:
+        print("scan chains of %s: FAILED, %d faults" % (level, len(errors) + len(faults)))
         return 1
+    if table_path is not None:
+        print("ok    %d chains as %s gives them" % (len(chains), table_path))
+    if written_table is not None:
+        if not partitions:
+            print("scan chains: FAILED, the chain table is written from the top's netlist")
+            return 1
+        write_table(written_table, top, chains)
+        print("chain table of %s written to %s" % (level, written_table))
 
     lengths = ", ".join(str(c["flops"]) for c in chains)
     inversions = ", ".join(str(c["inverted"]) for c in chains)
