@@ -413,14 +413,45 @@ Beside the top-level bench, three checks cover ECO 1:
 * The ECO'd control's configuration plants a clear that decodes bit 1 of
   the write data (tests/faults/eco1_clear_bit1.patch), which its bench must
   catch (sign-off's ``faults`` check).
-* ``make check-eco1-top-frozen`` holds the ECO'd chip's GDS, outside
-  control, and the top's DEF against release 1.1's, and fails on a copy
-  with one shape of the top moved (``check-eco1-top-frozen-case``).
+Release 1.3 places the top against the ECO'd control, so the top-level
+bench runs on the patched copy in the top's sign-off runs and in CI.
+
+Scan chains
+-----------
+
+The bench holds ``test_mode``, ``scan_en`` and ``scan_in`` at 0. The scan
+chains are checked on the layout:
+
+* The floorplan and scan check of each placed level traces every chain from
+  its scan input port to its scan output port, at the top through the
+  partition it passes (with the partition's chain length from its final
+  netlist) and the top segment behind it. Each chain stays in one clock
+  domain and does not end on a synchronizer's first stage, every scan flop
+  is on a chain, and the chains of a clock lie within 5% of their mean. On
+  release 1.2's placed top it fails on that rule alone (chain 14 at 11,964
+  flops against a mean of 1,764.7). CI runs it on the placed slice.
+* The scan shift simulation (``make check-scan-shift``) shifts a marker and
+  a pattern through every chain of each level's final netlist, at the top
+  with the partitions' final netlists, and checks the pattern at
+  ``scan_out`` after exactly the chain's length and with its polarity, and
+  that every scan output stays 0 for eight cycles with ``scan_en`` low. The
+  tracer first holds each chain to the specification's chain table and, at
+  the top, requires every chain to reach its port through a gate that
+  ``scan_en`` closes. ``make check-scan-shift-top-cases`` runs the top
+  against a table one flop short of chain 3 and against a netlist with the
+  link in the middle of chain 3's top segment cut; both must fail. The slice
+  case (``check-scan-shift-case``, in CI) has its own table.
+* Flat timing reports the worst setup and hold slack through every
+  partition's scan pins in ``shift`` at SS and FF
+  (``scan_hops_SS.txt``, ``scan_hops_FF.txt``) and fails a partition whose
+  scan outputs carry no path.
 
 Not covered
 -----------
 
-* Scan. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+* Scan in the top-level bench, which holds ``test_mode``, ``scan_en`` and
+  ``scan_in`` at 0; the chains are checked on the netlists (see Scan
+  chains). Fault coverage is not measured, since no ATPG tool is installed.
 * A random start state is exercised by the gate-level runs of sign-off, not
   in the RTL runs.
 * The lockstep error cannot be provoked from the ports, so STATUS bit 1 is

@@ -80,6 +80,7 @@ previous_power     := floorplan
 previous_scan      := power
 previous_place     := scan
 
+outputs_scan  = $(if $(filter wfec,$(1)),$(BUILD_DIR)/wfec/reports/scan_segments.txt)
 outputs_place = $(BUILD_DIR)/$(1)/placed.def
 
 # The top's scan stage also reads the partitions' chain lengths
