@@ -86,9 +86,15 @@ outputs_place = $(BUILD_DIR)/$(1)/placed.def
 # The top's scan stage also reads the partitions' chain lengths
 scan_inputs = $(if $(filter wfec,$(1)),$(if $(filter scan,$(2)),$(PARTITION_CHAINS)))
 
+# The top's synthesis maps its partitions through release 1.1's views where
+# they exist, which a full build must make before the top's netlist. In a
+# clean build control's views came after it and the top took control as a
+# black box, a netlist other than release 1.2's.
+synth_views = $(if $(filter wfec,$(1)),$(if $(filter floorplan,$(2)),$(foreach p,$(PARTITIONS),$(call view_lib,$(p),ss))))
+
 define layout_stage
 $(BUILD_DIR)/$(1)/$(2).odb $(call outputs_$(2),$(1)) &: $(call sums,flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
-    constraints/$(1).sdc $(call blocks_of,$(1)) $(call scan_inputs,$(1),$(2)) \
+    constraints/$(1).sdc $(call blocks_of,$(1)) $(call scan_inputs,$(1),$(2)) $(call synth_views,$(1),$(2)) \
     $(if $(previous_$(2)),$(BUILD_DIR)/$(1)/$(previous_$(2)).odb,$(BUILD_DIR)/$(1)/synth.v)) \
     | $(if $(filter wfec,$(1)),top-view)
 	@echo "layout: $(1) $(2)"
