@@ -314,3 +314,39 @@ arrival spread at the two ends of egress      14.2           13.4
 Against release 1.1, the latest sink of control is 1.3 ps later at SS and
 1.2 ps at FF (its other registers, 2,023 sinks, 322.9 to 362.2 ps at SS), and
 the slices and the top's own registers are unchanged.
+
+Release 1.3: the top laid out again
+-----------------------------------
+
+Release 1.3 places the top again from its scan stage, so its tree is built
+anew against the same partitions (release 1.2's). The flat design of the
+release 1.3 build (``make flat-timing`` in its ``make signoff``,
+``build/handoff/clock_sinks_ss.txt`` and ``clock_sinks_ff.txt``):
+
+======== =============== ====== ============== ==== ============== ====
+where    sinks           count  SS             skew FF             skew
+======== =============== ====== ============== ==== ============== ====
+u_slice0 every sink      3,053  326.9 to 358.7 31.8 207.8 to 229.7 21.9
+u_slice1 every sink      3,053  328.1 to 359.8 31.7 202.6 to 224.6 22.0
+u_slice2 every sink      3,053  328.9 to 360.6 31.7 202.9 to 224.8 22.0
+u_slice3 every sink      3,053  322.5 to 354.3 31.7 202.5 to 224.5 22.0
+u_ctrl   every sink      2,321  335.0 to 375.4 40.3 205.3 to 239.5 34.2
+top      top registers   11,964 351.3 to 370.9 19.5 216.1 to 231.6 15.5
+design   every sink      26,497 322.5 to 375.4 52.8 202.5 to 239.5 37.0
+======== =============== ====== ============== ==== ============== ====
+
+============================================= ============== ============== ======
+figure                                        SS             FF             limit
+============================================= ============== ============== ======
+insertion delay over 26,497 clock pins        322.5 to 375.4 202.5 to 239.5 600
+skew over the flat design                     52.8           37.0           100
+arrival spread at the two ends of the grant   24.2           14.5           50
+arrival spread at the two ends of egress      24.4           20.2
+============================================= ============== ============== ======
+
+The new tree reaches control's pin and the top's registers later than
+release 1.2's, so control's latest sinks come 13.2 ps later at SS and the
+top's registers 21 to 23 ps later, while the slices' move by less than 8 ps.
+The skew over the flat design rose from 41.2 to 52.8 ps, 47.2 ps inside the
+limit, and the 600 ps insertion limit keeps 224.6 ps in hand. Each
+partition's own skew in the flat design is unchanged within 0.1 ps.

@@ -428,3 +428,22 @@ case showed.
        its port through a gate that ``scan_en`` closes.
      - The scan shift simulation of the top; its case with a broken link.
 
+
+Each row's test or run passed in the release 1.3 build (``make signoff`` of
+commit ``184d174``, run ``top-release-4`` in the runs table):
+
+===== ==========================================================================
+row   passing test or run
+===== ==========================================================================
+S1    the top's scan stage (52.1 mm of hops at its first placement) and the
+      floorplan and scan check of the placed top (39.1 mm, longest hop
+      372.1 um, against 37.0 mm and 428.1 um in release 1.2); top global
+      route tightest at 104% with no overflow
+S2    the scan shift simulation of the top against ``doc/scan_chains.csv``,
+      and ``make check-scan-table-case`` failing on a table one flop short
+      of chain 3
+S3    the scan stage's count check and the floorplan and scan check (15
+      ``clk`` chains of 1,764 to 1,765 flops)
+S4    the scan shift simulation of the top (every chain gated by
+      ``scan_en``), and ``make check-scan-link-case`` failing on a cut link
+===== ==========================================================================

@@ -160,6 +160,12 @@ have a ``[frozen]`` table each:
   its reason.
 - Top: all of its own layout against release 1.1's top database.
 
+The top's table did not apply: ECO 1 left the top's own layout as it was,
+so the table compared that layout with a copy of itself, which the frozen
+check refuses by design (ECO 1 record: COUNTER_CLEAR). Release 1.3 places
+a new top against the ECO'd control and judges it with the top's own
+configuration, which has no such table.
+
 The project's own checks (flat timing, clock report, figure check,
 four-state reset simulation, scan shift through every chain) run on the
 ECO'd chip as well, and CI runs the function checks of the ECO'd control

@@ -8,22 +8,19 @@ so the accelerator carries eighteen of them. Each is a hardened top level
 (``wfec_ctrl``, ``u_ctrl``) at the south centre, and 26 SRAMs inside the
 partitions.
 
-The figures come from the release 1.1 build, made by ``make signoff`` of
-commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
-``ctrl-release-2`` and ``top-release-2`` in the runs table. We call it the
-release build below.
+The figures come from the release 1.3 build, made by ``make signoff`` of
+commit ``184d174`` (release 1.3): runs ``slice-release-4``,
+``ctrl-eco1-release-2`` and ``top-release-4`` in the runs table. We call it
+the release build below.
 
-Release 1.2 (ECO 1) adds the write-only register COUNTER_CLEAR at 0x0038
-(Interface specification, "Registers") and changes nothing else that the
-block's pins, outline or timing views show: the top's own layout is
-release 1.1's, and control's layout is release 1.1's with 21 cells added.
-``make handoff`` writes the ECO'd control and the top with it into
-``build/handoff/eco1/``, beside release 1.1's files. The figures below are
-release 1.1's; those of the ECO'd chip that differ are in the README's
-targets table and in ECO 1 record: COUNTER_CLEAR (control's setup +4.4 ps
-and hold +6.2 ps on its own, flat setup +32.5 ps, flat skew 41.2 ps). Its
-ID register reads the same as release 1.1's, so software must know the
-release from outside the block.
+Release 1.3 is release 1.2 with the top laid out again from its scan stage,
+so that the fifteen ``clk`` scan chains are of about equal length (section
+Scan). Its partitions are those of release 1.2: release 1.1's slice and
+control after ECO 1, which adds the write-only register COUNTER_CLEAR at
+0x0038 (Interface specification, "Registers"). The pins, the outline and the
+partitions' views are those of release 1.2. The ID register reads the same
+in every release, so software must know the release from outside the
+block.
 
 Outline
 -------
@@ -118,7 +115,7 @@ Added up, the worst partition and the top come to at most 2.02% (2.64 mV in
 the slice and 11.53 mV in the top, both on ``VSS``), 6.8 mV under the 21 mV
 of the specification. Control's drop fell from 0.90% at release 1.0 to
 0.27%, because its standard cells draw 1.73 mW under load with their clock
-gates, where they drew 4.22 mW. The instance draws 118.6 mW on the
+gates, where they drew 4.22 mW. The instance draws 118.3 mW on the
 testbench's workload at TT (the top's power check), of which 92.5 mW are the
 partitions at the figures above.
 
@@ -140,9 +137,9 @@ clock pin of the flat design, late, with the 5% derate).
 ============================================ ============== ======= ==============
 figure (ps)                                  SS             TT      FF
 ============================================ ============== ======= ==============
-``clk``, mean arrival at the top's registers 311.2          234.7   192.9
-``clk``, every sink of the flat design       320.9 to 360.9 not run 198.5 to 231.5
-``reg_clk``, mean arrival                    40.6           29.8    24.2
+``clk``, mean arrival at the top's registers 331.5          251.1   206.9
+``clk``, every sink of the flat design       322.5 to 375.4 not run 202.5 to 239.5
+``reg_clk``, mean arrival                    40.4           29.8    24.2
 ============================================ ============== ======= ==============
 
 The clock report gives the tree and its figures in full.
@@ -229,10 +226,10 @@ The worst slack over every port of the group, in ps.
 ============================= ======== ========= ========== ========= ========== =========
 ports                         clock    budget    setup, SS  hold, SS  setup, FF  hold, FF
 ============================= ======== ========= ========== ========= ========== =========
-``rx_*``                      clk      330 ps    +128.7     +57.5     +312.9     +21.0
-``eg_*``                      clk      470 ps    +94.4      +76.1     +242.1     +43.1
-``rr_*``                      clk      500 ps    +39.6      +73.7     +213.1     +30.9
-``reg_*``                     reg_clk  4 ns      +764.2     +50.1     +851.2     +13.9
+``rx_*``                      clk      330 ps    +142.4     +43.3     +317.7     +12.3
+``eg_*``                      clk      470 ps    +63.2      +73.6     +225.6     +32.9
+``rr_*``                      clk      500 ps    +61.6      +67.9     +223.0     +29.9
+``reg_*``                     reg_clk  4 ns      +762.2     +50.3     +850.3     +13.6
 ============================= ======== ========= ========== ========= ========== =========
 
 The setup figure of ``reg_*`` is that of address, data and direction on
@@ -283,7 +280,7 @@ ways that no port shows, and they stand in the pending list with their
 reasons.
 
 The release runs (``signoff run ... --release``) on the same build count
-the top-level bench alone. Control passes its release run, with 26 of 30
+the top-level bench alone. The ECO'd control passes its release run, with 26 of 30
 mutants and 18 of 20 of the control draw. The slice fails its release run
 on mutants alone: the top-level bench catches 24 of 30 (80%, against 85%)
 and 12 of 20 (60%, against 70%), where its whole run catches 28 and 14 with
@@ -291,11 +288,13 @@ its unit bench beside. The top's release run fails on mutants (23 of 30)
 and on its levels check, which reads the slice's failed release run.
 
 The project's own checks passed on the same build: flat timing in both
-modes at SS and FF, the clock trees, the floorplan and scan checks, cell
-shares, channels, idle power (standard cells idle at 2.3% of their load power
-over the whole chip and 4.8% in the top), the four-state reset simulation of
-the RTL, the netlist and the layout, and the scan shift simulation of all 16
-chains.
+modes at SS and FF (with the scan hops between the levels), the clock
+trees, the floorplan and scan checks (with the chains' balance), cell
+shares, channels, idle power (standard cells idle at 2.2% of their load
+power over the whole chip and 4.7% in the top), the four-state reset
+simulation of the RTL, the netlist and the layout, and the scan shift
+simulation of all 16 chains against the specification's chain table.
+Fault coverage was not measured, since no ATPG tool is installed.
 
 These rest on estimates or were not run:
 

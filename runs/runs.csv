@@ -79,3 +79,9 @@ ctrl-release-3,wfec_ctrl,signoff,0,0,6.7,0,0,1945,13169,"make signoff of f8ef68a
 top-release-3,wfec,signoff,0,0,12.1,0,0,6895,35734,"make signoff of f8ef68a, release 1.1's top rebuilt unchanged: SIGNOFF OPEN on mutants alone (23 of 30), figures as top-release-2; release run FAIL on mutants and levels"
 ctrl-eco1-release,wfec_ctrl,signoff,0,0,6.2,0,0,1948,13190,"make signoff of f8ef68a: ECO'd control SIGNOFF PASS (30 checks; setup +4.4 ps, hold +6.2 ps at FF, IR 0.27%, 4.672 mW; frozen 6 of 6, 21 cells added, 0 removed, resized or moved, 123 nets rerouted; planted fault caught); release run SIGNOFF PASS (31 checks, 26 of 30, 18 of 20)"
 top-eco1-release,wfec,signoff,0,0,12.1,0,0,6895,35734,"make signoff of f8ef68a: ECO'd top SIGNOFF OPEN on mutants (23 of 30), frozen and the ECO goals (tool: start equal to the final layout refused; own check passed); setup +39.6 ps, hold +12.1 ps, IR 1.65%, 118.6 mW; release run FAIL on mutants, frozen, levels, goals"
+scan-assign-1,wfec,place,0,0,-3.3,,,6548,34293,"scan stage with each top clk flop assigned to a chain by a transportation problem on the wire from the chain's start to the flop and on to its port; setup +56.0 ps at placement; the chains of one slice shared their flops across one area (138.9 mm of hops on release 1.2's placement, review S1); replaced by cuts of one path"
+top-scan-1,wfec,route,0,0,11.2,0,0,6840,35214,"top from its scan stage with the chains cut from one path: 15 clk chains of 1,764 or 1,765 flops, 52.1 mm of hops at the first placement; final setup +48.0 ps, hold +37.9/+11.2 ps, 2,616 hold cells (release 1.2: +33.1, 2,977); groute tightest 104%, no overflow; 643.2 mm routed"
+top-clean-1,wfec,route,0,0,12.6,0,0,7035,39387,"first clean build: the top synthesized before control's own views, with control as a black box; 4,367 hold cells; the top's floorplan now depends on the partitions' views and the build started again"
+slice-release-4,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"make signoff of 184d174, release 1.1's slice rebuilt unchanged: SIGNOFF PASS, figures as slice-release-3"
+ctrl-eco1-release-2,wfec_ctrl,signoff,0,0,6.2,0,0,1948,13190,"make signoff of 184d174: ECO'd control rebuilt unchanged, SIGNOFF PASS, figures as ctrl-eco1-release"
+top-release-4,wfec,signoff,0,0,12.1,0,0,6840,35214,"make signoff of 184d174: top with the rebalanced chains SIGNOFF OPEN on mutants alone (23 of 30); setup +61.6 ps, hold +12.1 ps at FF, shift +689.2/+12.1 ps, IR 1.65%, 118.3 mW; layout as top-scan-1"

@@ -3,36 +3,19 @@ wfec,bench_idle_end_ns,7169
 wfec,bench_idle_start_ns,1523
 wfec,bench_no_loss_latency_cycles,15
 wfec,bench_throughput_gbps,816.2
-wfec,cell_area_um2,6894.69
+wfec,cell_area_um2,6839.93
 wfec,core_area_um2,28081.4
 wfec,die_area_um2,82683.7
-wfec,excepted_endpoints,24492
+wfec,excepted_endpoints,24520
 wfec,exceptions,12
-wfec,hold_slack_ns,0.012074
+wfec,hold_slack_ns,0.012142
 wfec,max_delays_ns,29.882
 wfec,period_ns,0.941
-wfec,power_mw,118.558
-wfec,setup_slack_ns,0.039554
+wfec,power_mw,118.31
+wfec,setup_slack_ns,0.061594
 wfec,synth_cells,23561
-wfec,timed_endpoints,63959
-wfec,wire_length_um,644023
-wfec-eco1,bench_idle_end_ns,7169
-wfec-eco1,bench_idle_start_ns,1523
-wfec-eco1,bench_no_loss_latency_cycles,15
-wfec-eco1,bench_throughput_gbps,816.2
-wfec-eco1,cell_area_um2,6894.69
-wfec-eco1,core_area_um2,28081.4
-wfec-eco1,die_area_um2,82683.7
-wfec-eco1,excepted_endpoints,24492
-wfec-eco1,exceptions,12
-wfec-eco1,hold_slack_ns,0.012074
-wfec-eco1,max_delays_ns,29.882
-wfec-eco1,period_ns,0.941
-wfec-eco1,power_mw,118.558
-wfec-eco1,setup_slack_ns,0.039554
-wfec-eco1,synth_cells,23561
-wfec-eco1,timed_endpoints,63959
-wfec-eco1,wire_length_um,644023
+wfec,timed_endpoints,63945
+wfec,wire_length_um,643185
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
