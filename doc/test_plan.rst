@@ -413,6 +413,7 @@ Beside the top-level bench, three checks cover ECO 1:
 * The ECO'd control's configuration plants a clear that decodes bit 1 of
   the write data (tests/faults/eco1_clear_bit1.patch), which its bench must
   catch (sign-off's ``faults`` check).
+
 Release 1.3 places the top against the ECO'd control, so the top-level
 bench runs on the patched copy in the top's sign-off runs and in CI.
 

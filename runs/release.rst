@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``184d174``: release 1.2 with the top laid out again
+from its scan stage, so that the fifteen ``clk`` scan chains hold 1,764 or
+1,765 flops (``scan_rebalance.rst``). It was built and judged from a fresh
+clone of that commit, with an empty build folder, in two steps: ``make
+signoff SIGNOFF_FLAGS=--record`` (93 minutes, exit 0), which builds the
+slice, control of release 1.1, the ECO and the top, and runs the whole
+sign-off of the slice, the ECO'd control and the top and the own checks;
+then ``signoff run signoff/LEVEL.toml --release`` for each of those three
+configurations on that build, each into a folder of its own
+(``build/release/LEVEL``). A first clean build was stopped after its layout,
+because it had synthesized the top with control as a black box
+(``scan_rebalance.rst``, "What failed on the way"); the build was started
+again from an empty folder at commit ``184d174``, which fixes that order.
+
+============== ====================== ================================== ===================
+configuration  make signoff           release run                        run (runs table)
+============== ====================== ================================== ===================
+wfec_slice     SIGNOFF PASS           SIGNOFF FAIL, mutants alone        slice-release-4
+wfec_ctrl_eco1 SIGNOFF PASS           SIGNOFF PASS                       ctrl-eco1-release-2
+wfec           SIGNOFF OPEN, mutants  SIGNOFF FAIL, mutants, levels      top-release-4
+============== ====================== ================================== ===================
+
+From the logs of the two steps::
+
+  SIGNOFF PASS wfec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfec_ctrl-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF OPEN wfec (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+  SIGNOFF FAIL wfec_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS wfec_ctrl-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF FAIL wfec (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's release run catches 24 of 30 mutants and 12 of 20 in control
+logic with the top-level bench alone, as in every release. The ECO'd
+control's catches 26 of 30 and 18 of 20. The top's catches 23 of 30, with
+18 of 20 in its control draw, and its levels check reads the slice's failed
+release run. Every own check passed in the first step, each with its
+failing case. Control of release 1.1 was laid out in the same build as the
+ECO's start and not judged again.
+
 Release 1.2
 -----------
 

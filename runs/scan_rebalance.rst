@@ -100,9 +100,18 @@ top cells / cell area                  38,288 / 6,969 um2   37,768 / 6,914 um2  
 top hold cells                         2,977 (3.1%)         2,616 (2.7%)         top finish stage
 top routed wire / vias                 644.0 mm / 468,538   643.2 mm / 467,953   top route stage
 top global route, tightest area        103%                 104%                 top groute stage
+gcells with an edge over the estimate  1.38% (router: 730    1.65% (router: 852   congestion map
+of the router's capacity               edges)               edges)               (``make layout-wfec``)
 chip standard cells under load         56.970 mW            56.722 mW            figure checks
 idle standard-cell power, chip         2.3%                 2.2%                 figure checks
 ====================================== ==================== ==================== ==============================
+
+Global route has no overflow in either release. The congestion map counts
+more gcells with an edge over its estimate of the router's capacity
+(1.65% against 1.38%, ``runs/wfec_congestion.png``), on about the same
+routed wire. Which nets make up the difference was not traced. The fullest
+edge stays at (209.2, 33.6) um, over control, at 200%, as in release 1.2,
+and detailed routing ended with no router marker.
 
 The stitching added 28 cells (the scan output gate and buffer of chains 0
 to 13), and the scan hops 2.1 mm at placement. The top's routed wire, its

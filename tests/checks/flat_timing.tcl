@@ -368,6 +368,28 @@ proc boundary_worst {pins delay {from {}}} {
   return $worst
 }
 
+# Table of the worst slack of each group of partition pins, and the worst
+# path of each row
+proc write_slack_table {path title note rows paths} {
+  set file [open $path w]
+  puts $file $title
+  puts $file ""
+  puts $file [format "%-24s %-22s %-9s %5s %8s %8s" group direction partition pins setup hold]
+  foreach row $rows {
+    puts $file [format "%-24s %-22s %-9s %5d %8s %8s" {*}$row]
+  }
+  puts $file ""
+  puts $file $note
+  puts $file ""
+  puts $file "Worst path of each row"
+  puts $file ""
+  foreach line $paths {
+    puts $file $line
+  }
+  puts $file ""
+  close $file
+}
+
 # Boundary slack
 # The worst setup and hold slack of the paths through each group of partition
 # pins, by the pins' names, one row for each partition that has the group
@@ -418,23 +440,9 @@ if {$mode eq "func"} {
     }
   }
 
-  set file [open $out/boundary_$corner.txt w]
-  puts $file "Func mode at $corner, slack in ps"
-  puts $file ""
-  puts $file [format "%-24s %-22s %-9s %5s %8s %8s" group direction partition pins setup hold]
-  foreach row $rows {
-    puts $file [format "%-24s %-22s %-9s %5d %8s %8s" {*}$row]
-  }
-  puts $file ""
-  puts $file "A group without a path carries nothing in this mode. The scan outputs stay at 0 while scan_en is low."
-  puts $file ""
-  puts $file "Worst path of each row"
-  puts $file ""
-  foreach path $paths {
-    puts $file $path
-  }
-  puts $file ""
-  close $file
+  write_slack_table $out/boundary_$corner.txt "Func mode at $corner, slack in ps" \
+    "A group without a path carries nothing in this mode. The scan outputs stay at 0 while scan_en is low." \
+    $rows $paths
   pass "boundary slack of [llength $rows] pin groups written"
 }
 
@@ -485,23 +493,8 @@ if {$mode eq "shift"} {
     }
   }
 
-  set file [open $out/scan_hops_$corner.txt w]
-  puts $file "Shift mode at $corner, slack in ps"
-  puts $file ""
-  puts $file [format "%-24s %-22s %-9s %5s %8s %8s" group direction partition pins setup hold]
-  foreach row $rows {
-    puts $file [format "%-24s %-22s %-9s %5d %8s %8s" {*}$row]
-  }
-  puts $file ""
-  puts $file "The scan outputs' paths start at the partition's own registers."
-  puts $file ""
-  puts $file "Worst path of each row"
-  puts $file ""
-  foreach path $paths {
-    puts $file $path
-  }
-  puts $file ""
-  close $file
+  write_slack_table $out/scan_hops_$corner.txt "Shift mode at $corner, slack in ps" \
+    "The scan outputs' paths start at the partition's own registers." $rows $paths
   set text "scan hops of [llength [dict keys $partitions]] partitions at $corner in $out/scan_hops_$corner.txt"
   if {[llength $hop_faults]} {
     fail "$text: [join $hop_faults {; }]"
