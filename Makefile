@@ -5,7 +5,6 @@ include tools/sim.mk
 include flow/flow.mk
 -include flow/top.mk
 include flow/handoff.mk
-include flow/eco1.mk
 include tests/checks/checks.mk
 
 SIGNOFF ?= signoff
@@ -20,7 +19,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # Unit benches of the partitions' own units
-UNIT_BENCHES := solver slice ctrl release top
+UNIT_BENCHES := solver slice ctrl regs release top
 
 unit:
 	@for bench in $(UNIT_BENCHES); do \
@@ -28,10 +27,7 @@ unit:
 	  sh tests/unit/$$bench/run.sh || exit 1; \
 	done
 
-# Bench, coverage and mutants of one level, from the sources alone. The
-# top's design is the copy with ECO 1's patches.
-function-wfec: eco1-src
-
+# Bench, coverage and mutants of one level, from the sources alone
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-$*
 
@@ -42,11 +38,11 @@ early-wfec_slice: $(BUILD_DIR)/wfec_slice/placed.def
 early-wfec_ctrl: $(BUILD_DIR)/wfec_ctrl/synth.v
 	$(SIGNOFF) run signoff/wfec_ctrl.toml --early $< --out $(CI_OUT)/early-wfec_ctrl
 
-early-wfec: $(BUILD_DIR)/wfec/synth.v eco1-src
+early-wfec: $(BUILD_DIR)/wfec/synth.v
 	$(SIGNOFF) run signoff/wfec.toml --early $< --out $(CI_OUT)/early-wfec
 
 # What CI runs
-ci: function-wfec function-wfec_slice function-wfec_ctrl function-wfec_ctrl_eco1 unit-eco1 check-unit-eco1-case \
+ci: function-wfec function-wfec_slice function-wfec_ctrl unit-regs check-unit-regs-case \
     layout-ci equiv-wfec_slice \
     early-wfec_slice early-wfec_ctrl early-wfec \
     check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case \
@@ -66,11 +62,9 @@ OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check
 
 layouts: $(LAYOUTS)
 
-# Release 1.3: the slice of release 1.1, control after ECO 1 and the top
-# placed against them. Control of release 1.1 is laid out as the ECO's start.
-SIGNOFF_LEVELS := wfec_slice wfec_ctrl_eco1 wfec
+SIGNOFF_LEVELS := wfec_slice wfec_ctrl wfec
 
-signoff: layouts eco1-layouts handoff
+signoff: layouts handoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1 || status=1; \
@@ -80,6 +74,25 @@ signoff: layouts eco1-layouts handoff
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# Register file bench of COUNTER_CLEAR, and once on a register file without
+# the clear, where it must fail with mismatches and not in its build
+.PHONY: unit-regs check-unit-regs-case
+
+unit-regs:
+	@sh tests/unit/regs/run.sh
+
+REGS_CASE := $(BUILD_DIR)/unit/regs_case
+
+check-unit-regs-case:
+	@echo "register bench with tests/cases/counter_clear_removed.patch, which must fail:"
+	@rm -rf $(REGS_CASE) && mkdir -p $(REGS_CASE)
+	@cp -r rtl $(REGS_CASE)/rtl
+	@cd $(REGS_CASE) && patch -p1 --fuzz=0 --quiet < $(CURDIR)/tests/cases/counter_clear_removed.patch
+	@status=0; BUILD_DIR=$(REGS_CASE)/bench sh tests/unit/regs/run.sh $(REGS_CASE)/rtl \
+	  > $(REGS_CASE).log 2>&1 || status=$$?; \
+	  tail -5 $(REGS_CASE).log; \
+	  test $$status -ne 0 && grep -q '^MISMATCH cycle' $(REGS_CASE).log
 
 clean:
 	rm -rf $(BUILD_DIR)/*

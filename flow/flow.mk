@@ -25,24 +25,10 @@ layout_env = LEVEL=$(1) THREADS=$(LAYOUT_THREADS_$(1)) PLATFORM_DIR=$(PLATFORM_D
   BLOCKS="$(if $(filter wfec,$(1)),$(PARTITIONS))" \
   $(if $(filter wfec,$(1)),PARTITION_CHAINS=$(PARTITION_CHAINS))
 
-# The chip's partitions
-# Release 1.3 places its top against release 1.2's partitions: the slice of
-# release 1.1 and control after ECO 1. Everything that reads the partitions
-# at the top runs in a view of the tree in which build/wfec_ctrl is the
-# ECO's folder, so that the scripts find the ECO'd control under its own
-# name and nothing reads the control of release 1.1.
-chip_dir = $(if $(filter wfec_ctrl,$(1)),$(BUILD_DIR)/eco1/wfec_ctrl,$(BUILD_DIR)/$(1))
+# Folders and views of each level
+chip_dir = $(BUILD_DIR)/$(1)
 chip_lef = $(call chip_dir,$(1))/$(1).lef
 chip_lib = $(call chip_dir,$(1))/$(1)_$(2).lib
-
-TOP_VIEW := $(BUILD_DIR)/top_view
-in_top_view = $(if $(filter wfec,$(1)),cd $(TOP_VIEW) &&)
-
-.PHONY: top-view
-top-view:
-	@mkdir -p $(TOP_VIEW)/build
-	@for entry in $(filter-out build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(TOP_VIEW)/$$entry; done
-	@$(foreach level,$(LEVELS),ln -sfn $(abspath $(call chip_dir,$(level))) $(TOP_VIEW)/build/$(level) &&) true
 
 # Chain lengths of the partitions, from their final netlists, which the top's
 # scan stage sizes its segments by
@@ -95,11 +81,10 @@ synth_views = $(if $(filter wfec,$(1)),$(if $(filter floorplan,$(2)),$(foreach p
 define layout_stage
 $(BUILD_DIR)/$(1)/$(2).odb $(call outputs_$(2),$(1)) &: $(call sums,flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
     constraints/$(1).sdc $(call blocks_of,$(1)) $(call scan_inputs,$(1),$(2)) $(call synth_views,$(1),$(2)) \
-    $(if $(previous_$(2)),$(BUILD_DIR)/$(1)/$(previous_$(2)).odb,$(BUILD_DIR)/$(1)/synth.v)) \
-    | $(if $(filter wfec,$(1)),top-view)
+    $(if $(previous_$(2)),$(BUILD_DIR)/$(1)/$(previous_$(2)).odb,$(BUILD_DIR)/$(1)/synth.v))
 	@echo "layout: $(1) $(2)"
 	@mkdir -p $$(@D)
-	@$(call in_top_view,$(1)) env $(call layout_env,$(1)) $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
+	@env $(call layout_env,$(1)) $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -183,8 +168,8 @@ runs/%_placed.png: $(BUILD_DIR)/%/placed.def flow/common/picture.tcl
 
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD_DIR)/%/placed.def runs/%_placed.png
 
-$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def | top-view
-	@$(call in_top_view,$*) env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl \
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def
+	@env $(call layout_env,$*) DEF=$< $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl \
 	  > $(BUILD_DIR)/$*/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|floorplan check)' $(BUILD_DIR)/$*/check_floorplan.log; \
 	  grep -q '^floorplan check of $*: passed' $(BUILD_DIR)/$*/check_floorplan.log && test $$status -eq 0

@@ -12,11 +12,10 @@ TOP_VIEW_FILES := $(call view_lef,wfec) $(foreach corner,$(HANDOFF_CORNERS),$(ca
 
 $(TOP_VIEW_FILES) &: $(call sums,$(BUILD_DIR)/wfec/final.odb $(BUILD_DIR)/wfec/final.spef \
     flow/common/abstract.tcl flow/wfec/settings.tcl constraints/wfec.sdc \
-    $(foreach p,$(PARTITIONS),$(call chip_lef,$(p)) $(foreach corner,$(HANDOFF_CORNERS),$(call chip_lib,$(p),$(corner))))) \
-    | top-view
+    $(foreach p,$(PARTITIONS),$(call chip_lef,$(p)) $(foreach corner,$(HANDOFF_CORNERS),$(call chip_lib,$(p),$(corner)))))
 	@echo "layout: wfec views"
 	@for corner in $(HANDOFF_CORNERS); do \
-	  ($(call in_top_view,wfec) env $(call layout_env,wfec) CORNER=$$corner $(PNR_RUN) flow/common/abstract.tcl) \
+	  (env $(call layout_env,wfec) CORNER=$$corner $(PNR_RUN) flow/common/abstract.tcl) \
 	    > $(BUILD_DIR)/wfec/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/wfec/abstract_$$corner.log; exit 1; }; \
 	done

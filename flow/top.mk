@@ -21,10 +21,10 @@ top_outputs_finish := $(addprefix $(BUILD_DIR)/wfec/,final.def final.v final.spe
 define top_stage
 $(BUILD_DIR)/wfec/$(call stage_db,$(1)).odb $(top_outputs_$(1)) &: $(call sums,flow/wfec/$(1).tcl \
     flow/wfec/settings.tcl $(TOP_COMMON) constraints/wfec.sdc $(TOP_VIEWS) \
-    $(BUILD_DIR)/wfec/$(call stage_db,$(top_previous_$(1))).odb) | top-view
+    $(BUILD_DIR)/wfec/$(call stage_db,$(top_previous_$(1))).odb)
 	@echo "layout: wfec $(1)"
 	@mkdir -p $$(@D)
-	@$(call in_top_view,wfec) env $(call backend_env,wfec) $(PNR_RUN) flow/wfec/$(1).tcl > $(BUILD_DIR)/wfec/$(1).log 2>&1 \
+	@env $(call backend_env,wfec) $(PNR_RUN) flow/wfec/$(1).tcl > $(BUILD_DIR)/wfec/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/wfec/$(1).log; exit 1; }
 endef
 
@@ -56,18 +56,17 @@ runs/wfec_congestion.png: $(BUILD_DIR)/wfec/groute.odb $(BUILD_DIR)/wfec/placed.
 	  $@ $(BUILD_DIR)/wfec/reports/groute_congestion_map.txt $(BUILD_DIR)/wfec/reports/groute_congestion.rpt \
 	  $(ROUTING_ADJUSTMENT) $(foreach p,$(PARTITIONS),$(call chip_lef,$(p)))
 
-runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl | top-view
+runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl
 	@echo "layout: wfec picture"
-	@$(call in_top_view,wfec) env $(call layout_env,wfec) DEF=$< PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	@env $(call layout_env,wfec) DEF=$< PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(BUILD_DIR)/wfec/picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/wfec/picture.log; exit 1; }
 	@test -s $@
 
 # The scan segments of the finished top, each chain's flops in its colour
-runs/wfec_scan.png: $(BUILD_DIR)/wfec/final.def $(BUILD_DIR)/wfec/reports/scan_segments.txt flow/wfec/scan_picture.tcl \
-    | top-view
+runs/wfec_scan.png: $(BUILD_DIR)/wfec/final.def $(BUILD_DIR)/wfec/reports/scan_segments.txt flow/wfec/scan_picture.tcl
 	@echo "layout: wfec scan picture"
-	@$(call in_top_view,wfec) env $(call layout_env,wfec) DEF=$< SEGMENTS=$(BUILD_DIR)/wfec/reports/scan_segments.txt \
+	@env $(call layout_env,wfec) DEF=$< SEGMENTS=$(BUILD_DIR)/wfec/reports/scan_segments.txt \
 	  PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/wfec/scan_picture.tcl \
 	  > $(BUILD_DIR)/wfec/scan_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/wfec/scan_picture.log; exit 1; }
 	@test -s $@
@@ -75,8 +74,8 @@ runs/wfec_scan.png: $(BUILD_DIR)/wfec/final.def $(BUILD_DIR)/wfec/reports/scan_s
 # Plain channels of the finished top, and once on a bad input, which must fail
 .PHONY: check-channels check-channels-case
 
-check-channels: $(BUILD_DIR)/wfec/final.def | top-view
-	@$(call in_top_view,wfec) env $(call layout_env,wfec) DEF=$< $(OPENROAD) -exit tests/checks/channels.tcl \
+check-channels: $(BUILD_DIR)/wfec/final.def
+	@env $(call layout_env,wfec) DEF=$< $(OPENROAD) -exit tests/checks/channels.tcl \
 	  > $(BUILD_DIR)/wfec/check_channels.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|channel check)' $(BUILD_DIR)/wfec/check_channels.log; \
 	  grep -q '^channel check of wfec: passed' $(BUILD_DIR)/wfec/check_channels.log && test $$status -eq 0
@@ -97,7 +96,7 @@ check-channels-case:
 STA ?= sta
 FLAT_DIR := $(BUILD_DIR)/flat_timing
 FLAT_FOLDERS = FLAT_WFEC=$(BUILD_DIR)/signoff/wfec FLAT_WFEC_SLICE=$(BUILD_DIR)/signoff/wfec_slice \
-  FLAT_WFEC_CTRL=$(BUILD_DIR)/signoff/wfec_ctrl-eco1
+  FLAT_WFEC_CTRL=$(BUILD_DIR)/signoff/wfec_ctrl
 FLAT_RUN = env $(FLAT_FOLDERS) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   $(STA) -exit tests/checks/flat_timing.tcl
 

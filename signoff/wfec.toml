@@ -1,8 +1,5 @@
-# Release 1.3: the top placed against the slice of release 1.1 and control
-# after ECO 1, with the RTL, bench and model that carry ECO 1's patches
-# (build/eco1/src)
 include = "signoff/wfec.limits.toml"
-design = "designs/wfec_eco1.json"
+design = "design.json"
 
 [files]
 synth = "build/wfec/synth.v"
@@ -68,23 +65,23 @@ lib = { slow = "build/wfec_slice/wfec_slice_ss.lib", typical = "build/wfec_slice
 
 [[macro]]
 name = "wfec_ctrl"
-lef = "build/eco1/wfec_ctrl/wfec_ctrl.lef"
-gds = "build/eco1/wfec_ctrl/final.gds"
-lib = { slow = "build/eco1/wfec_ctrl/wfec_ctrl_ss.lib", typical = "build/eco1/wfec_ctrl/wfec_ctrl_tt.lib", fast = "build/eco1/wfec_ctrl/wfec_ctrl_ff.lib" }
-report = "build/signoff/wfec_ctrl-eco1/report.json"
+lef = "build/wfec_ctrl/wfec_ctrl.lef"
+gds = "build/wfec_ctrl/final.gds"
+lib = { slow = "build/wfec_ctrl/wfec_ctrl_ss.lib", typical = "build/wfec_ctrl/wfec_ctrl_tt.lib", fast = "build/wfec_ctrl/wfec_ctrl_ff.lib" }
+report = "build/signoff/wfec_ctrl/report.json"
 
 # SRAMs inside the partitions
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/src/tb/models/fakeram_256x128.v"]
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["build/eco1/src/tb/models/fakeram7_256x34.v"]
+model = ["tb/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["build/eco1/src/tb/models/fakeram7_64x28.v"]
+model = ["tb/models/fakeram7_64x28.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

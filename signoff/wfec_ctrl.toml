@@ -56,3 +56,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
 
+# The bench must catch a counter clear that decodes the wrong bit of the
+# write data
+[[fault]]
+patch = "tests/faults/counter_clear_bit1.patch"
+fails = "bench"

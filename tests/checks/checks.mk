@@ -21,10 +21,9 @@ $(CELL_MODELS): tests/checks/reset_xstate/cell_models.py $(TT_LIBS) $(SC_LEFS)
 
 check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN)"
 
-# The chip of release 1.3: its RTL is the copy with ECO 1's patches, and its
-# control the ECO'd one
+# The chip's netlists, all three levels
 chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call chip_dir,$(level))/$(1).v)
-chip_check_env = $(check_env) RTL_DIR=$(ECO1_SRC)/rtl SYNTH_NETLISTS="$(call chip_netlists,synth)" \
+chip_check_env = $(check_env) RTL_DIR=rtl SYNTH_NETLISTS="$(call chip_netlists,synth)" \
   FINAL_NETLISTS="$(call chip_netlists,final)"
 
 .PHONY: check-reset-xstate check-reset-xstate-rtl check-reset-xstate-netlist \
@@ -37,13 +36,13 @@ chip_check_env = $(check_env) RTL_DIR=$(ECO1_SRC)/rtl SYNTH_NETLISTS="$(call chi
 check-reset-xstate: check-reset-xstate-rtl check-reset-xstate-netlist check-reset-xstate-layout \
   check-reset-xstate-case
 
-check-reset-xstate-rtl: $(CELL_MODELS) eco1-src
+check-reset-xstate-rtl: $(CELL_MODELS)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh rtl
 
 check-reset-xstate-netlist: $(CELL_MODELS) $(call chip_netlists,synth)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh netlist
 
-check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final) eco1-src
+check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh layout
 
 # The bad case must fail in the bench, not before it
@@ -143,8 +142,7 @@ IDLE_DIR := $(BUILD_DIR)/idle_power
 
 .PHONY: idle-power check-figures check-figures-case
 
-# Control's configuration is the ECO's
-idle_config = tests/checks/idle_power/$(if $(filter wfec_ctrl,$(1)),wfec_ctrl_eco1,$(1)).toml
+idle_config = tests/checks/idle_power/$(1).toml
 
 idle-power:
 	@$(foreach level,$(LEVELS),echo "idle power: $(level)" && \
@@ -154,7 +152,7 @@ idle-power:
 # The figure script reads each level's run by its level name, so the chip's
 # runs are linked under those names
 FIGURE_RUNS := $(CHECKS_DIR)/figures/signoff
-chip_run = $(BUILD_DIR)/signoff/$(if $(filter wfec_ctrl,$(1)),wfec_ctrl-eco1,$(1))
+chip_run = $(BUILD_DIR)/signoff/$(1)
 
 check-figures:
 	@rm -rf $(FIGURE_RUNS) && mkdir -p $(FIGURE_RUNS)

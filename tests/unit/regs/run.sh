@@ -4,8 +4,8 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-rtl=${1:-$root/build/eco1/src/rtl}
-build=${BUILD_DIR:-$root/build/unit/eco1_regs}
+rtl=${1:-$root/rtl}
+build=${BUILD_DIR:-$root/build/unit/regs}
 verilator=${VERILATOR:-verilator}
 seed=${SEED:-1}
 
@@ -19,8 +19,8 @@ mkdir -p "$build"
 rm -rf "$build/obj" "$build/build.log" "$build/run.log"
 
 if ! $verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module wfec_ctrl_regs_eco1_tb -Mdir "$build/obj" -I"$rtl" \
-    "$here/wfec_ctrl_regs_eco1_tb.sv" "$rtl/wfec_ctrl_regs.v" "$rtl/wfec_icg.v" \
+    --top-module wfec_ctrl_regs_tb -Mdir "$build/obj" -I"$rtl" \
+    "$here/wfec_ctrl_regs_tb.sv" "$rtl/wfec_ctrl_regs.v" "$rtl/wfec_icg.v" \
     "$root/tb/models/ICGx1_ASAP7_75t_R.v" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "register bench: build of $rtl failed"
@@ -28,7 +28,7 @@ if ! $verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 fi
 
 log="$build/run.log"
-"$build/obj/Vwfec_ctrl_regs_eco1_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 \
+"$build/obj/Vwfec_ctrl_regs_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 \
   ${CYCLES:+ +cycles=$CYCLES} > "$log" 2>&1
 status=$?
 grep -v -e '^BENCH PASS' -e '^- ' "$log"

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // Random bench of the register file with COUNTER_CLEAR against a cycle reference
-module wfec_ctrl_regs_eco1_tb;
+module wfec_ctrl_regs_tb;
 
   localparam COUNTERS = 10;
   localparam [15:0] CLEAR_ADDR = 16'h0038;
