@@ -52,9 +52,9 @@ ci: function-wfec function-wfec_slice function-wfec_ctrl unit-regs check-unit-re
 # each level (partitions first, since the top's run reads theirs), and the
 # project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef,$(p))) layout-wfec
+LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef,$(p))) layout-wfec $(SPARE_PICTURES)
 
-OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-backend \
+OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-spares-case check-backend \
   check-channels check-channels-case flat-timing flat-timing-case idle-power check-figures \
   check-figures-case check-reset-xstate check-scan-shift check-scan-shift-top-cases check-bench-case
 

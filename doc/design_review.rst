@@ -447,3 +447,89 @@ S3    the scan stage's count check and the floorplan and scan check (15
 S4    the scan shift simulation of the top (every chain gated by
       ``scan_en``), and ``make check-scan-link-case`` failing on a cut link
 ===== ==========================================================================
+
+Spare cells review
+------------------
+
+The spare cell plan (specification, section Spare cells) was reviewed
+before the release 1.4 layouts by working cases through it on release 1.3's
+finished layouts and the first placements with spares: a two-gate fix in
+control's register file, a missing term in a slice's command-queue gate
+enable, a one-flop fix at the top's egress, the wire from the nearest group
+at 0.941 ns, and utilization and outline with the spares in. The register
+file and gate enable fixes found two NAND2 and inverter pairs within 0.3 to
+7 um, and both outlines held. Each row is a fault that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - major
+     - The top's root clock gates (``u_clock_root.g_slice[0].u_gate_slice``
+       at x = 218.5, y = 53.6 um and four more) and the reset stage beside
+       control's reset pin stand in the channel over control, 33 to 35 um
+       from the nearest free corner site. The placement stage stopped with
+       no free site in reach.
+     - A group may stand in a channel. It is placed legally and fixed at
+       once, and the channel checks accept spare cells.
+     - The top's placement stage (one group in the channel, farthest
+       register 20.6 um from a group); the floorplan and channel checks.
+   * - C2
+     - moderate
+     - Spare flops with their clock tied low are unclocked registers to the
+       flow's timer (``check_setup`` reported 6 in the slice and 7 in
+       control), and a fix would need a clock wire from a branch.
+     - Each spare flop joins the clock net of the register nearest its
+       group, so the tree balances it. Data, scan input and scan enable
+       stay tied low.
+     - The floorplan and scan check (every spare flop clocked, no spare on
+       a chain); sign-off's ``constrained`` and ``clocks`` checks.
+   * - C3
+     - moderate
+     - With a flop in every other group and an even number of groups per
+       grid row, the flops stood in the same columns. In the slice 88
+       registers were more than 25 um from a spare flop, at the top 171 of
+       771 egress output registers (``u_egress.output_n[720]`` 40.7 um).
+     - A flop in every group (0.365 um2 more a group).
+     - The floorplan and scan check's reach, measured from every register
+       to the nearest group.
+   * - C4
+     - moderate
+     - The plan put the cost of a fix at the reach limit at about 25 ps a
+       wire and asked for 80 ps of slack. The SS tables give about 150 ps
+       for a NAND2 and inverter fix fed by an x1 flop at 25 um.
+     - The plan gives about 150 ps at 25 um and 110 ps at 20 um, and the
+       group's buffer drives the return wire.
+     - Not run: no trial fix was laid out. The figures rest on the
+       Liberty tables.
+   * - C5
+     - moderate
+     - 1.1% at placement rested on 7% growth after placement, but the slice
+       grew by 13% (14,073 to 15,914 cells), leaving 1.01% at the finish
+       with one more grid group than the share asked for.
+     - 1.2% at placement, and the cell share check counts the spares on the
+       finished layout of every level and fails under 1%.
+     - The cell share check of each finished level.
+   * - C6
+     - minor
+     - The plan said each tie cell carries at most 14 pins. Groups with a
+       flop have 31 inputs, so a tie carried 16.
+     - With the flop's clock on its clock net, a group's 30 tied inputs
+       share the two ties, 15 each, as the plan now says. No limit binds
+       a tie's fanout.
+     - The floorplan and scan check (every input tied to its own group's
+       ties).
+   * - C7
+     - minor
+     - Control's recovery fell short of its spares: scan-link hold cells
+       dropped from 20.7 to 10.7 um2 against 19.2 um2 of spares, which
+       leaves 55.96% from release 1.3's 55.7%.
+     - The plan states the finished figures and the spread between
+       layouts. Control finished at 55.7% with 18.8 um2 of hold cells.
+     - The cell share check's utilization of each finished partition.

@@ -955,6 +955,12 @@ The segments even out the fifteen ``clk`` chains. The 26,471 ``clk`` flops
 1.2 shifted 11,964 (120 us). The scan stage takes the partitions' chain
 lengths from their final netlists and sizes the segments from them.
 
+Inside a partition the flops of one clock are cut by place, west to east,
+into its chains. Each chain then takes its flops clock gate by clock gate,
+the gates in the order of their flops' mean x and each gate's flops in
+strips of 5.4 um, so that neighbours in a chain share a branch of the tree
+(section Spare cells gives the hold cells that this saves).
+
 The segments are cut from one path through the top's ``clk`` flops after
 its first placement. The path takes the flops clock gate by clock gate, a
 gate's flops split at control's centre line into their corner's share, the
@@ -1260,6 +1266,147 @@ whole design  26             61.6 mW    88.0 mA
 Spread over the 36 VDD bumps, the SRAMs draw 2.4 mA per bump on average.
 The standard cells add their own current, which sign-off takes from the
 workload's activity.
+
+Spare cells
+-----------
+
+Every level carries groups of unused cells, so that a logic fix after
+tape-out can be made in the metal layers alone. A fix connects the cells of
+the nearest group to the nets it needs and leaves every cell and every base
+layer where it is.
+
+A group holds the gates that small fixes take. An inverter pair corrects a
+polarity, a NAND2 or NOR2 with an inverter adds a term to an AND or OR (for
+example a clock gate's enable), AOI21, OAI21 and AOI22 give and-or terms in
+one stage, AO22 with an inverter is a 2:1 multiplexer (the library has no
+MUX2), XOR2 serves a compare or a polarity that a register controls, and the
+buffer drives a long wire or adds delay. The scan flop serves a missing
+pipeline stage or state bit.
+
+============= ============ ===== =========
+cell          use          count area
+============= ============ ===== =========
+INVx1         polarity     2     0.087 um2
+BUFx2         wire, delay  1     0.073 um2
+NAND2x1       AND, OR      2     0.175 um2
+NOR2x1        AND, OR      2     0.175 um2
+AOI21x1       and-or       1     0.117 um2
+OAI21x1       or-and       1     0.117 um2
+AOI22x1       two terms    1     0.146 um2
+AO22x1        multiplexer  1     0.131 um2
+XOR2x1        compare      1     0.175 um2
+SDFHx1        register     1     0.365 um2
+TIELOx1       input ties   2     0.087 um2
+============= ============ ===== =========
+
+A group is 15 cells and 1.648 um2. All are regular-Vt cells, so they leak
+least and add nothing to the SLVT share.
+
+Connection and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data input of a spare is tied low through one of its group's two tie
+cells, which share the 30 inputs between them, 15 pins each. Outputs are
+left open. The flop's clock pin joins the clock net of the register nearest
+the group's centre, so the tree builder balances it like any other sink and
+a fix finds it already clocked on a local branch. Its data, scan input and
+scan enable are tied low, so it belongs to no scan chain and the fifteen
+``clk`` chains keep their lengths. A fix that needs another branch moves the
+clock pin to a leaf net of that branch. A fix that puts the flop into a
+chain must splice it between two neighbours and give the chain's new length
+in the chain table.
+
+Cells are named ``spare_gNN_KIND_N`` (for example ``spare_g07_nand2_1``), and
+tie nets ``spare_gNN_low_N``, so integration and a later fix find them by
+the prefix ``spare_``. The placement stage puts them in after global
+placement and before repair, and the legal placement that follows moves
+them by a few um. They are then fixed, so no later stage moves them. Gates,
+ties and tie nets are dont_touch, which keeps repair, buffer removal and
+resizing off them. The flop is not, since the clock tree builder stops on a
+dont_touch register. No repair changes it, because its data pins are
+constant and its output is open.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Each level holds spares of at least 1% of its placed cells, spares
+included, on the finished layout. The tree, hold repair and the last repairs
+added 13% to the slice's cells after placement in the first layout with
+spares (14,073 to 15,914), so the placement stage asks for 1.2% of the cells
+that it finds there. No register of a level, clock gates included, may lie
+farther than 25 um from the centre of a group, so that a fix's wires stay
+short.
+
+The groups stand on a regular grid over the level's rows. A grid of pitch
+``p`` puts every point within ``p / sqrt(2)`` of a centre, so a pitch of
+35.4 um meets the reach. The stage starts there and shrinks the pitch in
+steps of 5% until enough grid centres are free (inside a row, at least 2 um
+clear of macros, partitions and hard blockages, and outside the top's
+channels). It then adds a group at the free place nearest to any register
+that is still more than 20 um from a centre, which leaves 5 um for
+legalization. Such registers stand in strips beside a macro, such as
+control's strip east of its descriptor SRAM, and along the top's edges.
+
+The top's root clock gates and the last stage of control's reset pipeline
+stand in the channel between control and the slices, 33 to 37 um from the
+nearest corner. The stage may put a group into a channel for them. Such a
+group is placed legally and fixed at once, since legalization keeps every
+movable cell out of the channels, and the channel checks accept it.
+
+========= ============= ========== ======== ====== ======= ========= ==========
+level     cells at      groups for pitch    groups spare   spare     share of
+          placement     1.2%                       cells   area      final cells
+========= ============= ========== ======== ====== ======= ========= ==========
+slice     14,073        12         21.2 um  12     180     19.8 um2  1.10%
+control   13,344        11         20.1 um  13     195     21.4 um2  1.40%
+top       33,595        28         27.4 um  41     615     67.5 um2  1.53%
+========= ============= ========== ======== ====== ======= ========= ==========
+
+In the slice the share sets the pitch, and no register is farther than
+11.7 um from a group. Control needs one more group for its strip east of
+the descriptor SRAM (17.5 um at most). The top's grid leaves the east and
+west edges and the band over control out of reach, and 13 groups are
+added there, one of them in the channel (20.6 um at most). All figures are
+those of the release 1.4 layouts.
+
+Area
+~~~~
+
+The spares count in the utilization of a partition and must fit its frozen
+outline. Release 1.3 had the slice at 54.6% and control at 55.7%, against
+54% and 55% with one point either way. The spares alone would take the
+slice to 55.1% (19.8 um2 on 4,416 um2 of free core) and control to 56.3%
+(21.4 um2 on 3,547 um2), over its band.
+
+The area is recovered where it grew. Release 1.1's clock gates put many
+scan links between flops behind different gates, whose branches differ by
+tens of ps in shift at FF. In release 1.3's slice, 2,001 of 3,044 links
+crossed gates and 957 of these had hold cells, against 134 of the 1,043
+links inside one branch. Hold cells took 136.1 um2 of the slice, 5.6% of
+its cell area. The partitions' scan stage now orders each chain gate by gate
+(section Scan), so that a chain crosses between branches only a few times.
+In the release 1.4 slice 33 links cross gates, 280 links have hold cells,
+and hold cells take 109.3 um2 (4.6%). Control's hold cells fell from
+41.4 um2 to 18.8 um2.
+
+The finished partitions come out at 54.6% (slice) and 55.7% (control), both
+inside their bands, with the spares. The recovered hold area roughly equals
+the spares' area. The rest of the difference from run to run comes from the
+tree and the repairs, which vary by about half a point of utilization
+between layouts of the same netlist.
+
+Timing of a fix
+~~~~~~~~~~~~~~~
+
+A register at the reach limit is 25 um from its group in a straight line,
+up to 35 um along the routing. Such a wire on M2 or M3 (32 to 46 ohm and
+0.15 to 0.18 fF per um in the flow's estimates) adds about 1.1 to 1.6 kohm
+and 6 fF. Worked through the SS Liberty tables for a NAND2 and an inverter
+fed by an x1 flop, such a fix at the reach limit adds about 150 ps to its
+path with the 5% late derate, and about 110 ps at 20 um, most of it in the
+drivers of the two long wires. A fix should therefore use the nearest
+group, drive the wire back with the group's BUFx2, and go on a path with
+that much setup slack at SS, or take the fix elsewhere on the path.
 
 Sizes and margins
 -----------------

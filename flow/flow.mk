@@ -8,7 +8,7 @@ PNR_RUN  ?= $(PNR) -exit
 OPENROAD ?= openroad
 
 LAYOUT_STAGES := floorplan power scan place
-LAYOUT_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl scan.tcl place.tcl) $(PNR_HOOKS)
+LAYOUT_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl scan.tcl place.tcl spares.tcl) $(PNR_HOOKS)
 SUMS := $(BUILD_DIR)/sums
 
 # A layout run repeats exactly only at the same thread count, so each level
@@ -161,10 +161,20 @@ runs/%_placed.png: $(BUILD_DIR)/%/placed.def flow/common/picture.tcl
 	  || { tail -20 $(BUILD_DIR)/$*/picture.log; exit 1; }
 	@test -s $@
 
+# A finished level with its spare groups and their tie nets in colour
+runs/%_spares.png: $(BUILD_DIR)/%/final.def flow/common/picture.tcl
+	@echo "layout: $* spare picture"
+	@env $(call layout_env,$*) DEF=$< PICTURE=$@ HIGHLIGHT='spare_g*' HIGHLIGHT_NETS='spare_g*' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl > $(BUILD_DIR)/$*/spare_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/spare_picture.log; exit 1; }
+	@test -s $@
+
+SPARE_PICTURES := $(foreach level,$(LEVELS),runs/$(level)_spares.png)
+
 # Floorplan and scan check of a placed level, and once on a bad input, which
 # must fail
 .PHONY: $(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \
-  check-floorplan-case layout-ci
+  check-floorplan-case check-spares-case layout-ci
 
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD_DIR)/%/placed.def runs/%_placed.png
 
@@ -181,10 +191,20 @@ check-floorplan-case:
 	  grep -E '^(ok|FAIL|floorplan check)' $(BUILD_DIR)/check_floorplan_case.log; \
 	  grep -q '^floorplan check of wfec_slice: [0-9]* failures' $(BUILD_DIR)/check_floorplan_case.log
 
+# The spare check on the slice's placed DEF with one spare group taken out
+check-spares-case: $(BUILD_DIR)/wfec_slice/placed.def
+	@echo "floorplan check with tests/cases/spares_group_removed.awk, which must fail:"
+	@awk -f tests/cases/spares_group_removed.awk $< $< > $(BUILD_DIR)/spares_bad.def
+	@env $(call layout_env,wfec_slice) DEF=$(BUILD_DIR)/spares_bad.def \
+	  $(OPENROAD) -exit tests/floorplan/check_floorplan.tcl > $(BUILD_DIR)/check_spares_case.log 2>&1; \
+	  grep -E '^(FAIL|floorplan check)' $(BUILD_DIR)/check_spares_case.log; \
+	  grep -q '^FAIL spare group 3 is missing' $(BUILD_DIR)/check_spares_case.log \
+	    && grep -q '^floorplan check of wfec_slice: [0-9]* failures' $(BUILD_DIR)/check_spares_case.log
+
 # What CI runs: the slice through placement, which stops on an unconstrained
 # endpoint, a name in the SDC that matches nothing, an illegal macro or an
 # unconnected supply, and the floorplan check
-layout-ci: check-floorplan-wfec_slice check-floorplan-case
+layout-ci: check-floorplan-wfec_slice check-floorplan-case check-spares-case
 
 # Clock tree and cell share checks of a finished partition, and once each on
 # a bad input, which must fail

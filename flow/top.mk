@@ -44,7 +44,7 @@ $(BUILD_DIR)/wfec/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/m
 	  > $(BUILD_DIR)/wfec/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/wfec/gds.log; exit 1; }
 
 .PHONY: layout-wfec
-layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png runs/wfec_congestion.png runs/wfec_scan.png
+layout-wfec: $(BUILD_DIR)/wfec/final.gds runs/wfec_final.png runs/wfec_chip.png runs/wfec_congestion.png runs/wfec_scan.png
 
 # Congestion of the top's last global route: guide wires over each gcell
 # edge against the capacity that the router keeps after its adjustment
@@ -61,6 +61,13 @@ runs/wfec_final.png: $(BUILD_DIR)/wfec/final.def flow/common/picture.tcl
 	@env $(call layout_env,wfec) DEF=$< PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(BUILD_DIR)/wfec/picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/wfec/picture.log; exit 1; }
+	@test -s $@
+
+# The assembled chip from its GDS, with every partition's cells and SRAMs
+runs/wfec_chip.png: $(BUILD_DIR)/wfec/final.gds flow/wfec/chip_picture.py
+	@echo "layout: wfec chip picture"
+	@$(KLAYOUT) -zz -r flow/wfec/chip_picture.py -rd gds=$< -rd macros="$(MACRO_LEFS)" -rd out=$@ \
+	  > $(BUILD_DIR)/wfec/chip_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/wfec/chip_picture.log; exit 1; }
 	@test -s $@
 
 # The scan segments of the finished top, each chain's flops in its colour

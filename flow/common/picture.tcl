@@ -33,7 +33,8 @@ proc draw_picture {} {
   save_image -width 1000 $::env(PICTURE)
 }
 
-# Cells whose names match a pattern, and their signal nets, in colour
+# Cells whose names match a pattern, and their signal nets (those that match
+# HIGHLIGHT_NETS where it is set), in colour
 proc highlight_cells {pattern} {
   gui::set_display_controls "Instances/Physical/*" visible false
   set cells {}
@@ -45,7 +46,8 @@ proc highlight_cells {pattern} {
     lappend cells [$inst getName]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"
+          && (![info exists ::env(HIGHLIGHT_NETS)] || [string match $::env(HIGHLIGHT_NETS) [$net getName]])} {
         lappend nets [$net getName]
       }
     }

@@ -1,6 +1,7 @@
 # Placement checks and reports shared by the levels
 
 source flow/common/power.tcl
+source flow/common/spares.tcl
 
 # Timing at the slow corner, area and the share of the core that cells take
 proc report_placement {level} {

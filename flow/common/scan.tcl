@@ -98,6 +98,41 @@ proc clock_port {iterm} {
   return ""
 }
 
+# The clock gate that drives a flop's clock pin, or none
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        return [[$pin getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+# Chain order of one chain's flops: gate by gate, from the gate whose flops
+# lie furthest west, each gate's flops in strips. A link from a flop behind
+# one gate to a flop behind another sees the skew between the two branches
+# in shift, and in the layout of release 1.3 two thirds of the slice's
+# links did, with a hold cell on nearly every second one of them.
+proc gate_order {flops band} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_gate_of [lindex $flop 0]] $flop
+  }
+  set starts {}
+  dict for {gate members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / double([llength $members])}]
+    lappend starts [list $gate $mean]
+  }
+  set order {}
+  foreach start [lsort -real -index 1 $starts] {
+    lappend order {*}[strip_order [dict get $groups [lindex $start 0]] $band]
+  }
+  return $order
+}
+
 # Chain order inside one strip of flops: up the west half and down the east
 # half, in bands of a few rows taken alternately west and east, so that both
 # ends of the chain lie near the ports on the south edge
@@ -160,7 +195,7 @@ proc stitch_scan_chains {chains first_stage_pattern} {
       set first [expr {$index * $total / $count}]
       set last [expr {($index + 1) * $total / $count - 1}]
       incr index
-      set order [lmap flop [strip_order [lrange $flops $first $last] 5.4] {lindex $flop 0}]
+      set order [lmap flop [gate_order [lrange $flops $first $last] 5.4] {lindex $flop 0}]
 
       # The flop that drives the scan output is the one nearest the output
       # port, so that its path to the port stays short in the functional

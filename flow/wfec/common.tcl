@@ -103,59 +103,6 @@ proc reset_stages {} {
   }
 }
 
-proc overlaps_any {inst others} {
-  set box [$inst getBBox]
-  foreach other $others {
-    set area [$other getBBox]
-    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax]
-        && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Fixes a cell on the row whose bottom lies at or just below y (um), at the
-# first site from x eastward where it overlaps no fixed cell
-proc place_fixed {inst x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set target [expr {round($y * $dbu)}]
-  set best ""
-  foreach row [$block getRows] {
-    set bottom [lindex [$row getOrigin] 1]
-    if {$bottom <= $target && ($best eq "" || $bottom > [lindex [$best getOrigin] 1])} {
-      set box [$row getBBox]
-      if {$x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax]} {
-        set best $row
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no row under ([format %.2f $x], [format %.2f $y]) for [$inst getName]"
-  }
-  set step [[$best getSite] getWidth]
-  set origin [lindex [$best getOrigin] 0]
-  set location [expr {$origin + round(($x * $dbu - $origin) / $step) * $step}]
-  set fixed {}
-  set row_box [$best getBBox]
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [$other isFixed] && ![[$other getMaster] isBlock]} {
-      set box [$other getBBox]
-      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-        lappend fixed $other
-      }
-    }
-  }
-  $inst setOrient [$best getOrient]
-  $inst setLocation $location [lindex [$best getOrigin] 1]
-  while {[overlaps_any $inst $fixed]} {
-    set location [expr {$location + $step}]
-    $inst setLocation $location [lindex [$best getOrigin] 1]
-  }
-  $inst setPlacementStatus FIRM
-}
-
 proc pin_center {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y

@@ -26,6 +26,9 @@ set_placement_padding -global -left 0 -right 0
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Spare cell groups
+place_spares $spare_share $spare_reach
 estimate_parasitics -placement
 
 repair_design
@@ -43,6 +46,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 detailed_placement
+fix_spares
 foreach blockage $hard {
   odb::dbBlockage_destroy $blockage
 }

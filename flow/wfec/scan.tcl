@@ -111,15 +111,6 @@ global_placement -density $placement_density -skip_io
 # clk flops to their port. Chain 14 holds the rest of the top's clk flops, so
 # that the fifteen clk chains come out within one flop of each other. Chain
 # 15 holds the reg_clk flops.
-proc clock_gate_of {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  set driver [net_driver $net]
-  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return [[$driver getInst] getName]
-  }
-  return ""
-}
-
 proc port_center {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

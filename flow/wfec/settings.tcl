@@ -82,3 +82,10 @@ set clock_max_skew 40
 set hold_margin 10
 set setup_limit 20
 set routing_adjustment 0.25
+
+# Spare cells
+# 1.2% of the cells at placement keeps the spares above 1% of the finished
+# level, whose cells grow by up to 13% in the tree and the repairs (the
+# slice, from 14,073 cells at placement to 15,914)
+set spare_share 1.2
+set spare_reach 25.0

@@ -52,3 +52,10 @@ set synchronizer_first_stage {*sync*first*}
 
 # Placement
 set placement_density 0.68
+
+# Spare cells
+# 1.2% of the cells at placement keeps the spares above 1% of the finished
+# level, whose cells grow by up to 13% in the tree and the repairs (the
+# slice, from 14,073 cells at placement to 15,914)
+set spare_share 1.2
+set spare_reach 25.0

@@ -8,10 +8,14 @@ open_stage $level $blocks scan
 set_dont_use $::env(DONT_USE)
 
 global_placement -timing_driven -density $placement_density
+
+# Spare cell groups
+place_spares $spare_share $spare_reach
 estimate_parasitics -placement
 
 repair_design
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose
 

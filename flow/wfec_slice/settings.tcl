@@ -50,3 +50,10 @@ set placement_density 0.68
 # read up to 6 ps less hold at FF than in the flow (run slice-gate-1), so
 # the hold cells at the end keep 8 ps in hand.
 set eco_hold_margin 8
+
+# Spare cells
+# 1.2% of the cells at placement keeps the spares above 1% of the finished
+# level, whose cells grow by up to 13% in the tree and the repairs (the
+# slice, from 14,073 cells at placement to 15,914)
+set spare_share 1.2
+set spare_reach 25.0

@@ -3,6 +3,7 @@
 
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
+source tests/floorplan/spares.tcl
 
 # Hold buffers under 10% of the cell area and SLVT cells at most 32% of the
 # cells, by the specification
@@ -20,13 +21,14 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-# Counts of one block: standard cells (taps left out), SLVT cells, cell area
-# with taps, hold-cell area and macro area. Hold cells are those that the
-# layout's hold repairs put in, all named hold*. Fill and decap count
-# nowhere, as for utilization.
+# Counts of one block: the function's standard cells (taps left out), SLVT
+# cells, cell area with taps, hold-cell area and macro area, and the spares
+# apart. Hold cells are those that the layout's hold repairs put in, all
+# named hold*. Fill and decap count nowhere, as for utilization. The shares
+# are those of the function's cells, the utilization counts the spares too.
 proc count_cells {block} {
   set dbu [$block getDbUnitsPerMicron]
-  set counts {cells 0 slvt 0 cell_area 0.0 hold_area 0.0 macro_area 0.0}
+  set counts {cells 0 slvt 0 cell_area 0.0 hold_area 0.0 macro_area 0.0 spares 0 spare_area 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -35,6 +37,11 @@ proc count_cells {block} {
       continue
     }
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[is_spare $inst]} {
+      dict incr counts spares
+      dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
       continue
     }
     dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
@@ -86,7 +93,10 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set counts [count_cells $block]
+puts [format "%s: %d function cells, %.1f um2, and %d spare cells, %.1f um2" $level [dict get $counts cells] \
+  [dict get $counts cell_area] [dict get $counts spares] [dict get $counts spare_area]]
 check_shares $level $counts
+check_spares $block
 
 # Utilization of a partition. A DEF keeps no core box, so the core is what
 # the rows and macros cover.
@@ -105,7 +115,7 @@ if {[info exists utilization_target]} {
       - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]) / double($dbu)}]
     set height [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] \
       - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]) / double($dbu)}]
-    set utilization [expr {100.0 * [dict get $counts cell_area] \
+    set utilization [expr {100.0 * ([dict get $counts cell_area] + [dict get $counts spare_area]) \
       / ($width * $height - [dict get $counts macro_area])}]
     set text [format "utilization %.1f%% against %d%% +/- %d" $utilization $utilization_target \
       $utilization_tolerance]
@@ -144,11 +154,13 @@ if {[info exists ::env(PARTITION_DEFS)]} {
     }
     set partition_counts [count_cells [$partition_chip getBlock]]
     puts [format "%s: %d cells, %d copies" $partition [dict get $partition_counts cells] $copies]
-    foreach key {cells slvt cell_area hold_area} {
+    foreach key {cells slvt cell_area hold_area spares spare_area} {
       dict set chip $key [expr {[dict get $chip $key] + $copies * [dict get $partition_counts $key]}]
     }
     odb::dbDatabase_destroy $db
   }
+  puts [format "chip: %d function cells and %d spare cells, %.1f um2 of spares" [dict get $chip cells] \
+    [dict get $chip spares] [dict get $chip spare_area]]
   check_shares chip $chip
 }
 

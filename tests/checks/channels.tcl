@@ -99,9 +99,10 @@ if {![llength $channels]} {
 }
 
 # Plain contents
-# A channel holds repeaters, taps and fill, and the cells that drive the
+# A channel holds repeaters, taps and fill, the cells that drive the
 # partitions' clock and reset pins, which the floorplan puts beside those
-# pins. Any other cell is logic out of place.
+# pins, and spare groups for fixes to those cells. Any other cell is logic
+# out of place.
 proc reaches_partition_pin {inst} {
   set pending [list $inst]
   set seen [list $inst]
@@ -133,19 +134,23 @@ foreach channel $channels {
   lassign $box x1 y1 x2 y2
   set logic {}
   set repeaters 0
+  set spares 0
   foreach cell $cells {
     set r [$cell getBBox]
     if {[$r xMin] >= $x2 || [$r xMax] <= $x1 || [$r yMin] >= $y2 || [$r yMax] <= $y1} {
       continue
     }
     set master [[$cell getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    if {[string match spare_g* [$cell getName]]} {
+      incr spares
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       incr repeaters
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $master] && ![reaches_partition_pin $cell]} {
       lappend logic [$cell getName]
     }
   }
-  set text [format "channel %s: %.2f um wide, %d repeaters, %d logic cells" $name $width $repeaters [llength $logic]]
+  set text [format "channel %s: %.2f um wide, %d repeaters, %d spare cells, %d logic cells" $name $width \
+    $repeaters $spares [llength $logic]]
   if {$width > $width_limit} {
     fail "$text; wider than $width_limit um"
   } elseif {[llength $logic]} {

@@ -2,6 +2,7 @@
 
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
+source tests/floorplan/spares.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -188,7 +189,7 @@ if {[info exists channel_limits]} {
     set master [[$cell getMaster] getName]
     if {[$box yMin] >= $ctrl_top && [$box yMax] <= $slice_bottom
         && ![regexp {^(BUF|INV|HB|TAPCELL)} $master]
-        && ![root_gate $cell] && ![channel_register $cell]} {
+        && ![root_gate $cell] && ![channel_register $cell] && ![is_spare $cell]} {
       lappend logic [$cell getName]
     }
   }
@@ -329,7 +330,9 @@ set flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match SDF* $master]} {
     dict set flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend plain [$inst getName]
@@ -609,6 +612,9 @@ if {[llength $loose]} {
 } else {
   pass "$chained scan flops, all on chains"
 }
+
+# Spare cells
+check_spares $block
 
 if {$failures} {
   puts "floorplan check of $level: $failures failures"
