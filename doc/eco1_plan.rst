@@ -8,6 +8,11 @@ behaviour is specified in Interface specification, "Registers" and "Where
 requests meet" (the rows marked ECO 1). Release 1.2 is release 1.1 with
 this ECO.
 
+From release 1.4 on, COUNTER_CLEAR is part of rtl/, the bench and the
+model, and control is laid out from them. The ECO's flow, patches and
+configuration left the tree then, and this plan stays as the record of
+release 1.2, which is built from its own commit.
+
 Function
 --------
 

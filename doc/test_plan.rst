@@ -213,7 +213,7 @@ run               scenarios
                   shifted by a few cycles each round, so that every block
                   entry starts it at eight or nine spread values of the
                   design's cycle count (all must agree within 2 cycles), and
-                  both timers at the clamped minimum. With ECO 1 the run also
+                  both timers at the clamped minimum. The run also
                   has the COUNTER_CLEAR scenarios given below.
 ``resets``        ``rst_n`` alone in traffic at block 1995, with beats presented
                   through the reset (R14), and an access in the first register
@@ -290,17 +290,14 @@ when, at its first beat, every earlier data packet has been released and all
 released packets not yet seen on ``eg_*`` count as well. A packet queued
 behind a recovery, a retransmission or a backlog of credits is not counted.
 
-ECO 1: COUNTER_CLEAR
---------------------
+COUNTER_CLEAR
+-------------
 
-Release 1.2 adds COUNTER_CLEAR at 0x0038 (ECO 1). The bench and the model of
-release 1.1 stay as they are, and the ECO's changes to both are patches that
-make applies to a copy of the sources under ``build/eco1/src`` (``make
-eco1-src``). The ECO'd control's configuration runs the patched bench, and so
-will the ECO'd top's. The patched bench takes 0x0038 off its list of unused
-addresses, because it writes all ones to each of them, and the ``registers``
-run gains the scenarios below. Every other run is the same, with the counter
-check of the next paragraph.
+COUNTER_CLEAR at 0x0038 came in with ECO 1 in release 1.2, and from release
+1.4 on it is part of the sources, bench and model. The bench takes 0x0038
+off its list of unused addresses, because it writes all ones to each of
+them, and the ``registers`` run holds the scenarios below. Every other run
+is the same, with the counter check of the next paragraph.
 
 The model keeps its counts of the last 2,048 cycles. After a clear the bench
 tells it the ``clk`` edge at which control took the write, and the model
@@ -340,14 +337,14 @@ within the access. The edge and the seven cycles are the design's own
 pipeline, which the bench needs to place a clear on an event, and a design
 that took the clear one edge earlier or later would fail the exact checks.
 
-Every row below is in the ``registers`` run and is marked ECO 1:
+Every row below is in the ``registers`` run:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - scenario
-     - checks (ECO 1)
+     - checks
    * - ``register map``
      - COUNTER_CLEAR reads zero before any write, after a write of
        0xFFFFFFFE and after a clear.
@@ -395,9 +392,9 @@ the RTL of release 1.1, with only the model and bench patches applied, the
 ``registers`` run fails at its first clear scenario (``counter clear after
 traffic``), where no counter clears.
 
-Beside the top-level bench, three checks cover ECO 1:
+Beside the top-level bench, two checks cover the clear:
 
-* ``make unit-eco1`` runs tests/unit/eco1_regs, a bench of the register file
+* ``make unit-regs`` runs tests/unit/regs, a bench of the register file
   alone against its own cycle-by-cycle reference, with random accesses to
   every address, events on every counter input, ``rst_n`` pulses and
   ``test_mode``. It counts and requires clears at the same edge as events
@@ -405,17 +402,16 @@ Beside the top-level bench, three checks cover ECO 1:
   counter stepping, clears under ``test_mode`` and in the first cycles after
   ``rst_n``, and writes with bit 0 set to 0x0030, 0x0034, 0x0039, 0x003A,
   0x003C, 0x0078, 0x00B8 and 0x8038 while every counter is nonzero. It
-  fails on the register file of release 1.1 (``make
-  check-unit-eco1-case``, in CI) and failed on nine hand mutants of the
-  patched one (each gate's clear term, the address and data bits of the
-  decode, the write and valid terms, a clear that keeps its edge's events,
-  a read of 0x0038 returning a counter, a clear taken one edge early).
-* The ECO'd control's configuration plants a clear that decodes bit 1 of
-  the write data (tests/faults/eco1_clear_bit1.patch), which its bench must
-  catch (sign-off's ``faults`` check).
-
-Release 1.3 places the top against the ECO'd control, so the top-level
-bench runs on the patched copy in the top's sign-off runs and in CI.
+  fails on a register file with the clear taken out
+  (tests/cases/counter_clear_removed.patch, ``make check-unit-regs-case``,
+  in CI). In release 1.2 it also failed on nine hand mutants of the
+  patched register file (each gate's clear term, the address and data bits
+  of the decode, the write and valid terms, a clear that keeps its edge's
+  events, a read of 0x0038 returning a counter, a clear taken one edge
+  early).
+* Control's configuration plants a clear that decodes bit 1 of the write
+  data (tests/faults/counter_clear_bit1.patch), which its bench must catch
+  (sign-off's ``faults`` check).
 
 Scan chains
 -----------
@@ -504,11 +500,11 @@ Not covered
   specification leaves them free.
 * Counter wrap at 2^32, and the partition interfaces, which the unit benches
   of the slice and control cover.
-* ECO 1: a clear whose ``reg_req`` stays high through ``reg_rst_n``. The
+* COUNTER_CLEAR: a clear whose ``reg_req`` stays high through ``reg_rst_n``. The
   bench's register master shares ``reg_rst_n`` and drops its request, so the
   access that the interface says is served again afterwards never occurs.
-* ECO 1: a clear in the cycle of a beat that ends two packets. The design
+* COUNTER_CLEAR: a clear in the cycle of a beat that ends two packets. The design
   reports the second packet a cycle later, while the model counts both at
   once, so no clear scenario sends such a beat.
-* ECO 1: clears while ``eg_ready`` or ``rr_ready`` is low, where the model's
+* COUNTER_CLEAR: clears while ``eg_ready`` or ``rr_ready`` is low, where the model's
   ranges for the release and request counters would not hold.

@@ -171,6 +171,14 @@ runs/%_spares.png: $(BUILD_DIR)/%/final.def flow/common/picture.tcl
 
 SPARE_PICTURES := $(foreach level,$(LEVELS),runs/$(level)_spares.png)
 
+# The integration notes' table of every level's spare groups, from the
+# finished layouts
+.PHONY: spare-table
+spare-table: $(foreach level,$(LEVELS),$(call chip_dir,$(level))/final.def)
+	@python3 flow/common/spare_table.py doc/spare_groups.csv \
+	  $(foreach level,$(LEVELS),$(level) $(call chip_dir,$(level))/final.def)
+	@echo "spare table: $$(($$(wc -l < doc/spare_groups.csv) - 1)) groups in doc/spare_groups.csv"
+
 # Floorplan and scan check of a placed level, and once on a bad input, which
 # must fail
 .PHONY: $(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \

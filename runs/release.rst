@@ -1,22 +1,39 @@
 Releases
 ========
 
+Every release stays buildable from its commit, and its hand-off files are
+those that ``make handoff`` builds there. Commit ``c9100a7``, after release
+1.3, folds ECO 1's COUNTER_CLEAR change into ``rtl/``, ``model/`` and
+``tb/``, so the locked bench and model are now the folded ones. The sign-off
+lock check therefore fails on the commits of releases 1.2 and 1.3
+(``f8ef68a`` and ``184d174``), which keep release 1.1's bench and model and
+apply ECO 1's patches only to a copy. It fails on the commits of releases
+1.0 and 1.1 as well, since they hold the same bench and model.
+
 Release 1.3
 -----------
 
 Release 1.3 is commit ``184d174``: release 1.2 with the top laid out again
 from its scan stage, so that the fifteen ``clk`` scan chains hold 1,764 or
-1,765 flops (``scan_rebalance.rst``). It was built and judged from a fresh
-clone of that commit, with an empty build folder, in two steps: ``make
-signoff SIGNOFF_FLAGS=--record`` (93 minutes, exit 0), which builds the
-slice, control of release 1.1, the ECO and the top, and runs the whole
-sign-off of the slice, the ECO'd control and the top and the own checks;
-then ``signoff run signoff/LEVEL.toml --release`` for each of those three
-configurations on that build, each into a folder of its own
-(``build/release/LEVEL``). A first clean build was stopped after its layout,
-because it had synthesized the top with control as a black box
-(``scan_rebalance.rst``, "What failed on the way"); the build was started
-again from an empty folder at commit ``184d174``, which fixes that order.
+1,765 flops each, where the top's single ``clk`` chain held 11,964 (Scan
+rebalance record). A pattern load now shifts in 17.65 us at 100 MHz instead
+of 120 us. The top's netlist, the partitions and their layouts are release
+1.2's, and nothing that the functional ports or registers show has changed.
+At this commit ``signoff/wfec.toml`` judges the top against the ECO'd
+control, and the ECO'd top's configuration of release 1.2 has left the tree
+with its own checks.
+
+It was built and judged from a fresh clone of that commit, with an empty
+build folder, in two steps: ``make signoff SIGNOFF_FLAGS=--record`` (93
+minutes, exit 0), which builds the slice, control of release 1.1, the ECO
+and the top, and runs the whole sign-off of the slice, the ECO'd control and
+the top and the own checks; then ``signoff run
+signoff/LEVEL.toml --release`` for each of those three configurations on
+that build, each into a folder of its own (``build/release/LEVEL``). A first clean build was
+stopped after its layout, because it had synthesized the top with control as
+a black box (Scan rebalance record, "What failed on the way"). The build was
+started again from an empty folder at commit ``184d174``, which fixes that
+order.
 
 ============== ====================== ================================== ===================
 configuration  make signoff           release run                        run (runs table)
@@ -44,18 +61,86 @@ release run. Every own check passed in the first step, each with its
 failing case. Control of release 1.1 was laid out in the same build as the
 ECO's start and not judged again.
 
+Targets of release 1.3, from the same build:
+
+========================================= ===================== =================================== ===============================
+target                                    limit                 measured (release 1.3)              run
+========================================= ===================== =================================== ===============================
+throughput (workload)                     at least 816 Gb/s     816.2 Gb/s                          bench, workload run
+no-loss latency                           at most 18 cycles     15 cycles                           bench, workload run
+setup at SS with OCV, slice / control     at least 0            +14.8 / +4.4 ps                     whole sign-off runs
+hold at SS and FF, slice / control        at least 0            +2.1 / +6.2 ps (FF)                 whole sign-off runs
+setup / hold, top with partition views    at least 0            +61.6 / +12.1 ps (FF)               top whole run
+shift setup / hold, top with views        at least 0            +689.2 / +12.1 ps (FF)              top whole run
+flat setup / hold at SS and FF            at least 0            +32.5 / +7.2 ps (FF)                flat timing check
+flat shift setup / hold                   at least 0            +694.8 / +7.2 ps (FF)               flat timing check
+scan hops between levels, shift hold      at least 0            +34.8 ps (FF), +109.6 ps (SS)       flat timing check
+one-cycle release grant, flat             met                   +201.3 ps setup, +75.2 ps hold      flat timing check
+scan chains on ``clk``                    15, each within 5%    1,764 to 1,765 flops (mean 1,764.7) floorplan and scan check
+                                          of their mean
+shift time per load at 100 MHz            (longest chain)       17.65 us (1,765 cycles)             floorplan and scan check
+scan shift, every chain end to end        pattern through       16 of 16 chains, lengths as the     scan shift simulation
+                                                                specification's table
+outline (die area), slice / control / top 12,850-13,050 /       12,962 / 4,095 / 82,684 um2         whole sign-off runs (goals)
+                                          4,020-4,160 / 84,300
+utilization, slice / control              54% / 55% (+/- 1)     54.6% / 55.7%                       cell share check
+plain top channels                        at most 12 um         11.96 um                            channel check
+top global route                          no gcell over         0% of the die over what detailed    top groute stage
+                                                                routing fills (tightest 104%)
+routing layers                            M6 / M5 / M7          M2-M6 / M2-M5 / M2-M7               back-end records
+insertion delay, flat                     at most 600 ps        322.5 to 375.4 ps (SS)              flat timing check
+skew per partition (flat, SS)             at most 80 ps         31.8 ps slices, 40.3 ps control     flat timing check
+skew over the hierarchy (flat, SS)        at most 100 ps        52.8 ps                             flat timing check
+hold buffers, slice/control/top/chip      under 10% of area     5.6% / 2.1% / 2.7% / 4.2%           cell share check
+SLVT, slice/control/top/chip              at most 32% of cells  3.7% / 5.2% / 2.4% / 3.5%           cell share check
+standard-cell idle power against load     at most 15%           2.2% chip, 4.7% top                 figure check
+standard-cell power under load, control   at most 2.8 mW        1.736 mW                            figure check
+standard-cell power under load, chip      at most 57.3 mW       56.722 mW                           figure check
+static IR drop, slice / control / top     1% / 1% / 2%          0.38% / 0.27% / 1.65%               whole sign-off runs
+ECO cells added / removed (control)       at most 80 / 80       21 / 0                              ECO'd control (frozen, goals)
+ECO cells resized / moved (control)       at most 40 / 0        0 / 0                               ECO'd control (frozen, goals)
+ECO nets rerouted (control)               at most 150           123                                 ECO'd control (frozen, goals)
+mutants, slice / control / top            26 of 30              28 / 26 / 23 of 30                  whole sign-off runs
+mutants at a release, slice/control/top   26 of 30, 14 of 20    24, 12 / 26, 18 / 23, 18            release runs
+sign-off verdict, slice / control / top   SIGNOFF PASS          PASS / PASS / OPEN                  signoff/pending
+========================================= ===================== =================================== ===============================
+
+The two power goals under load were set for release 1.1, and the scan chain
+bound is the scan rebalance's target, held by the floorplan and scan check.
+The slice's whole run counts its own unit bench beside the top-level bench,
+which sign-off allows outside a release. As in every release, paths through
+the SRAMs and every SRAM power figure are estimates (Release 1.0, "What is
+open").
+
+The commits between ``184d174`` and ``c9100a7`` change documents and run
+records, and give the flat timing check's two slack tables one writer, which
+writes both files byte for byte as the release build did.
+
 Release 1.2
 -----------
 
 Release 1.2 is commit ``f8ef68a``: release 1.1 with ECO 1, which adds
-COUNTER_CLEAR at 0x0038 to control by a functional ECO on control's routed
-database of release 1.1 (``eco1_counter_clear.rst``). It was built and judged
-from a fresh clone of that commit, with an empty build folder, in the same
-two steps: ``make signoff SIGNOFF_FLAGS=--record`` (136 minutes, exit
-0), which builds release 1.1, then the ECO, and runs the whole sign-off of
-all five configurations and the own checks on both chips; then ``signoff run
-signoff/LEVEL.toml --release`` for each configuration on that build, each
-into a folder of its own (``build/release/LEVEL``).
+COUNTER_CLEAR at 0x0038 (Interface, "Register port") to control by a
+functional ECO on control's routed database of release 1.1 (ECO 1 record).
+It changes nothing else:
+
+* The RTL, model and top-level bench of release 1.1 stay as they are, and
+  ECO 1's changes are patches in ``eco/eco1/`` that make applies to a copy
+  under ``build/eco1/src``.
+* Control's layout is release 1.1's with 21 cells added (the clear's decode
+  and one gate on each of the 16 reset leaves that feed the counters), none
+  removed, resized or moved, and 123 nets routed again.
+* The top's own layout is release 1.1's, with the ECO'd control's views and
+  GDS merged in.
+* ``signoff/wfec_ctrl_eco1.toml`` and ``signoff/wfec_eco1.toml`` judge the
+  ECO'd control and top, each including the locked limits of its base level.
+
+It was built and judged from a fresh clone of that commit, with an empty
+build folder, in the same two steps: ``make signoff SIGNOFF_FLAGS=--record``
+(136 minutes, exit 0), which builds release 1.1, then the ECO, and runs the
+whole sign-off of all five configurations and the own checks on both chips;
+then ``signoff run signoff/LEVEL.toml --release`` for each configuration on
+that build, each into a folder of its own (``build/release/LEVEL``).
 
 ============== ====================== ================================== ===================
 configuration  make signoff           release run                        run (runs table)
@@ -121,23 +206,80 @@ must::
     idle standard-cell power 0.1% slice, 0.8% control, 4.8% top, 2.3% chip,
     standard cells under load 1.736 mW control (at most 2.8), 56.970 mW chip (at most 57.3)
 
+Targets of release 1.2, from the same build (the ECO'd chip: release 1.1's
+slices and top with the ECO'd control):
+
+========================================= ===================== =================================== ===============================
+target                                    limit                 measured (release 1.2)              run
+========================================= ===================== =================================== ===============================
+throughput (workload)                     at least 816 Gb/s     816.2 Gb/s                          bench, workload run
+no-loss latency                           at most 18 cycles     15 cycles                           bench, workload run
+setup at SS with OCV, slice / control     at least 0            +14.8 / +4.4 ps                     whole sign-off runs
+hold at SS and FF, slice / control        at least 0            +2.1 / +6.2 ps (FF)                 whole sign-off runs
+setup / hold, top with partition views    at least 0            +39.6 / +12.1 ps (FF)               ECO'd top whole run
+flat setup / hold at SS and FF            at least 0            +32.5 / +7.2 ps (FF)                flat timing check
+one-cycle release grant, flat             met                   +219.2 ps setup, +68.6 ps hold      flat timing check
+outline (die area), slice / control / top 12,850-13,050 /       12,962 / 4,095 / 82,684 um2         whole sign-off runs (goals)
+                                          4,020-4,160 / 84,300
+utilization, slice / control              54% / 55% (+/- 1)     54.6% / 55.7%                       cell share check
+plain top channels                        at most 12 um         11.96 um (release 1.1's top)        channel check
+top global route                          no gcell over         0% of the die over what detailed    top groute stage
+                                                                routing fills (tightest 103%)       (release 1.1's top)
+routing layers                            M6 / M5 / M7          M2-M6 / M2-M5 / M2-M7               back-end records
+insertion delay, flat                     at most 600 ps        320.9 to 362.2 ps (SS)              flat timing check
+skew per partition (flat, SS)             at most 80 ps         31.7 ps slices, 40.3 ps control     flat timing check
+skew over the hierarchy (flat, SS)        at most 100 ps        41.2 ps                             flat timing check
+hold buffers, slice/control/top/chip      under 10% of area     5.6% / 2.1% / 3.1% / 4.3%           cell share check
+SLVT, slice/control/top/chip              at most 32% of cells  3.7% / 5.2% / 2.7% / 3.6%           cell share check
+standard-cell idle power against load     at most 15%           2.3% chip, 4.8% top                 figure check
+standard-cell power under load, control   at most 2.8 mW        1.736 mW                            figure check
+standard-cell power under load, chip      at most 57.3 mW       56.970 mW                           figure check
+static IR drop, slice / control / top     1% / 1% / 2%          0.38% / 0.27% / 1.65%               whole sign-off runs
+ECO cells added / removed (control)       at most 80 / 80       21 / 0                              ECO'd control (frozen, goals)
+ECO cells resized / moved (control)       at most 40 / 0        0 / 0                               ECO'd control (frozen, goals)
+ECO nets rerouted (control)               at most 150           123                                 ECO'd control (frozen, goals)
+top's own layout against release 1.1      unchanged             unchanged (GDS merge check)         check-eco1-top-frozen
+mutants, slice / control / top            26 of 30              28 / 26 / 23 of 30                  whole sign-off runs
+mutants at a release, slice/control/top   26 of 30, 14 of 20    24, 12 / 26, 18 / 23, 18            release runs
+sign-off verdict, slice / control / top   SIGNOFF PASS          PASS / PASS / OPEN                  signoff/pending
+========================================= ===================== =================================== ===============================
+
 Open in release 1.2, as in release 1.1: the top's mutants (also on the
-ECO'd top) and the slice's mutants at a release. New and open with 'tool:'
-reasons: the ECO'd top's frozen check and its goals on the ECO figures, for
-which ``make check-eco1-top-frozen`` stands in. Release 1.2 is therefore not
-signed off either.
+ECO'd top) and the slice's mutants at a release. Release 1.2 is therefore
+not signed off either. The ECO'd top's ``[frozen]`` table and its goals on
+the ECO figures stood open with 'tool:' reasons in that release's pending
+list. Those reasons were wrong. ECO 1 did not change the top's own layout,
+so the table compared that layout with a copy of itself, which the frozen
+check refuses by design, and the table did not apply to that level. ``make
+check-eco1-top-frozen`` checked the chip's GDS merge against release 1.1 and
+was no stand-in for a sign-off check. Release 1.1's own levels are rebuilt
+unchanged inside release 1.2's build.
 
 Release 1.1
 -----------
 
-Release 1.1 is commit ``44a598a``. It adds fine-grained clock gates to
-control, to the slices' command queue and to the top's report, release and
-request registers, for the power goals of ``power_recovery.rst``, and
-changes nothing else that the ports show. It was built and judged from a
-fresh clone of that commit, with an empty build folder, in the same two
-steps as release 1.0 below: ``make signoff SIGNOFF_FLAGS=--record`` (87
-minutes, exit 0, figures in ``runs/signoff.csv``), then ``signoff run
-signoff/LEVEL.toml --release`` at every level on that build.
+Release 1.1 is commit ``44a598a``. Against release 1.0 it changes the power
+(Power recovery record) and nothing that the ports show:
+
+* Control has 17 fine-grained clock gates of its own, over 2,012 of its
+  2,319 flops and both SRAM clocks, where it had none.
+* Each slice gates its four command queue entries, and the top gates its
+  packet header, report stages, release header and queue, and request
+  register and queue (ten gates where it had one).
+* The SRAM clock hook moves an SRAM's own gate to its clock buffer's site,
+  control's outline is frozen at its width, and the slice's last hold repair
+  keeps 8 ps of margin and swaps hold cells that break slew.
+* The top's power configuration counts the partitions' new figures for the
+  drop.
+
+Control's standard cells fell from 4.22 to 1.73 mW under load and the
+chip's from 60.35 to 56.97 mW, and every target of release 1.0 still holds.
+
+It was built and judged from a fresh clone of that commit, with an empty
+build folder, in the same two steps as release 1.0 below: ``make signoff
+SIGNOFF_FLAGS=--record`` (87 minutes, exit 0, figures in
+``runs/signoff.csv``), then ``signoff run signoff/LEVEL.toml --release`` at
+every level on that build.
 
 =========== ====================== ============================= ==================
 level       make signoff           release run                   run (runs table)
@@ -200,10 +342,44 @@ build, every one with its failing case failing as it must::
 The top's global route read 0% of the die over what detailed routing fills
 (tightest area 103%).
 
+Targets of release 1.1, from the same build:
+
+========================================= ===================== =================================== ===============================
+target                                    limit                 measured                            run
+========================================= ===================== =================================== ===============================
+throughput (workload)                     at least 816 Gb/s     816.2 Gb/s                          bench, workload run
+no-loss latency                           at most 18 cycles     15 cycles                           bench, workload run
+setup at SS with OCV, slice / control     at least 0            +14.8 / +5.2 ps                     whole sign-off runs
+hold at SS and FF, slice / control        at least 0            +2.1 / +6.7 ps (FF)                 whole sign-off runs
+setup / hold, top with partition views    at least 0            +39.6 / +12.1 ps (FF)               top whole run
+flat setup / hold at SS and FF            at least 0            +32.9 / +7.2 ps (FF)                flat timing check
+one-cycle release grant, flat             met                   +219.3 ps setup, +68.6 ps hold      flat timing check
+outline (die area), slice / control / top 12,850-13,050 /       12,962 / 4,095 / 82,684 um2         whole sign-off runs (goals)
+                                          4,020-4,160 / 84,300
+utilization, slice / control              54% / 55% (+/- 1)     54.6% / 55.6%                       cell share check
+plain top channels                        at most 12 um         11.96 um                            channel check
+top global route                          no gcell over         0% of the die over what detailed    top groute stage
+                                                                routing fills (tightest 103%)
+routing layers                            M6 / M5 / M7          M2-M6 / M2-M5 / M2-M7               back-end records
+insertion delay, flat                     at most 600 ps        320.9 to 360.9 ps (SS)              flat timing check
+skew per partition (flat, SS)             at most 80 ps         31.7 ps slices, 39.2 ps control     flat timing check
+skew over the hierarchy (flat, SS)        at most 100 ps        40.0 ps                             flat timing check
+hold buffers, slice/control/top/chip      under 10% of area     5.6% / 2.1% / 3.1% / 4.3%           cell share check
+SLVT, slice/control/top/chip              at most 32% of cells  3.7% / 5.2% / 2.7% / 3.6%           cell share check
+standard-cell idle power against load     at most 15%           2.3% chip, 4.8% top                 figure check
+standard-cell power under load, control   at most 2.8 mW        1.735 mW                            figure check
+standard-cell power under load, chip      at most 57.3 mW       56.969 mW                           figure check
+static IR drop, slice / control / top     1% / 1% / 2%          0.38% / 0.27% / 1.65%               whole sign-off runs
+mutants, slice / control / top            26 of 30              28 / 26 / 23 of 30                  whole sign-off runs
+mutants at a release, slice/control/top   26 of 30, 14 of 20    24, 12 / 26, 18 / 23, 18            release runs
+sign-off verdict, slice / control / top   SIGNOFF PASS          PASS / PASS / OPEN                  signoff/pending
+========================================= ===================== =================================== ===============================
+
 Open in release 1.1, as in release 1.0: the top's mutants (23 of 30 against
 26, in ``signoff/pending``) and the slice's mutants at a release (24 of 30
 and 12 of 20), for the reasons given below. Release 1.1 is therefore not
-signed off either.
+signed off either. The commits that followed, until ECO 1's work began,
+change only documents and run records.
 
 Release 1.0
 -----------
@@ -221,9 +397,10 @@ fresh clone of that commit, with an empty build folder:
    counts the top-level bench alone for coverage and mutants.
 
 The layouts of this release differ from those of the previous whole runs
-(``runs/signoff.rst``) by the slice's outline at 54% (``wfec_slice_outline.rst``),
-the top's congestion fix (``wfec_congestion.rst``), every top data input
-buffered at its pin, and two more bench checks (``mutants_release.rst``).
+(Whole sign-off of every level) by the slice's outline at 54% (Slice
+outline at the specification's utilization), the top's congestion fix (Top
+congestion), every top data input buffered at its pin, and two more bench
+checks (Mutants at the release bars).
 
 Verdicts
 ~~~~~~~~
@@ -318,3 +495,16 @@ What is open
 * Not run or only estimated: SRAM paths on typical-only views with a 10%
   derate; the SRAMs' internal clock latency; recovery with ``ACCUMULATORS``
   other than 2.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``21930fd``. Since then an RTL change needs a
+reason from a report, the design review or a failing test, named in its
+commit and in the run records. The clock gates of release 1.1 are such a
+change: the power breakdown of release 1.0 showed register groups clocked in
+every cycle that load in few of them (Power recovery record). ECO 1 changed
+the RTL only through ``eco/eco1/rtl.patch``, for a new function: software
+clears the statistics counters without resetting the datapath (ECO 1 plan:
+COUNTER_CLEAR). Commit ``c9100a7`` applies that patch and the model and bench
+patches to ``rtl/``, ``model/`` and ``tb/``.
