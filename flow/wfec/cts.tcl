@@ -45,6 +45,31 @@ set ::clock_tree_built 1
 read_constraints $level
 report_flat_clock cts
 
+# Data buffers
+# The buffers that synthesis and placement's repair put on data nets come
+# out, and repair buffers those nets again for the placed wires and the
+# tree. Left in, they stayed whenever the setup repair kept its first
+# sizing: the first layout with spares kept 1,500 more buffers than release
+# 1.3 and drew 1.6 mW more in the top (run top-spare-2). Buffers at ports,
+# partition pins and scan outputs, clock buffers and spares keep their own
+# names and stay.
+set data_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [$inst isFixed]
+      || ![regexp {^(load|rebuffer|_)} [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output ne "NULL" && $input ne "NULL" && [$output getSigType] eq "SIGNAL" && [$input getSigType] eq "SIGNAL"} {
+    lappend data_buffers [$inst getName]
+  }
+}
+puts "cts: [llength $data_buffers] data buffers removed"
+if {[llength $data_buffers]} {
+  remove_buffers {*}$data_buffers
+}
+
 # Repair
 # Hold waits for the routed wires, as in the partitions
 repair_design
