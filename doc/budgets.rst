@@ -141,10 +141,10 @@ request has arrived, which is why they also carry a maximum delay into
 Measured slack
 --------------
 
-The figures below come from the release 1.1 build, made by ``make signoff``
-of commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
-``ctrl-release-2`` and ``top-release-2`` in the runs table. The top's own
-run keeps +39.6 ps of setup at SS and +12.1 ps of hold at FF. All of them
+The figures below come from the release 1.4 build, made by ``make signoff``
+of commit ``70de4df`` (release 1.4): runs ``slice-release-5``,
+``ctrl-release-4`` and ``top-release-5`` in the runs table. The top's own
+run keeps +52.5 ps of setup at SS and +12.5 ps of hold at FF. All of them
 rest on the SRAMs' typical-only timing views with a 10% derate, so paths
 through the SRAMs are estimates.
 
@@ -155,36 +155,36 @@ Each partition's whole sign-off times its ports against the budgets above,
 so these slacks are what each side keeps of its own 20%. A row gives the
 worst slack over every port of the group, in ps, in ``func`` mode.
 
-Source: the release 1.1 build, the timing tables of the slice's and control's
+Source: the release 1.4 build, the timing tables of the slice's and control's
 whole runs (``build/signoff/LEVEL/timing/func/``, ``sta.tsv`` at SS and FF).
 
 =============================== ========== ========= ========== =========
 slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``ing_*``                       +14.8      +24.1     +81.5      +2.3
-``cmd_*``                       +15.7      +26.8     +84.2      +2.1
-``done_*``                      +54.8      +71.8     +106.9     +32.7
-``egr_*``                       +19.5      +65.5     +92.8      +28.5
-``rst_n``                       +50.1      +36.3     +185.6     +11.6
-``scan_in``                     +18.8      +32.1     +87.8      +6.3
+``ing_*``                       +5.3       +24.9     +79.0      +2.7
+``cmd_*``                       +5.2       +24.3     +80.5      +1.7
+``done_*``                      +54.8      +65.9     +107.4     +31.8
+``egr_*``                       +52.1      +65.1     +106.3     +30.8
+``rst_n``                       +32.9      +57.7     +172.4     +17.2
+``scan_in``                     +10.4      +34.9     +81.2      +10.4
 =============================== ========== ========= ========== =========
 
 =============================== ========== ========= ========== =========
 control ports                   setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``arr_*``                       +6.7       +30.4     +78.7      +6.8
-``done_*``                      +5.6       +30.3     +79.1      +8.0
-``crd_valid``                   +26.4      +36.0     +87.1      +12.6
-``req_ready``                   +8.7       +49.3     +80.6      +15.1
-``cfg_*``                       +5.2       +39.1     +79.0      +7.3
-``cmd_*``                       +66.0      +50.1     +113.3     +21.5
-``rel_*``                       +58.6      +57.0     +109.3     +27.5
-``win_*``                       +53.2      +58.4     +100.4     +27.9
-``req_valid``, ``req_data``     +59.1      +55.0     +107.3     +29.7
-``sts_valid``, ``sts_rdata``    +53.4      +65.9     +95.5      +30.0
-``sts_active``                  +68.5      +67.9     +116.1     +30.5
-``rst_n``                       +34.5      +43.3     +172.4     +19.8
-``scan_in``                     +11.2      +34.1     +86.2      +6.7
+``arr_*``                       +14.5      +19.6     +84.2      +1.7
+``done_*``                      +25.5      +17.2     +89.0      +1.6
+``crd_valid``                   +31.3      +32.0     +88.2      +12.6
+``req_ready``                   +26.9      +22.2     +92.0      +2.2
+``cfg_*``                       +17.4      +25.3     +85.9      +1.1
+``cmd_*``                       +61.6      +56.3     +109.7     +28.7
+``rel_*``                       +44.9      +68.4     +96.4      +32.8
+``win_*``                       +46.4      +60.0     +97.6      +29.7
+``req_valid``, ``req_data``     +56.8      +63.2     +107.5     +31.1
+``sts_valid``, ``sts_rdata``    +52.6      +66.7     +104.1     +31.1
+``sts_active``                  +65.8      +66.6     +114.8     +29.1
+``rst_n``                       +38.2      +25.0     +170.7     +12.3
+``scan_in``                     +16.8      +37.9     +90.3      +5.9
 =============================== ========== ========= ========== =========
 
 Note that the slice's worst setup and worst hold both sit on its ingress
@@ -204,32 +204,32 @@ partition instance, and it reports the grant (every path through control's
 on their own. A row below gives the worst over the instances, in ps, in
 ``func`` mode.
 
-Source: the release 1.1 build, flat timing check (``make flat-timing``), the
+Source: the release 1.4 build, flat timing check (``make flat-timing``), the
 groups of ``build/handoff/boundary_slack.txt`` and, for the last row, the
 check's own logs (``build/flat_timing/func_SS.log`` and ``func_FF.log``).
 
 ======================================= ============================ ========= ======== ========= ========
 group                                   ports                        setup, SS hold, SS setup, FF hold, FF
 ======================================= ============================ ========= ======== ========= ========
-ingress, top to slices                  ``ing_*``                    +191.6    +117.0   +557.6    +39.1
-egress, slices to top                   ``egr_*``                    +170.5    +63.3    +495.3    +27.0
-grant, control to slices                ``cmd_*``                    +219.3    +146.3   +561.3    +68.6
-completions, slices to control and top  ``done_valid``, ``done_op``, +202.3    +195.6   +491.3    +90.5
+ingress, top to slices                  ``ing_*``                    +201.9    +115.1   +564.8    +41.0
+egress, slices to top                   ``egr_*``                    +202.2    +52.3    +489.3    +25.6
+grant, control to slices                ``cmd_*``                    +210.5    +139.1   +575.7    +70.3
+completions, slices to control and top  ``done_valid``, ``done_op``, +130.4    +132.9   +466.1    +62.2
                                         ``done_slot``
-slice idle, slices to top               ``done_idle``                +269.2    +362.6   +513.8    +202.4
-arrivals, top to control                ``arr_*``                    +546.8    +141.2   +737.8    +57.9
-egress credits, top to control          ``crd_valid``                +515.0    +242.7   +718.9    +110.8
-request ready, top to control           ``req_ready``                +358.7    +367.0   +645.6    +168.2
-register requests, top to control       ``cfg_*``                    +549.6    +154.4   +742.9    +62.0
-releases, control to top                ``rel_*``                    +441.9    +58.9    +646.9    +24.8
-window, control to top                  ``win_*``                    +383.8    +46.3    +598.0    +20.9
-retransmission requests, control to top ``req_valid``, ``req_data``  +380.0    +113.3   +600.9    +56.1
-register replies, control to top        ``sts_valid``, ``sts_rdata`` +424.2    +58.6    +626.8    +24.7
-control activity, control to top        ``sts_active``               +266.1    +401.8   +519.7    +227.4
-resets, top to partitions               ``rst_n``                    +335.2    +136.1   +619.9    +57.1
-scan inputs, top to partitions          ``scan_in``                  +262.9    +80.5    +492.0    +28.2
+slice idle, slices to top               ``done_idle``                +194.2    +371.5   +488.0    +203.9
+arrivals, top to control                ``arr_*``                    +560.5    +119.2   +747.6    +46.0
+egress credits, top to control          ``crd_valid``                +509.8    +241.1   +716.1    +109.4
+request ready, top to control           ``req_ready``                +431.0    +306.5   +670.9    +139.4
+register requests, top to control       ``cfg_*``                    +587.2    +126.3   +759.7    +46.7
+releases, control to top                ``rel_*``                    +174.1    +92.8    +519.7    +40.7
+window, control to top                  ``win_*``                    +253.8    +72.6    +555.4    +29.1
+retransmission requests, control to top ``req_valid``, ``req_data``  +186.1    +135.2   +520.5    +56.4
+register replies, control to top        ``sts_valid``, ``sts_rdata`` +235.4    +89.5    +533.6    +42.5
+control activity, control to top        ``sts_active``               +250.2    +464.3   +539.5    +244.7
+resets, top to partitions               ``rst_n``                    +407.0    +151.4   +644.0    +57.3
+scan inputs, top to partitions          ``scan_in``                  +322.8    +79.8    +513.8    +25.4
 scan outputs, partitions to top         ``scan_out``                 no path   no path  no path   no path
-flat design, worst of all                                            +32.9     +22.2    +212.9    +7.2
+flat design, worst of all                                            +33.2     +23.3    +226.5    +7.9
 ======================================= ============================ ========= ======== ========= ========
 
 The scan outputs carry nothing in ``func``, because they stay at 0 while
@@ -240,16 +240,16 @@ must meet).
 The table counts only the grant's paths into the slices. The flat check's
 own grant figure covers all 122 ends of the ``cmd_*`` pins, the path from
 ``cmd_valid`` to control's root clock gate in the top included. At SS its
-worst is the slice path of the table (+219.3 ps). At FF it reads +518.4 ps
-on an end outside the slices, which the check reports at SS only, so that
-path is not named here. Clock arrivals at the two ends of the grant lie at
-most 25.4 ps apart at SS and 19.9 ps at FF, inside the 50 ps that the
-budgets assume, and those of egress 14.2 ps and 13.4 ps.
+worst is +190.0 ps and at FF +512.5 ps, both on ends outside the slices,
+which the check does not name, against +210.5 ps and +575.7 ps on the slice
+paths of the table. Its hold is that of the table. Clock arrivals at the
+two ends of the grant lie at most 16.1 ps apart at SS and 9.7 ps at FF,
+inside the 50 ps that the budgets assume, and those of egress 19.2 ps and
+14.9 ps.
 
-The hold slack of the releases and the window fell most against release 1.0
-(from +127.9 ps to +58.9 ps and from +161.6 ps to +46.3 ps at SS), but both
-keep more than 20 ps at FF.
+The hold slack of the window is the least of control's outputs at SS
+(+72.6 ps), and every group keeps more than 25 ps of hold at FF.
 
-In shift mode the flat design keeps +421.7 ps of setup and +22.2 ps of hold
-at SS, and +1,136.4 ps and +7.2 ps at FF, and the grant and egress keep the
+In shift mode the flat design keeps +899.5 ps of setup and +23.3 ps of hold
+at SS, and +1,447.9 ps and +7.9 ps at FF, and the grant and egress keep the
 same hold slack as in ``func``.

@@ -350,3 +350,40 @@ top's registers 21 to 23 ps later, while the slices' move by less than 8 ps.
 The skew over the flat design rose from 41.2 to 52.8 ps, 47.2 ps inside the
 limit, and the 600 ps insertion limit keeps 224.6 ps in hand. Each
 partition's own skew in the flat design is unchanged within 0.1 ps.
+
+Release 1.4: spare cells and a new base
+---------------------------------------
+
+Release 1.4 lays out every level again, with COUNTER_CLEAR in control's
+sources, spare cell groups in every level and each partition chain ordered
+gate by gate. Each group's spare flop is clocked with its nearest register,
+so every level has more sinks: 12 in each slice, 13 in control and 41 in the
+top (counted with the registers below). The flat design of the release 1.4
+build (``make flat-timing``, ``build/handoff/clock_sinks_ss.txt`` and
+``clock_sinks_ff.txt``):
+
+======== =============== ====== ============== ==== ============== ====
+where    sinks           count  SS             skew FF             skew
+======== =============== ====== ============== ==== ============== ====
+u_slice0 every sink      3,065  324.4 to 352.8 28.4 210.8 to 232.2 21.3
+u_slice1 every sink      3,065  324.1 to 352.6 28.4 210.4 to 231.6 21.2
+u_slice2 every sink      3,065  323.7 to 352.0 28.3 209.5 to 230.9 21.3
+u_slice3 every sink      3,065  326.4 to 354.7 28.3 212.1 to 233.5 21.4
+u_ctrl   every sink      2,334  334.5 to 350.2 15.7 206.1 to 220.6 14.5
+top      top registers   12,005 329.7 to 356.8 27.1 204.6 to 224.8 20.2
+design   every sink      26,599 323.7 to 356.8 33.1 204.6 to 233.5 28.9
+======== =============== ====== ============== ==== ============== ====
+
+============================================= ============== ============== ======
+figure                                        SS             FF             limit
+============================================= ============== ============== ======
+insertion delay over 26,599 clock pins        323.7 to 356.8 204.6 to 233.5 600
+skew over the flat design                     33.1           28.9           100
+arrival spread at the two ends of the grant   16.1           9.7            50
+arrival spread at the two ends of egress      19.2           14.9
+============================================= ============== ============== ======
+
+Control's new tree is tighter than the ECO'd one of release 1.3 (15.7 ps of
+skew at SS against 40.3 ps) and its latest sinks come 25 ps earlier, which
+takes the skew over the flat design from 52.8 to 33.1 ps. The 600 ps
+insertion limit keeps 243.2 ps in hand.

@@ -533,3 +533,28 @@ file and gate enable fixes found two NAND2 and inverter pairs within 0.3 to
      - The plan states the finished figures and the spread between
        layouts. Control finished at 55.7% with 18.8 um2 of hold cells.
      - The cell share check's utilization of each finished partition.
+
+Each row's test or run passed in the release 1.4 build (``make signoff`` of
+commit ``70de4df``, runs ``slice-release-5``, ``ctrl-release-4`` and
+``top-release-5`` in the runs table), but C4, which no run covers:
+
+===== ==========================================================================
+row   passing test or run
+===== ==========================================================================
+C1    the top's placement stage (41 groups, one in the channel over control),
+      the floorplan and scan check of the placed top (every register within
+      20.6 um of a group) and the channel check (15 spare cells in the
+      channel, no logic)
+C2    the floorplan and scan check of every level (every spare flop clocked,
+      no spare on a chain, 15 ``clk`` chains of 1,764 or 1,765 flops), and
+      sign-off's ``constrained`` and ``clocks`` checks of every level
+C3    the floorplan and scan check of every level, every group with its
+      flop: farthest register 11.7 um (slice), 17.5 um (control) and
+      20.6 um (top) from a group
+C4    not run: no trial fix was laid out
+C5    the cell share check of each finished level: spares 1.10% (slice),
+      1.40% (control) and 1.62% (top) of the cells
+C6    the floorplan and scan check of every level (every input tied to its
+      own group's ties)
+C7    the cell share check: slice 54.6%, control 55.7%, each within its band
+===== ==========================================================================

@@ -8,18 +8,17 @@ so the accelerator carries eighteen of them. Each is a hardened top level
 (``wfec_ctrl``, ``u_ctrl``) at the south centre, and 26 SRAMs inside the
 partitions.
 
-The figures come from the release 1.3 build, made by ``make signoff`` of
-commit ``184d174`` (release 1.3): runs ``slice-release-4``,
-``ctrl-eco1-release-2`` and ``top-release-4`` in the runs table. We call it
-the release build below.
+The figures come from the release 1.4 build, made by ``make signoff`` of
+commit ``70de4df`` (release 1.4): runs ``slice-release-5``,
+``ctrl-release-4`` and ``top-release-5`` in the runs table. We call it the
+release build below.
 
-Release 1.3 is release 1.2 with the top laid out again from its scan stage,
-so that the fifteen ``clk`` scan chains are of about equal length (section
-Scan). Its partitions are those of release 1.2: release 1.1's slice and
-control after ECO 1, which adds the write-only register COUNTER_CLEAR at
-0x0038 (Interface specification, "Registers"). The pins, the outline and the
-partitions' views are those of release 1.2. The ID register reads the same
-in every release, so software must know the release from outside the
+Release 1.4 is a new base in all layers. Every level is laid out again from
+the sources, which hold COUNTER_CLEAR at 0x0038 (Interface specification,
+"Registers"), and every level carries groups of spare cells for metal-only
+fixes (section Spare cells). The pins, the outline, the scan chains' lengths
+and what the ports show are those of release 1.3. The ID register reads the
+same in every release, so software must know the release from outside the
 block.
 
 Outline
@@ -98,25 +97,25 @@ and no share of it is left to the chip. The chip must therefore deliver the
 nominal 0.7 V at these bumps, and any drop in its own grid, bumps or package
 stands outside this budget. Sign-off counts 2.5 mW for each 256x128
 SRAM and 0.8 mW for each smaller one. In the top's run each partition
-counts with its standard cells under load plus that SRAM power (22.29 mW a
-slice, 3.33 mW for control).
+counts with its standard cells under load plus that SRAM power (22.35 mW a
+slice, 3.25 mW for control).
 
 Source: the release build, the ``ir`` check of each level's whole run.
 
 ========== =========== =========== ======
 level      VDD         VSS         limit
 ========== =========== =========== ======
-slice      0.35%       0.38%       1%
-control    0.23%       0.27%       1%
+slice      0.58%       0.56%       1%
+control    0.25%       0.31%       1%
 top        1.54%       1.65%       2%
 ========== =========== =========== ======
 
-Added up, the worst partition and the top come to at most 2.02% (2.64 mV in
-the slice and 11.53 mV in the top, both on ``VSS``), 6.8 mV under the 21 mV
-of the specification. Control's drop fell from 0.90% at release 1.0 to
-0.27%, because its standard cells draw 1.73 mW under load with their clock
-gates, where they drew 4.22 mW. The instance draws 118.3 mW on the
-testbench's workload at TT (the top's power check), of which 92.5 mW are the
+Added up, the worst partition and the top come to at most 2.23% (4.05 mV in
+the slice on ``VDD`` with 10.8 mV in the top, or 3.93 mV with 11.6 mV on
+``VSS``), 5.4 mV under the 21 mV of the specification. Control's standard
+cells draw 1.65 mW under load with their clock gates, where they drew
+4.22 mW at release 1.0. The instance draws 118.2 mW on the testbench's
+workload at TT (the top's power check), of which 92.65 mW are the
 partitions at the figures above.
 
 Clock
@@ -137,9 +136,9 @@ clock pin of the flat design, late, with the 5% derate).
 ============================================ ============== ======= ==============
 figure (ps)                                  SS             TT      FF
 ============================================ ============== ======= ==============
-``clk``, mean arrival at the top's registers 331.5          251.1   206.9
-``clk``, every sink of the flat design       322.5 to 375.4 not run 202.5 to 239.5
-``reg_clk``, mean arrival                    40.4           29.8    24.2
+``clk``, mean arrival at the top's registers 313.5          237.6   196.2
+``clk``, every sink of the flat design       323.7 to 356.8 not run 204.6 to 233.5
+``reg_clk``, mean arrival                    40.7           29.9    24.2
 ============================================ ============== ======= ==============
 
 The clock report gives the tree and its figures in full.
@@ -254,10 +253,10 @@ The worst slack over every port of the group, in ps.
 ============================= ======== ========= ========== ========= ========== =========
 ports                         clock    budget    setup, SS  hold, SS  setup, FF  hold, FF
 ============================= ======== ========= ========== ========= ========== =========
-``rx_*``                      clk      330 ps    +142.4     +43.3     +317.7     +12.3
-``eg_*``                      clk      470 ps    +63.2      +73.6     +225.6     +32.9
-``rr_*``                      clk      500 ps    +61.6      +67.9     +223.0     +29.9
-``reg_*``                     reg_clk  4 ns      +762.2     +50.3     +850.3     +13.6
+``rx_*``                      clk      330 ps    +189.6     +38.3     +371.1     +15.9
+``eg_*``                      clk      470 ps    +52.5      +93.1     +229.1     +41.2
+``rr_*``                      clk      500 ps    +64.9      +48.3     +229.9     +20.5
+``reg_*``                     reg_clk  4 ns      +754.3     +48.2     +847.3     +13.2
 ============================= ======== ========= ========== ========= ========== =========
 
 The setup figure of ``reg_*`` is that of address, data and direction on
@@ -308,7 +307,7 @@ ways that no port shows, and they stand in the pending list with their
 reasons.
 
 The release runs (``signoff run ... --release``) on the same build count
-the top-level bench alone. The ECO'd control passes its release run, with 26 of 30
+the top-level bench alone. Control passes its release run, with 26 of 30
 mutants and 18 of 20 of the control draw. The slice fails its release run
 on mutants alone: the top-level bench catches 24 of 30 (80%, against 85%)
 and 12 of 20 (60%, against 70%), where its whole run catches 28 and 14 with
@@ -317,12 +316,13 @@ and on its levels check, which reads the slice's failed release run.
 
 The project's own checks passed on the same build: flat timing in both
 modes at SS and FF (with the scan hops between the levels), the clock
-trees, the floorplan and scan checks (with the chains' balance), cell
-shares, channels, idle power (standard cells idle at 2.2% of their load
-power over the whole chip and 4.7% in the top), the four-state reset
-simulation of the RTL, the netlist and the layout, and the scan shift
-simulation of all 16 chains against the specification's chain table.
-Fault coverage was not measured, since no ATPG tool is installed.
+trees, the floorplan and scan checks (with the chains' balance and the
+spare groups), cell shares (with the spares counted apart), channels, idle
+power (standard cells idle at 2.1% of their load power over the whole chip
+and 4.5% in the top), the four-state reset simulation of the RTL, the netlist
+and the layout, and the scan shift simulation of all 16 chains against the
+specification's chain table. Fault coverage was not measured, since no ATPG
+tool is installed. No metal-only fix was tried on the spare cells.
 
 These rest on estimates or were not run:
 

@@ -1359,7 +1359,7 @@ level     cells at      groups for pitch    groups spare   spare     share of
 ========= ============= ========== ======== ====== ======= ========= ==========
 slice     14,073        12         21.2 um  12     180     19.8 um2  1.10%
 control   13,344        11         20.1 um  13     195     21.4 um2  1.40%
-top       33,595        28         27.4 um  41     615     67.5 um2  1.53%
+top       33,595        28         27.4 um  41     615     67.5 um2  1.62%
 ========= ============= ========== ======== ====== ======= ========= ==========
 
 In the slice the share sets the pitch, and no register is farther than
@@ -1434,7 +1434,12 @@ and the routed control 13,091), so the placed counts are estimates of the
 final size. Their timing also rests on the typical-only SRAM views.
 
 The planned sizes are corrected from these counts: about 14,000 placed cells
-per slice, about 12,700 for control and about 34,000 at the top. Most of the
+per slice, about 12,700 for control and about 34,000 at the top. In the
+finished layouts of release 1.4 the function takes 15,708 cells per slice,
+12,808 in control and 34,793 at the top, 110,433 in the chip against the
+planned 108,000 (taps, fill and spares left out). The spares add 180 cells
+per slice, 195 in control and 615 at the top, 1,530 in the chip (section
+Spare cells). Most of the
 top's share is the egress buffer (twelve beats of 768 bits), the 768-bit CRC
 and the boundary registers, 12,004 registers in all.
 

@@ -443,6 +443,32 @@ chains are checked on the layout:
   (``scan_hops_SS.txt``, ``scan_hops_FF.txt``) and fails a partition whose
   scan outputs carry no path.
 
+Spare cells
+-----------
+
+The bench never reaches a spare cell, since every spare drives nothing.
+The spares are held on the layout instead (specification, section Spare
+cells):
+
+* The floorplan and scan check of each placed level finds every group by
+  its names and requires each to be complete (the group's cells, each of
+  its planned master), fixed, with every data input on one of the group's
+  own tie nets, every output open and the flop's clock on a clock net. It
+  requires the spares to be at least 1% of the placed cells and every
+  register of the level, clock gates included, to lie within 25 um of a
+  group. Spare flops are left out of the chain rule, and the check fails if
+  one sits on a chain. ``make check-spares-case`` (in CI) runs it on the
+  slice's placed DEF with group 3 taken out by
+  tests/cases/spares_group_removed.awk, and it must report that group as
+  missing.
+* The cell share check of each finished level runs the same rules on the
+  final layout, so that no later stage has moved, resized or removed a
+  spare, and reports the spares' cells and area apart from the function's.
+  The hold-buffer and SLVT shares count the function's cells alone, and
+  utilization counts both.
+* Equivalence and the gate-level runs of the bench pass with the spares in,
+  as they drive nothing. No metal-only fix has been tried on them.
+
 Not covered
 -----------
 

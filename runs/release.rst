@@ -10,6 +10,55 @@ lock check therefore fails on the commits of releases 1.2 and 1.3
 apply ECO 1's patches only to a copy. It fails on the commits of releases
 1.0 and 1.1 as well, since they hold the same bench and model.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``70de4df``, a new base in all layers. ECO 1's
+COUNTER_CLEAR is part of ``rtl/``, ``model/`` and ``tb/``, every level is
+laid out again from the sources, and every level carries groups of spare
+cells for metal-only fixes (Spare cells record). The partitions' scan chains
+take their flops clock gate by clock gate, and the top's tree stage takes
+the data buffers of synthesis and placement out before repair. The pins,
+the outlines, the scan chains' lengths and what the ports show are those of
+release 1.3.
+
+It was built and judged from a fresh clone of that commit, with an empty
+build folder, in two steps: ``make signoff SIGNOFF_FLAGS=--record``
+(107 minutes, exit 0), which builds the slice, control and the top
+and runs the whole sign-off of each and the own checks; then ``signoff run
+signoff/LEVEL.toml --release`` for each of the three configurations on that
+build, each into a folder of its own (``build/release/LEVEL``). A first
+clean build of commit ``9747bcc`` was stopped in the top's whole run once
+the top's power had been found over the chip's goal (run ``top-spare-2``),
+and the build was started again from an empty folder at commit ``70de4df``.
+
+============== ====================== ================================== ===================
+configuration  make signoff           release run                        run (runs table)
+============== ====================== ================================== ===================
+wfec_slice     SIGNOFF PASS           SIGNOFF FAIL, mutants alone        slice-release-5
+wfec_ctrl      SIGNOFF PASS           SIGNOFF PASS                       ctrl-release-4
+wfec           SIGNOFF OPEN, mutants  SIGNOFF FAIL, mutants, levels      top-release-5
+============== ====================== ================================== ===================
+
+From the logs of the two steps::
+
+  SIGNOFF PASS wfec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfec_ctrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF OPEN wfec (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+  SIGNOFF FAIL wfec_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS wfec_ctrl: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF FAIL wfec (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's release run catches 24 of 30 mutants and 12 of 20 in control
+logic with the top-level bench alone, as in every release. Control's
+catches 26 of 30 and 18 of 20, and its whole run catches the planted clear
+on the wrong data bit (``faults``). The top's catches 23 of 30, with 18 of
+20 in its control draw, and its levels check reads the slice's failed
+release run. Every own check passed in the first step, each with its
+failing case. The targets of release 1.4 stand in the README, from the same
+build.
+
 Release 1.3
 -----------
 

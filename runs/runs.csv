@@ -85,3 +85,13 @@ top-clean-1,wfec,route,0,0,12.6,0,0,7035,39387,"first clean build: the top synth
 slice-release-4,wfec_slice,signoff,0,0,2.1,0,0,2399,16239,"make signoff of 184d174, release 1.1's slice rebuilt unchanged: SIGNOFF PASS, figures as slice-release-3"
 ctrl-eco1-release-2,wfec_ctrl,signoff,0,0,6.2,0,0,1948,13190,"make signoff of 184d174: ECO'd control rebuilt unchanged, SIGNOFF PASS, figures as ctrl-eco1-release"
 top-release-4,wfec,signoff,0,0,12.1,0,0,6840,35214,"make signoff of 184d174: top with the rebalanced chains SIGNOFF OPEN on mutants alone (23 of 30); setup +61.6 ps, hold +12.1 ps at FF, shift +689.2/+12.1 ps, IR 1.65%, 118.3 mW; layout as top-scan-1"
+slice-spare-1,wfec_slice,route,0,0,1.1,0,,2382,15914,"first layout with spares from the sources with COUNTER_CLEAR: clock of the spare flops tied low, a flop in every other group, 12 groups (174 cells); chains ordered gate by gate; flow setup +1.8 ps, hold +1.1 ps at FF; 54.0%; review C2, C3"
+ctrl-spare-1,wfec_ctrl,route,0,0,5.0,0,,1969,13921,"first layout with spares: 13 groups (189 cells), one for the strip east of the descriptor SRAM; flow setup +6.4 ps, hold +5.0 ps at FF; 55.5%"
+top-spare-1,wfec,place,,,,,,,,"placement stopped: no free site within 25 um of root gate u_clock_root.g_slice[0].u_gate_slice at (218.5, 53.6) in the channel over control; review C1, groups may stand in a channel"
+slice-spare-2,wfec_slice,signoff,0,0,1.7,0,,2412,16328,"a clocked flop in every group, 1.2% at placement: 12 groups, 180 cells; sign-off --only: setup +5.2 ps, hold +1.7 ps at FF, IR 0.58%, 7.35 mW; 54.6%, hold cells 4.6%"
+ctrl-spare-2,wfec_ctrl,signoff,0,0,1.1,0,,1974,13941,"13 groups, 195 cells; sign-off --only: setup +14.5 ps, hold +1.1 ps at FF, IR 0.31%, 1.65 mW; 55.7%, hold cells 1.0%"
+top-spare-2,wfec,signoff,0,0,13.1,0,,7250,40120,"41 groups (13 for reach, one in the channel over control), 615 cells; sign-off --only: setup +106.3 ps, hold +13.1 ps with views; flat +33.2/+7.9 ps, skew 43.7 ps; top cells 27.42 mW, chip 58.48 mW over the 57.3 mW goal: the repair after the tree kept 1,533 synthesis and placement buffers"
+top-spare-3,wfec,signoff,0,0,12.5,0,,6964,37962,"data buffers taken out after the tree (3,322; repair put 724 back): sign-off --only: setup +52.5 ps, hold +12.5 ps with views; flat +33.2/+7.9 ps, skew 33.1 ps; top cells 25.54 mW, chip 56.60 mW; groute tightest 103%, 1.10% of gcells over the map's capacity"
+slice-release-5,wfec_slice,signoff,0,0,1.7,0,0,2412,16328,"make signoff of 70de4df (release 1.4, 107 min, exit 0): SIGNOFF PASS (28 checks; setup +5.2 ps, hold +1.7 ps at FF, IR 0.58%, 39.86 mW; 28 of 30, 14 of 20); 12 spare groups, 180 cells, 54.6%; release run FAIL on mutants alone (24 of 30, 12 of 20)"
+ctrl-release-4,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"make signoff of 70de4df: control from the sources with COUNTER_CLEAR, SIGNOFF PASS (29 checks; setup +14.5 ps, hold +1.1 ps at FF, IR 0.31%, 4.59 mW; planted fault caught); 13 spare groups, 195 cells, 55.7%; release run SIGNOFF PASS (26 of 30, 18 of 20)"
+top-release-5,wfec,signoff,0,0,12.5,0,0,6964,37962,"make signoff of 70de4df: SIGNOFF OPEN on mutants alone (23 of 30); setup +52.5 ps, hold +12.5 ps at FF, shift +899.5/+12.5 ps, IR 1.65%, 118.2 mW; 41 spare groups, 615 cells; flat +33.2/+7.9 ps, skew 33.1 ps; chip cells 56.601 mW, idle 2.1%; 649.3 mm routed; release run FAIL on mutants and levels"

@@ -3,35 +3,35 @@ wfec,bench_idle_end_ns,7169
 wfec,bench_idle_start_ns,1523
 wfec,bench_no_loss_latency_cycles,15
 wfec,bench_throughput_gbps,816.2
-wfec,cell_area_um2,6839.93
+wfec,cell_area_um2,6889.94
 wfec,core_area_um2,28081.4
 wfec,die_area_um2,82683.7
 wfec,excepted_endpoints,24520
 wfec,exceptions,12
-wfec,hold_slack_ns,0.012142
+wfec,hold_slack_ns,0.012474
 wfec,max_delays_ns,29.882
 wfec,period_ns,0.941
-wfec,power_mw,118.31
-wfec,setup_slack_ns,0.061594
-wfec,synth_cells,23561
+wfec,power_mw,118.191
+wfec,setup_slack_ns,0.052466
+wfec,synth_cells,23953
 wfec,timed_endpoints,63945
-wfec,wire_length_um,643185
+wfec,wire_length_um,649284
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
 wfec_ctrl,bench_throughput_gbps,816.2
-wfec_ctrl,cell_area_um2,1945.09
+wfec_ctrl,cell_area_um2,1946.95
 wfec_ctrl,core_area_um2,4007.98
 wfec_ctrl,die_area_um2,4095.11
 wfec_ctrl,excepted_endpoints,0
 wfec_ctrl,exceptions,3
-wfec_ctrl,hold_slack_ns,0.006669
+wfec_ctrl,hold_slack_ns,0.001081
 wfec_ctrl,period_ns,0.941
-wfec_ctrl,power_mw,4.67119
-wfec_ctrl,setup_slack_ns,0.005236
-wfec_ctrl,synth_cells,12024
+wfec_ctrl,power_mw,4.59048
+wfec_ctrl,setup_slack_ns,0.014497
+wfec_ctrl,synth_cells,11903
 wfec_ctrl,timed_endpoints,12095
-wfec_ctrl,wire_length_um,68855.6
+wfec_ctrl,wire_length_um,68799.7
 wfec_ctrl-eco1,bench_idle_end_ns,7169
 wfec_ctrl-eco1,bench_idle_start_ns,1523
 wfec_ctrl-eco1,bench_no_loss_latency_cycles,15
@@ -52,15 +52,15 @@ wfec_slice,bench_idle_end_ns,7169
 wfec_slice,bench_idle_start_ns,1523
 wfec_slice,bench_no_loss_latency_cycles,15
 wfec_slice,bench_throughput_gbps,816.2
-wfec_slice,cell_area_um2,2398.51
+wfec_slice,cell_area_um2,2398.88
 wfec_slice,core_area_um2,3270.61
 wfec_slice,die_area_um2,12962.4
 wfec_slice,excepted_endpoints,0
 wfec_slice,exceptions,3
-wfec_slice,hold_slack_ns,0.002134
+wfec_slice,hold_slack_ns,0.001731
 wfec_slice,period_ns,0.941
-wfec_slice,power_mw,39.7913
-wfec_slice,setup_slack_ns,0.014792
+wfec_slice,power_mw,39.8568
+wfec_slice,setup_slack_ns,0.005219
 wfec_slice,synth_cells,12414
 wfec_slice,timed_endpoints,17332
-wfec_slice,wire_length_um,191286
+wfec_slice,wire_length_um,189387
