@@ -5,6 +5,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include flow/top.mk
 include flow/handoff.mk
+include flow/eco2.mk
 include tests/checks/checks.mk
 
 SIGNOFF ?= signoff
