@@ -4,8 +4,8 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 -include flow/top.mk
-include flow/handoff.mk
 include flow/eco2.mk
+include flow/handoff.mk
 include tests/checks/checks.mk
 
 SIGNOFF ?= signoff
@@ -56,16 +56,20 @@ SIGNOFF_FLAGS ?=
 LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef,$(p))) layout-wfec $(SPARE_PICTURES)
 
 OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-spares-case check-backend \
-  check-channels check-channels-case flat-timing flat-timing-case idle-power check-figures \
-  check-figures-case check-reset-xstate check-scan-shift check-scan-shift-top-cases check-bench-case
+  check-spares-taken-case check-channels check-channels-case flat-timing flat-timing-case idle-power \
+  check-figures check-figures-case check-reset-xstate check-scan-shift check-scan-shift-top-cases \
+  check-bench-case
 
 .PHONY: layouts signoff own-checks
 
 layouts: $(LAYOUTS)
 
-SIGNOFF_LEVELS := wfec_slice wfec_ctrl wfec
+# Release 1.5: the slice and top of release 1.4 with control after ECO 2.
+# Release 1.4's control is laid out as the ECO's start, and the own checks
+# judge the ECO'd chip (CHIP=eco2).
+SIGNOFF_LEVELS := wfec_slice wfec_ctrl_eco2 wfec_eco2
 
-signoff: layouts handoff
+signoff: layouts eco2-layouts handoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1 || status=1; \

@@ -243,8 +243,10 @@ address.
 address name             access reset      fields
 ======= ================ ====== ========== =====================================
 0x0000  ID               RO     0x57464543 "WFEC"
-0x0004  STATUS           RO     0          [0] base valid, [1] lockstep error
-                                           (sticky), [27:16] window base
+0x0004  STATUS           RO     0x10000000 [0] base valid, [1] lockstep error
+                                           (sticky), [2] CRC error (sticky),
+                                           [27:16] window base, [31:28]
+                                           layout revision (1)
 0x0008  END_TIMEOUT      RW     128        [7:0] end timer in ``clk`` cycles
 0x000C  RETX_TIMEOUT     RW     512        [9:0] retransmission timer in
                                            ``clk`` cycles
@@ -279,8 +281,23 @@ nothing. A read returns zero, as a read of an unused address does. Nothing
 else changes: the datapath, the other registers and the ports behave as in
 release 1.1, and the write is acknowledged as any other. Release 1.1 treats
 0x0038 as an unused address, where the same write does nothing. ID reads
-the same in both releases and no register tells them apart, so software
-must know the release from outside the block.
+the same in every release, and no register of releases 1.1 to 1.4 tells
+them apart, so software must know which of those it runs on from outside
+the block. Release 1.5 is told from them by STATUS[31:28].
+
+ECO 2 (release 1.5) adds two fields to STATUS. Bit 2 is the CRC error flag,
+which is sticky. It is set at the ``clk`` edge at which control counts a
+packet that failed its CRC in CRC_ERRORS, so it is 1 exactly when
+CRC_ERRORS has counted at least one failure since the last clear or
+``rst_n`` (counter wrap aside). Framing errors, stray beats and dropped
+packets never set it. ``rst_n`` clears it, and so does a write to
+COUNTER_CLEAR with bit 0 set, at the same ``clk`` edge at which that write
+clears the counters. The COUNTER_CLEAR rows of the table in Where requests
+meet therefore hold for the flag as for CRC_ERRORS. Bits 31:28 hold the
+layout revision, which reads 1 in release 1.5 and 0 in releases 1.1 to 1.4,
+so STATUS reads 0x10000000 after reset. The other bits of STATUS read 0,
+and a write to STATUS has no effect. The other registers and the ports
+behave as in release 1.4.
 
 Resets
 ------
@@ -405,6 +422,29 @@ order is free and lists what may be seen.
        is served again afterwards and clears again, even if its first
        ``reg_ack`` had been seen: events counted between the two clears are
        lost.
+   * - A COUNTER_CLEAR write and a CRC failure counted at the same ``clk``
+       edge (ECO 2).
+     - The clear wins. The failure is lost for both, so CRC_ERRORS reads 0
+       and the CRC error flag 0 afterwards. A failure counted at the next
+       edge counts 1 and sets the flag. At the pins the windows of the first
+       COUNTER_CLEAR row give what is order free: a failure whose last beat
+       came before ``reg_req`` rose is cleared, one counted after ``reg_ack``
+       is seen high is kept, and one in between may be either. Whichever it
+       is, the flag and CRC_ERRORS agree, because the same edge decides both.
+   * - A STATUS read and the setting of the CRC error flag (ECO 2).
+     - A read whose value is taken at the ``clk`` edge at which the flag sets
+       returns the value before that edge (flag 0), and the next read returns
+       1. At the pins the order is free, as for a counter read in the cycle
+       that it counts.
+   * - ``rst_n`` with the CRC error flag set, also in mid-traffic (ECO 2).
+     - The flag reads 0 after the reset, as the counters do. A packet cut by
+       the reset is not counted in CRC_ERRORS and does not set the flag. The
+       first failure counted after the reset sets it again.
+   * - A COUNTER_CLEAR write and a later STATUS read (ECO 2).
+     - Accesses are served one at a time. A STATUS read whose ``reg_req``
+       rises after the clear's ``reg_ack`` returns the flag of failures
+       counted after the clear only. A read acknowledged before the clear's
+       ``reg_req`` rises returns the flag as it was before the clear.
    * - A register write to a timer while a timer of a block runs.
      - The running timer keeps its deadline. Timers started after the write
        use the new value.

@@ -335,8 +335,10 @@ returns zero.
 address name              access reset       meaning
 ======= ================= ====== =========== ==================================
 0x0000  ID                RO     0x57464543  "WFEC"
-0x0004  STATUS            RO     0           [0] base valid, [1] lockstep error
-                                             (sticky), [27:16] window base
+0x0004  STATUS            RO     0x10000000  [0] base valid, [1] lockstep error
+                                             (sticky), [2] CRC error (sticky,
+                                             ECO 2), [27:16] window base,
+                                             [31:28] layout revision
 0x0008  END_TIMEOUT       RW     128         [7:0] end timer in cycles,
                                              clamped to 16..255 on write
 0x000C  RETX_TIMEOUT      RW     512         [9:0] retransmission timer in
@@ -356,6 +358,20 @@ address name              access reset       meaning
                                              reads zero; ECO 1, release 1.2
                                              (unused in release 1.1)
 ======= ================= ====== =========== ==================================
+
+Release 1.5 is release 1.4 with ECO 2, which adds two fields to STATUS and
+changes nothing else. ECO 2 changes only control and is made in metal on
+release 1.4's spare cells (see Spare cells). The layout revision in bits
+31:28 reads 1 in release 1.5 and 0 in releases 1.1 to 1.4, so software can
+tell release 1.5 from them, and STATUS reads 0x10000000 after reset.
+
+The CRC error flag in bit 2 is one flop in ``wfec_ctrl_regs`` on the
+counters' event clock gate (``u_event_gate``), reset synchronously as they
+are. It is set by the event that steps CRC_ERRORS and cleared by ``rst_n``
+and by a COUNTER_CLEAR write with bit 0 set, which wins over a failure
+counted at the same edge, so the flag is 1 when CRC_ERRORS has counted since
+the last clear (counter wrap aside). The interface document gives its
+outcomes where requests meet.
 
 Units
 -----

@@ -46,3 +46,108 @@ $(ECO2_DIR)/wfec_ctrl/synth.v: $(call sums,$(ECO2_SRC)/manifest $(SYNTH_SCRIPT))
 	  $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) wfec_ctrl $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
 	  || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	@cat $(@D)/synth_counts.rpt
+
+# Spare cells of control that the ECO wires into the function
+ECO2_TAKEN = $(foreach kind,flop aoi21 oai21 nand2,spare_g$(ECO2_GROUP)_$(kind)_0)
+
+# The nets that the ECO taps, found by simulation in release 1.4's netlist
+ECO2_CTRL  := $(ECO2_DIR)/wfec_ctrl
+ECO2_GROUP := 11
+
+$(ECO2_CTRL)/taps.tcl: $(call sums,$(BUILD_DIR)/wfec_ctrl/final.v $(BUILD_DIR)/wfec_ctrl/final.def \
+    flow/wfec_ctrl/eco2_taps.py)
+	@echo "eco2: taps in wfec_ctrl"
+	@mkdir -p $(@D)
+	@python3 flow/wfec_ctrl/eco2_taps.py $(BUILD_DIR)/wfec_ctrl/final.v $(BUILD_DIR)/wfec_ctrl/final.def $@ \
+	  --group $(ECO2_GROUP) $(foreach lib,$(TT_LIBS),--lib $(lib))
+
+# The ECO's project view: the project's scripts, with build/wfec_ctrl the
+# ECO's folder, so that the layout scripts write there and nowhere else
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+
+$(ECO2_LAYOUT)/.made:
+	@mkdir -p $(ECO2_LAYOUT)/build $(ECO2_CTRL)
+	@for d in flow tools constraints; do ln -sfn $(CURDIR)/$$d $(ECO2_LAYOUT)/$$d; done
+	@ln -sfn $(abspath $(ECO2_CTRL)) $(ECO2_LAYOUT)/build/wfec_ctrl
+	@touch $@
+
+ECO2_THREADS := 8
+eco2_env = $(call backend_env,wfec_ctrl) THREADS=$(ECO2_THREADS)
+
+# The ECO stage on the routed database, then the release's finish stage,
+# which finds every row filled and adds no filler
+$(ECO2_CTRL)/eco.odb: $(call sums,$(ECO2_CTRL)/taps.tcl $(BUILD_DIR)/wfec_ctrl/final.odb \
+    flow/wfec_ctrl/eco2.tcl tools/pnr_eco_hooks.tcl $(BACKEND_COMMON) flow/wfec_ctrl/settings.tcl \
+    constraints/wfec_ctrl.sdc) | $(ECO2_LAYOUT)/.made
+	@echo "eco2: layout of wfec_ctrl"
+	@cd $(ECO2_LAYOUT) && env $(eco2_env) ECO_START=$(abspath $(BUILD_DIR)/wfec_ctrl/final.odb) \
+	  ECO_TAPS=$(abspath $(ECO2_CTRL)/taps.tcl) $(PNR_RUN) flow/wfec_ctrl/eco2.tcl \
+	  > $(abspath $(ECO2_CTRL))/eco2.log 2>&1 || { tail -20 $(abspath $(ECO2_CTRL))/eco2.log; exit 1; }
+
+$(ECO2_CTRL)/final.odb $(ECO2_CTRL)/final.def $(ECO2_CTRL)/final.v $(ECO2_CTRL)/final.spef &: \
+    $(call sums,$(ECO2_CTRL)/eco.odb flow/wfec_ctrl/finish.tcl $(BACKEND_COMMON) \
+    flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) | $(ECO2_LAYOUT)/.made
+	@echo "eco2: finish of wfec_ctrl"
+	@cd $(ECO2_LAYOUT) && env $(eco2_env) $(PNR_RUN) flow/wfec_ctrl/finish.tcl \
+	  > $(abspath $(ECO2_CTRL))/finish.log 2>&1 || { tail -20 $(abspath $(ECO2_CTRL))/finish.log; exit 1; }
+
+.PHONY: eco2
+eco2: $(ECO2_CTRL)/final.odb
+
+# Views of the ECO'd control, one corner a run, by the release's script
+ECO2_VIEWS := $(ECO2_CTRL)/wfec_ctrl.lef $(foreach c,ss ff tt,$(ECO2_CTRL)/wfec_ctrl_$(c).lib)
+
+$(ECO2_VIEWS) &: $(call sums,$(ECO2_CTRL)/final.odb $(ECO2_CTRL)/final.spef flow/common/abstract.tcl \
+    flow/wfec_ctrl/settings.tcl constraints/wfec_ctrl.sdc) | $(ECO2_LAYOUT)/.made
+	@echo "eco2: views of wfec_ctrl"
+	@for corner in ss ff tt; do \
+	  (cd $(ECO2_LAYOUT) && env $(eco2_env) CORNER=$$corner $(PNR_RUN) flow/common/abstract.tcl) \
+	    > $(ECO2_CTRL)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO2_CTRL)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# GDS of the ECO'd control
+$(ECO2_CTRL)/final.gds: $(call sums,$(ECO2_CTRL)/final.def flow/common/merge_gds.py)
+	@echo "eco2: gds of wfec_ctrl"
+	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd design=$(ECO2_CTRL)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec_ctrl -rd out=$@ -rd empty='^fakeram' \
+	  > $(ECO2_CTRL)/gds.log 2>&1 || { tail -20 $(ECO2_CTRL)/gds.log; exit 1; }
+
+# GDS of the ECO'd chip: release 1.4's top with the slice's GDS and the
+# ECO'd control's merged in
+$(ECO2_DIR)/wfec/final.gds: $(call sums,$(BUILD_DIR)/wfec/final.def flow/wfec/merge_gds.py \
+    $(BUILD_DIR)/wfec_slice/final.gds $(ECO2_CTRL)/final.gds $(ECO2_CTRL)/wfec_ctrl.lef)
+	@echo "eco2: gds of the chip"
+	@mkdir -p $(@D)
+	@$(KLAYOUT) -zz -r flow/wfec/merge_gds.py -rd design=$(BUILD_DIR)/wfec/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(abspath $(BUILD_DIR)/wfec_slice/wfec_slice.lef) \
+	  $(abspath $(ECO2_CTRL)/wfec_ctrl.lef)" \
+	  -rd cells="$(CELL_GDS)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wfec \
+	  -rd blocks="wfec_slice=$(BUILD_DIR)/wfec_slice/final.gds wfec_ctrl=$(ECO2_CTRL)/final.gds" \
+	  -rd out=$@ -rd empty='^fakeram' \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Picture of the ECO'd control: the spare cells that the ECO took and the
+# nets that it made, over release 1.4's layout
+runs/eco2_wfec_ctrl.png: $(call sums,$(ECO2_CTRL)/final.def flow/common/picture.tcl)
+	@echo "eco2: picture of wfec_ctrl"
+	@env $(call layout_env,wfec_ctrl) DEF=$(ECO2_CTRL)/final.def PICTURE=$@ \
+	  HIGHLIGHT='$(ECO2_TAKEN)' \
+	  HIGHLIGHT_NETS='eco2_*' QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl \
+	  > $(ECO2_CTRL)/picture.log 2>&1 || { tail -20 $(ECO2_CTRL)/picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco2-layouts
+eco2-layouts: $(ECO2_CTRL)/final.gds $(ECO2_VIEWS) $(ECO2_DIR)/wfec/final.gds runs/eco2_wfec_ctrl.png
+
+# The cell share check of the ECO'd control with no spare named as taken,
+# which must fail on the four wired spares
+.PHONY: check-spares-taken-case
+check-spares-taken-case: $(ECO2_CTRL)/final.def
+	@echo "cell share check of the ECO'd control with no spare named as taken, which must fail:"
+	@env $(call layout_env,wfec_ctrl) DEF=$< $(OPENROAD) -exit tests/checks/cell_shares.tcl \
+	  > $(ECO2_CTRL)/check_cells_case.log 2>&1; \
+	  grep -E '^(FAIL|cell share check)' $(ECO2_CTRL)/check_cells_case.log; \
+	  grep -q '^FAIL spare_g$(ECO2_GROUP)_aoi21_0/Y drives eco2_crc_error_next' $(ECO2_CTRL)/check_cells_case.log \
+	    && grep -q '^cell share check of wfec_ctrl: [0-9]* failures' $(ECO2_CTRL)/check_cells_case.log

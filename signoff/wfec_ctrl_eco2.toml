@@ -58,3 +58,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
+
+# Against release 1.4's finished control: the same cells in the same
+# places, fill included, so that only metal and via masks change. The
+# netlist and the logic change by design and are proved instead by the
+# equivalence checks against the patched RTL; the clock tree keeps its cells
+# and sinks, since the flag's flop was clocked from the start.
+[frozen]
+start = "build/wfec_ctrl/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+# Metal only, and the nets of the plan (ECO 2 plan, "Nets")
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20

@@ -33,14 +33,23 @@ proc draw_picture {} {
   save_image -width 1000 $::env(PICTURE)
 }
 
-# Cells whose names match a pattern, and their signal nets (those that match
-# HIGHLIGHT_NETS where it is set), in colour
+# Cells whose names match one of the patterns, and their signal nets (those
+# that match HIGHLIGHT_NETS where it is set), in colour
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc highlight_cells {pattern} {
   gui::set_display_controls "Instances/Physical/*" visible false
   set cells {}
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} {
+    if {![matches_any $pattern [$inst getName]]} {
       continue
     }
     lappend cells [$inst getName]

@@ -10,7 +10,7 @@ ifndef PNR_RUN
 include flow/flow.mk
 endif
 
-CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_DIR := $(BUILD_DIR)/checks$(CHECK_SUFFIX)
 
 # Cell models from the typical Liberty of every flavour, taps and fill from the LEF
 CELL_MODELS := $(CHECKS_DIR)/cell_models.v
@@ -21,9 +21,11 @@ $(CELL_MODELS): tests/checks/reset_xstate/cell_models.py $(TT_LIBS) $(SC_LEFS)
 
 check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN)"
 
-# The chip's netlists, all three levels
-chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call chip_dir,$(level))/$(1).v)
-chip_check_env = $(check_env) RTL_DIR=rtl SYNTH_NETLISTS="$(call chip_netlists,synth)" \
+# The chip's netlists, all three levels, and its RTL
+chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call check_dir,$(level))/$(1).v)
+CHIP_RTL = $(if $(eco2_chip),$(ECO2_SRC)/rtl,rtl)
+chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=$(CHIP_RTL) \
+  SYNTH_NETLISTS="$(call chip_netlists,synth)" \
   FINAL_NETLISTS="$(call chip_netlists,final)"
 
 .PHONY: check-reset-xstate check-reset-xstate-rtl check-reset-xstate-netlist \
@@ -36,13 +38,13 @@ chip_check_env = $(check_env) RTL_DIR=rtl SYNTH_NETLISTS="$(call chip_netlists,s
 check-reset-xstate: check-reset-xstate-rtl check-reset-xstate-netlist check-reset-xstate-layout \
   check-reset-xstate-case
 
-check-reset-xstate-rtl: $(CELL_MODELS)
+check-reset-xstate-rtl: $(CELL_MODELS) $(if $(eco2_chip),eco2-src)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh rtl
 
-check-reset-xstate-netlist: $(CELL_MODELS) $(call chip_netlists,synth)
+check-reset-xstate-netlist: $(CELL_MODELS) $(call chip_netlists,synth) $(if $(eco2_chip),eco2-src)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh netlist
 
-check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final)
+check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final) $(if $(eco2_chip),eco2-src)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh layout
 
 # The bad case must fail in the bench, not before it
@@ -58,7 +60,7 @@ check-reset-xstate-case: $(CELL_MODELS)
 # The stitched netlist of a level: the final one, or with SCAN_STAGE=place one
 # written from the placed database before the back end has run
 SCAN_STAGE ?= final
-scan_netlist = $(call chip_dir,$(1))/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
+scan_netlist = $(call check_dir,$(1))/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
 scan_netlists = $(call scan_netlist,$(1)) \
   $(if $(filter wfec,$(1)),$(foreach partition,$(PARTITIONS),$(call scan_netlist,$(partition))))
 
@@ -70,7 +72,7 @@ check-scan-shift: $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-case
 
 define scan_shift_check
 check-scan-shift-$(1): $(CELL_MODELS) $(call scan_netlists,$(1))
-	@$(check_env) sh tests/checks/scan_shift/run.sh $(1) $(call scan_netlists,$(1))
+	@$(check_env) SCAN_BUILD=$(CHECKS_DIR)/scan_shift/$(1) sh tests/checks/scan_shift/run.sh $(1) $(call scan_netlists,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_check,$(level))))
@@ -138,11 +140,11 @@ check-bench-case:
 # Power over the idle run's quiet window at each level, and the targets that
 # sign-off computes figures for but does not judge, once on a bad input too
 SIGNOFF  ?= signoff
-IDLE_DIR := $(BUILD_DIR)/idle_power
+IDLE_DIR := $(BUILD_DIR)/idle_power$(CHECK_SUFFIX)
 
 .PHONY: idle-power check-figures check-figures-case
 
-idle_config = tests/checks/idle_power/$(1).toml
+idle_config = tests/checks/idle_power/$(subst -,_,$(call check_name,$(1))).toml
 
 idle-power:
 	@$(foreach level,$(LEVELS),echo "idle power: $(level)" && \
@@ -152,12 +154,13 @@ idle-power:
 # The figure script reads each level's run by its level name, so the chip's
 # runs are linked under those names
 FIGURE_RUNS := $(CHECKS_DIR)/figures/signoff
-chip_run = $(BUILD_DIR)/signoff/$(1)
+chip_run = $(BUILD_DIR)/signoff/$(call check_name,$(1))
+FIGURE_CONFIG = signoff/$(subst -,_,$(call check_name,wfec)).toml
 
 check-figures:
 	@rm -rf $(FIGURE_RUNS) && mkdir -p $(FIGURE_RUNS)
 	@$(foreach level,$(LEVELS),ln -s $(abspath $(call chip_run,$(level))) $(FIGURE_RUNS)/$(level) &&) true
-	@python3 tests/checks/figures.py $(FIGURE_RUNS) $(IDLE_DIR)
+	@python3 tests/checks/figures.py $(FIGURE_RUNS) $(IDLE_DIR) $(FIGURE_CONFIG)
 
 check-figures-case:
 	@echo "figure check of tests/cases/figures_bad, which must fail:"

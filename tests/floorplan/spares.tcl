@@ -32,6 +32,13 @@ proc is_spare {inst} {
   string match spare_g* [$inst getName]
 }
 
+# Spare cells that an ECO has wired into the function, named in SPARES_TAKEN.
+# They keep their places and names but are no longer tied or open, and they
+# do not count toward the share. Any other spare must still be free.
+proc is_taken {inst} {
+  expr {[info exists ::env(SPARES_TAKEN)] && [$inst getName] in $::env(SPARES_TAKEN)}
+}
+
 # Checks every group and returns the spares' cell count and area. fail and
 # pass are the calling check's.
 proc check_spares {block} {
@@ -44,6 +51,7 @@ proc check_spares {block} {
   set spare_area 0.0
   set registers {}
   set odd {}
+  set taken {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -59,7 +67,11 @@ proc check_spares {block} {
       }
       continue
     }
-    incr spare_cells
+    if {[is_taken $inst]} {
+      lappend taken [$inst getName]
+    } else {
+      incr spare_cells
+    }
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind number]} {
       lappend odd [$inst getName]
@@ -122,6 +134,9 @@ proc check_spares {block} {
         fail "$name is not fixed"
         incr faults
       }
+      if {[is_taken $inst]} {
+        continue
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -147,10 +162,24 @@ proc check_spares {block} {
   if {!$faults} {
     pass "[llength $centres] spare groups, each complete, fixed, clocked, tied low and with open outputs"
   }
+  if {[info exists ::env(SPARES_TAKEN)]} {
+    set missing {}
+    foreach name $::env(SPARES_TAKEN) {
+      if {$name ni $taken} {
+        lappend missing $name
+      }
+    }
+    if {[llength $missing]} {
+      fail "spare cells named as taken by an ECO are not in the layout: $missing"
+    } else {
+      pass "[llength $taken] spare cells taken by an ECO: $taken"
+    }
+  }
 
   # Share of the level's cells
   set share [expr {100.0 * $spare_cells / $cells}]
-  set text [format "spares %d of %d placed cells, %.2f%%, %.1f um2" $spare_cells $cells $share $spare_area]
+  set text [format "free spares %d of %d placed cells, %.2f%%, %.1f um2 of spares" $spare_cells $cells $share \
+    $spare_area]
   if {$share < $spare_share_limit} {
     fail "$text, under $spare_share_limit%"
   } else {
