@@ -551,10 +551,116 @@ C2    the floorplan and scan check of every level (every spare flop clocked,
 C3    the floorplan and scan check of every level, every group with its
       flop: farthest register 11.7 um (slice), 17.5 um (control) and
       20.6 um (top) from a group
-C4    not run: no trial fix was laid out
+C4    not run in release 1.4. ECO 2 (run ``eco2-ctrl-4``) is the first fix
+      laid out: x1 OAI21 and NAND2 gates of a group 23 and 26 um from their
+      loads, on new wires of 32 and 37 um, cost the two read values 70.5
+      and 77.4 ps at SS, inside the plan's 110 to 150 ps
 C5    the cell share check of each finished level: spares 1.10% (slice),
       1.40% (control) and 1.62% (top) of the cells
 C6    the floorplan and scan check of every level (every input tied to its
       own group's ties)
 C7    the cell share check: slice 54.6%, control 55.7%, each within its band
 ===== ==========================================================================
+
+ECO 2 review
+------------
+
+The ECO 2 plan was reviewed on its trial layout (the ECO stage run once on
+release 1.4's control, with the plan written beside it) by working the
+plan's cases through the patched RTL, the ECO'd netlist and the trial's
+reports: a failing packet and a COUNTER_CLEAR write at one edge, ``rst_n``
+in mid-traffic with the flag set and with a CRC event in the cycles around
+it, the flag's flop on the event gate's branch with the gate shut, hold at
+FF against control's +1.1 ps, the scan splice and the chain table, and the
+read path and read function of every address. The first four cases showed
+no fault: the AOI21's clear input is the counters' own clear, the event
+gate opens for every edge that changes the flag and holds the flag when
+shut, and the new hold paths keep +23.9 ps or more at FF. Simulating the
+ECO'd netlist over all 65,536 addresses gave the patched RTL's read value
+in every bit. Each row is a fault that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The top-level bench on the patched copy, ``+test=registers``: STATUS
+       reads 0x10000000 after reset and after a write, where the release
+       1.4 bench expects 0, so the bench fails.
+     - The bench patch expects the revision in every STATUS read.
+     - The bench of the ECO'd control and chip (sign-off ``bench``), in CI.
+   * - E2
+     - serious
+     - With only the revision expected, a flag that never sets
+       (``crc_error <= 1'b0``) passes all 11 bench tests, since every
+       STATUS check masks bit 2. No mutant of the flag could be caught.
+     - The model keeps the flag with CRC_ERRORS, cleared with the counters,
+       and the bench compares STATUS bit 2 with it after CRC errors, clears
+       and resets. A cycle-exact unit bench checks the rows of Where
+       requests meet.
+     - The ECO'd control's mutants, the unit bench tests/unit/status and
+       its failing case on release 1.4's register file.
+   * - E3
+     - minor
+     - The plan said the x1 gates drive the wires that the old inverters
+       drove. Those were 1.9 and 2.3 um long. The long nets are the AND
+       gates' (35.5 and 30.3 um), which still run to the dead inverters,
+       and the ECO adds new nets of 36.5 and 31.7 um beside them.
+     - The plan says so and gives sign-off's figures. Tying the dead
+       inverters to the nearest spare tie was laid out: it gained 25 to 40
+       ps on the read values but rerouted 47 nets in place of 16, so it was
+       not taken.
+     - Sign-off ``slack`` of the ECO'd control: +124.9 and +129.9 ps at
+       the two read data registers.
+   * - E4
+     - minor
+     - Paths through the tapped nets lost slack and were not in the plan:
+       CRC_ERRORS bits 27 to 31 lose 17 ps, ``sts_rdata[16..22]`` 19 to 20
+       ps, the scan link into ``step[6]`` 21 ps.
+     - The plan's timing section lists them with sign-off's figures.
+     - Sign-off ``slack``; the lowest of them is +29.2 ps.
+   * - E5
+     - minor
+     - The ECO stage appended its path report to the previous run's.
+     - The stage deletes the report first.
+     - ``make eco2``.
+   * - E6
+     - minor
+     - The chain table and the specification's scan figures are release
+       1.4's after the ECO (chain 13 of 1,764 flops, 2,319 flops in
+       control).
+     - ``make scan-table`` writes the table from the ECO'd chip, and the
+       specification gives release 1.5's figures. The own checks judge
+       the ECO'd chip by default. With ``CHIP=base`` the scan shift check
+       needs release 1.4's table (``SCAN_TABLE``), from its commit.
+     - The scan shift simulation of the ECO'd chip, and
+       ``check-scan-table-case``.
+   * - E7
+     - moderate
+     - The ECO'd chip's configuration has no ``[frozen]`` table, and
+       nothing else showed that the merged chip GDS differs from release
+       1.4's only in control.
+     - ``make check-chip-compare`` compares the two chip GDS files cell by
+       cell and fails on any difference outside control's own cells.
+     - ``check-chip-compare``, and ``check-chip-compare-case`` failing on
+       a chip GDS with one shape of the top moved.
+   * - E8
+     - minor
+     - The ECO stage's own stops (a changed cell, a read value that does
+       not come from an AO32 and an inverter, a tap that no net gives) were
+       never seen to fail.
+     - The tap finder is run on release 1.4's netlist with the decode of
+       0x0004 broken, and must stop.
+     - ``check-eco2-taps-case``.
+   * - E9
+     - minor
+     - The ECO'd control's configuration cited a plan section "Nets" that
+       the plan does not have.
+     - It cites "Layout stage".
+     - Reading the file.

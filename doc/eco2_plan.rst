@@ -123,31 +123,52 @@ simulation runs every chain. The fifteen ``clk`` chains then hold 1,764 or
 Timing
 ------
 
-The flow's figures of the trial run, on extracted wires, against the
-release's margins. Sign-off's own figures go into the ECO record.
+Sign-off's figures of the ECO'd control (run eco2-ctrl-4), on extracted
+wires, against release 1.4's (ctrl-release-4):
 
 =========================================== ============ ============ ============
 new path                                    setup SS     hold SS      hold FF
 =========================================== ============ ============ ============
-``step[2]`` to the flag                     \-           +64.9 ps     +24.9 ps
-``rst_n`` (counters' clear) to the flag     +130.1 ps    \-           \-
-flag to ``sts_rdata[2]``                    +633.7 ps    +148.5 ps    +59.1 ps
-access registers to ``sts_rdata[2]``        +90.8 ps     \-           \-
-access registers to ``sts_rdata[28]``       +103.6 ps    \-           \-
-flag to the next scan flop's SI             \-           +73.4 ps     +27.1 ps
+``rst_n`` (counters' clear) to the flag      +133.1 ps    \-           \-
+``step[2]`` to the flag                     \-           +63.1 ps     +23.9 ps
+previous flop of the chain to the flag's SI  +772.4 ps    +72.8 ps     +26.3 ps
+flag to the next flop's SI                  \-           +72.3 ps     +26.6 ps
+access registers to ``sts_rdata[2]``        +124.9 ps    \-           \-
+access registers to ``sts_rdata[28]``       +129.9 ps    \-           \-
 =========================================== ============ ============ ============
 
-Release 1.4 left +195.4 and +207.2 ps at the two read data registers. The
-x1 gates now drive the 23 to 26 um wires that the inverters drove, which
-costs about 100 ps there and leaves 90 ps. The flag's hold paths start
-at flops of the same clock root, with the event gate's 13 ps in the
-capture path, and keep more than the 5 ps hold margin of control's route
-stage. Control's worst hold at FF stays where release 1.4 left it,
-elsewhere in the partition.
+The read values lose 70.5 and 77.4 ps against release 1.4 (+195.4 and
++207.2 ps). The old inverters stood beside the AO32 gates at the end of the
+AND gates' 30 to 36 um wires, and the x1 OAI21 and NAND2 of group 11 now
+drive new wires of 32 and 37 um to them. The old inverters keep their
+inputs and lose their only load. Tying them to the nearest spare tie would
+take back 66 um of the AND gates' wire and 25 to 40 ps, but the router then
+reroutes 47 nets in place of 16, and the ECO is to change as little metal
+as it can.
 
-If a new path missed, the plan's remedies are the group's BUFx2 and
+Existing paths whose nets gained a load lose up to 21 ps at SS and none
+goes below +29 ps:
+
+=============================================== ============ ============
+path                                            release 1.4  ECO 2
+=============================================== ============ ============
+``step[2]`` to CRC_ERRORS bit 31 (14 um more)   +46.5 ps     +29.2 ps
+access registers to ``sts_rdata[16]``           +180.7 ps    +160.6 ps
+(``_06005_``, 12 um more; bits 16 to 22 alike)
+scan link into ``step[6]``                      +761.9 ps    +741.2 ps
+=============================================== ============ ============
+
+The flag's hold paths start at flops of the same clock root, with the event
+gate's 13 ps in the capture path, and keep more than the 5 ps hold margin of
+control's route stage. Control's worst setup at SS goes from +14.5 to +13.5
+ps on the input ports' paths (``arr_header`` into ``read_header``), whose
+budgets count from the mean clock arrival: the flag's flop on the gated
+branch now joins that mean. The worst hold at FF stays +1.1 ps, at
+``cfg_wdata[26]``.
+
+If a new path missed, the plan's remedies were the group's BUFx2 and
 inverter pair in series for hold, and the BUFx2 on a long read wire for
-setup. Neither was needed in the trial.
+setup. Neither was needed.
 
 Layout stage
 ------------
@@ -166,7 +187,7 @@ build/eco2/wfec_ctrl:
    moved, if the router's checker reports a marker, or if the wiring has an
    open.
 #. The release's finish stage follows. It finds every row filled and places
-   no filler, checks the finished layout and writes the hand-off files; the
+   no filler, checks the finished layout and writes the hand-off files. The
    views are written one corner a run, and the GDS is merged as for the
    release.
 
@@ -180,7 +201,10 @@ added, removed, resized and moved cells at 0 and the rerouted nets at 20.
 The top's own layout is release 1.4's, byte for byte. It is judged in a
 configuration of its own against the ECO'd control's views and GDS, on the
 patched sources and bench, without a ``[frozen]`` table: such a table would
-compare the top's layout with itself.
+compare the top's layout with itself. In its place ``make
+check-chip-compare`` compares the ECO'd chip's GDS with release 1.4's cell
+by cell and fails on any cell that differs outside control. It fails as it
+must on a chip GDS with one shape of the top moved.
 
 Verification
 ------------
@@ -192,3 +216,10 @@ Verification
   1.4's register file (tests/cases).
 - The ECO'd control's mutants at the bars, and the whole sign-off of the
   ECO'd control and of the ECO'd chip, with the project's own checks.
+- The tap finder fails as it must on release 1.4's netlist with the decode
+  of 0x0004 broken (``make check-eco2-taps-case``), and the stage itself
+  stops on any changed cell, router marker or wiring fault.
+
+The specification's Scan and Spare cells sections and its chain table
+follow the ECO: 26,472 ``clk`` flops, 2,320 in control, chain 13 of 1,765
+flops with the flag's flop, and 191 free spare cells in control.

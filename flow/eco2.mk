@@ -151,3 +151,39 @@ check-spares-taken-case: $(ECO2_CTRL)/final.def
 	  grep -E '^(FAIL|cell share check)' $(ECO2_CTRL)/check_cells_case.log; \
 	  grep -q '^FAIL spare_g$(ECO2_GROUP)_aoi21_0/Y drives eco2_crc_error_next' $(ECO2_CTRL)/check_cells_case.log \
 	    && grep -q '^cell share check of wfec_ctrl: [0-9]* failures' $(ECO2_CTRL)/check_cells_case.log
+
+# The ECO'd chip's GDS against release 1.4's: the top has no [frozen] table,
+# since its layout is release 1.4's own, so this check shows that only
+# control changed. Once also on a chip GDS with one shape of the top moved,
+# which must fail.
+.PHONY: check-chip-compare check-chip-compare-case
+
+check-chip-compare: $(BUILD_DIR)/wfec/final.gds $(ECO2_DIR)/wfec/final.gds
+	@$(KLAYOUT) -zz -r tests/checks/chip_compare.py -rd before_gds=$(BUILD_DIR)/wfec/final.gds \
+	  -rd after_gds=$(ECO2_DIR)/wfec/final.gds -rd changed=wfec_ctrl > $(ECO2_DIR)/chip_compare.log 2>&1; \
+	  status=$$?; cat $(ECO2_DIR)/chip_compare.log; \
+	  grep -q '^chip compare: passed' $(ECO2_DIR)/chip_compare.log && test $$status -eq 0
+
+check-chip-compare-case: $(BUILD_DIR)/wfec/final.gds $(ECO2_DIR)/wfec/final.gds
+	@echo "chip compare with one shape of the top moved, which must fail:"
+	@$(KLAYOUT) -zz -r tests/cases/chip_shape_moved.py -rd source=$(ECO2_DIR)/wfec/final.gds \
+	  -rd out=$(ECO2_DIR)/chip_compare_case.gds -rd top=wfec
+	@$(KLAYOUT) -zz -r tests/checks/chip_compare.py -rd before_gds=$(BUILD_DIR)/wfec/final.gds \
+	  -rd after_gds=$(ECO2_DIR)/chip_compare_case.gds -rd changed=wfec_ctrl > $(ECO2_DIR)/chip_compare_case.log 2>&1; \
+	  cat $(ECO2_DIR)/chip_compare_case.log; \
+	  grep -q '^FAIL cell wfec differs' $(ECO2_DIR)/chip_compare_case.log \
+	    && grep -q '^chip compare: [0-9]* failures' $(ECO2_DIR)/chip_compare_case.log
+
+# The tap finder on release 1.4's netlist with the decode of 0x0004 broken,
+# where it must find no net for that tap
+.PHONY: check-eco2-taps-case
+check-eco2-taps-case: $(BUILD_DIR)/wfec_ctrl/final.v $(BUILD_DIR)/wfec_ctrl/final.def
+	@echo "tap finder with tests/cases/eco2_decode_broken.sed, which must fail:"
+	@mkdir -p $(ECO2_CTRL)
+	@sed -f tests/cases/eco2_decode_broken.sed $(BUILD_DIR)/wfec_ctrl/final.v > $(ECO2_CTRL)/taps_case.v
+	@! cmp -s $(BUILD_DIR)/wfec_ctrl/final.v $(ECO2_CTRL)/taps_case.v
+	@status=0; python3 flow/wfec_ctrl/eco2_taps.py $(ECO2_CTRL)/taps_case.v $(BUILD_DIR)/wfec_ctrl/final.def \
+	  $(ECO2_CTRL)/taps_case.tcl --group $(ECO2_GROUP) $(foreach lib,$(TT_LIBS),--lib $(lib)) \
+	  > $(ECO2_CTRL)/taps_case.log 2>&1 || status=$$?; \
+	  cat $(ECO2_CTRL)/taps_case.log; \
+	  test $$status -ne 0 && grep -q '^taps: no net of the netlist gives status_select_n' $(ECO2_CTRL)/taps_case.log

@@ -69,7 +69,7 @@ start = "build/wfec_ctrl/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
-# Metal only, and the nets of the plan (ECO 2 plan, "Nets")
+# Metal only, and the nets of the plan (ECO 2 plan, "Layout stage")
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -89,6 +89,11 @@ proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
 
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # The read value of one STATUS bit: the flop's data comes from an AO32 whose
 # A1 is the read value, an inverter of the address decode's AND gate
 proc read_value {bit} {
@@ -138,7 +143,9 @@ connect $flag_cell D $flag_next
 connect $flag_cell QN $flag_n
 
 # STATUS bit 2: read value or (address 0x0004 and flag), an OAI21 of the
-# decode's complement and QN, with the bit's old AND gate as B
+# decode's complement and QN, and B the AND gate that fed the old inverter. That inverter keeps its
+# input and loses its only load: tying it instead would take back 66 um of
+# the AND gates' wire but reroutes 47 nets in place of 16.
 lassign [read_value 2] select2 value2_and
 set status2 [new_net eco2_status_2]
 connect $status2_gate A1 [existing_net $eco_tap(status_select_n)]
@@ -159,11 +166,6 @@ connect $select28 A1 $status28
 # net whose two ends lie nearest to it, and takes the enable of the link's
 # second flop. The chain passes through QN, so the flop inverts what comes
 # after it.
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 lassign [center $flag_cell] flag_x flag_y
 set clock_net [net_of $flag_cell CLK]
 set best ""
@@ -250,6 +252,7 @@ if {$markers || $faults} {
 extract_parasitics -for_timing -ext_model_file [extraction_rules]
 report_stage_timing eco2
 set paths $build_dir/reports/eco2_paths.rpt
+file delete $paths
 foreach {kind scene} {max ss min ss min ff} {
   foreach net [list eco2_crc_error_next eco2_crc_error_n eco2_status_2 eco2_status_28] {
     report_checks -path_delay $kind -scenes $scene -through [get_nets $net] -format full_clock_expanded \

@@ -25,6 +25,7 @@ check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN
 chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call check_dir,$(level))/$(1).v)
 CHIP_RTL = $(if $(eco2_chip),$(ECO2_SRC)/rtl,rtl)
 chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=$(CHIP_RTL) \
+  STATUS_RESET=$(if $(eco2_chip),10000000,00000000) \
   SYNTH_NETLISTS="$(call chip_netlists,synth)" \
   FINAL_NETLISTS="$(call chip_netlists,final)"
 
@@ -97,6 +98,7 @@ check-scan-shift-case: $(CELL_MODELS)
 .PHONY: scan-table check-scan-shift-top-cases check-scan-table-case check-scan-link-case
 
 scan-table: $(call scan_netlists,wfec)
+	@mkdir -p $(CHECKS_DIR)
 	@python3 tests/checks/scan_shift/scan_chains.py --write-table doc/scan_chains.csv wfec \
 	  $(CHECKS_DIR)/scan_table.svh $(call scan_netlists,wfec) | tail -1
 

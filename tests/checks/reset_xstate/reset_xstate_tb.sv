@@ -4,6 +4,10 @@
 // unknown once reset has acted, and none may be high while the ports idle
 module reset_xstate_tb;
 
+  // STATUS after reset: 0, or the layout revision of an ECO'd design in
+  // bits 31:28, from run.sh
+  import reset_xstate_expect::*;
+
   // Clocks and minimum reset lengths
   localparam int CLK_HIGH       = 470;
   localparam int CLK_LOW        = 471;
@@ -332,7 +336,7 @@ module reset_xstate_tb;
     // as a lockstep error, a base or a counter
     idle_expected = 0;
     expect_register(16'h0000, ID_VALUE, "ID");
-    expect_register(16'h0004, 32'h0, "STATUS");
+    expect_register(16'h0004, STATUS_RESET, "STATUS");
     expect_register(16'h0010, 32'h0, "GOOD_PACKETS");
     expect_register(16'h0030, 32'h0, "RELEASED_PACKETS");
     expect_register(16'h0008, 32'd128, "END_TIMEOUT");

@@ -64,6 +64,12 @@ fi
 netlist=""
 [ "$source" != rtl ] && netlist=--netlist
 
+# What STATUS reads after reset: 0, or 0x10000000 from release 1.5 on
+status_reset=${STATUS_RESET:-00000000}
+expect=$build/reset_xstate_expect.sv
+printf "package reset_xstate_expect;\n  localparam logic [31:0] STATUS_RESET = 32'h%s;\nendpackage\n" \
+  "$status_reset" > "$expect"
+
 # One run from the unknown start, then one from each random start
 failed=0
 run() {
@@ -71,7 +77,7 @@ run() {
   shift
   status=0
   $simulate --top reset_xstate_tb --log "$build/$name.log" --include "$rtl_dir" $netlist "$@" \
-    $design $macros "$models" "$here/reset_xstate_tb.sv" || status=$?
+    $design $macros "$models" "$expect" "$here/reset_xstate_tb.sv" || status=$?
   result=$(grep -E '^reset_xstate: (passed|FAILED)' "$build/$name.log" | tail -1 || true)
   if [ $status -eq 0 ] && echo "$result" | grep -q '^reset_xstate: passed'; then
     echo "ok    $source $name: ${result#reset_xstate: passed, }"
