@@ -58,7 +58,7 @@ LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef
 OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-spares-case check-backend \
   check-spares-taken-case check-channels check-channels-case flat-timing flat-timing-case idle-power \
   check-figures check-figures-case check-reset-xstate check-scan-shift check-scan-shift-top-cases \
-  check-bench-case
+  check-bench-case check-chip-compare check-chip-compare-case check-eco2-taps-case
 
 .PHONY: layouts signoff own-checks
 

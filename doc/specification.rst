@@ -728,7 +728,9 @@ descriptor SRAM       an access (``store_enable``)
 request SRAM          an access (``memory_enable``)
 ===================== ============================================= =====
 
-The gates hold 2,012 of control's 2,319 flops. The rest (the arrival input
+The gates hold 2,012 of control's 2,319 flops in release 1.4. ECO 2 adds the
+CRC error flag on the event gate, so release 1.5 has 2,320 flops, 2,013 of
+them gated. The rest (the arrival input
 registers, completion inputs, pointers, counts and the state of the
 sequencers) load in most cycles or steer the gates themselves.
 
@@ -965,11 +967,15 @@ in ASAP7 have no asynchronous reset, which is one reason every reset is
 synchronous.
 
 The segments even out the fifteen ``clk`` chains. The 26,471 ``clk`` flops
-(4 x 3,047 in the slices, 2,319 in control, 11,964 in the top) give a mean of
-1,764.7 a chain, so chains 0 to 10 hold 1,765 flops and chains 11 to 14 hold
-1,764, and one load shifts 1,765 cycles, 17.65 us at 100 MHz, where release
-1.2 shifted 11,964 (120 us). The scan stage takes the partitions' chain
-lengths from their final netlists and sizes the segments from them.
+of release 1.4 (4 x 3,047 in the slices, 2,319 in control, 11,964 in the top)
+give a mean of 1,764.7 a chain, so chains 0 to 10 hold 1,765 flops and chains
+11 to 14 hold 1,764, and one load shifts 1,765 cycles, 17.65 us at 100 MHz,
+where release 1.2 shifted 11,964 (120 us). The scan stage takes the
+partitions' chain lengths from their final netlists and sizes the segments
+from them. ECO 2 splices the CRC error flag's flop into control's chain 1 in
+metal, so in release 1.5 chain 13 holds 1,765 flops and inverts, and the
+26,472 flops leave chains 11, 12 and 14 at 1,764. The table below is release
+1.5's, written from the ECO'd chip.
 
 Inside a partition the flops of one clock are cut by place, west to east,
 into its chains. Each chain then takes its flops clock gate by clock gate,
@@ -1378,8 +1384,10 @@ control   13,344        11         20.1 um  13     195     21.4 um2  1.40%
 top       33,595        28         27.4 um  41     615     67.5 um2  1.62%
 ========= ============= ========== ======== ====== ======= ========= ==========
 
-In the slice the share sets the pitch, and no register is farther than
-11.7 um from a group. Control needs one more group for its strip east of
+ECO 2 takes four cells of control's group 11 (its flop, AOI21, OAI21 and
+one NAND2), so release 1.5's control keeps 191 free spare cells, 1.37% of
+its cells, and every group keeps its other cells. In the slice the share
+sets the pitch, and no register is farther than 11.7 um from a group. Control needs one more group for its strip east of
 the descriptor SRAM (17.5 um at most). The top's grid leaves the east and
 west edges and the band over control out of reach, and 13 groups are
 added there, one of them in the channel (20.6 um at most). All figures are
