@@ -43,7 +43,8 @@ early-wfec: $(BUILD_DIR)/wfec/synth.v
 	$(SIGNOFF) run signoff/wfec.toml --early $< --out $(CI_OUT)/early-wfec
 
 # What CI runs
-ci: function-wfec function-wfec_slice function-wfec_ctrl unit-regs check-unit-regs-case \
+ci: function-wfec function-wfec_slice function-wfec_ctrl function-wfec_ctrl_eco2 unit-regs check-unit-regs-case \
+    unit-eco2 check-unit-eco2-case \
     layout-ci equiv-wfec_slice \
     early-wfec_slice early-wfec_ctrl early-wfec \
     check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case \

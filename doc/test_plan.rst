@@ -413,6 +413,97 @@ Beside the top-level bench, two checks cover the clear:
   data (tests/faults/counter_clear_bit1.patch), which its bench must catch
   (sign-off's ``faults`` check).
 
+ECO 2: CRC error flag and layout revision
+-----------------------------------------
+
+ECO 2 adds two fields to STATUS. Bit 2 is the CRC error flag, which is set
+by the same event that ``CRC_ERRORS`` counts and is cleared with the
+counters by ``rst_n`` and COUNTER_CLEAR. Bits 31 to 28 hold the layout
+revision, 1 after ECO 2, so STATUS reads 0x10000000 after reset. The model
+and bench changes are patches to release 1.4's files, and they run with the
+patched RTL on the copy that ``make eco2-src`` writes.
+
+The model derives the flag from its ``CRC_ERRORS`` count: the flag is set
+when the counter has taken a failure since the latest clear or ``rst_n``.
+After a drain this is exact. For a read in traffic the bench passes the
+model the ``clk`` edge at which control took the read, found from the ports
+as for a clear, and the model gives the flag from the failures that the
+counter took before that edge. A failure taken at that same edge may show
+either way, as the interface allows for a counter read in the cycle that it
+counts, and the bench accepts both values there and nowhere else.
+
+Every STATUS read in every run is checked for the revision 1 in bits 31 to
+28, zero in bits 15 to 3, and its flag against the model. The flag is not
+judged when a reset falls between the edge that took the read and the
+answer. The counter check at the end of each scenario reads STATUS with the
+flag, and the ``register map`` scenario expects 0x10000000 after reset and
+after a write of all ones. The new scenarios are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - scenario (run)
+     - checks
+   * - ``read-only counters in use`` (``registers``)
+     - Two CRC failures set the flag, and writes of 0 and 0xFFFFFFFB to
+       STATUS leave the whole register as it was.
+   * - ``CRC error flag`` (``registers``)
+     - From ``rst_n``, traffic that moves every counter except
+       ``CRC_ERRORS`` (omitted packets that are rebuilt, a duplicate, stray
+       beats, a packet cut short by ``rx_valid``, a block asked for, given up
+       and skipped), with STATUS read back to back. The flag must stay
+       clear. One CRC failure then sets it, and a read in the traffic must
+       show it set. It holds through writes of 0 and all ones to STATUS,
+       ``reg_rst_n``, more traffic without failures and a write of
+       0xFFFFFFFE to COUNTER_CLEAR. A clear clears it, and after one more
+       failure ``rst_n`` clears it, when STATUS reads 0x10000000.
+   * - ``CRC error flag against a clear`` (``registers``)
+     - Each round sends a block whose only failure is packet 0 and clears at
+       once, one cycle later against ``reg_clk`` than the round before. The
+       rounds (13 at least, 39 at most) go on until a clear has met the
+       failure at its own edge, after which ``CRC_ERRORS`` and the flag must
+       read 0, a clear has come one edge before the failure, after which they
+       must read 1, and a failure has come before the clear. The STATUS read
+       right after each clear's ``reg_ack`` must show only a failure counted
+       after the clear.
+   * - ``CRC error flag against a STATUS read`` (``registers``)
+     - Each round clears with nothing in flight, sends a block whose only
+       failure is packet 0 and reads STATUS at once, swept in the same way
+       until a read has been taken at the edge at which the flag sets. That
+       read may show either value, and the next read must show the flag
+       set.
+   * - ``CRC error flag through resets`` (``resets``)
+     - A CRC failure early in traffic, the flag read as set, ``reg_rst_n`` in
+       the traffic, after which the flag is still set, then ``rst_n`` in the
+       traffic. A STATUS read in the first register cycle after it must read
+       0x10000000, and traffic without failures then leaves the flag clear.
+
+The top-level bench cannot hold the read at the flag's edge to one value,
+because that order is free at the pins. ``make unit-eco2`` runs
+tests/unit/status, a bench of the register file alone against a cycle
+reference, which compares ``sts_valid``, ``sts_rdata`` and ``busy`` in every
+cycle. Its directed part expects exact values: the reset value and the field
+positions (0x1ABC0003 with base 0xABC, the lockstep error and base valid),
+the flag clear after every other kind of event, set by one failure and held,
+writes to STATUS and 0xFFFFFFFE to COUNTER_CLEAR, a clear, a clear and a
+failure at one edge (``CRC_ERRORS`` 0 and the flag clear), a failure one
+edge after a clear (1 and set), a STATUS read at the edge at which the flag
+sets (clear) and the next read (set), and ``rst_n`` with the flag set and
+with a failure on its way to the counter. A random part of 200,000 cycles
+follows and must cover each of these cases with random accesses, events
+and resets, also under ``test_mode`` and within four edges after ``rst_n``.
+
+``make check-unit-eco2-case`` applies tests/cases/crc_flag_reverted.patch to
+the patched register file, which gives back release 1.4's file, and the
+bench must fail there with mismatches (the first at the reset value of
+STATUS). The bench also failed on eleven hand mutants of the patched
+register file: the flag not cleared by COUNTER_CLEAR, not cleared by
+``rst_n``, cleared by a write with bit 0 clear, cleared by a STATUS read,
+a failure that wins over a clear at the same edge, set by framing errors,
+set one edge early, read one edge late, clocked by the traffic counters'
+gate, placed in bit 3, and the revision left at 0.
+
 Scan chains
 -----------
 
@@ -534,3 +625,5 @@ Not covered
   once, so no clear scenario sends such a beat.
 * COUNTER_CLEAR: clears while ``eg_ready`` or ``rr_ready`` is low, where the model's
   ranges for the release and request counters would not hold.
+* The CRC error flag while ``CRC_ERRORS`` wraps at 2^32. The flag stays set
+  and the counter reads small again, which no run can reach.

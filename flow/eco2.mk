@@ -47,6 +47,29 @@ $(ECO2_DIR)/wfec_ctrl/synth.v: $(call sums,$(ECO2_SRC)/manifest $(SYNTH_SCRIPT))
 	  || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	@cat $(@D)/synth_counts.rpt
 
+# STATUS bench of the register file on the patched copy, and on the copy
+# with tests/cases/crc_flag_reverted.patch, which gives back release 1.4's
+# register file, where it must fail with mismatches and not in its build
+.PHONY: unit-eco2 check-unit-eco2-case
+
+unit-eco2: eco2-src
+	@BUILD_DIR=$(BUILD_DIR)/unit/eco2_status sh tests/unit/status/run.sh $(ECO2_SRC)/rtl
+
+ECO2_UNIT_CASE := $(BUILD_DIR)/unit/eco2_status_case
+
+check-unit-eco2-case: eco2-src
+	@echo "status bench with tests/cases/crc_flag_reverted.patch, which must fail:"
+	@rm -rf $(ECO2_UNIT_CASE) && mkdir -p $(ECO2_UNIT_CASE)
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_UNIT_CASE)/rtl
+	@cd $(ECO2_UNIT_CASE) && patch -p1 --fuzz=0 --quiet < $(CURDIR)/tests/cases/crc_flag_reverted.patch
+	@cmp -s $(ECO2_UNIT_CASE)/rtl/wfec_ctrl_regs.v rtl/wfec_ctrl_regs.v \
+	  || { echo "eco2: the case's register file is not release 1.4's"; exit 1; }
+	@status=0; BUILD_DIR=$(ECO2_UNIT_CASE)/bench sh tests/unit/status/run.sh $(ECO2_UNIT_CASE)/rtl \
+	  > $(ECO2_UNIT_CASE).log 2>&1 || status=$$?; \
+	  grep -m 1 '^MISMATCH cycle' $(ECO2_UNIT_CASE).log; \
+	  tail -2 $(ECO2_UNIT_CASE).log; \
+	  test $$status -ne 0 && grep -q '^MISMATCH cycle' $(ECO2_UNIT_CASE).log
+
 # Spare cells of control that the ECO wires into the function
 ECO2_TAKEN = $(foreach kind,flop aoi21 oai21 nand2,spare_g$(ECO2_GROUP)_$(kind)_0)
 
