@@ -95,3 +95,7 @@ top-spare-3,wfec,signoff,0,0,12.5,0,,6964,37962,"data buffers taken out after th
 slice-release-5,wfec_slice,signoff,0,0,1.7,0,0,2412,16328,"make signoff of 70de4df (release 1.4, 107 min, exit 0): SIGNOFF PASS (28 checks; setup +5.2 ps, hold +1.7 ps at FF, IR 0.58%, 39.86 mW; 28 of 30, 14 of 20); 12 spare groups, 180 cells, 54.6%; release run FAIL on mutants alone (24 of 30, 12 of 20)"
 ctrl-release-4,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"make signoff of 70de4df: control from the sources with COUNTER_CLEAR, SIGNOFF PASS (29 checks; setup +14.5 ps, hold +1.1 ps at FF, IR 0.31%, 4.59 mW; planted fault caught); 13 spare groups, 195 cells, 55.7%; release run SIGNOFF PASS (26 of 30, 18 of 20)"
 top-release-5,wfec,signoff,0,0,12.5,0,0,6964,37962,"make signoff of 70de4df: SIGNOFF OPEN on mutants alone (23 of 30); setup +52.5 ps, hold +12.5 ps at FF, shift +899.5/+12.5 ps, IR 1.65%, 118.2 mW; 41 spare groups, 615 cells; flat +33.2/+7.9 ps, skew 33.1 ps; chip cells 56.601 mW, idle 2.1%; 649.3 mm routed; release run FAIL on mutants and levels"
+eco2-ctrl-1,wfec_ctrl,eco,0,0,5.3,0,0,1974,13941,"ECO 2 trial on release 1.4's control: 4 spares of group 11 wired, 16 nets rerouted, no cell changed; frozen check FAIL on the layers that it named as changed (M1 to M5, V1 to V4), since [frozen] layers lists layers to keep; equiv and the other layout checks PASS"
+eco2-ctrl-2,wfec_ctrl,eco,0,0,5.1,0,0,1974,13941,"changed nets held on M2 to M4 to keep M5: 65 nets rerouted and M5 changed by neighbours; dropped"
+eco2-ctrl-3,wfec_ctrl,eco,0,0,5.4,0,0,1974,13941,"dead read-value inverters tied to the nearest spare tie: read values +170.4/+164.4 ps in the flow, but 47 nets rerouted; dropped"
+eco2-ctrl-4,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"ECO 2 as in the release, working build: 29 checks PASS, record not yet written; frozen 0 changes with M6 to M9 kept, 0 cells added, removed, resized or moved, 16 nets rerouted; setup +13.5 ps, hold +1.1 ps at FF, new paths +124.9/+129.9 ps setup, +23.9 ps hold at FF; 26 of 30, 18 of 20; IR 0.31%, 4.59 mW"
