@@ -162,7 +162,8 @@ runs/eco2_wfec_ctrl.png: $(call sums,$(ECO2_CTRL)/final.def flow/common/picture.
 	@test -s $@
 
 .PHONY: eco2-layouts
-eco2-layouts: $(ECO2_CTRL)/final.gds $(ECO2_VIEWS) $(ECO2_DIR)/wfec/final.gds runs/eco2_wfec_ctrl.png
+eco2-layouts: eco2-src $(ECO2_DIR)/wfec_ctrl/synth.v $(ECO2_CTRL)/final.gds $(ECO2_VIEWS) $(ECO2_DIR)/wfec/final.gds \
+  runs/eco2_wfec_ctrl.png
 
 # The cell share check of the ECO'd control with no spare named as taken,
 # which must fail on the four wired spares
