@@ -455,9 +455,13 @@ after a write of all ones. The new scenarios are:
        and skipped), with STATUS read back to back. The flag must stay
        clear. One CRC failure then sets it, and a read in the traffic must
        show it set. It holds through writes of 0 and all ones to STATUS,
-       ``reg_rst_n``, more traffic without failures and a write of
-       0xFFFFFFFE to COUNTER_CLEAR. A clear clears it, and after one more
-       failure ``rst_n`` clears it, when STATUS reads 0x10000000.
+       ``reg_rst_n``, more traffic without failures and writes of
+       0xFFFFFFFE to COUNTER_CLEAR. One of those writes and a write to
+       STATUS are taken during a run of 120 stray beats, so that the seldom
+       counters' clock gate is open at their edge (the bench checks that a
+       framing error reaches its counter at the same edge). A clear clears
+       the flag, and after one more failure ``rst_n`` clears it, when
+       STATUS reads 0x10000000.
    * - ``CRC error flag against a clear`` (``registers``)
      - Each round sends a block whose only failure is packet 0 and clears at
        once, one cycle later against ``reg_clk`` than the round before. The
@@ -503,6 +507,14 @@ register file: the flag not cleared by COUNTER_CLEAR, not cleared by
 a failure that wins over a clear at the same edge, set by framing errors,
 set one edge early, read one edge late, clocked by the traffic counters'
 gate, placed in bit 3, and the revision left at 0.
+
+The top-level bench was run on the nine of these that change the flag's
+logic, and fails on eight (the other two were not run there, since every
+STATUS read checks the revision and bits 15 to 3). The one that it passes
+sets the flag one edge early only while the seldom counters' clock gate is
+already open, which needs another seldom event in the cycle before the
+failure's. Arrival reports come at least four cycles apart, so only the unit
+bench reaches that case.
 
 Scan chains
 -----------

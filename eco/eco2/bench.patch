@@ -107,7 +107,7 @@
      // Nothing clears but a write of bit 0 to COUNTER_CLEAR: not a read, even
      // with all ones on reg_wdata, not a write with bit 0 clear, and not a
      // write to an address one bit away
-@@ -2090,6 +2129,259 @@
+@@ -2090,6 +2129,272 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -155,6 +155,7 @@
 +    bit [31:0] value;
 +    bit [31:0] held;
 +    bit [11:0] first;
++    longint    taken;
 +    int        clear_reads;
 +    int        set_reads;
 +    begin_scenario("CRC error flag");
@@ -201,6 +202,18 @@
 +    expect_register(ADDR_STATUS, held, "STATUS after a write of all ones");
 +    pulse_reg_rst(4);
 +    expect_register(ADDR_STATUS, held, "STATUS after reg_rst_n");
++
++    // The same writes while the seldom counters' clock gate is open: a run of
++    // stray beats gives a framing error in every cycle
++    for (int i = 0; i < 120; i++)
++      stim.send_raw(stim.gen.packet(first, 3), 1, 4'b0000, 4'b0000, 4'b0000);
++    reg_write_value(ADDR_COUNTER_CLEAR, 32'hFFFFFFFE);
++    taken = agent_take_cycle - count_delay(COUNT_FRAMING, 0);
++    if (model.count_at(COUNT_FRAMING, taken) == model.count_at(COUNT_FRAMING, taken - 1))
++      fail("no framing error reached its counter at the edge of the write to COUNTER_CLEAR");
++    reg_write_value(ADDR_STATUS, 32'h0);
++    wait_sent(1000);
++    expect_register(ADDR_STATUS, held, "STATUS after writes in a run of framing errors");
 +    clear_reads = 0;
 +    set_reads   = 0;
 +    send_without_crc_errors();
@@ -367,7 +380,7 @@
    // Runs
    // ------------------------------------------------------------------
  
-@@ -2236,6 +2528,9 @@
+@@ -2236,6 +2541,9 @@
      scenario_clear_on_events();
      scenario_clear_in_traffic();
      scenario_clear_after_resets();
@@ -377,7 +390,7 @@
    endtask
  
    task automatic run_resets();
-@@ -2244,6 +2539,7 @@
+@@ -2244,6 +2552,7 @@
      scenario_reg_reset_in_traffic();
      scenario_both_resets();
      scenario_reset_sweep();
@@ -385,7 +398,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -2311,6 +2607,9 @@
+@@ -2311,6 +2620,9 @@
      agent_registered_ps = 0;
      agent_edges      = 0;
      agent_take_cycle = -1;
