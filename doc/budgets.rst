@@ -157,6 +157,11 @@ worst slack over every port of the group, in ps, in ``func`` mode.
 
 Source: the release 1.4 build, the timing tables of the slice's and control's
 whole runs (``build/signoff/LEVEL/timing/func/``, ``sta.tsv`` at SS and FF).
+Control's rows are release 1.5's, from the ECO'd control's whole run
+(``ctrl-eco2-release-1``). The flag's flop joined the mean clock arrival that
+the budgets count from, 1.0 ps later at SS, so at SS every input lost 1.0 ps
+against release 1.4 and every output gained as much. At FF no group moved by
+more than 0.1 ps.
 
 =============================== ========== ========= ========== =========
 slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
@@ -172,19 +177,19 @@ slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
 control ports                   setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``arr_*``                       +14.5      +19.6     +84.2      +1.7
-``done_*``                      +25.5      +17.2     +89.0      +1.6
-``crd_valid``                   +31.3      +32.0     +88.2      +12.6
-``req_ready``                   +26.9      +22.2     +92.0      +2.2
-``cfg_*``                       +17.4      +25.3     +85.9      +1.1
-``cmd_*``                       +61.6      +56.3     +109.7     +28.7
-``rel_*``                       +44.9      +68.4     +96.4      +32.8
-``win_*``                       +46.4      +60.0     +97.6      +29.7
-``req_valid``, ``req_data``     +56.8      +63.2     +107.5     +31.1
-``sts_valid``, ``sts_rdata``    +52.6      +66.7     +104.1     +31.1
-``sts_active``                  +65.8      +66.6     +114.8     +29.1
-``rst_n``                       +38.2      +25.0     +170.7     +12.3
-``scan_in``                     +16.8      +37.9     +90.3      +5.9
+``arr_*``                       +13.5      +18.6     +84.2      +1.7
+``done_*``                      +24.4      +16.2     +89.0      +1.6
+``crd_valid``                   +30.2      +31.0     +88.1      +12.7
+``req_ready``                   +25.9      +21.2     +92.0      +2.2
+``cfg_*``                       +16.3      +24.3     +85.9      +1.1
+``cmd_*``                       +62.6      +57.3     +109.7     +28.7
+``rel_*``                       +45.9      +69.4     +96.4      +32.8
+``win_*``                       +47.4      +61.0     +97.6      +29.7
+``req_valid``, ``req_data``     +57.9      +64.2     +107.5     +31.1
+``sts_valid``, ``sts_rdata``    +53.6      +67.7     +104.1     +31.1
+``sts_active``                  +66.9      +67.6     +114.8     +29.1
+``rst_n``                       +37.2      +23.9     +170.7     +12.3
+``scan_in``                     +15.8      +36.9     +90.3      +5.9
 =============================== ========== ========= ========== =========
 
 Note that the slice's worst setup and worst hold both sit on its ingress

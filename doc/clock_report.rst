@@ -387,3 +387,19 @@ Control's new tree is tighter than the ECO'd one of release 1.3 (15.7 ps of
 skew at SS against 40.3 ps) and its latest sinks come 25 ps earlier, which
 takes the skew over the flat design from 52.8 to 33.1 ps. The 600 ps
 insertion limit keeps 243.2 ps in hand.
+
+Release 1.5: ECO 2
+------------------
+
+ECO 2 wires the CRC error flag in metal into the spare flop of control's
+group 11, which release 1.4 had already clocked on the event gate's leaf
+``clknet_leaf_3__02396_``. The clock tree keeps its cells, places and sinks
+(sign-off's frozen check, ``clock_tree`` item), and the router moved no
+clock wire. The flat design of the release 1.5 build (``make flat-timing``
+on the ECO'd chip, ``build/handoff/eco2/clock_sinks_ss.txt`` and
+``clock_sinks_ff.txt``) gives every figure of release 1.4's tables above to
+the 0.1 ps: 26,599 clock pins from 323.7 to 356.8 ps at SS and 204.6 to
+233.5 ps at FF, 33.1 and 28.9 ps of skew over the flat design, and control's
+2,334 sinks from 334.5 to 350.2 ps at SS (15.7 ps). The flag's flop is
+reached at 336.0 ps at SS and 208.2 ps at FF, 2.4 and 1.4 ps before
+``u_regs.step[2]``, whose event it takes.

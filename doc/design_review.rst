@@ -551,7 +551,7 @@ C2    the floorplan and scan check of every level (every spare flop clocked,
 C3    the floorplan and scan check of every level, every group with its
       flop: farthest register 11.7 um (slice), 17.5 um (control) and
       20.6 um (top) from a group
-C4    not run in release 1.4. ECO 2 (run ``eco2-ctrl-4``) is the first fix
+C4    not run in release 1.4. ECO 2 (run ``ctrl-eco2-release-1``) is the first fix
       laid out: x1 OAI21 and NAND2 gates of a group 23 and 26 um from their
       loads, on new wires of 32 and 37 um, cost the two read values 70.5
       and 77.4 ps at SS, inside the plan's 110 to 150 ps
@@ -664,3 +664,29 @@ in every bit. Each row is a fault that a case showed.
        the plan does not have.
      - It cites "Layout stage".
      - Reading the file.
+
+Each row's test or run passed in the release 1.5 build (``make signoff`` of
+commit ``1e6d436``, runs ``ctrl-eco2-release-1`` and ``top-eco2-release-1``
+in the runs table) or in CI:
+
+===== ==========================================================================
+row   passing test or run
+===== ==========================================================================
+E1    the bench of the ECO'd control's whole run (14 of 14 items) and of the
+      ECO'd chip's, and CI's ``function-wfec_ctrl_eco2``
+E2    the ECO'd control's mutants (26 of 30, 18 of 20), ``make unit-eco2``
+      and ``check-unit-eco2-case`` (first mismatch at cycle 8, STATUS after
+      ``rst_n``), and eleven hand mutants of the flag, each caught by the
+      unit bench (Test plan, "ECO 2")
+E3    the ECO'd control's ``slack``: +124.9 and +129.9 ps at the two read
+      data registers at SS; the tied variant is run ``eco2-ctrl-3``
+E4    the ECO'd control's ``slack``: the lowest path that gained a load keeps
+      +29.2 ps at SS
+E5    ``make eco2``: one set of paths in ``reports/eco2_paths.rpt``
+E6    the scan shift simulation of the ECO'd chip (16 chains, chain 13 of
+      1,765 flops, inverting) and ``check-scan-table-case``
+E7    ``check-chip-compare`` (only ``wfec_ctrl`` differs) and
+      ``check-chip-compare-case``
+E8    ``check-eco2-taps-case``
+E9    signoff/wfec_ctrl_eco2.toml
+===== ==========================================================================

@@ -1,5 +1,5 @@
 ECO 2 plan: CRC error flag and layout revision
-=============================================
+==============================================
 
 Release 1.4 is frozen. ECO 2 adds a sticky CRC error flag to STATUS bit 2
 and a layout revision of 1 to STATUS bits 31:28, in metal only, on the spare
@@ -123,7 +123,7 @@ simulation runs every chain. The fifteen ``clk`` chains then hold 1,764 or
 Timing
 ------
 
-Sign-off's figures of the ECO'd control (run eco2-ctrl-4), on extracted
+Sign-off's figures of the ECO'd control (run ``eco2-ctrl-4``), on extracted
 wires, against release 1.4's (ctrl-release-4):
 
 =========================================== ============ ============ ============

@@ -36,7 +36,7 @@ The two inverters that gave bits 2 and 28 their read values keep their
 inputs and lose their only load.
 
 Sign-off's frozen check against release 1.4's finished control (run
-``eco2-ctrl-4``):
+``ctrl-eco2-release-1``, the release 1.5 build):
 
 ::
 
@@ -56,7 +56,7 @@ Timing before and after
 -----------------------
 
 Sign-off at SS with OCV and at FF, release 1.4 (``ctrl-release-4``) against
-the ECO'd control (``eco2-ctrl-4``):
+the ECO'd control (``ctrl-eco2-release-1``):
 
 =============================================== ============ ============
 path                                            release 1.4  ECO 2
@@ -71,14 +71,24 @@ access registers to ``sts_rdata[28]``, setup SS +207.2 ps    +129.9 ps
 access registers to ``sts_rdata[16]``, setup SS +180.7 ps    +160.6 ps
 worst setup at SS, control                      +14.5 ps     +13.5 ps
 worst hold at FF, control                       +1.1 ps      +1.1 ps
+flat setup at SS (``make flat-timing``)         +33.2 ps     +29.2 ps
 =============================================== ============ ============
 
 The read values pay for x1 gates that drive new wires of 32 and 37 um to
 the AO32 gates, 70 to 77 ps, which is the first measured cost of a fix on
 the spares (review row C4 planned 110 to 150 ps at 20 to 25 um). The worst
 setup moves by 1.0 ps on the input ports' paths, whose budgets count from
-the mean clock arrival, which the flag's flop now joins. No new path needed
-a repair, so the group's buffer and inverters stay free.
+the mean clock arrival, which the flag's flop now joins. Flat setup falls to
++29.2 ps, the figure of control's path from ``step[2]`` to CRC_ERRORS bit
+31, whose event net the ECO lengthened by 12 um. No new path needed a
+repair, so the group's buffer and inverters stay free.
+
+The ECO'd chip keeps every other figure of release 1.4: the clock tree and
+its insertion delay and skew to 0.1 ps, hold and SLVT shares, IR drop
+(control 0.31%), power (control's cells 1.655 mW under load, the chip's
+56.602 mW, idle 2.1%), utilization, die areas and channels. Control's whole
+run, with the model and bench patches, catches 26 of 30 mutants and 18 of
+20 in control logic, and the chip's the same 23 of 30 as release 1.4.
 
 What failed on the way
 ----------------------

@@ -10,6 +10,70 @@ lock check therefore fails on the commits of releases 1.2 and 1.3
 apply ECO 1's patches only to a copy. It fails on the commits of releases
 1.0 and 1.1 as well, since they hold the same bench and model.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``1e6d436``: release 1.4's layouts with ECO 2 wired in
+metal on control's spare cells (ECO 2 record). The slice, the top's own
+layout and control's base layers are release 1.4's byte for byte. STATUS
+gains the CRC error flag in bit 2 and the layout revision 1 in bits 31:28.
+
+It was built and judged from a fresh clone with an empty build folder, in
+two steps as release 1.4 was: ``make signoff SIGNOFF_FLAGS=--record``
+(107 minutes, exit 0), which builds release 1.4's three levels,
+the patched sources, the ECO and the ECO'd control's views and chip GDS, and
+runs the whole sign-off of the slice, the ECO'd control and the ECO'd chip
+and the own checks on the ECO'd chip; then ``signoff run signoff/LEVEL.toml
+--release`` for each of the three configurations on that build, each into a
+folder of its own. The clean build began at commit ``5211d05``. The ECO'd
+chip's pending row for its mutants (commit ``1e6d436``, which changes
+``signoff/pending`` alone, a file that no build step reads) was taken into
+the clone before the chip's whole run started. A first clean build of
+commit ``1e9a3e6`` was stopped when the ECO'd control's whole run found no
+patched sources: the layout stages need none, and ``make signoff`` made them
+only from ``5211d05`` on. Every finished DEF of release 1.4's three levels
+in the clean build is byte for byte that of the release 1.4 build, and so is
+the ECO's, against the working build's trial.
+
+============== ====================== ================================== ===================
+configuration  make signoff           release run                        run (runs table)
+============== ====================== ================================== ===================
+wfec_slice     SIGNOFF PASS           SIGNOFF FAIL, mutants alone        slice-release-6
+wfec_ctrl_eco2 SIGNOFF PASS           SIGNOFF PASS                       ctrl-eco2-release-1
+wfec_eco2      SIGNOFF OPEN, mutants  SIGNOFF FAIL, mutants, levels      top-eco2-release-1
+============== ====================== ================================== ===================
+
+From the logs of the two steps::
+
+  SIGNOFF PASS wfec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfec_ctrl-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN wfec-eco2 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+  SIGNOFF FAIL wfec_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS wfec_ctrl-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF FAIL wfec-eco2 (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's release run catches 24 of 30 mutants and 12 of 20 in control
+logic with the top-level bench alone, as in every release. The ECO'd
+control's release run passes, with 26 of 30 and 18 of 20. The chip's
+catches 23 of 30, and its levels check reads the slice's failed release
+run.
+
+The ECO'd control's whole run keeps release 1.4's start under its
+``[frozen]`` table (base layers, placement, clock tree, ports, pins, pin
+order, outline and M6 to M9 unchanged) and meets its goals of no cell
+added, removed, resized or moved, with 16 nets rerouted against a bound of
+20. Its equivalence against the patched RTL's synthesis and its RTL check
+pass. Its bench, with the model and bench patches, catches 26 of 30 mutants
+and 18 of 20 in control logic. The chip's catches 23 of 30 with the same
+seven survivors as release 1.4 and 18 of 20 in its control draw, so it
+stands open on mutants alone (``signoff/pending``). Every own check passed
+on the ECO'd chip in the first step, each with its failing case. Commit
+``9342a05`` strengthens the top-level bench after the release build (writes
+taken while the seldom counters' gate is open). Its ECO'd control passes
+bench, coverage and mutants (26 of 30, 18 of 20) on the working build, and
+CI passed on it.
+
 Release 1.4
 -----------
 
@@ -58,6 +122,76 @@ on the wrong data bit (``faults``). The top's catches 23 of 30, with 18 of
 release run. Every own check passed in the first step, each with its
 failing case. The targets of release 1.4 stand in the README, from the same
 build.
+
+Release 1.4's targets, as the README gave them when it was the current
+release:
+
+Every figure is from the ``make signoff`` of commit
+``70de4df`` in a clean checkout: the whole sign-off runs
+``slice-release-5``, ``ctrl-release-4`` and ``top-release-5`` of the runs
+table, the release runs on the same build, and the project's own checks in
+that build.
+
+======================================= ==================== =================================== ========================
+target                                  limit                measured                            run
+======================================= ==================== =================================== ========================
+throughput on the workload              at least 816 Gb/s    816.2 Gb/s                          bench, workload run
+no-loss latency                         at most 18 cycles    15 cycles                           bench, workload run
+setup at SS with OCV                    at least 0           +5.2 ps slice, +14.5 ps control,    whole sign-off runs
+                                                             +52.5 ps top
+hold at SS and FF                       at least 0           +1.7 ps slice, +1.1 ps control,     whole sign-off runs
+                                                             +12.5 ps top (FF)
+scan shift setup and hold, top          at least 0           +899.5 ps, +12.5 ps (FF)            top-release-5
+flat setup and hold at SS and FF        at least 0           +33.2 ps, +7.9 ps (FF)              flat timing check
+flat scan shift setup and hold          at least 0           +899.5 ps, +7.9 ps (FF)             flat timing check
+scan hops between levels, shift hold    at least 0           +25.4 ps (FF), +79.8 ps (SS)        flat timing check
+one-cycle release grant, flat           met                  +190.0 ps setup, +70.3 ps hold      flat timing check
+insertion delay, flat at SS             at most 600 ps       323.7 to 356.8 ps                   flat timing check
+skew per partition, flat at SS          at most 80 ps        28.4 ps slices, 15.7 ps control     flat timing check
+skew over the hierarchy, flat at SS     at most 100 ps       33.1 ps                             flat timing check
+scan chains on ``clk``                  15, each within 5%   1,764 to 1,765 flops (mean 1,764.7) floorplan and scan check
+                                        of their mean
+shift time per load at 100 MHz          longest chain        17.65 us (1,765 cycles)             floorplan and scan check
+scan shift of every chain               pattern through      16 of 16 chains, lengths as the     scan shift simulation
+                                                             specification's table
+spare cells, share of placed cells      at least 1%          1.10% slice, 1.40% control, 1.62%   cell share check
+                                                             top
+spare groups, reach from every register about 25 um          11.7 um slice, 17.5 um control,     floorplan and scan check
+                                                             20.6 um top
+die area, slice                         12,850 to 13,050 um2 12,962 um2                          slice-release-5 (goals)
+die area, control                       4,020 to 4,160 um2   4,095 um2                           ctrl-release-4 (goals)
+die area, top                           at most 84,300 um2   82,684 um2                          top-release-5 (goals)
+utilization, slice, spares in           54% +/- 1            54.6%                               cell share check
+utilization, control, spares in         55% +/- 1            55.7%                               cell share check
+plain top channels                      at most 12 um        11.96 um                            channel check
+top global route                        no gcell over        0% of the die over what detailed    top groute stage
+                                                             routing fills (tightest 103%)
+routing layers, slice, control, top     up to M6, M5, M7     M2-M6, M2-M5, M2-M7                 back-end records
+hold buffers, share of cell area        under 10%            4.6% slice, 1.0% control, 2.5% top, cell share check
+                                                             3.4% chip
+SLVT, share of cells                    at most 32%          4.3% slice, 3.6% control, 1.4% top, cell share check
+                                                             3.3% chip
+standard-cell idle power against load   at most 15%          2.1% chip, 4.5% top                 figure check
+standard-cell power under load, control at most 2.8 mW       1.655 mW                            figure check
+standard-cell power under load, chip    at most 57.3 mW      56.601 mW                           figure check
+static IR drop, slice                   at most 1%           0.58%                               slice-release-5
+static IR drop, control                 at most 1%           0.31%                               ctrl-release-4
+static IR drop, top                     at most 2%           1.65%                               top-release-5
+mutants caught                          26 of 30             28 slice, 26 control, 23 top        whole sign-off runs
+mutants caught at a release             26 of 30             24 slice, 26 control, 23 top        release runs
+mutants in control logic, at a release  14 of 20             12 slice, 18 control, 18 top        release runs
+sign-off verdict                        SIGNOFF PASS         PASS slice, PASS control, OPEN top  whole sign-off runs
+======================================= ==================== =================================== ========================
+
+The two power goals under load were set for release 1.1, the scan chain
+bound is the scan rebalance's target, and the spare cell figures are those
+of the specification's section Spare cells. The slice's whole run counts
+its own unit bench beside the top-level bench, which sign-off allows outside
+a release. Paths through the SRAMs rest on their typical-only timing views
+with a 10% derate, and are estimates, as is every SRAM power figure.
+Recovery with ``ACCUMULATORS`` other than 2 was not run, no fault coverage
+was measured, since no ATPG tool is installed, and no metal-only fix was
+tried on the spare cells.
 
 Release 1.3
 -----------

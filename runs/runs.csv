@@ -99,3 +99,6 @@ eco2-ctrl-1,wfec_ctrl,eco,0,0,5.3,0,0,1974,13941,"ECO 2 trial on release 1.4's c
 eco2-ctrl-2,wfec_ctrl,eco,0,0,5.1,0,0,1974,13941,"changed nets held on M2 to M4 to keep M5: 65 nets rerouted and M5 changed by neighbours; dropped"
 eco2-ctrl-3,wfec_ctrl,eco,0,0,5.4,0,0,1974,13941,"dead read-value inverters tied to the nearest spare tie: read values +170.4/+164.4 ps in the flow, but 47 nets rerouted; dropped"
 eco2-ctrl-4,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"ECO 2 as in the release, working build: 29 checks PASS, record not yet written; frozen 0 changes with M6 to M9 kept, 0 cells added, removed, resized or moved, 16 nets rerouted; setup +13.5 ps, hold +1.1 ps at FF, new paths +124.9/+129.9 ps setup, +23.9 ps hold at FF; 26 of 30, 18 of 20; IR 0.31%, 4.59 mW"
+slice-release-6,wfec_slice,signoff,0,0,1.7,0,0,2412,16328,"make signoff of 1e6d436 (release 1.5, 107 min, exit 0): release 1.4's slice, DEF byte for byte; SIGNOFF PASS (28 checks; setup +5.2 ps, hold +1.7 ps at FF, IR 0.58%, 39.86 mW); release run FAIL on mutants alone (24 of 30, 12 of 20)"
+ctrl-eco2-release-1,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"make signoff of 1e6d436: control after ECO 2 on release 1.4's database, SIGNOFF PASS (29 checks; frozen: base layers, placement, clock tree, pins, outline, M6 to M9 unchanged; 0 cells added, removed, resized, moved; 16 nets rerouted; equiv and rtl against the patched RTL; setup +13.5 ps, hold +1.1 ps at FF, IR 0.31%, 4.59 mW; 26 of 30, 18 of 20); release run SIGNOFF PASS"
+top-eco2-release-1,wfec,signoff,0,0,12.5,0,0,6964,37962,"make signoff of 1e6d436: release 1.4's top with control after ECO 2, SIGNOFF OPEN on mutants alone (23 of 30, the same seven survivors); setup +52.5 ps, hold +12.5 ps at FF, IR 1.65%, 118.19 mW; flat +29.2/+7.9 ps, skew 33.1 ps; chip cells 56.602 mW, idle 2.1%; chip GDS differs from release 1.4's only in wfec_ctrl; release run FAIL on mutants and levels"
