@@ -59,7 +59,6 @@ module wfec_ctrl (
   wire [15:0]  ended;
   wire [15:0]  requested;
   wire [15:0]  given_up;
-  wire [15:0]  abandoned;
   wire [15:0]  recovering;
   wire         decide_good;
   wire         decide_accept;
@@ -114,7 +113,6 @@ module wfec_ctrl (
     .ended         (ended),
     .requested     (requested),
     .given_up      (given_up),
-    .abandoned     (abandoned),
     .recovering    (recovering),
     .decide_good   (decide_good),
     .decide_accept (decide_accept),
@@ -162,7 +160,6 @@ module wfec_ctrl (
     .good          (good),
     .rebuilt       (rebuilt),
     .given_up      (given_up),
-    .abandoned     (abandoned),
     .decide_good   (decide_good),
     .decide_accept (decide_accept),
     .decide_header (decide_header),
@@ -204,7 +201,6 @@ module wfec_ctrl (
     .full         (full),
     .recovering   (recovering),
     .given_up     (given_up),
-    .abandoned    (abandoned),
     .base_entry   (base[3:0]),
     .marks_idle   (table_marks_idle && release_marks_idle),
     .reserve_taken(reserve_taken),
@@ -242,7 +238,6 @@ module wfec_ctrl (
     .ended          (ended),
     .requested      (requested),
     .given_up       (given_up),
-    .abandoned      (abandoned),
     .queued         (request_queued),
     .queued_entry   (request_entry),
     .req_valid      (req_valid),

@@ -15,7 +15,6 @@ module wfec_ctrl_recover (
   input  wire [15:0]            full,
   input  wire [15:0]            recovering,
   input  wire [15:0]            given_up,
-  input  wire [15:0]            abandoned,
   input  wire [3:0]             base_entry,
   input  wire                   marks_idle,
   input  wire                   reserve_taken,
@@ -75,7 +74,7 @@ module wfec_ctrl_recover (
           eligible[e] <= 1'b0;
         else
           eligible[e] <= full[e] && (good[16*e +: 12] != 12'hfff) && !recovering[e] &&
-                         !given_up[e] && !abandoned[e];
+                         !given_up[e];
       end
     end
   endgenerate

@@ -22,7 +22,6 @@ module wfec_ctrl_release (
   input  wire [255:0]           good,
   input  wire [191:0]           rebuilt,
   input  wire [15:0]            given_up,
-  input  wire [15:0]            abandoned,
   input  wire                   decide_good,
   input  wire                   decide_accept,
   input  wire [31:0]            decide_header,
@@ -188,7 +187,7 @@ module wfec_ctrl_release (
   assign window_end      = (release_entry == base[3:0]) && (release_block[11:4] != base[11:4]);
   assign candidate       = base_valid && !window_end;
   assign candidate_ready = ready[release_slot];
-  assign candidate_dead  = given_up[release_entry] || abandoned[release_entry];
+  assign candidate_dead  = given_up[release_entry];
   assign affordable      = (credits >= 4'd4) && room;
 
   // Descriptor writes of rebuilt packets, lowest index first

@@ -2,7 +2,7 @@
 
 // Retransmission requests. A scan pointer follows the ended blocks of the
 // window in order and queues one request for each that has fewer than twelve
-// good packets and was neither abandoned nor given up. The queue is a 64-entry
+// good packets and was not given up. The queue is a 64-entry
 // SRAM. Its head is read into a holding register, checked against the table
 // again, and sent or dropped when it is no longer needed.
 module wfec_ctrl_request (
@@ -20,7 +20,6 @@ module wfec_ctrl_request (
   input  wire [15:0]  ended,
   input  wire [15:0]  requested,
   input  wire [15:0]  given_up,
-  input  wire [15:0]  abandoned,
 
   output wire         queued,
   output wire [3:0]   queued_entry,
@@ -48,8 +47,7 @@ module wfec_ctrl_request (
   assign scan_entry     = scan_block[3:0];
   assign scan_in_window = base_valid && !((scan_entry == base[3:0]) && (scan_block[11:4] != base[11:4]));
   assign scan_ended     = ended[scan_entry];
-  assign scan_needs     = !requested[scan_entry] && !abandoned[scan_entry] && !given_up[scan_entry] &&
-                          !full[scan_entry];
+  assign scan_needs     = !requested[scan_entry] && !given_up[scan_entry] && !full[scan_entry];
   assign scan_step      = scan_in_window && scan_ended;
   assign queued         = scan_step && scan_needs;
   assign queued_entry   = scan_entry;

@@ -38,7 +38,6 @@ module wfec_ctrl_table (
   output wire [15:0]  ended,
   output wire [15:0]  requested,
   output wire [15:0]  given_up,
-  output wire [15:0]  abandoned,
   output wire [15:0]  recovering,
 
   output wire         decide_good,
@@ -193,7 +192,6 @@ module wfec_ctrl_table (
   wire        entry_live;
   wire        entry_ended;
   wire        entry_given_up;
-  wire        entry_abandoned;
   wire        entry_recovering;
   wire        bit_now;
   wire        reserved;
@@ -209,13 +207,12 @@ module wfec_ctrl_table (
   assign entry_live       = |(live & decide_entry);
   assign entry_ended      = |(ended & decide_entry);
   assign entry_given_up   = |(given_up & decide_entry);
-  assign entry_abandoned  = |(abandoned & decide_entry);
   assign entry_recovering = |(recovering & decide_entry);
 
   assign decide_good   = decide_valid && (decide_kind == `WFEC_ARR_GOOD);
   assign bit_now       = decide_bit || (decide_repeat && last_accept);
   assign reserved      = entry_recovering && !(decide_slot_index[3] && decide_slot_index[2]) && !bit_now;
-  assign blocked       = !decide_inside || entry_given_up || entry_abandoned;
+  assign blocked       = !decide_inside || entry_given_up;
   assign decide_accept = decide_good && !blocked && !bit_now && !reserved;
   assign clear_slot    = decide_good && blocked;
   assign ahead_event   = decide_valid && decide_ahead &&
@@ -324,7 +321,6 @@ module wfec_ctrl_table (
       reg         ended_flag;
       reg         requested_flag;
       reg         given_up_flag;
-      reg         abandoned_flag;
       reg         recovering_flag;
       reg  [9:0]  retx_deadline;
       wire        take;
@@ -350,7 +346,6 @@ module wfec_ctrl_table (
           ended_flag      <= 1'b0;
           requested_flag  <= 1'b0;
           given_up_flag   <= 1'b0;
-          abandoned_flag  <= 1'b0;
           recovering_flag <= 1'b0;
         end else begin
           if (take) begin
@@ -364,9 +359,6 @@ module wfec_ctrl_table (
 
           if ((decide_accept && decide_end_mask[e]) || ahead_event || (end_expire && (open_entry == e)))
             ended_flag <= 1'b1;
-
-          if (ahead_event && !live_flag && !ended_flag)
-            abandoned_flag <= 1'b1;
 
           if (queued)
             requested_flag <= 1'b1;
@@ -391,7 +383,6 @@ module wfec_ctrl_table (
       assign ended[e]            = ended_flag;
       assign requested[e]        = requested_flag;
       assign given_up[e]         = given_up_flag;
-      assign abandoned[e]        = abandoned_flag;
       assign recovering[e]       = recovering_flag;
     end
   endgenerate

@@ -164,7 +164,18 @@ module wfec_ingress (
   wire [7:0] early_slot   = {early_header[3:0], early_header[15:12]};
   wire [7:0] judge_slot   = {judge_header[3:0], judge_header[15:12]};
   wire       judge_packet = judge_valid && judge_complete;
-  wire [1:0] judge_window = window_of(base_valid, base, judge_header[11:0]);
+
+  // Own base. Control's base reaches the map up to four cycles after control
+  // takes the first good report. Until then the top holds the block of its
+  // own first good judgement since reset, which is the block control takes,
+  // so that a stale packet in that time is not taken as inside the window.
+  reg        own_valid;
+  reg [11:0] own_base;
+  wire       first_good;
+
+  wire        view_valid = base_valid || own_valid;
+  wire [11:0] view_base  = base_valid ? base : own_base;
+  wire [1:0]  judge_window = window_of(view_valid, view_base, judge_header[11:0]);
 
   reg  [2:0] judge_kind;
 
@@ -184,6 +195,20 @@ module wfec_ingress (
   end
 
   wire judge_good = judge_packet && (judge_kind == `WFEC_ARR_GOOD);
+
+  assign first_good = judge_good && !view_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      own_valid <= 1'b0;
+    else if (first_good)
+      own_valid <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (first_good)
+      own_base <= judge_header[11:0];
+  end
 
   wfec_slot_map u_slot_map (
     .clk        (clk),
@@ -216,10 +241,14 @@ module wfec_ingress (
   );
 
   // Write decision. The packet just before this one is judged in this very
-  // cycle and its good bit is not in the map yet, so a passed CRC on the same
-  // slot refuses the write.
-  wire same_as_previous = judge_packet && crc_ok && (judge_slot == header_slot);
-  wire header_inside    = (window_of(base_valid, base, header[11:0]) == INSIDE);
+  // cycle and its good bit is not in the map yet, so its good judgement on
+  // the same slot refuses the write. A packet judged anything else was not
+  // written there and refuses nothing. When that judgement is the first good
+  // one, its block is the base for this decision already.
+  wire same_as_previous = judge_good && (judge_slot == header_slot);
+  wire inside_view      = (window_of(1'b1, view_base, header[11:0]) == INSIDE);
+  wire inside_first     = (window_of(1'b1, judge_header[11:0], header[11:0]) == INSIDE);
+  wire header_inside    = view_valid ? inside_view : (!first_good || inside_first);
   wire write_first      = beat_one && !in_eop && header_inside && !taken_first && !same_as_previous;
 
   reg packet_write;
