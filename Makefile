@@ -4,7 +4,6 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 -include flow/top.mk
-include flow/eco2.mk
 include flow/handoff.mk
 include tests/checks/checks.mk
 
@@ -20,7 +19,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # Unit benches of the partitions' own units
-UNIT_BENCHES := solver slice ctrl regs release top
+UNIT_BENCHES := solver slice ctrl regs status release top
 
 unit:
 	@for bench in $(UNIT_BENCHES); do \
@@ -43,8 +42,8 @@ early-wfec: $(BUILD_DIR)/wfec/synth.v
 	$(SIGNOFF) run signoff/wfec.toml --early $< --out $(CI_OUT)/early-wfec
 
 # What CI runs
-ci: function-wfec function-wfec_slice function-wfec_ctrl function-wfec_ctrl_eco2 unit-regs check-unit-regs-case \
-    unit-eco2 check-unit-eco2-case \
+ci: function-wfec function-wfec_slice function-wfec_ctrl unit-regs check-unit-regs-case \
+    unit-status check-unit-status-case \
     layout-ci equiv-wfec_slice \
     early-wfec_slice early-wfec_ctrl early-wfec \
     check-reset-xstate-rtl check-reset-xstate-case check-scan-shift-case check-figures-case \
@@ -57,20 +56,17 @@ SIGNOFF_FLAGS ?=
 LAYOUTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds $(call view_lef,$(p))) layout-wfec $(SPARE_PICTURES)
 
 OWN_CHECKS := $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case check-spares-case check-backend \
-  check-spares-taken-case check-channels check-channels-case flat-timing flat-timing-case idle-power \
+  check-channels check-channels-case flat-timing flat-timing-case idle-power \
   check-figures check-figures-case check-reset-xstate check-scan-shift check-scan-shift-top-cases \
-  check-bench-case check-chip-compare check-chip-compare-case check-eco2-taps-case
+  check-bench-case
 
 .PHONY: layouts signoff own-checks
 
 layouts: $(LAYOUTS)
 
-# Release 1.5: the slice and top of release 1.4 with control after ECO 2.
-# Release 1.4's control is laid out as the ECO's start, and the own checks
-# judge the ECO'd chip (CHIP=eco2).
-SIGNOFF_LEVELS := wfec_slice wfec_ctrl_eco2 wfec_eco2
+SIGNOFF_LEVELS := wfec_slice wfec_ctrl wfec
 
-signoff: layouts eco2-layouts handoff
+signoff: layouts handoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$$level.log 2>&1 || status=1; \
@@ -99,6 +95,26 @@ check-unit-regs-case:
 	  > $(REGS_CASE).log 2>&1 || status=$$?; \
 	  tail -5 $(REGS_CASE).log; \
 	  test $$status -ne 0 && grep -q '^MISMATCH cycle' $(REGS_CASE).log
+
+# STATUS bench of the register file, and once on a register file without the
+# CRC error flag and the layout revision, where it must fail with mismatches
+.PHONY: unit-status check-unit-status-case
+
+unit-status:
+	@sh tests/unit/status/run.sh
+
+STATUS_CASE := $(BUILD_DIR)/unit/status_case
+
+check-unit-status-case:
+	@echo "status bench with tests/cases/crc_flag_reverted.patch, which must fail:"
+	@rm -rf $(STATUS_CASE) && mkdir -p $(STATUS_CASE)
+	@cp -r rtl $(STATUS_CASE)/rtl
+	@cd $(STATUS_CASE) && patch -p1 --fuzz=0 --quiet < $(CURDIR)/tests/cases/crc_flag_reverted.patch
+	@status=0; BUILD_DIR=$(STATUS_CASE)/bench sh tests/unit/status/run.sh $(STATUS_CASE)/rtl \
+	  > $(STATUS_CASE).log 2>&1 || status=$$?; \
+	  grep -m 1 '^MISMATCH cycle' $(STATUS_CASE).log; \
+	  tail -2 $(STATUS_CASE).log; \
+	  test $$status -ne 0 && grep -q '^MISMATCH cycle' $(STATUS_CASE).log
 
 clean:
 	rm -rf $(BUILD_DIR)/*

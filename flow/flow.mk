@@ -30,18 +30,6 @@ chip_dir = $(BUILD_DIR)/$(1)
 chip_lef = $(call chip_dir,$(1))/$(1).lef
 chip_lib = $(call chip_dir,$(1))/$(1)_$(2).lib
 
-# The chip that the project's own checks judge. Release 1.5 (CHIP=eco2) is
-# the slice and top of release 1.4 with control after ECO 2; CHIP=base
-# judges release 1.4's own control. Layout stages always read release 1.4's
-# folders, so that the top's layout stays release 1.4's.
-CHIP ?= eco2
-eco2_chip = $(filter eco2,$(CHIP))
-check_dir = $(if $(and $(eco2_chip),$(filter wfec_ctrl,$(1))),$(BUILD_DIR)/eco2/wfec_ctrl,$(BUILD_DIR)/$(1))
-check_lef = $(call check_dir,$(1))/$(1).lef
-check_name = $(if $(and $(eco2_chip),$(filter wfec_ctrl wfec,$(1))),$(1)-eco2,$(1))
-CHECK_SUFFIX = $(if $(eco2_chip),-eco2)
-spares_taken = $(if $(and $(eco2_chip),$(filter wfec_ctrl,$(1))),SPARES_TAKEN="$(ECO2_TAKEN)")
-
 # Chain lengths of the partitions, from their final netlists, which the top's
 # scan stage sizes its segments by
 PARTITION_CHAINS := $(BUILD_DIR)/wfec/partition_chains.txt
@@ -232,18 +220,18 @@ layout-ci: check-floorplan-wfec_slice check-floorplan-case check-spares-case
   check-backend-cases check-backend
 
 define partition_backend_checks
-check-clock-$(1): $(call check_dir,$(1))/final.def
+check-clock-$(1): $(call chip_dir,$(1))/final.def
 	@env $(call layout_env,$(1)) DEF=$$< \
-	  REPORT=$(call check_dir,$(1))/reports/clock_sinks.txt $(OPENROAD) -exit tests/checks/clock_tree.tcl \
-	  > $(call check_dir,$(1))/check_clock.log 2>&1; status=$$$$?; \
-	  grep -E '^(ok|FAIL|clock tree check)' $(call check_dir,$(1))/check_clock.log; \
-	  grep -q '^clock tree check of $(1): passed' $(call check_dir,$(1))/check_clock.log && test $$$$status -eq 0
+	  REPORT=$(call chip_dir,$(1))/reports/clock_sinks.txt $(OPENROAD) -exit tests/checks/clock_tree.tcl \
+	  > $(call chip_dir,$(1))/check_clock.log 2>&1; status=$$$$?; \
+	  grep -E '^(ok|FAIL|clock tree check)' $(call chip_dir,$(1))/check_clock.log; \
+	  grep -q '^clock tree check of $(1): passed' $(call chip_dir,$(1))/check_clock.log && test $$$$status -eq 0
 
-check-cells-$(1): $(call check_dir,$(1))/final.def
-	@env $(call layout_env,$(1)) DEF=$$< $$(call spares_taken,$(1)) $(OPENROAD) -exit tests/checks/cell_shares.tcl \
-	  > $(call check_dir,$(1))/check_cells.log 2>&1; status=$$$$?; \
-	  grep -E '^(ok|FAIL|cell share check)' $(call check_dir,$(1))/check_cells.log; \
-	  grep -q '^cell share check of $(1): passed' $(call check_dir,$(1))/check_cells.log && test $$$$status -eq 0
+check-cells-$(1): $(call chip_dir,$(1))/final.def
+	@env $(call layout_env,$(1)) DEF=$$< $(OPENROAD) -exit tests/checks/cell_shares.tcl \
+	  > $(call chip_dir,$(1))/check_cells.log 2>&1; status=$$$$?; \
+	  grep -E '^(ok|FAIL|cell share check)' $(call chip_dir,$(1))/check_cells.log; \
+	  grep -q '^cell share check of $(1): passed' $(call chip_dir,$(1))/check_cells.log && test $$$$status -eq 0
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_backend_checks,$(partition))))
@@ -265,9 +253,9 @@ check-backend-cases:
 # for every instance of it
 .PHONY: check-cells-wfec check-cells-chip-case
 
-check-cells-wfec: $(BUILD_DIR)/wfec/final.def $(foreach p,$(PARTITIONS),$(call check_dir,$(p))/final.def)
-	@env $(call layout_env,wfec) DEF=$< BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(call check_lef,$(p)))" \
-	  PARTITION_DEFS="$(foreach p,$(PARTITIONS),$(p) $(call check_dir,$(p))/final.def)" \
+check-cells-wfec: $(BUILD_DIR)/wfec/final.def $(foreach p,$(PARTITIONS),$(call chip_dir,$(p))/final.def)
+	@env $(call layout_env,wfec) DEF=$< BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(call chip_lef,$(p)))" \
+	  PARTITION_DEFS="$(foreach p,$(PARTITIONS),$(p) $(call chip_dir,$(p))/final.def)" \
 	  $(OPENROAD) -exit tests/checks/cell_shares.tcl > $(BUILD_DIR)/wfec/check_cells.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|cell share check)' $(BUILD_DIR)/wfec/check_cells.log; \
 	  grep -q '^cell share check of wfec: passed' $(BUILD_DIR)/wfec/check_cells.log && test $$status -eq 0

@@ -70,31 +70,3 @@ $(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) flow/common/handoff_readme.tcl flow/
 .PHONY: handoff
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/README.rst
-
-# Release 1.5: control after ECO 2 and the chip with it, beside release
-# 1.4's files. The slice and the top's own layout are release 1.4's.
-ECO2_HANDOFF := $(HANDOFF_DIR)/eco2
-ECO2_HANDOFF_FILES := $(addprefix $(ECO2_HANDOFF)/wfec_ctrl,.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
-  $(ECO2_HANDOFF)/wfec.gds $(ECO2_HANDOFF)/wfec.v
-
-$(ECO2_HANDOFF)/wfec_ctrl.gds: $(ECO2_DIR)/wfec_ctrl/final.gds
-$(ECO2_HANDOFF)/wfec_ctrl.lef: $(ECO2_DIR)/wfec_ctrl/wfec_ctrl.lef
-$(ECO2_HANDOFF)/wfec_ctrl.v: $(ECO2_DIR)/wfec_ctrl/final.v
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(ECO2_HANDOFF)/wfec_ctrl_$(corner).lib: $(ECO2_DIR)/wfec_ctrl/wfec_ctrl_$(corner).lib))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(ECO2_HANDOFF)/wfec_ctrl_$(corner).spef: $(ECO2_DIR)/wfec_ctrl/final.spef))
-$(ECO2_HANDOFF)/wfec.gds: $(ECO2_DIR)/wfec/final.gds
-
-$(filter-out %.sdc %/wfec.v,$(ECO2_HANDOFF_FILES)):
-	@mkdir -p $(@D)
-	@cp $< $@
-
-$(foreach mode,$(HANDOFF_MODES),$(eval $(ECO2_HANDOFF)/wfec_ctrl_$(mode).sdc: $(HANDOFF_DIR)/wfec_ctrl_$(mode).sdc ; \
-  @mkdir -p $$(@D) && cp $$< $$@))
-
-$(ECO2_HANDOFF)/wfec.v: $(BUILD_DIR)/wfec/final.v $(BUILD_DIR)/wfec_slice/final.v $(ECO2_DIR)/wfec_ctrl/final.v
-	@mkdir -p $(@D)
-	@cat $^ > $@
-
-handoff: $(ECO2_HANDOFF_FILES)
-$(HANDOFF_DIR)/README.rst: $(ECO2_HANDOFF_FILES)

@@ -64,21 +64,3 @@ foreach level $levels {
     lappend rows [list ``$level$suffix`` $content [size $path]]
   }
 }
-
-set eco2_rows {{file content size}}
-foreach {suffix content} $kinds {
-  set path $folder/eco2/wfec_ctrl$suffix
-  if {![file exists $path]} {
-    puts stderr "no $path"
-    exit 1
-  }
-  lappend eco2_rows [list ``eco2/wfec_ctrl$suffix`` "$content, after ECO 2" [size $path]]
-}
-foreach {name content} {wfec.gds "layout of the chip with control after ECO 2" wfec.v "final netlists of the top, the slice and control after ECO 2"} {
-  set path $folder/eco2/$name
-  if {![file exists $path]} {
-    puts stderr "no $path"
-    exit 1
-  }
-  lappend eco2_rows [list ``eco2/$name`` $content [size $path]]
-}

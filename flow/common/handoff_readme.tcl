@@ -20,23 +20,8 @@ Files
 
 [table $rows]
 
-Release 1.5 (ECO 2)
--------------------
-
-Release 1.5 is release 1.4 with ECO 2, a metal-only change of control that
-wires the CRC error flag and the layout revision of STATUS on release 1.4's
-spare cells. The files above are release 1.4's. The folder ``eco2/`` holds
-what release 1.5 changes: control's layout, abstract, views, netlist,
-parasitics and constraints, and the chip's GDS and netlist with that control
-in them. The slice's files and the top's own DEF, abstract and views are the
-same in both releases, and control's abstract is byte for byte release
-1.4's.
-
-[table $eco2_rows]
-
 Flat timing (``make flat-timing``, after the sign-off runs) adds three
-reports to ``eco2/`` for the chip of release 1.5, and with ``CHIP=base`` to
-this folder for the chip of release 1.4. ``clock_sinks_ss.txt`` and ``clock_sinks_ff.txt``
+reports to this folder. ``clock_sinks_ss.txt`` and ``clock_sinks_ff.txt``
 give the insertion delay from the ``clk`` port to every partition port
 register, SRAM clock pin and top register, with the skew of each group.
 ``boundary_slack.txt`` gives the worst setup and hold slack of each group of

@@ -10,7 +10,7 @@ ifndef PNR_RUN
 include flow/flow.mk
 endif
 
-CHECKS_DIR := $(BUILD_DIR)/checks$(CHECK_SUFFIX)
+CHECKS_DIR := $(BUILD_DIR)/checks
 
 # Cell models from the typical Liberty of every flavour, taps and fill from the LEF
 CELL_MODELS := $(CHECKS_DIR)/cell_models.v
@@ -22,10 +22,8 @@ $(CELL_MODELS): tests/checks/reset_xstate/cell_models.py $(TT_LIBS) $(SC_LEFS)
 check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN)"
 
 # The chip's netlists, all three levels, and its RTL
-chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call check_dir,$(level))/$(1).v)
-CHIP_RTL = $(if $(eco2_chip),$(ECO2_SRC)/rtl,rtl)
-chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=$(CHIP_RTL) \
-  STATUS_RESET=$(if $(eco2_chip),10000000,00000000) \
+chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call chip_dir,$(level))/$(1).v)
+chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=rtl STATUS_RESET=20000000 \
   SYNTH_NETLISTS="$(call chip_netlists,synth)" \
   FINAL_NETLISTS="$(call chip_netlists,final)"
 
@@ -39,13 +37,13 @@ chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=$(C
 check-reset-xstate: check-reset-xstate-rtl check-reset-xstate-netlist check-reset-xstate-layout \
   check-reset-xstate-case
 
-check-reset-xstate-rtl: $(CELL_MODELS) $(if $(eco2_chip),eco2-src)
+check-reset-xstate-rtl: $(CELL_MODELS)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh rtl
 
-check-reset-xstate-netlist: $(CELL_MODELS) $(call chip_netlists,synth) $(if $(eco2_chip),eco2-src)
+check-reset-xstate-netlist: $(CELL_MODELS) $(call chip_netlists,synth)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh netlist
 
-check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final) $(if $(eco2_chip),eco2-src)
+check-reset-xstate-layout: $(CELL_MODELS) $(call chip_netlists,final)
 	@$(chip_check_env) sh tests/checks/reset_xstate/run.sh layout
 
 # The bad case must fail in the bench, not before it
@@ -61,7 +59,7 @@ check-reset-xstate-case: $(CELL_MODELS)
 # The stitched netlist of a level: the final one, or with SCAN_STAGE=place one
 # written from the placed database before the back end has run
 SCAN_STAGE ?= final
-scan_netlist = $(call check_dir,$(1))/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
+scan_netlist = $(call chip_dir,$(1))/$(if $(filter place,$(SCAN_STAGE)),scan_netlist.v,final.v)
 scan_netlists = $(call scan_netlist,$(1)) \
   $(if $(filter wfec,$(1)),$(foreach partition,$(PARTITIONS),$(call scan_netlist,$(partition))))
 
@@ -142,11 +140,11 @@ check-bench-case:
 # Power over the idle run's quiet window at each level, and the targets that
 # sign-off computes figures for but does not judge, once on a bad input too
 SIGNOFF  ?= signoff
-IDLE_DIR := $(BUILD_DIR)/idle_power$(CHECK_SUFFIX)
+IDLE_DIR := $(BUILD_DIR)/idle_power
 
 .PHONY: idle-power check-figures check-figures-case
 
-idle_config = tests/checks/idle_power/$(subst -,_,$(call check_name,$(1))).toml
+idle_config = tests/checks/idle_power/$(1).toml
 
 idle-power:
 	@$(foreach level,$(LEVELS),echo "idle power: $(level)" && \
@@ -156,8 +154,8 @@ idle-power:
 # The figure script reads each level's run by its level name, so the chip's
 # runs are linked under those names
 FIGURE_RUNS := $(CHECKS_DIR)/figures/signoff
-chip_run = $(BUILD_DIR)/signoff/$(call check_name,$(1))
-FIGURE_CONFIG = signoff/$(subst -,_,$(call check_name,wfec)).toml
+chip_run = $(BUILD_DIR)/signoff/$(1)
+FIGURE_CONFIG = signoff/wfec.toml
 
 check-figures:
 	@rm -rf $(FIGURE_RUNS) && mkdir -p $(FIGURE_RUNS)
