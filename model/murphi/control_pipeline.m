@@ -60,7 +60,6 @@ type
     ended: boolean;
     requested: boolean;
     given_up: boolean;
-    abandoned: boolean;
     recovering: boolean;
   end;
 
@@ -208,8 +207,7 @@ begin
   i := decide_header.idx;
   bit_now := rows[e].good[i];
   reserved := rows[e].recovering & i < DATA & !bit_now;
-  expected := decide_kind = ARR_GOOD & d < ENTRIES & !rows[e].given_up & !rows[e].abandoned
-              & !bit_now & !reserved;
+  expected := decide_kind = ARR_GOOD & d < ENTRIES & !rows[e].given_up & !bit_now & !reserved;
   assert accept = expected "decide stage judged an arrival against stale state";
   assert ahead = (view_valid & d >= ENTRIES & d < NUMBERS / 2)
     "decide stage classified an arrival against a stale base";
@@ -415,7 +413,7 @@ begin
     di := decide_header.idx;
     bit_now := decide_bit | (decide_repeat & last_accept);
     reserved := rows[de].recovering & di < DATA & !bit_now;
-    blocked := !decide_inside | rows[de].given_up | rows[de].abandoned;
+    blocked := !decide_inside | rows[de].given_up;
     decide_accept := decide_good & !blocked & !bit_now & !reserved;
     clear_slot := decide_good & blocked;
     ahead_event := decide_ahead;
@@ -488,7 +486,7 @@ begin
     candidate := !(release_entry = base % ENTRIES & release_block != base);
     candidate_ready := rows[release_entry].good[release_index]
                        | rows[release_entry].rebuilt[release_index];
-    candidate_dead := rows[release_entry].given_up | rows[release_entry].abandoned;
+    candidate_dead := rows[release_entry].given_up;
     fast_possible := false;
     if decide_good then
       fast_possible := decide_header.blk = release_block & decide_header.idx = release_index;
@@ -528,8 +526,8 @@ begin
   if base_valid then
     scan_entry := entry_of(scan_block);
     scan_step := !(scan_entry = base % ENTRIES & scan_block != base) & rows[scan_entry].ended;
-    queued := scan_step & !rows[scan_entry].requested & !rows[scan_entry].abandoned
-              & !rows[scan_entry].given_up & rows[scan_entry].count < FULL;
+    queued := scan_step & !rows[scan_entry].requested & !rows[scan_entry].given_up
+              & rows[scan_entry].count < FULL;
   else
     scan_step := false;
     queued := false;
@@ -546,6 +544,8 @@ begin
     if phase != IDLE then
       assert recover_entry != base % ENTRIES "retirement during the block's recovery";
     endif;
+    cover "the base moves past a given-up block with no accepted arrival"
+      rows[base % ENTRIES].given_up & !rows[base % ENTRIES].live;
   endif;
   if (fast | fetch) & base_valid then
     assert issue_command.entry = entry_of(expect_block) & issue_command.idx = expect_index
@@ -595,7 +595,6 @@ begin
       rows[e].ended := false;
       rows[e].requested := false;
       rows[e].given_up := false;
-      rows[e].abandoned := false;
       rows[e].recovering := false;
       reserve_sent[e] := false;
     else
@@ -609,9 +608,6 @@ begin
       endif;
       if (decide_accept & decide_end[e]) | ahead_event | (end_expiry & open_entry = e) then
         rows[e].ended := true;
-      endif;
-      if ahead_event & !old_rows[e].live & !old_rows[e].ended then
-        rows[e].abandoned := true;
       endif;
       if queued & scan_entry = e then
         rows[e].requested := true;
@@ -794,7 +790,7 @@ begin
   -- Recovery scheduler
   for e: entry_t do
     eligible[e] := old_rows[e].count >= FULL & (!old_rows[e].good[0] | !old_rows[e].good[1])
-                   & !old_rows[e].recovering & !old_rows[e].given_up & !old_rows[e].abandoned;
+                   & !old_rows[e].recovering & !old_rows[e].given_up;
   end;
   if reserve_taken then
     reserve_valid := false;
@@ -946,7 +942,6 @@ begin
     rows[e].ended := false;
     rows[e].requested := false;
     rows[e].given_up := false;
-    rows[e].abandoned := false;
     rows[e].recovering := false;
     eligible[e] := false;
     reserve_sent[e] := false;
@@ -1003,6 +998,16 @@ begin
   undefine last_sent;
 end;
 
+-- Properties
+
+-- The scan steps one ended block a cycle from the base, so a block that
+-- still waits for its request must lie at or after the scan pointer.
+invariant "the scan passes no ended block short of full without a request"
+  base_valid -> forall e: entry_t do
+    (rows[e].ended & rows[e].count < FULL & !rows[e].requested)
+      -> distance(scan_block, base) <= distance(base_block(e), base)
+  end;
+
 -- Cases that must be reached
 
 cover "back-to-back good arrivals for one slot"
@@ -1026,8 +1031,11 @@ cover "a fast release"
 cover "a recovery write-back is outstanding"
   exists p: 0..QUEUE-1 do p < issued_count & issued[p].op = OP_WRBACK end;
 
-cover "a block is abandoned"
-  rows[0].abandoned | rows[1].abandoned;
+cover "a block with no accepted arrival is requested"
+  exists e: entry_t do rows[e].requested & !rows[e].live end;
+
+cover "a block with no accepted arrival is given up"
+  exists e: entry_t do rows[e].given_up & !rows[e].live end;
 
 cover "a retirement waits for a command of its block"
   base_valid & rows[base % ENTRIES].ended & release_block != base & pending_count > 0

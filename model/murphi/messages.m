@@ -13,29 +13,34 @@
 -- Scaling: a window of 2 blocks of 3 packets (data 0 and 1, parity 2, so
 -- any 2 good packets recover a block and 2 losses need a request), block
 -- numbers modulo 6, one accumulator, 2 commands outstanding, one egress
--- credit counted in packets, and a request queue of one entry whose head
+-- credit counted in packets, and a request queue of two entries whose head
 -- goes straight to the transmitter. A block therefore never needs more than
 -- one recovery pass, and the choice among several parity rows is not
 -- exercised.
 --
 -- Left out: timer values (an expiry may fire at any time, except that the
 -- end timer waits until the link has moved past its block, as it does for
--- END_TIMEOUT of a block time or more), the register port and both resets,
--- framing errors (control sees them as it sees CRC errors), three of the
--- four slices (they run in lockstep), and a damaged header that names any
--- slot but its own, the next one of its block or the same one of the block
--- before. A lost retransmission loses the rest of its request. The link
--- stays within 2 blocks of the base and of every request in flight, so
--- block numbers never alias: an outage or a stalled request that spans half
--- the block number range is not covered.
+-- END_TIMEOUT of a block time or more), the register port and both resets
+-- (so no stale packet arrives before the first good one), the transfer of
+-- control's base to the top (the top keeps the block of its first good
+-- judgement, which is the block that control takes), framing errors
+-- (control sees them as it sees CRC errors), three of the four slices (they
+-- run in lockstep), and a damaged header that names any slot but its own,
+-- the next one of its block or the same one of the block before. A lost
+-- retransmission loses the rest of its request. The link stays within 2
+-- blocks of the base and of every request in flight, so block numbers never
+-- alias: an outage or a stalled request that spans half the block number
+-- range is not covered.
 --
 -- Timing that the model keeps: an ingress packet writes its slot in the step
--- of its write decision, a write-back starts only after its reservation has
--- reached the top (the survivor reads take 48 cycles), at most one write
--- decision or report of the top falls between the sending of a slot map
--- update and its use (one cycle against four per packet), and a step that
--- control can take is taken before the link, the top, the slice or a timer
--- moves on (control acts every cycle).
+-- of its write decision, and a packet that follows another back to back has
+-- that decision in the step that judges the one before (after an idle gap
+-- the judgement is a step of its own). A write-back starts only after its
+-- reservation has reached the top (the survivor reads take 48 cycles), at
+-- most one write decision or report of the top falls between the sending of
+-- a slot map update and its use (one cycle against four per packet), and a
+-- step that control can take is taken before the link, the top, the slice
+-- or a timer moves on (control acts every cycle).
 
 const
   WINDOW: 2;
@@ -46,7 +51,7 @@ const
   SLOTS: 6;
   GARBAGE: 18;
   SEQUENCES: 12;
-  QUEUE: 1;
+  QUEUE: 2;
   COMMANDS: 2;
   CREDITS: 1;
   RUN_AHEAD: 2;
@@ -96,8 +101,8 @@ type
   block_entry_t: record
     live: boolean;
     ended: boolean;
+    requested: boolean;
     given_up: boolean;
-    abandoned: boolean;
     good: mask_t;
     rebuilt: mask_t;
     lost: mask_t;
@@ -118,8 +123,8 @@ var
   top_base: block_t;
   good: array [slot_t] of boolean;
   reserved: array [slot_t] of boolean;
-  pipe: array [0..1] of packet_t;
-  pipe_count: 0..2;
+  pipe_valid: boolean;
+  pipe: packet_t;
 
   -- bank contents as packet identities
   buffer: array [slot_t] of ident_t;
@@ -278,11 +283,9 @@ begin
     for s: slot_t do
       buffer[s] := shifted_ident(buffer[s]);
     end;
-    for k := 0 to 1 do
-      if k < pipe_count then
-        pipe[k].blk := shifted(pipe[k].blk);
-      endif;
-    end;
+    if pipe_valid then
+      pipe.blk := shifted(pipe.blk);
+    endif;
     for k := 0 to UPDATES-1 do
       if k < update_count then
         updates[k].blk := shifted(updates[k].blk);
@@ -374,13 +377,9 @@ procedure forget(s: slot_t);
 var writer: boolean;
 begin
   writer := false;
-  for k := 0 to 1 do
-    if k < pipe_count then
-      if pipe[k].written & slot_of(pipe[k].blk, pipe[k].idx) = s then
-        writer := true;
-      endif;
-    endif;
-  end;
+  if pipe_valid then
+    writer := pipe.written & slot_of(pipe.blk, pipe.idx) = s;
+  endif;
   if !writer & !good[s] & !reserved[s] then
     buffer[s] := GARBAGE;
   endif;
@@ -392,8 +391,8 @@ procedure clear_entry(e: entry_t);
 begin
   blocks[e].live := false;
   blocks[e].ended := false;
+  blocks[e].requested := false;
   blocks[e].given_up := false;
-  blocks[e].abandoned := false;
   blocks[e].good := none();
   blocks[e].rebuilt := none();
   blocks[e].lost := none();
@@ -402,24 +401,20 @@ begin
   blocks[e].pending := 0;
 end;
 
-procedure end_block(e: entry_t; by_ahead: boolean);
-var b: block_t;
+-- A block with no accepted arrival is requested like any other, with every
+-- bit of its map set. A request that finds the queue full is discarded.
+procedure end_block(e: entry_t);
 begin
-  b := entry_block(e);
   if !blocks[e].ended then
     blocks[e].ended := true;
-    if by_ahead & !blocks[e].live then
-      assert distance(tx_blk, b) >= 1 & distance(tx_blk, b) <= RUN_AHEAD + 1
-        "a block that the link is still sending is abandoned";
-      blocks[e].abandoned := true;
-      blocks[e].timer := TIMER_OFF;
-    elsif ones(blocks[e].good) < DATA then
+    if ones(blocks[e].good) < DATA then
       if queue_count < QUEUE then
-        queue[queue_count].blk := b;
+        queue[queue_count].blk := entry_block(e);
         for i: index_t do
           queue[queue_count].map[i] := !blocks[e].good[i];
         end;
         queue_count := queue_count + 1;
+        blocks[e].requested := true;
       endif;
       blocks[e].timer := TIMER_RETX;
     else
@@ -445,7 +440,7 @@ begin
   elsif blocks[e].lost[i] then
     -- Dropped without a clear, which would also remove the reservation that
     -- protects the rebuilt packet.
-  elsif blocks[e].given_up | blocks[e].abandoned then
+  elsif blocks[e].given_up then
     send_update(WIN_CLEAR, b, only(i));
   else
     assert !blocks[e].good[i] "good arrival for a packet that control holds good";
@@ -461,11 +456,11 @@ begin
     endif;
     for k: entry_t do
       if distance(entry_block(k), base) < d then
-        end_block(k, false);
+        end_block(k);
       endif;
     end;
     if i = PACKETS-1 then
-      end_block(e, false);
+      end_block(e);
     endif;
   endif;
 end;
@@ -477,7 +472,7 @@ begin
   assert base_valid "ahead arrival before there is a base";
   if distance(b, base) >= WINDOW then
     for k: entry_t do
-      end_block(k, true);
+      end_block(k);
     end;
   endif;
 end;
@@ -487,8 +482,7 @@ begin
   return ones(blocks[e].good) >= DATA
        & !all_data(blocks[e].good)
        & blocks[e].lost = none()
-       & !blocks[e].given_up
-       & !blocks[e].abandoned;
+       & !blocks[e].given_up;
 end;
 
 function survivors(e: entry_t): mask_t;
@@ -536,7 +530,7 @@ end;
 function may_skip(): boolean;
 begin
   return base_valid & release_next < DATA
-       & (blocks[base % WINDOW].given_up | blocks[base % WINDOW].abandoned)
+       & blocks[base % WINDOW].given_up
        & !blocks[base % WINDOW].good[release_next]
        & !blocks[base % WINDOW].rebuilt[release_next];
 end;
@@ -553,50 +547,18 @@ begin
            | may_release() | may_skip() | may_retire());
 end;
 
--- Top: write decision and arrival report
+-- Top: judgement, arrival report and write decision
 
-procedure arrive(b: block_t; i: index_t; crc: boolean);
-var s: slot_t;
-var inside: boolean;
-var blocked: boolean;
-begin
-  s := slot_of(b, i);
-  inside := !top_base_valid | distance(b, top_base) < WINDOW;
-  blocked := false;
-  if pipe_count > 0 then
-    if slot_of(pipe[pipe_count-1].blk, pipe[pipe_count-1].idx) = s
-       & pipe[pipe_count-1].crc then
-      blocked := true;
-    endif;
-  endif;
-  pipe[pipe_count].blk := b;
-  pipe[pipe_count].idx := i;
-  pipe[pipe_count].crc := crc;
-  pipe[pipe_count].written := inside & !good[s] & !reserved[s] & !blocked;
-  if pipe[pipe_count].written then
-    if crc then
-      buffer[s] := ident_of(b, i);
-    else
-      buffer[s] := GARBAGE;
-    endif;
-  endif;
-  pipe_count := pipe_count + 1;
-  top_acted();
-end;
-
-rule "top reports an arrival"
-  pipe_count > 0 & top_may_act() & control_settled() & update_count < UPDATES
-==>
+-- The top takes the base from its first good judgement, the block that
+-- control takes, so it never judges a second arrival without a base.
+procedure judge(var judged_good: boolean);
 var p: packet_t;
 var s: slot_t;
 var d: block_t;
 begin
-  p := pipe[0];
-  if pipe_count > 1 then
-    pipe[0] := pipe[1];
-  endif;
-  undefine pipe[pipe_count-1];
-  pipe_count := pipe_count - 1;
+  p := pipe;
+  pipe_valid := false;
+  undefine pipe;
   s := slot_of(p.blk, p.idx);
   if top_base_valid then
     d := distance(p.blk, top_base);
@@ -604,6 +566,7 @@ begin
     d := 0;
   endif;
   top_acted();
+  judged_good := false;
   if !p.crc then
     forget(s);
   elsif top_base_valid & d >= WINDOW & d < HALF then
@@ -613,8 +576,7 @@ begin
   elsif !p.written | good[s] | reserved[s] then
     forget(s);
   else
-    -- The top takes the base from its first good report, as control does,
-    -- so that it never reports a second arrival without a base.
+    judged_good := true;
     good[s] := true;
     if !top_base_valid then
       top_base_valid := true;
@@ -622,6 +584,67 @@ begin
     endif;
     take_good(p.blk, p.idx);
   endif;
+end;
+
+-- Back to back, the packet before is judged in the cycle of this write
+-- decision. The decision reads the maps without that judgement's good bit,
+-- so a good judgement for the same slot refuses the write, and a first good
+-- judgement already gives the base.
+procedure arrive(b: block_t; i: index_t; crc: boolean);
+var s: slot_t;
+var taken: boolean;
+var inside: boolean;
+var blocked: boolean;
+var first: boolean;
+var back_to_back: boolean;
+var previous: packet_t;
+var previous_behind: boolean;
+var previous_good: boolean;
+begin
+  s := slot_of(b, i);
+  taken := good[s] | reserved[s];
+  first := !top_base_valid;
+  blocked := false;
+  back_to_back := pipe_valid;
+  if back_to_back then
+    previous := pipe;
+    previous_behind := top_base_valid & distance(previous.blk, top_base) >= HALF;
+    judge(previous_good);
+    blocked := previous_good & slot_of(previous.blk, previous.idx) = s;
+  endif;
+  inside := !top_base_valid | distance(b, top_base) < WINDOW;
+  pipe.blk := b;
+  pipe.idx := i;
+  pipe.crc := crc;
+  pipe.written := inside & !taken & !blocked;
+  if pipe.written then
+    if crc then
+      buffer[s] := ident_of(b, i);
+    else
+      buffer[s] := GARBAGE;
+    endif;
+  endif;
+  pipe_valid := true;
+  top_acted();
+
+  if back_to_back then
+    cover "a damaged header and a good packet name one slot"
+      !previous.crc & previous.written & crc & pipe.written
+      & slot_of(previous.blk, previous.idx) = s;
+    cover "a good packet is written right after a good packet behind the window for its slot"
+      previous.crc & previous_behind & crc & pipe.written
+      & slot_of(previous.blk, previous.idx) = s;
+    cover "the first good judgement keeps the next packet out of the window"
+      first & previous_good & !inside;
+  endif;
+end;
+
+rule "top reports an arrival"
+  pipe_valid & top_may_act() & control_settled() & update_count < UPDATES
+==>
+var judged_good: boolean;
+begin
+  judge(judged_good);
   normalize();
 end;
 
@@ -681,13 +704,11 @@ begin
   if base_valid then
     return distance(tx_blk, base);
   endif;
-  for k := 0 to 1 do
-    if k < pipe_count then
-      if pipe[k].crc then
-        return distance(tx_blk, pipe[k].blk);
-      endif;
+  if pipe_valid then
+    if pipe.crc then
+      return distance(tx_blk, pipe.blk);
     endif;
-  end;
+  endif;
   return 0;
 end;
 
@@ -706,7 +727,7 @@ begin
   if retx_valid & distance(tx_blk, retx.blk) > RUN_AHEAD then
     return false;
   endif;
-  return pipe_count < 2 & top_may_act() & control_settled();
+  return (!pipe_valid | update_count < UPDATES) & top_may_act() & control_settled();
 end;
 
 -- The first block ahead of the window is always delivered, so that an
@@ -763,10 +784,12 @@ begin
 end;
 
 rule "link retransmits a packet"
-  retx_valid & pipe_count < 2 & top_may_act() & control_settled()
+  retx_valid & (!pipe_valid | update_count < UPDATES) & top_may_act() & control_settled()
 ==>
 var i: index_t;
 begin
+  cover "the link answers a request for a whole block"
+    ones(retx.map) = PACKETS;
   i := nth(retx.map, 0);
   arrive(retx.blk, i, true);
   retx.map[i] := false;
@@ -774,6 +797,7 @@ begin
     retx_valid := false;
     undefine retx;
   endif;
+  normalize();
 end;
 
 -- A retransmission may be lost at any point, and then so is the rest of it.
@@ -792,7 +816,7 @@ ruleset e: entry_t do
     blocks[e].timer = TIMER_END & control_settled() & tx_blk != entry_block(e)
   ==>
   begin
-    end_block(e, false);
+    end_block(e);
   end;
 
   rule "retransmission timer expires"
@@ -938,6 +962,8 @@ rule "control retires the base block"
 ==>
 begin
   assert !recovering | recovery_entry != base % WINDOW "retirement during the block's recovery";
+  cover "the window moves past a given-up block with no accepted arrival"
+    blocks[base % WINDOW].given_up & !blocks[base % WINDOW].live;
   send_update(WIN_RETIRE, base, none());
   clear_entry(base % WINDOW);
   base := (base + 1) % NUMBERS;
@@ -1033,7 +1059,7 @@ end;
 function control_clock_open(): boolean;
 begin
   -- ingress beat or arrival report on its way
-  if pipe_count > 0 then
+  if pipe_valid then
     return true;
   endif;
   -- sts_active
@@ -1077,8 +1103,8 @@ begin
     reserved[s] := false;
     buffer[s] := GARBAGE;
   end;
+  pipe_valid := false;
   undefine pipe;
-  pipe_count := 0;
   undefine updates;
   update_count := 0;
   base_valid := false;
@@ -1122,23 +1148,20 @@ invariant "the top's base trails control's by the retirements in flight"
 invariant "control is clocked whenever it has work"
   control_has_work() -> control_clock_open();
 
+invariant "every ended block with fewer than two good packets was requested"
+  forall e: entry_t do
+    (blocks[e].ended & ones(blocks[e].good) < DATA) -> blocks[e].requested
+  end;
+
 -- Cases that must be reached
 
 cover "a good retransmitted packet meets its block's recovery"
-  base_valid & exists k: 0..1 do
-    k < pipe_count & pipe[k].crc & distance(pipe[k].blk, base) < WINDOW
-    & blocks[pipe[k].blk % WINDOW].lost[pipe[k].idx]
-  end;
-
-cover "a damaged header and a good packet name one slot"
-  pipe_count = 2 & !pipe[0].crc & pipe[0].written & pipe[1].crc & pipe[1].written
-  & slot_of(pipe[0].blk, pipe[0].idx) = slot_of(pipe[1].blk, pipe[1].idx);
+  base_valid & pipe_valid & pipe.crc & distance(pipe.blk, base) < WINDOW
+  & blocks[pipe.blk % WINDOW].lost[pipe.idx];
 
 cover "a damaged header names a protected slot"
-  exists k: 0..1 do
-    k < pipe_count & !pipe[k].crc & !pipe[k].written
-    & (good[slot_of(pipe[k].blk, pipe[k].idx)] | reserved[slot_of(pipe[k].blk, pipe[k].idx)])
-  end;
+  pipe_valid & !pipe.crc & !pipe.written
+  & (good[slot_of(pipe.blk, pipe.idx)] | reserved[slot_of(pipe.blk, pipe.idx)]);
 
 cover "the base block waits for its commands"
   base_valid & release_next = DATA & blocks[base % WINDOW].ended
@@ -1146,12 +1169,10 @@ cover "the base block waits for its commands"
 
 cover "a good arrival meets the retirement of its block"
   update_count > 0 & updates[0].op = WIN_RETIRE
-  & exists k: 0..1 do
-      k < pipe_count & pipe[k].crc & pipe[k].written & pipe[k].blk = updates[0].blk
-    end;
+  & pipe_valid & pipe.crc & pipe.written & pipe.blk = updates[0].blk;
 
-cover "a block is abandoned after an outage"
-  exists e: entry_t do blocks[e].abandoned end;
+cover "a block with no accepted arrival is requested after an outage"
+  exists e: entry_t do blocks[e].requested & !blocks[e].live end;
 
 cover "a request waits while its block is given up"
   queue_count > 0 & blocks[queue[0].blk % WINDOW].given_up;
@@ -1160,5 +1181,5 @@ cover "a write-back waits for its reservation"
   recovering & recovery_step = DATA & reserve_in_flight(entry_block(recovery_entry));
 
 cover "a credit returns while control has nothing else to do"
-  credit_flight > 0 & queue_count = 0 & !recovering & command_count = 0 & pipe_count = 0
+  credit_flight > 0 & queue_count = 0 & !recovering & command_count = 0 & !pipe_valid
   & forall e: entry_t do !blocks[e].live & !blocks[e].ended end;
