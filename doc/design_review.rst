@@ -179,7 +179,8 @@ same review before it is built.
      - After a link outage longer than the window, the base never advances
        and all further traffic is dropped.
      - A good packet ahead of the window ends every block of the window.
-       Blocks with no arrival are abandoned, so the base walks on, traffic is
+       Blocks with no arrival are requested and, with no answer, given up
+       ``RETX_TIMEOUT`` cycles later, so the base walks on, traffic is
        accepted and the gap is flagged.
      - ``window`` and ``limits``. The message model (counterexamples 1 and
        3).
@@ -273,7 +274,7 @@ simulations. Each row is a fault that a case showed.
        kept" fails for RELEASED_PACKETS: with ``eg_ready`` low over a clear,
        12 packets left on ``eg_*`` after ``reg_ack`` and the counter read 9,
        since three were counted at release, before the clear. RETX_REQUESTS
-       counts at the output stage, up to four requests ahead of ``rr_*``.
+       counts at the output stage, up to two requests ahead of ``rr_*``.
      - The row states where each counter takes its events relative to the
        pins and gives the order-free window in those terms.
      - ``registers`` of the patched bench: clears in mid-traffic checked

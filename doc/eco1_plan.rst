@@ -52,9 +52,10 @@ Model and bench
 
 eco/eco1/model.patch adds the clear to the reference model's register
 file. The top-level bench sees the design only at its pins, and the clear
-lands 9 to 12 ``clk`` cycles after ``reg_req``, with the reg_clk phase, so
-the bench cannot place a clear at the same edge as a counted event nor
-predict that edge's outcome. The checks are therefore split:
+lands 4 to 6 ``clk`` cycles after the ``reg_clk`` edge that samples
+``reg_req`` high, with the reg_clk phase, so the bench cannot place a clear
+at the same edge as a counted event nor predict that edge's outcome. The
+checks are therefore split:
 
 - eco/eco1/bench.patch changes the top-level bench. 0x0038 leaves the list
   of unused addresses (whose check writes all ones there) and gets its own

@@ -152,7 +152,8 @@ Resets
 
 ``rst_n`` (the ``clk`` domain) and ``reg_rst_n`` (the ``reg_clk`` side of the
 register port) are active low and asynchronous at the pins, and each acts
-alone. Each reaches nothing but its own two-flop synchronizer, timed as a
+alone. ``reg_rst_n`` reaches only its own two-flop synchronizer, and
+``rst_n`` its own and the register port's ``reg_clk``-side one, timed as a
 maximum delay of one period of its clock, with no hold check.
 
 ============================================= =================================

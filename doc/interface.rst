@@ -210,8 +210,12 @@ allowed. The block timers run whatever ``rr_ready`` does, so a block whose
 request waits is given up on time, and a request whose block has retired,
 been given up or reached twelve good packets before it leaves control's
 queue is dropped and counted in ``RETX_DISCARDED``. The top's output stage
-(four entries) does not check its requests again, so a request that has
-reached it is sent even if its block retires meanwhile.
+has four entries, but control sends only while three of them are free, so at
+most two requests wait there while ``rr_ready`` is low. The stage does not
+check its requests again, so a request that has reached it is sent even if
+its block retires meanwhile. While ``rr_ready`` is high, a request reaches
+``rr_*`` at most 32 cycles after its block ends, plus four cycles for each
+request queued ahead of it.
 
 Register port
 -------------
@@ -243,10 +247,10 @@ address.
 address name             access reset      fields
 ======= ================ ====== ========== =====================================
 0x0000  ID               RO     0x57464543 "WFEC"
-0x0004  STATUS           RO     0x10000000 [0] base valid, [1] lockstep error
+0x0004  STATUS           RO     0x20000000 [0] base valid, [1] lockstep error
                                            (sticky), [2] CRC error (sticky),
                                            [27:16] window base, [31:28]
-                                           layout revision (1)
+                                           layout revision (2)
 0x0008  END_TIMEOUT      RW     128        [7:0] end timer in ``clk`` cycles
 0x000C  RETX_TIMEOUT     RW     512        [9:0] retransmission timer in
                                            ``clk`` cycles
@@ -283,9 +287,10 @@ release 1.1, and the write is acknowledged as any other. Release 1.1 treats
 0x0038 as an unused address, where the same write does nothing. ID reads
 the same in every release, and no register of releases 1.1 to 1.4 tells
 them apart, so software must know which of those it runs on from outside
-the block. Release 1.5 is told from them by STATUS[31:28].
+the block. Releases 1.5 and later are told from them and from each other by
+STATUS[31:28].
 
-ECO 2 (release 1.5) adds two fields to STATUS. Bit 2 is the CRC error flag,
+STATUS bit 2 is the CRC error flag (added by ECO 2 in release 1.5),
 which is sticky. It is set at the ``clk`` edge at which control counts a
 packet that failed its CRC in CRC_ERRORS, so it is 1 exactly when
 CRC_ERRORS has counted at least one failure since the last clear or
@@ -294,10 +299,9 @@ packets never set it. ``rst_n`` clears it, and so does a write to
 COUNTER_CLEAR with bit 0 set, at the same ``clk`` edge at which that write
 clears the counters. The COUNTER_CLEAR rows of the table in Where requests
 meet therefore hold for the flag as for CRC_ERRORS. Bits 31:28 hold the
-layout revision, which reads 1 in release 1.5 and 0 in releases 1.1 to 1.4,
-so STATUS reads 0x10000000 after reset. The other bits of STATUS read 0,
-and a write to STATUS has no effect. The other registers and the ports
-behave as in release 1.4.
+layout revision, which reads 2 from release 1.6, 1 in release 1.5 and 0 in
+releases 1.1 to 1.4, so STATUS reads 0x20000000 after reset. The other bits
+of STATUS read 0, and a write to STATUS has no effect.
 
 Resets
 ------
@@ -308,6 +312,8 @@ table and timers, the queues, the registers and counters, and the ``clk``
 side of the register port. ``reg_rst_n`` resets only the ``reg_clk`` side of
 the register port. Cycles below are ``clk`` cycles counted from the edge that
 samples ``rst_n`` low (or high), or ``reg_clk`` cycles for ``reg_rst_n``.
+Cycle n ends with the n-th edge after that edge, so a beat presented in cycle
+n is sampled at it.
 
 ========================================== ===================================
 event                                      cycle
@@ -355,7 +361,17 @@ order is free and lists what may be seen.
      - The first copy that passes its checks and is written is kept. A later
        good copy is counted as dropped and never overwrites it. A copy that
        fails its CRC or framing is never kept, and a good copy that follows
-       it, even back to back, is written.
+       it, even back to back, is written. A good packet of a block behind the
+       window whose slot is the same (block c-16, c-32 and so on, as a late
+       retransmission may be) is dropped and counted, and a packet of block
+       c inside the window that follows it, even back to back, is written.
+   * - The first good packet after ``rst_n`` and a good packet of an earlier
+       block right behind it (for example packet 1 of block y-16 after
+       packet 0 of block y).
+     - The first good packet starts the window, so the later one is behind
+       it, is dropped and counted, and never takes a slot. Packet 1 of block
+       y is written when it comes, whatever the gap, and DROPPED_PACKETS
+       counts only the stale copy.
    * - An arrival and a slot map operation (reserve, mark, clear, new base)
        in the same cycle.
      - The arrival is judged after the operation. Besides the reservation
@@ -371,11 +387,14 @@ order is free and lists what may be seen.
    * - A request for a block that retires, is given up or reaches twelve
        good packets while the request is queued.
      - Dropped unsent and counted in ``RETX_DISCARDED``, unless the request
-       has already reached the four-entry output stage, from which it is
-       sent.
+       has already reached the output stage, from which it is sent.
    * - ``eg_ready`` low for any time, or toggling in any pattern.
      - No beat is lost, repeated or reordered. The window fills, and later
-       arrivals ahead of it are dropped and counted.
+       arrivals ahead of it are dropped and counted. Once the window moves
+       on, every block that ends with fewer than twelve good packets,
+       including one whose arrivals were all dropped, is requested with its
+       missing bitmap (``ffff`` when none was accepted) and recovers from
+       the answers, or is given up when none comes.
    * - ``rr_ready`` low for any time, or toggling in any pattern.
      - Requests wait in order. Timers run on, so blocks are given up and
        skipped on time, and stale requests are discarded.
@@ -385,23 +404,24 @@ order is free and lists what may be seen.
        event (order free).
    * - A COUNTER_CLEAR write and counted events (ECO 1).
      - The clear takes effect at one ``clk`` edge inside control, the edge
-       after the write reaches control: 9 to 12 ``clk`` cycles after
-       ``reg_req`` rises within its input budget, and well before ``reg_ack``
-       rises. An event that a counter takes at that edge is lost (the
-       counter reads zero after it, not one), and one taken a cycle later
-       counts from zero. Counters take their events inside the design, not
-       at the pins: the ingress counters (GOOD_PACKETS to DROPPED_PACKETS) a
-       few cycles after the packet's last beat on ``rx_*`` (8 for a good
-       packet); RELEASED_PACKETS and LOST_PACKETS when control releases or
-       skips a packet, up to three packets ahead of ``eg_*``; RETX_REQUESTS
-       when a request enters the four-entry output stage, up to four
-       requests ahead of ``rr_*``; RETX_DISCARDED, REBUILT_PACKETS and
-       BLOCKS_RETIRED at decisions inside. Seen at the pins: an ingress
-       event whose last beat came before ``reg_req`` rose is cleared; an
-       event counted after ``reg_ack`` is seen high is kept; up to three
-       packets that leave on ``eg_*`` and four requests that leave on
-       ``rr_*`` after ``reg_ack`` may have been counted before the clear and
-       so be cleared. Everything else near the access is order free.
+       after the write reaches control: 4 to 6 ``clk`` cycles after the
+       ``reg_clk`` edge that samples ``reg_req`` high, and well before
+       ``reg_ack`` rises. An event that a counter takes at that edge is lost
+       (the counter reads zero after it, not one), and one taken a cycle later
+       counts from zero. Counters take their events inside the design, not at
+       the pins: the ingress counters (GOOD_PACKETS to DROPPED_PACKETS) a few
+       cycles after the packet's last beat on ``rx_*`` (7 ``clk`` cycles after
+       the edge that samples the last beat, for a good packet);
+       RELEASED_PACKETS and LOST_PACKETS when control releases or skips a
+       packet, up to three packets ahead of ``eg_*``; RETX_REQUESTS when a
+       request enters the output stage, up to two requests ahead of ``rr_*``;
+       RETX_DISCARDED, REBUILT_PACKETS and BLOCKS_RETIRED at decisions inside.
+       Seen at the pins: an ingress event whose last beat came before
+       ``reg_req`` rose is cleared; an event counted after ``reg_ack`` is seen
+       high is kept; up to three packets that leave on ``eg_*`` and two
+       requests that leave on ``rr_*`` after ``reg_ack`` may have been counted
+       before the clear and so be cleared. Everything else near the access is
+       order free.
    * - A COUNTER_CLEAR write and a counter read (ECO 1).
      - Accesses are served one at a time, so they never meet. A read whose
        ``reg_req`` rises after the clear's ``reg_ack`` returns only events
@@ -452,12 +472,17 @@ order is free and lists what may be seen.
      - An access not yet acknowledged is held and served from the start once
        the ``clk`` side is out of reset, so a write acknowledged after
        ``rst_n`` takes effect on the reset values. A write acknowledged before
-       is undone by the reset.
+       is undone by the reset. An acknowledge that rises within two
+       ``reg_clk`` cycles of the fall of ``rst_n``, even after ``rst_n`` has
+       risen again, may belong to a write that took effect before the reset
+       and was undone by it.
    * - A register access when ``reg_rst_n`` is asserted.
      - ``reg_ack`` falls and the access is not acknowledged. Order free: a
        write may or may not have taken effect. An access whose ``reg_req``
-       stays high through the reset is served again afterwards, and an access
-       in the first ``reg_clk`` cycle after either reset is served normally.
+       stays high through the reset is served again afterwards. An access in
+       the first ``reg_clk`` cycle after either reset is served, and its
+       ``reg_ack`` may rise up to two ``reg_clk`` edges later than the third
+       or fourth, while the reset leaves its synchronizer.
 
 Scan
 ----

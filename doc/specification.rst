@@ -104,8 +104,12 @@ is no base, and every arrival counts as inside. That first accepted arrival
 sets the base to its own block, so a reset in mid-traffic resumes at whatever
 block number the link has reached. Control's base reaches the slot map within
 four cycles of that first good report, before any timer of the block can
-expire. A good report outside control's window in that time is answered with
-a clear, and one ahead of it is handled as an ahead arrival. The clear for any
+expire. Until then the top holds the block of its own first good judgement
+since reset as its base. That is the block control takes, so from the first
+good packet on both judge against the same window, and the write decision
+taken in the cycle of that judgement already uses it. A stale packet right
+behind the first good one is therefore judged behind the window and never
+written, and the packet after it finds its slot free. The clear for any
 dropped arrival reaches the slot map before the top reports its next
 arrival.
 
@@ -128,10 +132,15 @@ The decision to write a packet is taken once, in time for its beat-1 bank
 write, and holds for both bank writes of the packet. A packet is written only
 if its framing is correct so far, it is inside the window (or there is no
 base), and its slot is neither good nor reserved. The decision for a packet
-must take into account the CRC result of the packet before it. The top keeps
-its CRC pipeline short enough for that, and a packet whose predecessor named
-the same slot and passed its CRC is not written. There is therefore no state
-in which a write is refused because another packet's CRC is still pending.
+must take into account the judgement of the packet before it. The top keeps
+its CRC pipeline short enough for that. A packet whose predecessor named the
+same slot and was judged good is not written, because that packet's good bit
+reaches the map only after the decision. A predecessor judged anything else
+(a CRC error, behind or ahead of the window, held, or a framing error) was not
+written to the slot and refuses nothing, so a good copy of a packet of block
+``c - 16`` right before packet ``j`` of block ``c`` does not stop ``j``. There
+is therefore no state in which a write is refused because another packet's
+CRC is still pending.
 
 When the CRC result is known the top reports the arrival to control (see
 ``arr_kind``) and, for a good arrival, sets the slot's good bit. The arrival is
@@ -144,7 +153,7 @@ Block states and timers
 
 Control keeps an entry for each of the sixteen blocks of the window: the good
 bitmap (16 bits), the rebuilt bitmap (12 bits), a timer, and flags for
-``live``, ``ended``, ``requested``, ``given_up`` and ``abandoned``.
+``live``, ``ended``, ``requested`` and ``given_up``.
 
 * A block becomes live at its first accepted good arrival, which starts its
   end timer at ``END_TIMEOUT`` cycles.
@@ -153,29 +162,33 @@ bitmap (16 bits), the rebuilt bitmap (12 bits), a timer, and flags for
   good arrival ahead of the window is reported. Every earlier block of the
   window ends with it, including blocks that are not live.
 * An ended block with fewer than twelve good packets gets one retransmission
-  request with its missing bitmap (bit ``i`` set when packet ``i`` is not good),
-  and its timer restarts at ``RETX_TIMEOUT`` cycles from the cycle the request is
+  request with its missing bitmap (bit ``i`` set when packet ``i`` is not good,
+  so ``ffff`` for a block with no accepted arrival), and its timer restarts at ``RETX_TIMEOUT`` cycles from the cycle the request is
   queued. If the timer expires again before the block has twelve good packets,
   the block is given up. It then accepts no further arrivals, and its missing
   data packets are skipped at release.
-* A block that is not live when it ends by an arrival ahead of the window is
-  abandoned. It gets no request and all its data packets are skipped. This
-  lets reception resume after a long outage (row R17 of the Wantage-FEC design
-  review).
+* A block with no accepted arrival is requested like any other when it ends.
+  Control cannot tell a block that the link never sent from one whose
+  arrivals it dropped because the window was full, and the link can send the
+  second kind again. After an outage the window's blocks are requested and,
+  with no answer, given up ``RETX_TIMEOUT`` cycles after their requests are
+  queued, so the window moves on and reception resumes (row R17 of the
+  Wantage-FEC design review).
 * A block with at least twelve good packets and at least one missing data
   packet is recovered, whether or not it has ended. Good arrivals for its
   missing data packets after the recovery started are dropped (their slots are
   reserved).
-* Arrivals for a given-up or abandoned block, for a packet already good, for a
+* Arrivals for a given-up block, for a packet already good, for a
   packet of a block under recovery whose slot is reserved, or for a block
   outside control's window are dropped. A dropped arrival that the top
   reported good is answered with a clear of its slot when its block is
-  outside control's window, given up or abandoned. An arrival dropped because
+  outside control's window or given up. An arrival dropped because
   its slot is already good or reserved by a recovery gets no clear, because
   the clear would also remove the protection that the slot still needs.
 * Control judges an ahead report against its own base. When control also
-  finds it ahead, every block of the window ends and blocks that are not live
-  are abandoned. A report that falls inside control's window ends nothing and
+  finds it ahead, every block of the window ends, and those with fewer than
+  twelve good packets are requested. A report that falls inside control's
+  window ends nothing and
   is counted as dropped.
 
 ``END_TIMEOUT`` and ``RETX_TIMEOUT`` are registers. The written 32-bit value is
@@ -216,8 +229,9 @@ overwritten.
 A block with no accepted arrival ends with the first accepted arrival of a
 later block and is requested from then. After a long run of lost blocks,
 that can be late enough for its second expiry to fall after block ``b+16``
-arrives. The same drop applies, and the outage rule (abandoned blocks) lets
-reception resume.
+arrives. The same drop applies. Each dropped arrival ends the window as an
+ahead arrival, and the blocks whose arrivals were dropped are requested in
+turn once the window reaches them.
 
 Recovery
 --------
@@ -282,7 +296,7 @@ Release, egress and status
 Control releases the data packets of the oldest block (the base) in index
 order 0 to 11, then the next block. Packet ``i`` is released once it is good
 or rebuilt. It is skipped, counted in ``LOST_PACKETS``, when its block is given
-up or abandoned and it is neither good nor rebuilt. Parity packets are never
+up and it is neither good nor rebuilt. Parity packets are never
 delivered.
 
 A block is retired when it has ended, all its data packets are released or
@@ -821,7 +835,8 @@ data packets 0 to ``e - 1`` and its parity packets from ``12 + e`` on, so that
 parity packet ``11 + e``, the last one sent, brings it to twelve good packets,
 and let nothing arrive behind it. Rebuilt packet 0 then shows its first beat on
 ``eg_*`` at most this many cycles after the first beat of that parity packet
-on ``rx_*``:
+on ``rx_*``, for every value of ``ACCUMULATORS`` from 2 to 4 (at 4 the design
+takes 89, 96, 105 and 116 cycles):
 
 === ======
 e   cycles
@@ -865,10 +880,10 @@ recovery. Blocks wait in the buffer and release in order behind the block
 being recovered, so the window absorbs the backlog until block ``b+16``
 arrives before block ``b`` has retired. From then on, arrivals of blocks ahead
 of the window are reported ``AHEAD``, are not written, and count in
-``DROPPED_PACKETS``. Each such arrival ends every block of the window, and
-blocks that are not yet live are abandoned. A block that lost packets this way
-recovers if twelve of its packets were accepted, and otherwise asks for them
-again or is given up. No packet is delivered wrong or out of order. The
+``DROPPED_PACKETS``. Each such arrival ends every block of the window. A block
+that lost packets this way recovers if twelve of its packets were accepted,
+and otherwise asks for them again, with bitmap ``ffff`` when none was
+accepted, and recovers from the answers or is given up. No packet is delivered wrong or out of order. The
 testbench's workload (six lossy and six clean blocks, repeating) stays inside
 the limit and drops nothing.
 
@@ -1547,30 +1562,36 @@ them are described in the models' own notes.
 
 The message model scales the design to a window of 2 blocks of 3 packets (2
 data, 1 parity), block numbers modulo 6, one accumulator, 2 outstanding
-commands, one egress credit and a request queue of one entry. It leaves out
-timer values, the register port, both resets, framing errors (control sees
-them as CRC errors), three of the four slices, damaged headers other than
+commands, one egress credit and a request queue of two entries. It leaves out
+timer values, the register port, both resets, the transfer of control's base
+to the top (the top keeps the block of its first good judgement, which is the
+block control takes), framing errors (control sees them as CRC errors), three
+of the four slices, damaged headers other than
 those naming their own slot, the next slot or the same slot of the block
 before, retransmission losses other than the loss of the rest of a request,
 outages and stalled requests that span half the block-number range, and more
-than one recovery pass per block. It assumes that a slot map update acts
-before the top's next-but-one write decision or report, that a write-back
+than one recovery pass per block. It takes the write decision of a packet
+that follows another back to back in the step that judges the one before. It
+assumes that a slot map update acts before the top's next-but-one write
+decision or report, that a write-back
 starts only after its reservation has acted, that the end timer expires only
 after the link has passed its block, and that control's own steps come before
 the link, the top, the slice or a timer moves on. It covers every reachable
-state (22.8 million, 166 s).
+state (9.1 million, 86 s, in the ``make model`` run of release 1.6).
 
 The control pipeline model follows the control RTL cycle by cycle with 2 table
 entries of 3 packets, 2 outstanding commands and one credit, to 20 cycles from
-reset (7.5 million states, 158 s). It leaves out the register block and
+reset (8.7 million states, 206 s, same run). It leaves out the register block and
 counters, the lockstep check, the request queue memory, the timer counters,
 the solver's arithmetic and the coefficient wait.
 
 The models found four faults in the rules as first written: control's clock
-gate could close with abandoned blocks still to retire, a clear for a dropped
-good arrival could wipe a recovery's reservation, an ahead report judged
-against the top's lagging base could abandon a block still arriving, and the
-rules did not say what control does with a second good report before the top
-knows the base. The rules above carry the fixes. The models' notes describe
+gate could close with blocks still to retire after an outage, a clear for a
+dropped good arrival could wipe a recovery's reservation, an ahead report
+judged against the top's lagging base could end a block still arriving
+without a request, and the rules did not say what control does with a second
+good report before the top knows the base. The rules above carry the fixes.
+Both models now check that every ended block short of twelve good packets
+(two in the models' scaling) that was not given up gets its request. The models' notes describe
 each case as a directed testbench case; the outage and credit cases run in the
 testbench (R17, R18), and the others are listed in the test plan.

@@ -94,7 +94,7 @@ reason = "scan flops are swapped in and stitched by the layout flow, and the RTL
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only its own two-flop synchronizer"
+reason = "reg_rst_n reaches only its own two-flop synchronizer, and rst_n its own and the register port's reg_clk-side one"
 
 [[crossing]]
 scheme = "other"
