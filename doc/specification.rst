@@ -1505,8 +1505,8 @@ each slice, so 2 is nearest. Control's coefficient generator also grows with
 block with three or four lost data packets takes two passes.
 
 Only 2 is built and signed off. Runs of the top-level testbench at other
-values (``retransmit``, ``window``, ``backpressure`` and an idle recovery run,
-seed 1) pass at 3 and 4. At 1 they fail: rebuilt packets leave one index off,
+values (``retransmit``, ``backpressure`` and an idle recovery run, seed 1)
+pass at 3 and 4. At 1 they fail: rebuilt packets leave one index off,
 with the header and data of packet ``i + 1`` where packet ``i`` is due (40
 errors in ``retransmit``), and a block with two lost data packets took 99
 cycles to its first rebuilt beat. The cause is not yet found, so 1 is not a
