@@ -189,10 +189,9 @@ chains       passes                    top flops    flops      clock
 0 to 2       ``u_slice0`` chains 0-2   750/749/749  1,765      ``clk``
 3 to 5       ``u_slice1`` chains 0-2   750/749/749  1,765      ``clk``
 6 to 8       ``u_slice2`` chains 0-2   750/749/749  1,765      ``clk``
-9, 10        ``u_slice3`` chains 0, 1  750/749      1,765      ``clk``
-11           ``u_slice3`` chain 2      748          1,764      ``clk``
-12           ``u_ctrl`` chain 0        605          1,764      ``clk``
-13           ``u_ctrl`` chain 1        604          1,765      ``clk``
+9 to 11      ``u_slice3`` chains 0-2   749/748/748  1,764      ``clk``
+12           ``u_ctrl`` chain 0        612          1,764      ``clk``
+13           ``u_ctrl`` chain 1        612          1,764      ``clk``
 14           top only                  1,764        1,764      ``clk``
 15           top only                  40           40         ``reg_clk``
 ============ ========================= ============ ========== =========

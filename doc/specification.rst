@@ -981,16 +981,14 @@ clock domain, and no chain ends on a synchronizer's first stage. Scan flops
 in ASAP7 have no asynchronous reset, which is one reason every reset is
 synchronous.
 
-The segments even out the fifteen ``clk`` chains. The 26,471 ``clk`` flops
-of release 1.4 (4 x 3,047 in the slices, 2,319 in control, 11,964 in the top)
-give a mean of 1,764.7 a chain, so chains 0 to 10 hold 1,765 flops and chains
-11 to 14 hold 1,764, and one load shifts 1,765 cycles, 17.65 us at 100 MHz,
-where release 1.2 shifted 11,964 (120 us). The scan stage takes the
-partitions' chain lengths from their final netlists and sizes the segments
-from them. ECO 2 splices the CRC error flag's flop into control's chain 1 in
-metal, so in release 1.5 chain 13 holds 1,765 flops and inverts, and the
-26,472 flops leave chains 11, 12 and 14 at 1,764. The table below is release
-1.5's, written from the ECO'd chip.
+The segments even out the fifteen ``clk`` chains. The 26,469 ``clk`` flops
+(4 x 3,047 in the slices, 2,304 in control, 11,977 in the top) give a mean of
+1,764.6 a chain, so chains 0 to 8 hold 1,765 flops and chains 9 to 14 hold
+1,764, and one load shifts 1,765 cycles, 17.65 us at 100 MHz, where release
+1.2 shifted 11,964 (120 us). The scan stage takes the partitions' chain
+lengths from their final netlists and sizes the segments from them. The
+table below is written by ``make scan-table`` from the final netlists of
+release 1.6.
 
 Inside a partition the flops of one clock are cut by place, west to east,
 into its chains. Each chain then takes its flops clock gate by clock gate,

@@ -23,7 +23,7 @@ check_env = BUILD_DIR=$(BUILD_DIR) CELL_MODELS=$(CELL_MODELS) SIM_RUN="$(SIM_RUN
 
 # The chip's netlists, all three levels, and its RTL
 chip_netlists = $(foreach level,wfec $(PARTITIONS),$(call chip_dir,$(level))/$(1).v)
-chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=rtl STATUS_RESET=20000000 \
+chip_check_env = $(check_env) RESET_BUILD=$(CHECKS_DIR)/reset_xstate RTL_DIR=rtl \
   SYNTH_NETLISTS="$(call chip_netlists,synth)" \
   FINAL_NETLISTS="$(call chip_netlists,final)"
 

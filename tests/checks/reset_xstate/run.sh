@@ -64,8 +64,8 @@ fi
 netlist=""
 [ "$source" != rtl ] && netlist=--netlist
 
-# What STATUS reads after reset: 0, or 0x10000000 from release 1.5 on
-status_reset=${STATUS_RESET:-00000000}
+# What STATUS reads after reset: layout revision 2 in bits 31:28
+status_reset=${STATUS_RESET:-20000000}
 expect=$build/reset_xstate_expect.sv
 printf "package reset_xstate_expect;\n  localparam logic [31:0] STATUS_RESET = 32'h%s;\nendpackage\n" \
   "$status_reset" > "$expect"
