@@ -165,7 +165,10 @@ run               scenarios
                   and R15. A release from the decide stage while the
                   descriptor of the packet before it is being read: the skip
                   of a given-up block starts the read, and the next packet
-                  arrives at sixteen offsets around it.
+                  arrives at sixteen offsets around it. A good copy of packet
+                  0, 6 or 11 of a retired block b arrives back to back before
+                  the same packet of block b+16, which must be written and
+                  delivered as received.
 ``errors``        CRC errors in the header, each beat and the CRC bytes, a
                   header naming a later block, damaged reserved bits, R10 and
                   R19, and every framing error of the specification
@@ -179,9 +182,11 @@ run               scenarios
                   The release sequencer held at the window's end, once with
                   the base on entry 0 and once on entry 15: the base's last
                   packet waits for credits with ``eg_ready`` low while an
-                  arrival ahead of the window abandons the fifteen blocks
-                  behind it, whose packets are skipped. A whole block
-                  missing. R17, with the gap flag and reception back within
+                  arrival ahead of the window ends the fifteen empty blocks
+                  behind it, which are requested with bitmap ffff, given up
+                  and skipped. A whole block missing. R17, where every block
+                  that the link never sent must be requested before it is
+                  given up, with the gap flag and reception back within
                   3,000 cycles.
 ``backpressure``  ``eg_ready`` held low over 10 blocks and random at 60% over
                   16 blocks (R4), R18, ``rr_ready`` held low across 140 blocks
@@ -199,7 +204,11 @@ run               scenarios
                   packet held to the specification's figures.
 ``limits``        60 blocks with four lost data packets each, far beyond the
                   recovery limit, then idle time and 12 clean blocks (R3). R17
-                  with traffic resuming at line rate ahead of the window.
+                  with traffic resuming at line rate ahead of the window. 64
+                  clean blocks at line rate with ``eg_ready`` low from cycle
+                  600 to cycle 2,692 and every request answered 20 to 60
+                  cycles later, so that the window reaches blocks whose
+                  arrivals were all dropped ahead of it.
 ``registers``     Reset values, every register, unused addresses, and writes to
                   read-only registers before and after traffic. Reads of ID
                   and both timers in turn, 48 back to back, so that each
@@ -224,20 +233,26 @@ run               scenarios
                   ``reg_clk`` cycle of one, each followed by an access. A read
                   and a write waiting across a 200-cycle ``rst_n``, where a
                   write acknowledged after the reset must have taken effect.
+                  After ``rst_n``, packet 0 of block y, a good copy of packet
+                  1 of block y-16 back to back with it, 0 to 4 idle cycles and
+                  the rest of y. Packet 1 of y must be delivered as received,
+                  with only the stale copy counted as dropped.
 ================= ==============================================================
 
 Every reset in the bench has the specification's minimum length (16 ``clk``
 cycles for ``rst_n``, 4 ``reg_clk`` cycles for ``reg_rst_n``) except the one
 long ``rst_n``, and every run starts with both at that length.
 
-Two sections of the ``limits`` run depend on the design's own speed, so they
-are checked loosely. Each delivered packet must be a data packet that was
-sent, received or rebuilt, in release order with no repeat, and its gap flag
-must be set exactly when packets were skipped before it. After the section
-settles, the last blocks must have arrived in full, some arrivals must have
-been dropped, and the counters must agree with what the ports showed (blocks
-retired from STATUS, released, lost, rebuilt, requests, CRC and framing
-errors, and good plus dropped). A reset then restarts the exact model.
+The three sections of the ``limits`` run depend on the design's own speed,
+so they are checked loosely. Each delivered packet must be a data packet that
+was sent, received or rebuilt, in release order with no repeat, and its gap
+flag must be set exactly when packets were skipped before it. After the
+section settles, the last blocks must have arrived in full, some arrivals
+must have been dropped, and the counters must agree with what the ports
+showed (blocks retired from STATUS, released, lost, rebuilt, requests, CRC
+and framing errors, and good plus dropped). A block is given up only after
+its request, so every retired block that lost a data packet must have been
+requested on ``rr_*``. A reset then restarts the exact model.
 
 Review cases
 ------------
@@ -268,14 +283,63 @@ R14  ``rst_n`` in traffic at block 1995, reception       ``resets``
 R15  late retransmissions during recovery, then block    ``retransmit``
      b+16 in the same slots delivered intact
 R16  damaged retransmissions for slots under recovery    ``retransmit``
-R17  outage beyond the window, gap flagged, reception    ``window``,
-     resumes, also with traffic back at line rate        ``limits``
+R17  outage beyond the window, every block not sent      ``window``,
+     requested and given up, gap flagged, reception      ``limits``
+     resumes, also with traffic back at line rate
 R18  credits returning after an idle period with         ``backpressure``
      ``eg_ready`` low, then full rate with every latency
      checked
 R19  packet 2's index names slot 3, packet 3 follows     ``errors``
      back to back
 ==== =================================================== ======================
+
+Requests and stale copies
+-------------------------
+
+Three scenarios hold the design to the specification's rules for requests,
+slot protection and the window before control's base. ``make
+check-bench-case`` runs each scenario's run on the RTL with that rule taken
+back by a sed script in tests/cases/, and the run must fail with the
+message shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - scenario (run)
+     - checks
+     - bad case and message
+   * - ``blocks dropped during an eg_ready stall are requested``
+       (``limits``)
+     - Arrivals ahead of the full window are dropped while ``eg_ready`` is
+       low, and the window later reaches their blocks with nothing accepted
+       while the link is sixteen blocks ahead. Every retired block that lost
+       a data packet must have been requested.
+     - ahead_gives_up_empty.sed, ``31 blocks lost data packets without a
+       request``
+   * - ``stale copy back to back with a packet of the window``
+       (``retransmit``)
+     - Packets 0, 6 and 11 of three blocks, each right behind a good copy of
+       the same packet of the block sixteen before, must be delivered as
+       received within 200 cycles of the last beat.
+     - stale_refuses_write.sed, ``packet 0 of block 283, right behind a
+       stale copy for its slot, was not delivered``
+   * - ``stale copy after the first good packet since rst_n``
+       (``resets``)
+     - Five rounds from ``rst_n``, with 0 to 4 idle cycles before packet 1
+       of y. It must be delivered as received, and ``DROPPED_PACKETS`` must
+       read 1 in each round.
+     - no_base_before_control.sed, ``packet 1 of block 2025, 0 idle cycles
+       behind a stale copy after the first good packet since rst_n, was
+       rebuilt``
+
+The ``R3 beyond the recovery limit`` and ``R17 outage, line rate resume``
+sections of the ``limits`` run fail on the first bad case as well, with 24
+and 17 such blocks. In the stall section the RTL requests 22 blocks and
+recovers all but one (``limits`` run, seed 1). Eight of them are requested
+at once when the window reaches them, and the link answers each with all
+sixteen packets, so the last of the eight gets only nine data packets before
+``RETX_TIMEOUT`` gives it up.
 
 Figures
 -------
@@ -419,9 +483,10 @@ ECO 2: CRC error flag and layout revision
 ECO 2 adds two fields to STATUS. Bit 2 is the CRC error flag, which is set
 by the same event that ``CRC_ERRORS`` counts and is cleared with the
 counters by ``rst_n`` and COUNTER_CLEAR. Bits 31 to 28 hold the layout
-revision, 1 after ECO 2, so STATUS reads 0x10000000 after reset. The model
-and bench changes are patches to release 1.4's files, and they run with the
-patched RTL on the copy that ``make eco2-src`` writes.
+revision. It reads 2 now that the flag is part of the RTL (release 1.5 made
+it in metal and read 1), so STATUS reads 0x20000000 after reset. The model
+and bench hold the flag in their own sources and run on the RTL of
+``rtl/``. The patches of release 1.5 stay in ``eco/eco2/``.
 
 The model derives the flag from its ``CRC_ERRORS`` count: the flag is set
 when the counter has taken a failure since the latest clear or ``rst_n``.
@@ -432,11 +497,11 @@ counter took before that edge. A failure taken at that same edge may show
 either way, as the interface allows for a counter read in the cycle that it
 counts, and the bench accepts both values there and nowhere else.
 
-Every STATUS read in every run is checked for the revision 1 in bits 31 to
+Every STATUS read in every run is checked for the revision 2 in bits 31 to
 28, zero in bits 15 to 3, and its flag against the model. The flag is not
 judged when a reset falls between the edge that took the read and the
 answer. The counter check at the end of each scenario reads STATUS with the
-flag, and the ``register map`` scenario expects 0x10000000 after reset and
+flag, and the ``register map`` scenario expects 0x20000000 after reset and
 after a write of all ones. The new scenarios are:
 
 .. list-table::
@@ -461,7 +526,7 @@ after a write of all ones. The new scenarios are:
        counters' clock gate is open at their edge (the bench checks that a
        framing error reaches its counter at the same edge). A clear clears
        the flag, and after one more failure ``rst_n`` clears it, when
-       STATUS reads 0x10000000.
+       STATUS reads 0x20000000.
    * - ``CRC error flag against a clear`` (``registers``)
      - Each round sends a block whose only failure is packet 0 and clears at
        once, one cycle later against ``reg_clk`` than the round before. The
@@ -481,7 +546,7 @@ after a write of all ones. The new scenarios are:
      - A CRC failure early in traffic, the flag read as set, ``reg_rst_n`` in
        the traffic, after which the flag is still set, then ``rst_n`` in the
        traffic. A STATUS read in the first register cycle after it must read
-       0x10000000, and traffic without failures then leaves the flag clear.
+       0x20000000, and traffic without failures then leaves the flag clear.
 
 The top-level bench cannot hold the read at the flag's edge to one value,
 because that order is free at the pins. ``make unit-eco2`` runs

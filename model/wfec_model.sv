@@ -73,7 +73,6 @@ package wfec_model_pkg;
     bit        ended;
     bit        requested;
     bit        given_up;
-    bit        abandoned;
     bit        recovering;
     bit        late_live;
     bit [15:0] good;
@@ -138,6 +137,9 @@ package wfec_model_pkg;
   localparam int COUNT_AMBIGUOUS = 11;
   localparam int COUNTS          = 12;
   localparam int COUNT_HISTORY   = 2048;
+
+  // Layout revision in STATUS[31:28]
+  localparam bit [3:0] LAYOUT_REVISION = 4'd2;
 
   // Cycles from the model's count of an event to the clk edge at which the
   // design's counter takes it, least or most. An arrival report reaches its
@@ -247,6 +249,7 @@ package wfec_model_pkg;
     bit     maybe_open [COUNTS];
     longint clear_met [COUNTS];
     longint clear_resolved;
+    longint clear_edge;
 
     // Statistics for the bench
     longint delivered_blocks [0:4095];
@@ -341,6 +344,7 @@ package wfec_model_pkg;
         clear_met[i]      = 0;
       end
       clear_resolved    = 0;
+      clear_edge        = -1;
       end_timeout       = 128;
       retx_timeout      = 512;
     endfunction
@@ -446,6 +450,7 @@ package wfec_model_pkg;
           clear_met[i] = maybe_cleared[i] - count_at(i, maybe_at[i] - 1);
       end
       clear_resolved = (count_settled < first) ? settled_queued : 0;
+      clear_edge     = last;
     endfunction
 
     // What a counter must read once everything has settled
@@ -464,6 +469,40 @@ package wfec_model_pkg;
         earlier = clear_resolved;
       least = maybe_open[COUNT_QUEUED] ? 0 : retx_queued - maybe_cleared[COUNT_QUEUED];
       most  = retx_queued - earlier;
+    endfunction
+
+    // CRC error flag (STATUS bit 2) once everything has settled. It is set
+    // exactly when CRC_ERRORS has counted since the last clear or rst_n.
+    function void crc_flag_range(output bit least, output bit most);
+      longint count_least;
+      longint count_most;
+      count_range(COUNT_CRC, count_least, count_most);
+      least = count_least > 0;
+      most  = count_most > 0;
+    endfunction
+
+    // CRC_ERRORS as the design holds it after the clk edge of a cycle at or
+    // after the latest clear. The counter takes a failure seven edges after
+    // the model counts it, so this is exact while the history lasts.
+    function longint crc_count_after(longint cycle);
+      longint count;
+      count = count_at(COUNT_CRC, cycle - count_delay(COUNT_CRC, 0));
+      if (clear_edge >= 0 && cycle >= clear_edge)
+        count -= surely_cleared[COUNT_CRC];
+      return count;
+    endfunction
+
+    // Failures that CRC_ERRORS takes at the clk edge of one cycle
+    function longint crc_taken_at(longint cycle);
+      return count_at(COUNT_CRC, cycle - count_delay(COUNT_CRC, 0))
+           - count_at(COUNT_CRC, cycle - 1 - count_delay(COUNT_CRC, 0));
+    endfunction
+
+    // The flag that a STATUS read taken by control at a clk edge can
+    // return. A failure counted at that same edge may or may not show.
+    function void crc_flag_read(longint taken, output bit least, output bit most);
+      least = crc_count_after(taken - 1) > 0;
+      most  = crc_count_after(taken) > 0;
     endfunction
 
     function bit [11:0] distance(bit [11:0] block, bit [11:0] from);
@@ -573,6 +612,9 @@ package wfec_model_pkg;
       if (loose)
         return;
 
+      // The first good arrival since rst_n sets the base. The top judges
+      // against the same block from that judgement on, before control's
+      // base reaches it, so a stale packet right behind it is behind.
       if (!base_valid) begin
         base_valid     = 1;
         base           = block;
@@ -596,7 +638,11 @@ package wfec_model_pkg;
         return;
       end
 
-      // Behind the model's base, retired or still retiring in the design
+      // Behind the model's base, retired or still retiring in the design. A
+      // packet behind the window is never written, and only a good judgement
+      // refuses the write of the packet after it, so a stale copy leaves the
+      // slot free for the next packet of the window. A packet right behind a
+      // good one for the same slot is a duplicate, dropped in accept.
       if (distance(block, base) >= 2048) begin
         if (low_distance < 16 && index >= 12 && !retired_good[block][index])
           ambiguous_count++;
@@ -630,8 +676,8 @@ package wfec_model_pkg;
         late_arrival(packet, header, block, index);
         return;
       end
-      if (blocks[block].given_up || blocks[block].abandoned) begin
-        if (blocks[block].given_up && report - blocks[block].given_up_time < margin)
+      if (blocks[block].given_up) begin
+        if (report - blocks[block].given_up_time < margin)
           error($sformatf("arrival for block %0d too close to its second timer expiry", block));
         dropped_packets++;
         return;
@@ -669,9 +715,9 @@ package wfec_model_pkg;
 
       group_count++;
       if (block != base)
-        end_through(block - 12'd1, 0, report);
+        end_through(block - 12'd1, report);
       if (index == 15)
-        end_through(block, 0, report);
+        end_through(block, report);
       maybe_recover(block);
       release_packets();
     endfunction
@@ -715,25 +761,24 @@ package wfec_model_pkg;
     endfunction
 
     // End every block from the base up to and including last
-    function void end_through(bit [11:0] last, bit ahead, longint report);
+    function void end_through(bit [11:0] last, longint report);
       bit [11:0] block;
       block = base;
       forever begin
-        end_block(block, ahead, report);
+        end_block(block, report);
         if (block == last)
           break;
         block++;
       end
     endfunction
 
-    function void end_block(bit [11:0] block, bit ahead, longint report);
+    // A block short of twelve good packets is requested, one with no accepted
+    // arrival too (bitmap ffff), since its packets may have been dropped
+    // ahead of a full window
+    function void end_block(bit [11:0] block, longint report);
       if (blocks[block].ended)
         return;
       blocks[block].ended = 1;
-      if (ahead && !blocks[block].live) begin
-        blocks[block].abandoned = 1;
-        return;
-      end
       if (popcount16(blocks[block].good) < 12) begin
         request_t request;
         blocks[block].requested     = 1;
@@ -766,7 +811,7 @@ package wfec_model_pkg;
       block = base;
       for (int i = 0; i < 32; i++) begin
         if (distance(block, base_low) < 16) begin
-          end_block(block, 1, now + report_delay);
+          end_block(block, now + report_delay);
         end else if (distance(block, high) < 16) begin
           if (!blocks[block].ended)
             error($sformatf("block %0d may or may not be in the window at an arrival ahead of it", block));
@@ -785,7 +830,7 @@ package wfec_model_pkg;
       bit [7:0]  inverse [4][4];
       bit [7:0]  mixed [4][12];
 
-      if (blocks[block].recovering || blocks[block].given_up || blocks[block].abandoned)
+      if (blocks[block].recovering || blocks[block].given_up)
         return;
       if (popcount16(blocks[block].good) < 12)
         return;
@@ -885,7 +930,7 @@ package wfec_model_pkg;
             if (now < blocks[base].rebuilt_ready && !slot_alt_valid[slot])
               return;
             emit(slot, 1);
-          end else if (blocks[base].given_up || blocks[base].abandoned) begin
+          end else if (blocks[base].given_up) begin
             lost_packets++;
             gap_pending = 1;
           end else begin
@@ -975,7 +1020,7 @@ package wfec_model_pkg;
       for (int i = 0; i < 16 && base_valid; i++) begin
         if (blocks[block].live && !blocks[block].ended && now >= blocks[block].end_deadline) begin
           group_count++;
-          end_through(block, 0, now);
+          end_through(block, now);
           maybe_recover(block);
           changed = 1;
         end

@@ -28,6 +28,7 @@ module wfec_tb;
   localparam bit [15:0] ADDR_BLOCKS_RETIRED   = 16'h0034;
   localparam bit [15:0] ADDR_COUNTER_CLEAR    = 16'h0038;
   localparam bit [31:0] ID_VALUE              = 32'h57464543;
+  localparam bit [31:0] STATUS_RESET          = {LAYOUT_REVISION, 28'd0};
 
   // No-loss latency of the specification's pipeline: 15 cycles, or 16 when
   // the release read meets an ingress write
@@ -128,6 +129,7 @@ module wfec_tb;
   longint   delivered_rebuilt;
   longint   requests_seen;
   longint   egress_time [int];
+  bit       egress_rebuilt [int];
   longint   request_time [int];
 
   // Loose checking, where the order of events is left to the design
@@ -140,6 +142,7 @@ module wfec_tb;
   longint    loose_rebuilt;
   longint    loose_requests;
   longint    loose_blocks [int];
+  longint    loose_requested [int];
 
   // Cycle of the last packet's first beat on rx_*
   longint    last_packet_cycle;
@@ -348,7 +351,8 @@ module wfec_tb;
         delivered_packets++;
         if (eg_packet[3040])
           delivered_rebuilt++;
-        egress_time[eg_packet[15:0]] = eg_first;
+        egress_time[eg_packet[15:0]]    = eg_first;
+        egress_rebuilt[eg_packet[15:0]] = eg_packet[3040];
         if (verbose)
           note($sformatf("egress block %0d packet %0d status %0h", eg_packet[11:0], eg_packet[15:12], eg_packet[3071:3040]));
         if (loose) begin
@@ -369,6 +373,7 @@ module wfec_tb;
         fail($sformatf("rr_data %016h has bits set outside its fields", rr_data));
       if (loose) begin
         loose_requests++;
+        loose_requested[rr_data[11:0]] = cycle_count;
       end else if (!model.observe_request(rr_data[11:0], rr_data[31:16], text)) begin
         fail(text);
       end
@@ -473,6 +478,12 @@ module wfec_tb;
   int        agent_finished;
   longint    agent_ack_cycle;
 
+  // Last STATUS read: the edge that took it, -1 when the model could not
+  // judge its flag, and the flag values the model allowed
+  longint    status_taken;
+  bit        status_least;
+  bit        status_most;
+
   task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit completed);
     agent_write   = write;
@@ -482,6 +493,8 @@ module wfec_tb;
     wait (agent_finished == agent_ticket);
     rdata     = agent_rdata;
     completed = agent_completed;
+    if (!write && address == ADDR_STATUS && completed)
+      check_status_read(rdata);
     // A falling reg_clk edge can meet a rising clk edge, so the scenario
     // goes on from a falling clk edge
     @(negedge clk);
@@ -544,6 +557,24 @@ module wfec_tb;
       agent_finished = agent_ticket;
     end
   end
+
+  // Every STATUS read: the layout revision, the bits that read zero, and the
+  // CRC error flag against the model at the edge that took the read. The
+  // flag is left unjudged when a reset came between that edge and the answer.
+  function automatic void check_status_read(bit [31:0] value);
+    status_taken = -1;
+    if (value[31:28] !== LAYOUT_REVISION || value[15:3] !== 13'd0)
+      fail($sformatf("STATUS reads %08h, expected layout revision %0d in bits 31 to 28 and zero in bits 15 to 3",
+                     value, LAYOUT_REVISION));
+    if (agent_take_cycle < 0 || in_reset || !model_feed || reset_low_cycle >= agent_take_cycle ||
+        agent_take_cycle < model.count_start)
+      return;
+    status_taken = agent_take_cycle;
+    model.crc_flag_read(status_taken, status_least, status_most);
+    if (status_least == status_most && value[2] !== status_least)
+      fail($sformatf("STATUS reads %08h with CRC error flag %0b, expected %0b (read taken at cycle %0d)",
+                     value, value[2], status_least, status_taken));
+  endfunction
 
   task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
     bit completed;
@@ -699,11 +730,16 @@ module wfec_tb;
     longint    ambiguous_most;
     longint    resolved_least;
     longint    resolved_most;
+    bit        flag_least;
+    bit        flag_most;
     reg_read(ADDR_STATUS, value);
+    model.crc_flag_range(flag_least, flag_most);
     if (value[0] !== model.base_valid || value[1] !== 1'b0 ||
+        (flag_least == flag_most && value[2] !== flag_least) ||
         (model.base_valid && value[27:16] !== model.base))
-      fail($sformatf("%s: STATUS %08h, expected base valid %0b base %0d and no lockstep error",
-                     name, value, model.base_valid, model.base));
+      fail($sformatf("%s: STATUS %08h, expected base valid %0b base %0d, no lockstep error and CRC error flag %s",
+                     name, value, model.base_valid, model.base,
+                     flag_least == flag_most ? $sformatf("%0b", flag_least) : "either"));
     reg_read(ADDR_GOOD_PACKETS, good);
     reg_read(ADDR_DROPPED_PACKETS, dropped);
     model.count_range(COUNT_GOOD, good_least, good_most);
@@ -1047,6 +1083,52 @@ module wfec_tb;
     reg_write_value(ADDR_RETX_TIMEOUT, 512);
   endtask
 
+  // A late good copy of packet j of block c-16 comes back to back with packet
+  // j of block c. It is behind the window and never written, so it must not
+  // hold the slot against packet j, which is delivered as received. Block c
+  // has no parity and the link does not answer, so a refused packet j would
+  // be requested and later skipped. The check comes before that skip, which
+  // would put the model out of step with every later packet.
+  task automatic scenario_stale_copy_before_packet();
+    bit [11:0] first;
+    int        index [3];
+    index = '{0, 6, 11};
+    begin_scenario("stale copy back to back with a packet of the window");
+    first = take(19);
+    stim.set_default_rule(RESEND_NONE, 0);
+    for (int i = 0; i < 16; i++)
+      stim.send_block(first + 12'(i), 16'h0000, LOSS_CRC);
+    for (int k = 0; k < 3; k++) begin
+      bit [11:0] block;
+      block = first + 12'(16 + k);
+      stim.gen.make_block(block);
+      for (int i = 0; i < 12; i++) begin
+        if (i == index[k])
+          stim.send_packet(stim.gen.packet(block - 12'd16, i));
+        stim.send_packet(stim.gen.packet(block, i));
+      end
+    end
+    wait_sent(4000);
+    wait_cycles(200);
+    for (int k = 0; k < 3; k++) begin
+      bit [11:0] block;
+      bit [15:0] key;
+      string     outcome;
+      block   = first + 12'(16 + k);
+      key     = {4'(index[k]), block};
+      outcome = "";
+      if (!egress_time.exists(key))
+        outcome = "not delivered";
+      else if (egress_rebuilt[key])
+        outcome = "rebuilt";
+      if (outcome != "")
+        fail($sformatf("packet %0d of block %0d, right behind a stale copy for its slot, was %s",
+                       index[k], block, outcome));
+    end
+    end_scenario();
+    stim.set_default_rule(RESEND_MISSING, 24);
+  endtask
+
   // R16: a damaged retransmission for a slot under recovery
   task automatic scenario_damaged_during_rebuild();
     bit [11:0] first;
@@ -1218,8 +1300,9 @@ module wfec_tb;
 
   // The release sequencer stops at the end of the window. The base block's
   // last packet waits for credits with its descriptor read, so the base
-  // cannot retire, while an arrival ahead of the window abandons the fifteen
-  // empty blocks behind it and the sequencer skips all their packets.
+  // cannot retire, while an arrival ahead of the window ends the fifteen
+  // empty blocks behind it. They are requested with bitmap ffff and given up,
+  // and the sequencer skips all their packets.
   task automatic scenario_window_end(bit [3:0] entry);
     bit [11:0] first;
     begin_scenario($sformatf("release sequencer at the window's end, base entry %0d", entry));
@@ -1253,7 +1336,11 @@ module wfec_tb;
     end_scenario();
   endtask
 
-  // R17: outage longer than the window, then a block ahead of it
+  // R17: outage longer than the window, then a block ahead of it. The
+  // seventeen blocks that the link never sent are requested and given up,
+  // and reception resumes. The retransmission timer leaves time for all
+  // sixteen requests of the window to leave before their blocks are given
+  // up, so that every one must be seen.
   task automatic scenario_outage();
     bit [11:0] first;
     bit [11:0] resume;
@@ -1263,10 +1350,12 @@ module wfec_tb;
     stim.send_block(first, 16'h0000, LOSS_CRC);
     stim.send_block(first + 12'd1, 16'h0000, LOSS_CRC);
     drain(4000);
-    reg_write_value(ADDR_RETX_TIMEOUT, 64);
+    reg_write_value(ADDR_RETX_TIMEOUT, 200);
     resume = first + 12'd2 + 12'd17;
-    for (int i = 2; i < 19; i++)
+    for (int i = 2; i < 19; i++) begin
       stim.set_rule(first + 12'(i), RESEND_NONE, 0, 0, 0);
+      request_time.delete(first + 12'(i));
+    end
     stim.gen.make_block(resume);
     stim.send_ahead(stim.gen.packet(resume, 0));
     started = cycle_count;
@@ -1276,6 +1365,9 @@ module wfec_tb;
     stim.send_block(resume + 12'd1, 16'h0000, LOSS_CRC);
     stim.send_block(resume + 12'd2, 16'h0003, LOSS_CRC);
     end_scenario(30000);
+    for (int i = 2; i < 19; i++)
+      if (!request_time.exists(first + 12'(i)) || request_time[first + 12'(i)] < started)
+        fail($sformatf("R17: block %0d, which the link never sent, was not requested", first + 12'(i)));
     if (!egress_time.exists({4'd0, resume}) || egress_time[{4'd0, resume}] - started > 3000)
       fail("reception did not resume within 3000 cycles of the outage");
     reg_write_value(ADDR_RETX_TIMEOUT, 512);
@@ -1484,6 +1576,7 @@ module wfec_tb;
     loose_rebuilt     = 0;
     loose_requests    = 0;
     loose_blocks.delete();
+    loose_requested.delete();
   endtask
 
   task automatic end_loose(bit [11:0] first, int full_from, int full_to, int limit);
@@ -1492,6 +1585,8 @@ module wfec_tb;
     bit [31:0] value;
     bit [11:0] base;
     int        retired;
+    int        unrequested;
+    bit [11:0] first_unrequested;
     wait_sent(limit);
     calm   = 0;
     waited = 0;
@@ -1511,6 +1606,25 @@ module wfec_tb;
     retired = int'(12'(base - first));
     if (!value[0] || value[1])
       fail($sformatf("%s: STATUS %08h", scenario_name, value));
+
+    // A block is given up only after its request, so no retired block may
+    // have lost a data packet without one
+    unrequested = 0;
+    for (int b = 0; b < retired; b++) begin
+      bit [11:0] block;
+      longint    delivered;
+      block     = first + 12'(b);
+      delivered = loose_blocks.exists(block) ? loose_blocks[block] : 0;
+      if (delivered < 12 && !loose_requested.exists(block)) begin
+        if (unrequested == 0)
+          first_unrequested = block;
+        unrequested++;
+      end
+    end
+    if (unrequested > 0)
+      fail($sformatf("%s: %0d blocks lost data packets without a request, the first block %0d",
+                     scenario_name, unrequested, first_unrequested));
+
     expect_register(ADDR_BLOCKS_RETIRED, 32'(retired), {scenario_name, ": BLOCKS_RETIRED"});
     expect_register(ADDR_RELEASED_PACKETS, 32'(loose_delivered), {scenario_name, ": RELEASED_PACKETS"});
     expect_register(ADDR_LOST_PACKETS, 32'(retired * 12 - loose_delivered), {scenario_name, ": LOST_PACKETS"});
@@ -1554,6 +1668,8 @@ module wfec_tb;
     end_loose(first, count + 2, count + 11, 60000);
   endtask
 
+  localparam int STALL_BLOCKS = 64;
+
   // R17 with traffic resuming at line rate ahead of the window
   task automatic scenario_outage_line_rate();
     bit [11:0] first;
@@ -1569,6 +1685,27 @@ module wfec_tb;
     end_loose(first, 22, 26, 60000);
   endtask
 
+  // Clean blocks at line rate with eg_ready low from cycle 600 to cycle
+  // 2,692, and every request answered 20 to 60 cycles later. Arrivals ahead
+  // of the full window are dropped, and the window later reaches their
+  // blocks with nothing accepted while the link is still sixteen blocks
+  // ahead. Each such block must be requested, and end_loose fails any block
+  // skipped without a request.
+  task automatic scenario_stall_requests(int count);
+    bit [11:0] first;
+    begin_loose("blocks dropped during an eg_ready stall are requested");
+    first = take(count);
+    for (int i = 0; i < count; i++) begin
+      stim.set_rule(first + 12'(i), RESEND_MISSING, 20 + stim.rng.below(41), 0, 0);
+      stim.send_block(first + 12'(i), 16'h0000, LOSS_CRC);
+    end
+    wait_cycles(600);
+    eg_mode = READY_LOW;
+    wait_cycles(2092);
+    eg_mode = READY_HIGH;
+    end_loose(first, count - 10, count - 1, 60000);
+  endtask
+
   task automatic scenario_registers();
     bit [15:0] unused [7];
     bit [31:0] value;
@@ -1576,7 +1713,7 @@ module wfec_tb;
     unused = '{16'h003C, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
     begin_scenario("register map");
     expect_register(ADDR_ID, ID_VALUE, "ID");
-    expect_register(ADDR_STATUS, 32'h0, "STATUS");
+    expect_register(ADDR_STATUS, STATUS_RESET, "STATUS");
     expect_register(ADDR_END_TIMEOUT, 32'd128, "END_TIMEOUT");
     expect_register(ADDR_RETX_TIMEOUT, 32'd512, "RETX_TIMEOUT");
     for (bit [15:0] a = ADDR_GOOD_PACKETS; a <= ADDR_BLOCKS_RETIRED; a += 4)
@@ -1603,7 +1740,7 @@ module wfec_tb;
     reg_write_value(ADDR_ID, 32'h12345678);
     expect_register(ADDR_ID, ID_VALUE, "ID after a write");
     reg_write_value(ADDR_STATUS, 32'hFFFFFFFF);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after a write");
+    expect_register(ADDR_STATUS, STATUS_RESET, "STATUS after a write of all ones");
     for (bit [15:0] a = ADDR_GOOD_PACKETS; a <= ADDR_BLOCKS_RETIRED; a += 4) begin
       reg_write_value(a, 32'h00AB00CD);
       expect_register(a, 32'h0, "counter after a write");
@@ -1650,7 +1787,14 @@ module wfec_tb;
     drain(4000);
     for (bit [15:0] a = ADDR_GOOD_PACKETS; a <= ADDR_BLOCKS_RETIRED; a += 4)
       reg_write_value(a, 32'h0);
+    // Two CRC failures have set the flag, and no write to STATUS clears it
+    reg_read(ADDR_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads %08h after two CRC failures, CRC error flag clear", value));
     reg_write_value(ADDR_STATUS, 32'h0);
+    expect_register(ADDR_STATUS, value, "STATUS after a write of 0");
+    reg_write_value(ADDR_STATUS, 32'hFFFFFFFB);
+    expect_register(ADDR_STATUS, value, "STATUS after a write of 0xFFFFFFFB");
     // Nothing clears but a write of bit 0 to COUNTER_CLEAR: not a read, even
     // with all ones on reg_wdata, not a write with bit 0 clear, and not a
     // write to an address one bit away
@@ -1787,6 +1931,46 @@ module wfec_tb;
     expect_register(ADDR_GOOD_PACKETS, 32'h0, "GOOD_PACKETS after rst_n");
     for (int i = 0; i < 4; i++)
       stim.send_block(take(1), stim.random_loss(0, 3, 0, 1), LOSS_CRC);
+    end_scenario();
+  endtask
+
+  // Until control's base reaches the top, the top judges against the block
+  // of its own first good packet since rst_n. A stale good copy of packet 1
+  // of block y-16 right behind packet 0 of block y is behind that base and
+  // never written, so packet 1 of y, after 0 to 4 idle cycles, is written
+  // and delivered as received, and only the stale copy is dropped. The
+  // counters are compared after the last round.
+  task automatic scenario_stale_after_first_packet();
+    begin_scenario("stale copy after the first good packet since rst_n");
+    for (int idle = 0; idle <= 4; idle++) begin
+      bit [11:0] block;
+      bit [11:0] stale;
+      bit [15:0] key;
+      bit [31:0] dropped;
+      string     outcome;
+      restart();
+      block = take(1);
+      stale = block - 12'd16;
+      key   = {4'd1, block};
+      stim.gen.make_block(stale);
+      stim.gen.make_block(block);
+      stim.send_packet(stim.gen.packet(block, 0));
+      stim.send_packet(stim.gen.packet(stale, 1));
+      stim.send_idle(idle);
+      for (int i = 1; i < 16; i++)
+        stim.send_packet(stim.gen.packet(block, i));
+      drain(4000);
+      reg_read(ADDR_DROPPED_PACKETS, dropped);
+      outcome = "received";
+      if (!egress_time.exists(key))
+        outcome = "not delivered";
+      else if (egress_rebuilt[key])
+        outcome = "rebuilt";
+      if (outcome != "received" || dropped != 1)
+        fail($sformatf("packet 1 of block %0d, %0d idle cycles behind a stale copy after the first good packet since rst_n, was %s and DROPPED_PACKETS reads %0d, expected 1",
+                       block, idle, outcome, dropped));
+      stim.gen.forget(stale);
+    end
     end_scenario();
   endtask
 
@@ -2090,6 +2274,272 @@ module wfec_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // CRC error flag
+  // ------------------------------------------------------------------
+
+  // STATUS reads back to back while the stimulus goes out, each checked by
+  // reg_access, counting those that showed the flag clear and set
+  task automatic poll_status(int limit, inout int clear_reads, inout int set_reads);
+    bit [31:0] value;
+    for (int n = 0; n < limit && stim.busy(); n++) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[2])
+        set_reads++;
+      else
+        clear_reads++;
+    end
+  endtask
+
+  // Traffic that moves every counter but CRC_ERRORS: omitted packets that
+  // are rebuilt, a duplicate, stray beats, a packet cut short by rx_valid,
+  // and a block that is asked for, given up and skipped
+  task automatic send_without_crc_errors();
+    bit [11:0] first;
+    first = take(4);
+    reg_write_value(ADDR_RETX_TIMEOUT, 150);
+    stim.set_rule(first + 12'd1, RESEND_NONE, 0, 0, 0);
+    stim.send_block(first, 16'h0003, LOSS_OMIT);
+    stim.send_packet(stim.gen.packet(first, 5));
+    stim.send_raw(stim.gen.packet(first, 6), 3, 4'b0000, 4'b0000, 4'b0000);
+    stim.send_block(first + 12'd1, 16'h001F, LOSS_OMIT);
+    stim.gen.make_block(first + 12'd2);
+    for (int i = 0; i < 16; i++)
+      if (i == 5)
+        stim.send_raw(stim.gen.packet(first + 12'd2, i), 4, 4'b0001, 4'b1000, 4'b0010);
+      else
+        stim.send_packet(stim.gen.packet(first + 12'd2, i));
+    stim.send_block(first + 12'd3, 16'h0000, LOSS_OMIT);
+  endtask
+
+  // From rst_n on, traffic that moves every other counter leaves the flag
+  // clear, one CRC failure sets it in traffic, and it holds through more
+  // traffic, writes to STATUS and reg_rst_n until a clear or rst_n
+  task automatic scenario_crc_flag();
+    bit [31:0] value;
+    bit [31:0] held;
+    bit [11:0] first;
+    longint    taken;
+    int        clear_reads;
+    int        set_reads;
+    begin_scenario("CRC error flag");
+    restart();
+    expect_register(ADDR_STATUS, STATUS_RESET, "STATUS after rst_n");
+
+    // No CRC failure
+    clear_reads = 0;
+    set_reads   = 0;
+    send_without_crc_errors();
+    poll_status(40, clear_reads, set_reads);
+    drain(8000);
+    reg_write_value(ADDR_RETX_TIMEOUT, 512);
+    for (int i = 0; i < 10; i++)
+      if (i != COUNT_CRC && model.count_now(i) == 0)
+        fail($sformatf("the counter at %04h did not move in traffic without CRC failures",
+                       ADDR_GOOD_PACKETS + 16'(4 * i)));
+    if (clear_reads == 0)
+      fail("no STATUS read in traffic without CRC failures");
+    check_counters("CRC error flag, traffic without CRC failures");
+
+    // One failure early in traffic, then duplicates, stray beats and a loss
+    first = take(3);
+    stim.send_block(first, 16'h0002, LOSS_CRC);
+    stim.send_block(first + 12'd1, 16'h0000, LOSS_CRC);
+    stim.send_packet(stim.gen.packet(first + 12'd1, 4));
+    stim.send_raw(stim.gen.packet(first + 12'd1, 7), 2, 4'b0000, 4'b0000, 4'b0000);
+    stim.send_block(first + 12'd2, 16'h1000, LOSS_OMIT);
+    clear_reads = 0;
+    set_reads   = 0;
+    poll_status(40, clear_reads, set_reads);
+    if (set_reads == 0)
+      fail("no STATUS read in traffic showed the CRC error flag set");
+    drain(4000);
+    check_counters("CRC error flag, one CRC failure");
+
+    // Held through writes to STATUS, reg_rst_n and traffic without failures
+    reg_read(ADDR_STATUS, held);
+    if (!held[2])
+      fail($sformatf("STATUS reads %08h after a CRC failure, CRC error flag clear", held));
+    reg_write_value(ADDR_STATUS, 32'h0);
+    expect_register(ADDR_STATUS, held, "STATUS after a write of 0");
+    reg_write_value(ADDR_STATUS, 32'hFFFFFFFF);
+    expect_register(ADDR_STATUS, held, "STATUS after a write of all ones");
+    pulse_reg_rst(4);
+    expect_register(ADDR_STATUS, held, "STATUS after reg_rst_n");
+
+    // The same writes while the seldom counters' clock gate is open: a run of
+    // stray beats gives a framing error in every cycle
+    for (int i = 0; i < 120; i++)
+      stim.send_raw(stim.gen.packet(first, 3), 1, 4'b0000, 4'b0000, 4'b0000);
+    reg_write_value(ADDR_COUNTER_CLEAR, 32'hFFFFFFFE);
+    taken = agent_take_cycle - count_delay(COUNT_FRAMING, 0);
+    if (model.count_at(COUNT_FRAMING, taken) == model.count_at(COUNT_FRAMING, taken - 1))
+      fail("no framing error reached its counter at the edge of the write to COUNTER_CLEAR");
+    reg_write_value(ADDR_STATUS, 32'h0);
+    wait_sent(1000);
+    expect_register(ADDR_STATUS, held, "STATUS after writes in a run of framing errors");
+    clear_reads = 0;
+    set_reads   = 0;
+    send_without_crc_errors();
+    poll_status(40, clear_reads, set_reads);
+    drain(8000);
+    reg_write_value(ADDR_RETX_TIMEOUT, 512);
+    if (clear_reads != 0 || set_reads == 0)
+      fail($sformatf("CRC error flag read clear %0d times and set %0d times in later traffic", clear_reads, set_reads));
+    check_counters("CRC error flag held");
+
+    // Only a clear with bit 0 set clears it
+    reg_write_value(ADDR_COUNTER_CLEAR, 32'hFFFFFFFE);
+    reg_read(ADDR_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads %08h after a write of 0xFFFFFFFE to COUNTER_CLEAR", value));
+    reg_write_value(ADDR_COUNTER_CLEAR, 32'h00000001);
+    reg_read(ADDR_STATUS, value);
+    if (value[2])
+      fail($sformatf("STATUS reads %08h after a clear", value));
+    check_counters("CRC error flag after a clear");
+
+    // Set again, then cleared by rst_n
+    first = take(2);
+    stim.send_block(first, 16'h0100, LOSS_CRC);
+    stim.send_block(first + 12'd1, 16'h0000, LOSS_CRC);
+    drain(4000);
+    reg_read(ADDR_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads %08h after a CRC failure that followed a clear", value));
+    restart();
+    expect_register(ADDR_STATUS, STATUS_RESET, "STATUS after rst_n with the CRC error flag set");
+    end_scenario();
+  endtask
+
+  // A clear that meets a CRC failure at its own edge loses the failure for
+  // CRC_ERRORS and the flag alike, and a failure one edge later counts and
+  // sets the flag. Each round sends a block whose only failure is packet 0
+  // and clears at once, one cycle later against reg_clk than the round
+  // before. The STATUS read that follows the clear's reg_ack must show only
+  // a failure counted after the clear.
+  task automatic scenario_crc_flag_on_clear();
+    int        same_edge;
+    int        next_edge;
+    int        earlier;
+    int        rounds;
+    bit [31:0] value;
+    bit [31:0] count;
+    longint    taken;
+    bit        at_edge;
+    bit        after_edge;
+    begin_scenario("CRC error flag against a clear");
+    same_edge = 0;
+    next_edge = 0;
+    earlier   = 0;
+    rounds    = 0;
+    for (int k = 0; k < 39; k++) begin
+      if (k >= 13 && same_edge > 0 && next_edge > 0 && earlier > 0)
+        break;
+      rounds++;
+      @(negedge reg_clk);
+      wait_cycles(k % 13);
+      stim.send_block(take(1), 16'h0001, LOSS_CRC);
+      reg_write_value(ADDR_COUNTER_CLEAR, 32'h00000001);
+      taken = agent_take_cycle;
+      reg_read(ADDR_STATUS, value);
+      at_edge    = model.clear_met[COUNT_CRC] > 0;
+      after_edge = taken >= 0 && model.crc_taken_at(taken + 1) > 0;
+      drain(4000);
+      check_counters($sformatf("CRC error flag against a clear, round %0d", k));
+      reg_read(ADDR_CRC_ERRORS, count);
+      reg_read(ADDR_STATUS, value);
+      if (at_edge) begin
+        same_edge++;
+        if (count != 0 || value[2])
+          fail($sformatf("a clear at the CRC failure's edge leaves CRC_ERRORS %0d and STATUS %08h", count, value));
+      end else if (after_edge) begin
+        next_edge++;
+        if (count != 1 || !value[2])
+          fail($sformatf("a CRC failure one edge after a clear gives CRC_ERRORS %0d and STATUS %08h", count, value));
+      end else if (model.crc_count_after(model.now) == 0) begin
+        earlier++;
+      end
+    end
+    note($sformatf("%0d clears: %0d met the CRC failure at their edge, %0d came one edge before it, %0d after it",
+                   rounds, same_edge, next_edge, earlier));
+    if (same_edge == 0 || next_edge == 0 || earlier == 0)
+      fail("no clear met a CRC failure at its edge, or came one edge before one, or after one");
+    end_scenario();
+  endtask
+
+  // A STATUS read taken at the edge at which the flag sets may show it
+  // clear or set, and the next read shows it set. Each round clears with
+  // nothing in flight, sends a block whose only failure is packet 0 and
+  // reads STATUS at once, one cycle later against reg_clk than the round
+  // before.
+  task automatic scenario_crc_flag_on_read();
+    int        met;
+    int        shown;
+    int        rounds;
+    bit [31:0] value;
+    bit [31:0] again;
+    longint    taken;
+    begin_scenario("CRC error flag against a STATUS read");
+    met    = 0;
+    shown  = 0;
+    rounds = 0;
+    for (int k = 0; k < 39; k++) begin
+      if (k >= 13 && met > 0)
+        break;
+      rounds++;
+      reg_write_value(ADDR_COUNTER_CLEAR, 32'h00000001);
+      @(negedge reg_clk);
+      wait_cycles(k % 13);
+      stim.send_block(take(1), 16'h0001, LOSS_CRC);
+      reg_read(ADDR_STATUS, value);
+      taken = status_taken;
+      reg_read(ADDR_STATUS, again);
+      if (taken >= 0 && model.crc_taken_at(taken) > 0) begin
+        met++;
+        shown += value[2];
+        if (!again[2])
+          fail($sformatf("STATUS read after the one at the CRC error flag's edge reads %08h", again));
+      end
+      drain(4000);
+      check_counters($sformatf("CRC error flag against a STATUS read, round %0d", k));
+    end
+    note($sformatf("%0d rounds: %0d STATUS reads taken at the CRC error flag's edge, %0d of them showed it set",
+                   rounds, met, shown));
+    if (met == 0)
+      fail("no STATUS read was taken at the CRC error flag's edge");
+    end_scenario();
+  endtask
+
+  // rst_n in traffic with the flag set clears it as it clears the counters,
+  // while reg_rst_n in traffic leaves it set
+  task automatic scenario_crc_flag_resets();
+    bit [31:0] value;
+    bit        completed;
+    bit [11:0] first;
+    begin_scenario("CRC error flag through resets");
+    first = take(6);
+    stim.send_block(first, 16'h0004, LOSS_CRC);
+    for (int i = 1; i < 6; i++)
+      stim.send_block(first + 12'(i), stim.random_loss(0, 3, 0, 1), LOSS_OMIT);
+    wait_packets_sent(stim.sent_packets + 20, 4000);
+    reg_read(ADDR_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads %08h in traffic after a CRC failure", value));
+    pulse_reg_rst(4);
+    reg_read(ADDR_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads %08h after reg_rst_n in traffic", value));
+    pulse_rst(16);
+    // An access in the first register cycle after the reset
+    reg_access(0, ADDR_STATUS, 0, value, completed);
+    if (!completed || value !== STATUS_RESET)
+      fail($sformatf("STATUS after rst_n in traffic reads %08h, expected %08h", value, STATUS_RESET));
+    for (int i = 0; i < 3; i++)
+      stim.send_block(take(1), stim.random_loss(0, 3, 0, 1), LOSS_OMIT);
+    end_scenario();
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
   // ------------------------------------------------------------------
 
@@ -2180,6 +2630,7 @@ module wfec_tb;
     scenario_damaged_during_rebuild();
     scenario_retire_during_recovery();
     scenario_fast_against_read();
+    scenario_stale_copy_before_packet();
   endtask
 
   task automatic run_errors();
@@ -2226,6 +2677,8 @@ module wfec_tb;
     scenario_beyond_limit(60);
     next_block = 12'd1000;
     scenario_outage_line_rate();
+    next_block = 12'd1100;
+    scenario_stall_requests(STALL_BLOCKS);
   endtask
 
   task automatic run_registers();
@@ -2236,6 +2689,9 @@ module wfec_tb;
     scenario_clear_on_events();
     scenario_clear_in_traffic();
     scenario_clear_after_resets();
+    scenario_crc_flag();
+    scenario_crc_flag_on_clear();
+    scenario_crc_flag_on_read();
   endtask
 
   task automatic run_resets();
@@ -2244,6 +2700,8 @@ module wfec_tb;
     scenario_reg_reset_in_traffic();
     scenario_both_resets();
     scenario_reset_sweep();
+    scenario_crc_flag_resets();
+    scenario_stale_after_first_packet();
   endtask
 
   // ------------------------------------------------------------------
@@ -2311,7 +2769,11 @@ module wfec_tb;
     agent_registered_ps = 0;
     agent_edges      = 0;
     agent_take_cycle = -1;
+    status_taken     = -1;
+    status_least     = 0;
+    status_most      = 0;
     egress_time.delete();
+    egress_rebuilt.delete();
     request_time.delete();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

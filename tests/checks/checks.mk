@@ -128,7 +128,9 @@ check-scan-link-case: $(CELL_MODELS) $(call scan_netlists,wfec)
 	    $(CHECKS_DIR)/scan_link_case.log
 
 # The top-level bench on a design with one fault, which it must catch: an
-# early register acknowledge and a late first recovery
+# early register acknowledge, a late first recovery, empty blocks given up
+# without a request, a write refused behind a stale copy for its slot, and
+# no base of the top's own after rst_n
 .PHONY: check-bench-case
 
 check-bench-case:
@@ -136,6 +138,12 @@ check-bench-case:
 	  tests/cases/register_answer_kept.sed registers "reg_ack rose 1 reg_clk cycles after"
 	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/bench_case/run.sh wfec_ctrl_recover.v \
 	  tests/cases/recovery_late.sed recovery "left 90 cycles after the last packet arrived, limit 89"
+	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/bench_case/run.sh wfec_ctrl_table.v \
+	  tests/cases/ahead_gives_up_empty.sed limits "stall are requested: [0-9]* blocks lost data packets without a request"
+	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/bench_case/run.sh wfec_ingress.v \
+	  tests/cases/stale_refuses_write.sed retransmit "right behind a stale copy for its slot, was"
+	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/bench_case/run.sh wfec_ingress.v \
+	  tests/cases/no_base_before_control.sed resets "behind a stale copy after the first good packet since rst_n"
 
 # Power over the idle run's quiet window at each level, and the targets that
 # sign-off computes figures for but does not judge, once on a bad input too

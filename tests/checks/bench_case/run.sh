@@ -38,7 +38,11 @@ fi
 models="tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x28.v
         tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v"
 
+# The bench's scenarios compile into one long C++ function that takes the
+# compiler about twenty minutes to optimize, so the build is unoptimized.
+# Each run still takes seconds.
 if ! $verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     --top-module wfec_tb -Mdir "$build/obj" -Irtl -Itb \
     $models $design model/wfec_model.sv tb/wfec_gen.sv tb/wfec_tb.sv \
     > "$build/build.log" 2>&1; then
