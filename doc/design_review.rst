@@ -691,3 +691,93 @@ E7    ``check-chip-compare`` (only ``wfec_ctrl`` differs) and
 E8    ``check-eco2-taps-case``
 E9    signoff/wfec_ctrl_eco2.toml
 ===== ==========================================================================
+
+From release 1.6 the flag and the revision are part of the RTL, and ECO 2's
+patch flow, its configurations and the checks that compared the ECO'd chip
+with release 1.4's stay in release 1.5's commit. E1 and E2 are covered from
+then on by the top-level bench and ``make unit-status`` with
+``check-unit-status-case``.
+
+Window and slot review
+----------------------
+
+Three faults were found at the top's ports with legal input on release 1.5's
+sources, at ``ACCUMULATORS`` 2 and 4. Each loses data that the link
+delivered or would send again if asked. The fixes change the RTL of two laid
+out levels (control's block table and the top's ingress), so release 1.6 is
+a new layout of control and the top. The rules as mended
+are those of the specification's sections Window and wrap, Slot protection,
+Block states and timers and Sustained limit. Each row gives the failing
+case, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - Clean blocks at line rate, ``eg_ready`` low for 2,092 cycles, the
+       link answering every request 20 to 60 cycles later. Arrivals ahead of
+       the full window are dropped, as specified, but when the window
+       reaches their blocks the next ahead arrival ends them with nothing
+       accepted, and the outage rule abandoned them: 31 blocks skipped
+       without a request. Four failed CRCs in every block at line rate gave
+       the same (29 blocks).
+     - The abandoned state is removed. Every block that ends with fewer
+       than twelve good packets is requested, ``ffff`` when none was
+       accepted, and given up only when no answer brings it to twelve.
+       Reception resumes after an outage because those requests are given
+       up ``RETX_TIMEOUT`` cycles after they are queued.
+     - Bench scenario ``blocks dropped during an eg_ready stall are
+       requested`` (``limits``) and R17's scenarios in ``window`` and
+       ``limits``; ``make check-bench-case`` with
+       ``ahead_gives_up_empty.sed``; both protocol models' new request
+       invariants.
+   * - W2
+     - serious
+     - A good copy of packet j of block c-16 (or any block behind the
+       window with the same low four bits) back to back before packet j of
+       block c. The write decision for j refused the write because the
+       packet before passed its CRC for the same slot, although that packet
+       was behind the window and never written, so j was rebuilt or
+       requested and counted as dropped.
+     - The write is refused only when the packet before was judged good
+       for the same slot, which is the only case in which its good bit is
+       not yet in the map.
+     - Bench scenario ``stale copy back to back with a packet of the
+       window`` (``retransmit``); ``make check-bench-case`` with
+       ``stale_refuses_write.sed``; the message model's cover of a good
+       packet written right behind a good packet behind the window.
+   * - W3
+     - serious
+     - After ``rst_n``, packet 0 of block y, then back to back a good copy
+       of packet 1 of block y-16, then 1 to 4 idle cycles and the rest of
+       y. With no base yet the top took the stale copy as inside, wrote it
+       and marked its slot. Control's clear came after the write decision
+       for packet 1 of y, which found the slot taken, so packet 1 was
+       rebuilt or requested and DROPPED_PACKETS read 2.
+     - Until control's base reaches the top, the top takes the block of its
+       own first good judgement as its base, forwarded to the write
+       decision of the same cycle. Control takes the same block, so both
+       judge against one window from the first good packet on.
+     - Bench scenario ``stale copy after the first good packet since
+       rst_n`` (``resets``, 0 to 4 idle cycles); ``make check-bench-case``
+       with ``no_base_before_control.sed``; the message model's cover of the
+       first good judgement keeping the next packet out of the window.
+   * - W4
+     - moderate
+     - In W1's stall with the fix, 22 blocks are requested and one of them
+       is still given up. Eight become due at once when the window reaches
+       them, the link answers each request with all sixteen packets, and
+       the eighth answer comes too late for the 512-cycle ``RETX_TIMEOUT``.
+     - None in this release. The specification's Sustained limit allows a
+       block that lost packets this way to be given up. A longer
+       ``RETX_TIMEOUT`` or a link that sends only the missing data packets
+       avoids it.
+     - Bench ``limits`` run, seed 1 (Test plan, "Requests and stale
+       copies").

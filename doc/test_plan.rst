@@ -486,7 +486,7 @@ counters by ``rst_n`` and COUNTER_CLEAR. Bits 31 to 28 hold the layout
 revision. It reads 2 now that the flag is part of the RTL (release 1.5 made
 it in metal and read 1), so STATUS reads 0x20000000 after reset. The model
 and bench hold the flag in their own sources and run on the RTL of
-``rtl/``. The patches of release 1.5 stay in ``eco/eco2/``.
+``rtl/``.
 
 The model derives the flag from its ``CRC_ERRORS`` count: the flag is set
 when the counter has taken a failure since the latest clear or ``rst_n``.
@@ -549,11 +549,11 @@ after a write of all ones. The new scenarios are:
        0x20000000, and traffic without failures then leaves the flag clear.
 
 The top-level bench cannot hold the read at the flag's edge to one value,
-because that order is free at the pins. ``make unit-eco2`` runs
+because that order is free at the pins. ``make unit-status`` runs
 tests/unit/status, a bench of the register file alone against a cycle
 reference, which compares ``sts_valid``, ``sts_rdata`` and ``busy`` in every
 cycle. Its directed part expects exact values: the reset value and the field
-positions (0x1ABC0003 with base 0xABC, the lockstep error and base valid),
+positions (0x2ABC0003 with base 0xABC, the lockstep error and base valid),
 the flag clear after every other kind of event, set by one failure and held,
 writes to STATUS and 0xFFFFFFFE to COUNTER_CLEAR, a clear, a clear and a
 failure at one edge (``CRC_ERRORS`` 0 and the flag clear), a failure one
@@ -563,11 +563,11 @@ with a failure on its way to the counter. A random part of 200,000 cycles
 follows and must cover each of these cases with random accesses, events
 and resets, also under ``test_mode`` and within four edges after ``rst_n``.
 
-``make check-unit-eco2-case`` applies tests/cases/crc_flag_reverted.patch to
-the patched register file, which gives back release 1.4's file, and the
-bench must fail there with mismatches (the first at the reset value of
-STATUS). The bench also failed on eleven hand mutants of the patched
-register file: the flag not cleared by COUNTER_CLEAR, not cleared by
+``make check-unit-status-case`` applies tests/cases/crc_flag_reverted.patch
+to the register file, which takes the flag and the revision out as in
+release 1.4, and the bench must fail there with mismatches (the first at the
+reset value of STATUS). In release 1.5 the bench also failed on eleven hand
+mutants of the patched register file: the flag not cleared by COUNTER_CLEAR, not cleared by
 ``rst_n``, cleared by a write with bit 0 clear, cleared by a STATUS read,
 a failure that wins over a clear at the same edge, set by framing errors,
 set one edge early, read one edge late, clocked by the traffic counters'
