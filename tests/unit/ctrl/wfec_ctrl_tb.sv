@@ -435,7 +435,7 @@ module wfec_ctrl_tb;
 
     // Registers and clamps
     expect_read(16'h0000, 32'h57464543);
-    expect_read(16'h0004, 32'd0);
+    expect_read(16'h0004, 32'h20000000);
     expect_read(16'h0008, 32'd128);
     expect_read(16'h000c, 32'd512);
     expect_write(16'h0008, 32'd5);
@@ -523,7 +523,7 @@ module wfec_ctrl_tb;
     idle(40);
 
     // Status and counters
-    expect_read(16'h0004, {4'd0, 12'h127, 14'd0, 1'b1, 1'b1});
+    expect_read(16'h0004, {4'd2, 12'h127, 13'd0, 1'b1, 1'b1, 1'b1});
     expect_read(16'h0010, 32'd53);
     expect_read(16'h0014, 32'd11);
     expect_read(16'h0018, 32'd0);
@@ -559,7 +559,7 @@ module wfec_ctrl_tb;
     expect_window(`WFEC_WIN_CLEAR, 4'h0, 16'hffff);
     if (windows.size() != 0)
       fail($sformatf("%0d unexpected slot map operations after the burst", windows.size()));
-    expect_read(16'h0004, {4'd0, 12'h301, 14'd0, 1'b0, 1'b1});
+    expect_read(16'h0004, {4'd2, 12'h301, 13'd0, 1'b0, 1'b0, 1'b1});
     expect_read(16'h0010, 32'd16);
     expect_read(16'h001c, 32'd1);
     expect_read(16'h0030, 32'd12);

@@ -93,6 +93,7 @@ module wfec_ctrl_regs_tb;
   logic [31:0] model_access_data;
   logic [1:0]  model_step [COUNTERS];
   logic [31:0] model_count [COUNTERS];
+  logic        model_crc_flag;
   logic [7:0]  model_end_timeout;
   logic [9:0]  model_retx_timeout;
   logic        model_sts_valid;
@@ -103,7 +104,7 @@ module wfec_ctrl_regs_tb;
   function automatic logic [31:0] model_read_value(input logic [15:0] addr);
     case (addr)
       16'h0000: return 32'h57464543;
-      16'h0004: return {4'd0, base, 14'd0, lockstep_error, base_valid};
+      16'h0004: return {4'd2, base, 13'd0, model_crc_flag, lockstep_error, base_valid};
       16'h0008: return {24'd0, model_end_timeout};
       16'h000c: return {22'd0, model_retx_timeout};
       default: begin
@@ -236,6 +237,12 @@ module wfec_ctrl_regs_tb;
 
     clear = model_access_valid && model_access_write && model_access_addr == CLEAR_ADDR
             && model_access_data[0];
+
+    // CRC error flag, with CRC_ERRORS
+    if (!rst_n || clear)
+      model_crc_flag <= 1'b0;
+    else if (model_step[1] != 2'd0)
+      model_crc_flag <= 1'b1;
 
     for (int c = 0; c < COUNTERS; c++) begin
       if (!rst_n || clear)
