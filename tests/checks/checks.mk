@@ -194,3 +194,15 @@ check-power-breakdown-case:
 	  cat $(CHECKS_DIR)/power_breakdown_case.log; \
 	  test $$status -eq 1 && grep -q '^power breakdown: FAIL wfec_ctrl: power_mw is 1.3300 mW here' \
 	    $(CHECKS_DIR)/power_breakdown_case.log
+
+# Worst slack into the registers that release 1.6's RTL changes made or fed,
+# over the flat design at SS and FF, for the run record
+.PHONY: new-paths
+
+new-paths:
+	@status=0; for corner in SS FF; do \
+	  env $(FLAT_FOLDERS) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    NEW_PATHS_CORNER=$$corner NEW_PATHS_OUT=$(CHECKS_DIR)/new_paths $(STA) -exit tests/checks/new_paths.tcl \
+	    > $(CHECKS_DIR)/new_paths_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|top|control)' $(CHECKS_DIR)/new_paths_$$corner.log; \
+	done; exit $$status
