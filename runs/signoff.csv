@@ -3,19 +3,19 @@ wfec,bench_idle_end_ns,7169
 wfec,bench_idle_start_ns,1523
 wfec,bench_no_loss_latency_cycles,15
 wfec,bench_throughput_gbps,816.2
-wfec,cell_area_um2,6889.94
+wfec,cell_area_um2,6926.96
 wfec,core_area_um2,28081.4
 wfec,die_area_um2,82683.7
-wfec,excepted_endpoints,24520
+wfec,excepted_endpoints,24546
 wfec,exceptions,12
-wfec,hold_slack_ns,0.012474
+wfec,hold_slack_ns,0.012778
 wfec,max_delays_ns,29.882
 wfec,period_ns,0.941
-wfec,power_mw,118.191
-wfec,setup_slack_ns,0.052466
-wfec,synth_cells,23953
-wfec,timed_endpoints,63945
-wfec,wire_length_um,649284
+wfec,power_mw,118.607
+wfec,setup_slack_ns,0.02124
+wfec,synth_cells,23599
+wfec,timed_endpoints,64010
+wfec,wire_length_um,643801
 wfec-eco2,bench_idle_end_ns,7169
 wfec-eco2,bench_idle_start_ns,1523
 wfec-eco2,bench_no_loss_latency_cycles,15
@@ -37,18 +37,18 @@ wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
 wfec_ctrl,bench_throughput_gbps,816.2
-wfec_ctrl,cell_area_um2,1946.95
+wfec_ctrl,cell_area_um2,1941.08
 wfec_ctrl,core_area_um2,4007.98
 wfec_ctrl,die_area_um2,4095.11
 wfec_ctrl,excepted_endpoints,0
 wfec_ctrl,exceptions,3
-wfec_ctrl,hold_slack_ns,0.001081
+wfec_ctrl,hold_slack_ns,0.005612
 wfec_ctrl,period_ns,0.941
-wfec_ctrl,power_mw,4.59048
-wfec_ctrl,setup_slack_ns,0.014497
-wfec_ctrl,synth_cells,11903
-wfec_ctrl,timed_endpoints,12095
-wfec_ctrl,wire_length_um,68799.7
+wfec_ctrl,power_mw,4.69888
+wfec_ctrl,setup_slack_ns,0.005357
+wfec_ctrl,synth_cells,11806
+wfec_ctrl,timed_endpoints,12020
+wfec_ctrl,wire_length_um,68113.5
 wfec_ctrl-eco1,bench_idle_end_ns,7169
 wfec_ctrl-eco1,bench_idle_start_ns,1523
 wfec_ctrl-eco1,bench_no_loss_latency_cycles,15
