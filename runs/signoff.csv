@@ -16,23 +16,6 @@ wfec,setup_slack_ns,0.02124
 wfec,synth_cells,23599
 wfec,timed_endpoints,64010
 wfec,wire_length_um,643801
-wfec-eco2,bench_idle_end_ns,7169
-wfec-eco2,bench_idle_start_ns,1523
-wfec-eco2,bench_no_loss_latency_cycles,15
-wfec-eco2,bench_throughput_gbps,816.2
-wfec-eco2,cell_area_um2,6889.94
-wfec-eco2,core_area_um2,28081.4
-wfec-eco2,die_area_um2,82683.7
-wfec-eco2,excepted_endpoints,24520
-wfec-eco2,exceptions,12
-wfec-eco2,hold_slack_ns,0.012474
-wfec-eco2,max_delays_ns,29.882
-wfec-eco2,period_ns,0.941
-wfec-eco2,power_mw,118.191
-wfec-eco2,setup_slack_ns,0.052466
-wfec-eco2,synth_cells,23953
-wfec-eco2,timed_endpoints,63945
-wfec-eco2,wire_length_um,649284
 wfec_ctrl,bench_idle_end_ns,7169
 wfec_ctrl,bench_idle_start_ns,1523
 wfec_ctrl,bench_no_loss_latency_cycles,15
@@ -65,22 +48,6 @@ wfec_ctrl-eco1,setup_slack_ns,0.004438
 wfec_ctrl-eco1,synth_cells,11903
 wfec_ctrl-eco1,timed_endpoints,12095
 wfec_ctrl-eco1,wire_length_um,69128.3
-wfec_ctrl-eco2,bench_idle_end_ns,7169
-wfec_ctrl-eco2,bench_idle_start_ns,1523
-wfec_ctrl-eco2,bench_no_loss_latency_cycles,15
-wfec_ctrl-eco2,bench_throughput_gbps,816.2
-wfec_ctrl-eco2,cell_area_um2,1946.95
-wfec_ctrl-eco2,core_area_um2,4007.98
-wfec_ctrl-eco2,die_area_um2,4095.11
-wfec_ctrl-eco2,excepted_endpoints,0
-wfec_ctrl-eco2,exceptions,3
-wfec_ctrl-eco2,hold_slack_ns,0.001084
-wfec_ctrl-eco2,period_ns,0.941
-wfec_ctrl-eco2,power_mw,4.59059
-wfec_ctrl-eco2,setup_slack_ns,0.013459
-wfec_ctrl-eco2,synth_cells,11879
-wfec_ctrl-eco2,timed_endpoints,12100
-wfec_ctrl-eco2,wire_length_um,68890.9
 wfec_slice,bench_idle_end_ns,7169
 wfec_slice,bench_idle_start_ns,1523
 wfec_slice,bench_no_loss_latency_cycles,15
