@@ -29,10 +29,10 @@ output_pct = [0.0, 20.0]
 # The partitions count with their standard cells' power under load (their
 # own whole runs) and the specification's SRAM power for the drop: 2.5 mW
 # for each 256x128 macro and 0.8 mW for each smaller one. Slice: 7.35 mW of
-# cells and six 256x128 macros; control: 1.65 mW of cells, one 256x34 and
+# cells and six 256x128 macros; control: 1.77 mW of cells, one 256x34 and
 # one 64x28. The figure check compares these with the partitions' runs.
 macro_mw.wfec_slice = 22.35
-macro_mw.wfec_ctrl = 3.25
+macro_mw.wfec_ctrl = 3.37
 sources.VDD = [
   ["M9", 18.580, 18.580], ["M9", 18.580, 68.580], ["M9", 18.580, 118.580], ["M9", 18.580, 168.580],
   ["M9", 68.580, 18.580], ["M9", 68.580, 68.580], ["M9", 68.580, 118.580], ["M9", 68.580, 168.580],
