@@ -46,8 +46,9 @@ partition input therefore gets the top's clock-to-output plus its wire in
 
 The 50 ps spread is the difference in clock arrival that we allow between
 the launching and the capturing registers of a path between partitions. It
-is checked on the grant in flat timing, where control's clock arrives within
-25.4 ps of the slices' at SS (see Measured slack).
+is checked on the grant in flat timing, where the clock arrivals at its two
+ends lie at most 18.3 ps apart at SS in the release 1.6 build (see Measured
+slack).
 
 Every minimum delay is 0, so a partition must hold its inputs against data
 that may change right at the mean clock arrival, and its outputs must not
@@ -141,12 +142,12 @@ request has arrived, which is why they also carry a maximum delay into
 Measured slack
 --------------
 
-The figures below come from the release 1.4 build, made by ``make signoff``
-of commit ``70de4df`` (release 1.4): runs ``slice-release-5``,
-``ctrl-release-4`` and ``top-release-5`` in the runs table. The top's own
-run keeps +52.5 ps of setup at SS and +12.5 ps of hold at FF. All of them
-rest on the SRAMs' typical-only timing views with a 10% derate, so paths
-through the SRAMs are estimates.
+The figures below come from the release 1.6 build, made by
+``make signoff SIGNOFF_FLAGS=--record`` of commit ``80e1a1a`` (release
+1.6): runs ``slice-release-7``, ``ctrl-release-5`` and ``top-release-6`` in
+the runs table. The top's own run keeps +21.2 ps of setup at SS and +12.8 ps
+of hold at FF. All of them rest on the SRAMs' typical-only timing views with
+a 10% derate, so paths through the SRAMs are estimates.
 
 Each side in its own sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,13 +156,11 @@ Each partition's whole sign-off times its ports against the budgets above,
 so these slacks are what each side keeps of its own 20%. A row gives the
 worst slack over every port of the group, in ps, in ``func`` mode.
 
-Source: the release 1.4 build, the timing tables of the slice's and control's
-whole runs (``build/signoff/LEVEL/timing/func/``, ``sta.tsv`` at SS and FF).
-Control's rows are release 1.5's, from the ECO'd control's whole run
-(``ctrl-eco2-release-1``). The flag's flop joined the mean clock arrival that
-the budgets count from, 1.0 ps later at SS, so at SS every input lost 1.0 ps
-against release 1.4 and every output gained as much. At FF no group moved by
-more than 0.1 ps.
+Source: the release 1.6 build, the timing tables of the slice's and
+control's whole runs (``slice-release-7`` and ``ctrl-release-5``,
+``build/signoff/LEVEL/timing/func/``, ``sta.tsv`` at SS and FF). The slice
+is laid out as in releases 1.4 and 1.5, and its rows are theirs to the
+0.1 ps.
 
 =============================== ========== ========= ========== =========
 slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
@@ -177,25 +176,28 @@ slice ports                     setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
 control ports                   setup, SS  hold, SS  setup, FF  hold, FF
 =============================== ========== ========= ========== =========
-``arr_*``                       +13.5      +18.6     +84.2      +1.7
-``done_*``                      +24.4      +16.2     +89.0      +1.6
-``crd_valid``                   +30.2      +31.0     +88.1      +12.7
-``req_ready``                   +25.9      +21.2     +92.0      +2.2
-``cfg_*``                       +16.3      +24.3     +85.9      +1.1
-``cmd_*``                       +62.6      +57.3     +109.7     +28.7
-``rel_*``                       +45.9      +69.4     +96.4      +32.8
-``win_*``                       +47.4      +61.0     +97.6      +29.7
-``req_valid``, ``req_data``     +57.9      +64.2     +107.5     +31.1
-``sts_valid``, ``sts_rdata``    +53.6      +67.7     +104.1     +31.1
-``sts_active``                  +66.9      +67.6     +114.8     +29.1
-``rst_n``                       +37.2      +23.9     +170.7     +12.3
-``scan_in``                     +15.8      +36.9     +90.3      +5.9
+``arr_*``                       +5.4       +26.2     +80.1      +5.6
+``done_*``                      +14.0      +31.9     +86.3      +7.2
+``crd_valid``                   +12.9      +38.5     +86.7      +9.7
+``req_ready``                   +8.0       +45.1     +81.7      +14.0
+``cfg_*``                       +6.9       +24.4     +85.0      +5.7
+``cmd_*``                       +55.4      +67.5     +106.4     +32.9
+``rel_*``                       +48.4      +74.2     +102.0     +33.7
+``win_*``                       +50.7      +61.2     +100.5     +30.4
+``req_valid``, ``req_data``     +49.8      +67.3     +100.0     +32.4
+``sts_valid``, ``sts_rdata``    +50.1      +67.1     +105.0     +30.5
+``sts_active``                  +70.9      +66.7     +116.1     +29.7
+``rst_n``                       +45.3      +46.1     +174.0     +20.6
+``scan_in``                     +18.2      +29.5     +90.5      +6.2
 =============================== ========== ========= ========== =========
 
-Note that the slice's worst setup and worst hold both sit on its ingress
-and command inputs. These registers capture data that the budget launches
-at the mean clock arrival, so their hold cells come out of the same
-188.2 ps that setup needs at SS.
+Note that the worst setup and the worst hold of both partitions sit on their
+data inputs. These registers capture data that the budget launches at the
+mean clock arrival, so their hold cells come out of the same 188.2 ps that
+setup needs at SS. Control's new layout keeps less setup at SS on its data
+inputs than release 1.5's did (``arr_*`` +5.4 ps against +13.5 ps,
+``req_ready`` +8.0 ps against +25.9 ps), and more hold at FF on every input
+group but ``crd_valid`` (+9.7 ps against +12.7 ps).
 
 Flat, across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,32 +211,33 @@ partition instance, and it reports the grant (every path through control's
 on their own. A row below gives the worst over the instances, in ps, in
 ``func`` mode.
 
-Source: the release 1.4 build, flat timing check (``make flat-timing``), the
-groups of ``build/handoff/boundary_slack.txt`` and, for the last row, the
-check's own logs (``build/flat_timing/func_SS.log`` and ``func_FF.log``).
+Source: the release 1.6 build, flat timing check (``make flat-timing`` in
+its ``make signoff``), the groups of ``build/handoff/boundary_slack.txt``
+and, for the last row, the check's own logs
+(``build/flat_timing/func_SS.log`` and ``func_FF.log``).
 
 ======================================= ============================ ========= ======== ========= ========
 group                                   ports                        setup, SS hold, SS setup, FF hold, FF
 ======================================= ============================ ========= ======== ========= ========
-ingress, top to slices                  ``ing_*``                    +201.9    +115.1   +564.8    +41.0
-egress, slices to top                   ``egr_*``                    +202.2    +52.3    +489.3    +25.6
-grant, control to slices                ``cmd_*``                    +210.5    +139.1   +575.7    +70.3
-completions, slices to control and top  ``done_valid``, ``done_op``, +130.4    +132.9   +466.1    +62.2
+ingress, top to slices                  ``ing_*``                    +199.2    +131.6   +548.3    +48.2
+egress, slices to top                   ``egr_*``                    +219.5    +40.4    +499.6    +16.4
+grant, control to slices                ``cmd_*``                    +173.6    +182.4   +545.4    +90.1
+completions, slices to control and top  ``done_valid``, ``done_op``, +224.0    +114.0   +491.5    +56.1
                                         ``done_slot``
-slice idle, slices to top               ``done_idle``                +194.2    +371.5   +488.0    +203.9
-arrivals, top to control                ``arr_*``                    +560.5    +119.2   +747.6    +46.0
-egress credits, top to control          ``crd_valid``                +509.8    +241.1   +716.1    +109.4
-request ready, top to control           ``req_ready``                +431.0    +306.5   +670.9    +139.4
-register requests, top to control       ``cfg_*``                    +587.2    +126.3   +759.7    +46.7
-releases, control to top                ``rel_*``                    +174.1    +92.8    +519.7    +40.7
-window, control to top                  ``win_*``                    +253.8    +72.6    +555.4    +29.1
-retransmission requests, control to top ``req_valid``, ``req_data``  +186.1    +135.2   +520.5    +56.4
-register replies, control to top        ``sts_valid``, ``sts_rdata`` +235.4    +89.5    +533.6    +42.5
-control activity, control to top        ``sts_active``               +250.2    +464.3   +539.5    +244.7
-resets, top to partitions               ``rst_n``                    +407.0    +151.4   +644.0    +57.3
-scan inputs, top to partitions          ``scan_in``                  +322.8    +79.8    +513.8    +25.4
+slice idle, slices to top               ``done_idle``                +172.4    +338.8   +484.2    +188.8
+arrivals, top to control                ``arr_*``                    +527.1    +155.7   +725.2    +70.6
+egress credits, top to control          ``crd_valid``                +523.9    +212.7   +721.6    +92.9
+request ready, top to control           ``req_ready``                +406.3    +315.4   +665.9    +145.4
+register requests, top to control       ``cfg_*``                    +587.1    +137.2   +753.0    +60.9
+releases, control to top                ``rel_*``                    +341.9    +120.6   +601.9    +47.8
+window, control to top                  ``win_*``                    +256.7    +101.8   +552.3    +44.2
+retransmission requests, control to top ``req_valid``, ``req_data``  +285.2    +126.4   +552.4    +51.1
+register replies, control to top        ``sts_valid``, ``sts_rdata`` +318.8    +80.6    +578.7    +33.9
+control activity, control to top        ``sts_active``               +196.7    +456.4   +519.9    +236.9
+resets, top to partitions               ``rst_n``                    +398.3    +157.1   +644.8    +62.1
+scan inputs, top to partitions          ``scan_in``                  +331.1    +82.2    +514.2    +27.1
 scan outputs, partitions to top         ``scan_out``                 no path   no path  no path   no path
-flat design, worst of all                                            +33.2     +23.3    +226.5    +7.9
+flat design, worst of all                                            +24.1     +24.7    +205.1    +7.8
 ======================================= ============================ ========= ======== ========= ========
 
 The scan outputs carry nothing in ``func``, because they stay at 0 while
@@ -244,17 +247,22 @@ must meet).
 
 The table counts only the grant's paths into the slices. The flat check's
 own grant figure covers all 122 ends of the ``cmd_*`` pins, the path from
-``cmd_valid`` to control's root clock gate in the top included. At SS its
-worst is +190.0 ps and at FF +512.5 ps, both on ends outside the slices,
-which the check does not name, against +210.5 ps and +575.7 ps on the slice
-paths of the table. Its hold is that of the table. Clock arrivals at the
-two ends of the grant lie at most 16.1 ps apart at SS and 9.7 ps at FF,
-inside the 50 ps that the budgets assume, and those of egress 19.2 ps and
+``cmd_valid`` to the root clock logic in the top included. There its worst
+setup is +172.5 ps at SS and +499.7 ps at FF, on the paths from
+``cmd_valid`` to the slices' root clock gates, and its worst hold +145.1 ps
+and +71.8 ps, on the path to the root's ``slice_tail`` flop
+(``build/flat_timing/func_SS_grant_setup.rpt`` and the other grant reports).
+The slice paths of the table keep more at both corners. Clock arrivals at
+the two ends of the grant lie at most 18.3 ps apart at SS and 9.9 ps at FF,
+inside the 50 ps that the budgets assume, and those of egress 14.8 ps and
 14.9 ps.
 
-The hold slack of the window is the least of control's outputs at SS
-(+72.6 ps), and every group keeps more than 25 ps of hold at FF.
+Egress keeps the least hold of the boundary groups, with +40.4 ps at SS
+and +16.4 ps at FF, both on paths from ``u_slice3`` into the top's egress
+buffer, where the release 1.4 build kept +52.3 ps and +25.6 ps. Among
+control's outputs the register replies keep the least hold at SS
+(+80.6 ps).
 
-In shift mode the flat design keeps +899.5 ps of setup and +23.3 ps of hold
-at SS, and +1,447.9 ps and +7.9 ps at FF, and the grant and egress keep the
+In shift mode the flat design keeps +992.8 ps of setup and +24.7 ps of hold
+at SS, and +1,492.4 ps and +7.8 ps at FF, and the grant and egress keep the
 same hold slack as in ``func``.

@@ -28,15 +28,16 @@ specification.
 The top's tree is built from the root with a skew bound of 40 ps. It takes
 each partition's clock pin as a sink whose latency is that of the
 partition's own tree, read from the partition's timing view, and balances
-those pins against the top's own registers. A slice's pin is therefore
-reached 160 to 191 ps after the ``clk`` pin at SS, and its registers 118 to
-157 ps later, at about the same time as the top's registers. Control's tree
-is the longer one since its gates came in, so its pin is reached earlier,
-149 to 175 ps after the ``clk`` pin. Besides the root gates the top has 30
-fine-grained gates of its own. They stop the wide
-datapath registers (input, quarter, CRC, egress buffer, slot map) and the
-registers that load only with an event (packet header, report stages,
-release queue, request queue).
+those pins against the top's own registers. In release 1.1 a slice's pin is
+therefore reached 160 to 191 ps after the ``clk`` pin at SS, and its
+registers 118 to 157 ps later, at about the same time as the top's
+registers. Control's tree is the longer one since its gates came in, so in
+release 1.1 its pin is reached earlier, 149 to 175 ps after the ``clk`` pin
+(release 1.6 reaches it later, see the last section). Besides the root gates
+the top has 30 fine-grained gates of its own. They stop the wide datapath
+registers (input, quarter, CRC, egress buffer, slot map) and the registers
+that load only with an event (packet header, report stages, release queue,
+request queue).
 
 Partitions
 ~~~~~~~~~~
@@ -104,15 +105,17 @@ trees. The insertion delays are the same as in ``func``.
 Insertion delay and skew
 ------------------------
 
-The figures below come from the release 1.1 build, made by ``make signoff``
-of commit ``44a598a`` (release 1.1): runs ``slice-release-2``,
-``ctrl-release-2`` and ``top-release-2`` in the runs table. We call it the
-release build below. The sources time the clock in different ways, which
-the source line of each table gives, so figures of different tables do not
-add up exactly. Every table of this section but the last was printed by
-``python3 flow/common/clock_tables.py`` in the build's checkout (``--build``
-names another build folder), and the last takes its figures from the flat
-table and the flat check's logs.
+The tables of this section are release 1.1's. They come from the release 1.1
+build, made by ``make signoff`` of commit ``44a598a``: runs
+``slice-release-2``, ``ctrl-release-2`` and ``top-release-2`` in the runs
+table, and we call it the release build in this section. Each later release
+has a section of its own below with the figures that it changed. The last
+one, on release 1.6, gives the figures of the current layout. The sources
+time the clock in different ways, which the source line of each table gives,
+so figures of different tables do not add up exactly. Every table of this
+section but the last was printed by ``python3 flow/common/clock_tables.py``
+in the build's checkout (``--build`` names another build folder), and the
+last takes its figures from the flat table and the flat check's logs.
 
 The full per-sink reports, with every register and SRAM clock pin of the
 flat design and its arrival, are written by ``make handoff`` to
@@ -403,3 +406,85 @@ the 0.1 ps: 26,599 clock pins from 323.7 to 356.8 ps at SS and 204.6 to
 2,334 sinks from 334.5 to 350.2 ps at SS (15.7 ps). The flag's flop is
 reached at 336.0 ps at SS and 208.2 ps at FF, 2.4 and 1.4 ps before
 ``u_regs.step[2]``, whose event it takes.
+
+Release 1.6: control and the top laid out again
+-----------------------------------------------
+
+Release 1.6 lays out control and the top again, from sources with the
+window and slot fixes and with the CRC error flag and the layout revision
+in the RTL. The slice keeps the layout of releases 1.4 and 1.5. Control now
+has 2,304 flops, 15 fewer than before, and the top 11,977 ``clk`` flops, 13
+more. Each spare group's flop is still clocked with its nearest register.
+The figures below come from the release 1.6 build, made by
+``make signoff SIGNOFF_FLAGS=--record`` of commit ``80e1a1a`` (runs
+``slice-release-7``, ``ctrl-release-5`` and ``top-release-6``).
+
+Each partition on its own, from the clock tree check on its final layout
+(``build/LEVEL/check_clock.log`` and ``build/LEVEL/reports/clock_sinks.txt``,
+extracted wires, no derates), with the groups as in Partitions on their own:
+
+========= =============== ===== ============== ====== ============ ======
+partition sinks           count SS             spread FF           spread
+========= =============== ===== ============== ====== ============ ======
+slice     every sink      3,065 128.8 to 156.2 27.5   78.2 to 99.5 21.3
+control   port registers  296   150.1 to 166.2 16.1   84.9 to 97.7 12.8
+control   gated registers 1,864 148.6 to 166.0 17.4   82.8 to 95.2 12.4
+control   free registers  157   150.2 to 161.4 11.2   84.8 to 91.3 6.5
+control   SRAM clock pins 2     162.7 to 163.0 0.3    90.3 to 90.4 0.1
+control   every sink      2,319 148.6 to 166.2 17.6   82.8 to 97.7 15.0
+========= =============== ===== ============== ====== ============ ======
+
+Control's latest sinks are again the register port's write data
+(``u_regs.access_data``, up to 166.2 ps at SS). Its two SRAMs come 10 ps
+after its registers' mean (152.9 ps) at SS. In the partitions' own whole
+runs (``clocks`` check) the port registers lie within 4.7 ps of the mean
+arrival in the slice and within 13.4 ps in control at SS, against 47.05 ps.
+
+The top's finish stage (``final clock`` lines of ``build/wfec/finish.log``)
+reaches the slices' pins 166.0 to 208.1 ps after the ``clk`` pin at SS and
+control's 175.0 to 205.9 ps, and the latest registers of the five
+partitions lie 24.1 ps apart at SS and 11.0 ps at FF. The flat design
+(``make flat-timing`` in the build's ``make signoff``,
+``build/handoff/clock_sinks_ss.txt`` and ``clock_sinks_ff.txt``):
+
+======== =============== ====== ============== ==== ============== ====
+where    sinks           count  SS             skew FF             skew
+======== =============== ====== ============== ==== ============== ====
+u_slice0 every sink      3,065  322.3 to 350.9 28.6 213.3 to 234.6 21.2
+u_slice1 every sink      3,065  316.1 to 344.6 28.6 204.6 to 225.8 21.1
+u_slice2 every sink      3,065  330.9 to 359.5 28.6 217.2 to 238.3 21.1
+u_slice3 every sink      3,065  325.7 to 354.3 28.6 210.2 to 231.3 21.1
+u_ctrl   port registers  296    352.1 to 369.0 16.9 215.7 to 229.6 14.0
+u_ctrl   SRAM clock pins 2      365.4 to 365.6 0.3  220.6 to 220.9 0.2
+u_ctrl   other registers 2,021  350.5 to 368.8 18.3 213.4 to 227.2 13.8
+u_ctrl   every sink      2,319  350.5 to 369.0 18.5 213.4 to 229.6 16.2
+top      top registers   12,018 342.0 to 370.4 28.4 210.6 to 227.5 16.9
+design   every sink      26,597 316.1 to 370.4 54.3 204.6 to 238.3 33.7
+======== =============== ====== ============== ==== ============== ====
+
+============================================= ============== ============== ======
+figure                                        SS             FF             limit
+============================================= ============== ============== ======
+insertion delay over 26,597 clock pins        316.1 to 370.4 204.6 to 238.3 600
+skew over the flat design                     54.3           33.7           100
+control's skew in the flat design             18.5           16.2           80
+control on its own (clock tree check)         17.6           15.0           80
+arrival spread at the two ends of the grant   18.3           9.9            50
+arrival spread at the two ends of egress      14.8           14.9
+============================================= ============== ============== ======
+
+Every figure keeps inside its limit, but the skew over the flat design rose
+from release 1.5's 33.1 ps to 54.3 ps at SS (28.9 to 33.7 ps at FF). The
+new top tree spreads the slices' pins more widely, so the slices' earliest
+sinks now lie 14.8 ps apart (316.1 ps in ``u_slice1`` to 330.9 ps in
+``u_slice2``), where release 1.5's lay within 2.7 ps. It also reaches
+control and the top's registers later. Control's sinks come 16 to 19 ps
+later than in release 1.5 (334.5 to 350.2 ps), and the top's registers 12
+to 14 ps later (329.7 to 356.8 ps), with the latest of all at the ingress
+quarter registers of ``u_slice3``'s quarter (``u_ingress.g_quarter[3]``,
+370.4 ps). The skew over the flat design therefore runs from ``u_slice1``'s
+SRAM clock pins to the top's ingress, and the 100 ps limit keeps 45.7 ps in
+hand, the 600 ps insertion limit 229.6 ps. The mean arrival at the top's
+registers is 324.8 ps at SS (``clocks`` check of ``top-release-6``), where
+release 1.5's was 313.5 ps, and its 1,686 ``clk`` port registers lie within
+9.0 ps of it.

@@ -8,22 +8,25 @@ so the accelerator carries eighteen of them. Each is a hardened top level
 (``wfec_ctrl``, ``u_ctrl``) at the south centre, and 26 SRAMs inside the
 partitions.
 
-The figures come from the release 1.5 build, made by ``make signoff`` of
-commit ``1e6d436`` (release 1.5): runs ``slice-release-6``,
-``ctrl-eco2-release-1`` and ``top-eco2-release-1`` in the runs table. We
-call it the release build below.
+The figures come from the release 1.6 build, made by
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``80e1a1a`` (release 1.6): runs ``slice-release-7``, ``ctrl-release-5`` and
+``top-release-6`` in the runs table. We call it the release build below.
 
-Release 1.5 is release 1.4 with ECO 2 in metal. Release 1.4 is a new base in
-all layers: every level is laid out from sources that hold COUNTER_CLEAR at
-0x0038 (Interface specification, "Registers"), and every level carries
-groups of spare cells for metal-only fixes (section Spare cells). ECO 2
-wires a sticky CRC error flag into STATUS bit 2 and the layout revision 1
-into STATUS bits 31:28 on four of control's spare cells, with no change to
-any cell, fill or base layer, to the pins or to the outline. The slice, the
-top's own layout and control's abstract are release 1.4's byte for byte.
-Control's timing views, netlist, parasitics and GDS, and the chip's GDS,
-are new (``build/handoff/eco2/``). Software tells release 1.5 by STATUS
-bits 31:28, which read 0 in every earlier release.
+Release 1.6 lays out control and the top again. Their sources carry three
+fixes to the window and slot rules (Design review, "Window and slot
+review"). No block is abandoned any more, a write is refused only when the
+packet before was judged good for the same slot, and until control's base
+arrives the top takes the block of its own first good judgement as its base.
+The sticky CRC error flag in STATUS bit 2 and the layout revision in STATUS
+bits 31:28, which release 1.5 added as ECO 2 in metal, are now part of the
+RTL, and the revision reads 2. The slice is laid out as in releases 1.4 and
+1.5, byte for byte. The outline and the pin sides are unchanged, but the
+top's data pins and ``rst_n`` stand in new places along their edges (section
+Pins). Every level keeps its groups of spare cells for metal-only fixes, and
+all of them are free (section Spare cells). Software tells release 1.6 by
+STATUS bits 31:28, which read 2 (1 in release 1.5, 0 in every earlier
+release).
 
 Outline
 -------
@@ -59,11 +62,11 @@ of each pin).
 ================================= ===== ====== ========== ===========================
 ports                             count edge   layers     position along the edge
 ================================= ===== ====== ========== ===========================
-``rx_*``                          771   west   M4, M6     y 14.08 to 61.88 um
-``rr_*``                          66    west   M4, M6     y 1.31 to 15.70 um
-``eg_*``                          772   east   M4, M6     y 14.03 to 60.44 um
+``rx_*``                          771   west   M4, M6     y 13.50 to 59.10 um
+``rr_*``                          66    west   M4, M6     y 1.36 to 14.80 um
+``eg_*``                          772   east   M4, M6     y 14.16 to 58.04 um
 ``clk``                           1     south  M7         x 227.15 um
-``rst_n``                         1     south  M5         x 182.46 um
+``rst_n``                         1     south  M5         x 184.19 um
 ``scan_*``, ``test_mode``         34    south  M5         x 0.73 to 185.05 um
 ``reg_*`` (``reg_clk`` included)  85    south  M5         x 269.82 to 277.88 um
 ``VDD``, ``VSS``                  2     none   M9         straps over the whole die
@@ -101,8 +104,11 @@ and no share of it is left to the chip. The chip must therefore deliver the
 nominal 0.7 V at these bumps, and any drop in its own grid, bumps or package
 stands outside this budget. Sign-off counts 2.5 mW for each 256x128
 SRAM and 0.8 mW for each smaller one. In the top's run each partition
-counts with its standard cells under load plus that SRAM power (22.35 mW a
-slice, 3.25 mW for control).
+counts with its standard cells under load plus that SRAM power. The release
+build counted 22.35 mW a slice and 3.25 mW for control, release 1.5's
+figure. Release 1.6's control gives 3.37 mW, which the top's configuration
+counts from commit ``7d9b8ed`` on, and the top's ``ir`` check run again
+with it gives the same 1.65% (section What was run and what was not).
 
 Source: the release build, the ``ir`` check of each level's whole run.
 
@@ -110,17 +116,17 @@ Source: the release build, the ``ir`` check of each level's whole run.
 level      VDD         VSS         limit
 ========== =========== =========== ======
 slice      0.58%       0.56%       1%
-control    0.25%       0.31%       1%
+control    0.23%       0.26%       1%
 top        1.54%       1.65%       2%
 ========== =========== =========== ======
 
 Added up, the worst partition and the top come to at most 2.23% (4.05 mV in
 the slice on ``VDD`` with 10.8 mV in the top, or 3.93 mV with 11.6 mV on
 ``VSS``), 5.4 mV under the 21 mV of the specification. Control's standard
-cells draw 1.65 mW under load with their clock gates, where they drew
-4.22 mW at release 1.0. The instance draws 118.2 mW on the testbench's
-workload at TT (the top's power check), of which 92.65 mW are the
-partitions at the figures above.
+cells draw 1.77 mW under load with their clock gates (its whole run), where
+they drew 1.65 mW in release 1.5 and 4.22 mW at release 1.0. The instance
+draws 118.6 mW on the testbench's workload at TT (the top's power check),
+of which 92.65 mW are the partitions at the figures above.
 
 Clock
 -----
@@ -140,9 +146,9 @@ clock pin of the flat design, late, with the 5% derate).
 ============================================ ============== ======= ==============
 figure (ps)                                  SS             TT      FF
 ============================================ ============== ======= ==============
-``clk``, mean arrival at the top's registers 313.5          237.6   196.2
-``clk``, every sink of the flat design       323.7 to 356.8 not run 204.6 to 233.5
-``reg_clk``, mean arrival                    40.7           29.9    24.2
+``clk``, mean arrival at the top's registers 324.8          245.9   202.3
+``clk``, every sink of the flat design       316.1 to 370.4 not run 204.6 to 238.3
+``reg_clk``, mean arrival                    40.8           30.1    24.4
 ============================================ ============== ======= ==============
 
 The clock report gives the tree and its figures in full.
@@ -221,15 +227,13 @@ and one that adds it to a scan chain splices it between two neighbours and
 updates the chain table. Every cell of a group is fixed in place and the
 gates are dont_touch, so a fix needs no change below the first metal.
 
-ECO 2 took four cells of control's group 11, the first fix made this way
-(ECO 2 plan). Its flop holds the CRC error flag on the clock leaf that it
-was placed on, its AOI21 forms the flag's next state, and its OAI21 and one
-NAND2 add the flag and the revision to the read values of STATUS bits 2 and
-28. The flop joined control's scan chain 1, which makes chip chain 13 1,765
-flops long and inverting. The other eleven cells of group 11 and every other
-group stay free: 191 spare cells in control, 1.37% of its cells. The table
-below is release 1.4's, which differs from release 1.5's only in those four
-cells' connections.
+In release 1.6 every group of every level is free. ECO 2 took four cells of
+control's group 11 for the CRC error flag in release 1.5 (ECO 2 plan), but
+the flag and the layout revision are now written in the RTL, so the new
+layout of control takes no spare cell. The floorplan checks of the release
+build find every group complete, fixed, clocked, tied low and with open
+outputs: 180 spare cells in each slice, 195 in control (1.46% of its placed
+cells) and 615 in the top.
 
 .. csv-table:: Spare groups of every level (generated by ``make spare-table``
    from the finished layouts; x and y are the mean origin of the group's
@@ -268,10 +272,10 @@ The worst slack over every port of the group, in ps.
 ============================= ======== ========= ========== ========= ========== =========
 ports                         clock    budget    setup, SS  hold, SS  setup, FF  hold, FF
 ============================= ======== ========= ========== ========= ========== =========
-``rx_*``                      clk      330 ps    +189.6     +38.3     +371.1     +15.9
-``eg_*``                      clk      470 ps    +52.5      +93.1     +229.1     +41.2
-``rr_*``                      clk      500 ps    +64.9      +48.3     +229.9     +20.5
-``reg_*``                     reg_clk  4 ns      +754.3     +48.2     +847.3     +13.2
+``rx_*``                      clk      330 ps    +132.9     +75.8     +338.5     +24.2
+``eg_*``                      clk      470 ps    +45.4      +81.9     +217.3     +37.0
+``rr_*``                      clk      500 ps    +21.2      +49.4     +205.5     +15.1
+``reg_*``                     reg_clk  4 ns      +758.2     +50.1     +848.4     +14.2
 ============================= ======== ========= ========== ========= ========== =========
 
 The setup figure of ``reg_*`` is that of address, data and direction on
@@ -313,38 +317,42 @@ in before it runs its own DRC and LVS.
 What was run and what was not
 -----------------------------
 
-In the release build the slice and the ECO'd control each pass their whole
-sign-off (``SIGNOFF PASS``). The ECO'd control's run also holds it to
-release 1.4's layout (its ``[frozen]`` table: base layers, placement, clock
-tree, pins, outline and M6 to M9 unchanged, no cell added, removed, resized
-or moved) and proves its netlist equal to the patched RTL's synthesis. The
-ECO'd chip's whole run passes every check but mutants (23 of 30 caught
-against a bar of 26, the seven survivors of release 1.4), so it ends
-``SIGNOFF OPEN`` and the block is **not signed off**. Its control draw
-passes with 18 of 20. The seven surviving mutants change only root clock
-gate enables and SRAM accesses in ways that no port shows, and they stand
-in the pending list with their reasons.
+In the release build the slice and control each pass their whole sign-off
+(``SIGNOFF PASS``, 28 and 29 checks), and control's run also catches its
+planted fault (a COUNTER_CLEAR that decodes the wrong bit of the write
+data). The chip's whole run passes every check but mutants (23 of 30
+caught against a bar of 26), so it ends ``SIGNOFF OPEN`` and the block is
+**not signed off**. Its control draw passes with 18 of 20. The seven
+surviving mutants are those that the pending list describes, as in
+releases 1.4 and 1.5. They change only root clock gate enables and SRAM
+accesses in ways that no port shows.
 
-The release runs (``signoff run ... --release``) on the same build count
-the top-level bench alone. The ECO'd control passes its release run, with
-26 of 30 mutants and 18 of 20 of the control draw. The slice fails its
-release run on mutants alone: the top-level bench catches 24 of 30 (80%,
-against 85%) and 12 of 20 (60%, against 70%), where its whole run catches
-28 and 14 with its unit bench beside. The chip's release run fails on
-mutants (23 of 30) and on its levels check, which reads the slice's failed
-release run.
+The release runs (``signoff run ... --release``, ``build/release/LEVEL/``)
+on the same build count the top-level bench alone. Control passes its
+release run, with 26 of 30 mutants and 16 of 20 of the control draw. The
+slice fails its release run on mutants alone: the top-level bench catches
+24 of 30 (80%, against 85%) and 12 of 20 (60%, against 70%), where its whole
+run catches 28 and 14 with its unit bench beside. The chip's release run
+fails on mutants (23 of 30) and on its levels check, which reads the
+slice's failed release run.
 
-The project's own checks passed on the ECO'd chip in the same build: flat
-timing in both modes at SS and FF (with the scan hops between the levels),
-the clock trees, the floorplan and scan checks (with the chains' balance
-and the spare groups), cell shares (with the spares counted apart and the
-four taken by ECO 2 named), channels, idle power (standard cells idle at
-2.1% of their load power over the whole chip and 4.5% in the top), the
-four-state reset simulation of the patched RTL, the netlists and the
-layout, the scan shift simulation of all 16 chains against the
-specification's chain table, and the comparison of the chip's GDS with
-release 1.4's, where only control differs. Fault coverage was not measured,
-since no ATPG tool is installed.
+The project's own checks ran on the chip in the same build. Flat timing in
+both modes at SS and FF (with the scan hops between the levels), the clock
+trees, the floorplan and scan checks (with the chains' balance and the
+spare groups), cell shares (with the spares counted apart), channels, the
+four-state reset simulation of the RTL, the netlists and the layout, the
+scan shift simulation of all 16 chains against the specification's chain
+table all passed, and each bench case made the bench fail as it must
+(among them one that undoes each of the three window and slot fixes). Idle
+power passed too, with the standard cells idle at 2.4% of their load power
+over the whole chip and 5.2% in the top. The figure check failed on one
+item. The top's sign-off configuration at ``80e1a1a`` counts control at
+3.25 mW for the IR drop (release 1.5's 1.65 mW of cells and its two SRAMs),
+where release 1.6's control draws 1.77 mW of cells and so 3.37 mW. With the
+configuration corrected in ``7d9b8ed`` the figure check passes on the same
+build, and the top's ``ir`` check, run again alone, gives 1.65% as before.
+Fault
+coverage was not measured, since no ATPG tool is installed.
 
 These rest on estimates or were not run:
 

@@ -102,3 +102,6 @@ eco2-ctrl-4,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"ECO 2 as in the release, w
 slice-release-6,wfec_slice,signoff,0,0,1.7,0,0,2412,16328,"make signoff of 1e6d436 (release 1.5, 107 min, exit 0): release 1.4's slice, DEF byte for byte; SIGNOFF PASS (28 checks; setup +5.2 ps, hold +1.7 ps at FF, IR 0.58%, 39.86 mW); release run FAIL on mutants alone (24 of 30, 12 of 20)"
 ctrl-eco2-release-1,wfec_ctrl,signoff,0,0,1.1,0,0,1974,13941,"make signoff of 1e6d436: control after ECO 2 on release 1.4's database, SIGNOFF PASS (29 checks; frozen: base layers, placement, clock tree, pins, outline, M6 to M9 unchanged; 0 cells added, removed, resized, moved; 16 nets rerouted; equiv and rtl against the patched RTL; setup +13.5 ps, hold +1.1 ps at FF, IR 0.31%, 4.59 mW; 26 of 30, 18 of 20); release run SIGNOFF PASS"
 top-eco2-release-1,wfec,signoff,0,0,12.5,0,0,6964,37962,"make signoff of 1e6d436: release 1.4's top with control after ECO 2, SIGNOFF OPEN on mutants alone (23 of 30, the same seven survivors); setup +52.5 ps, hold +12.5 ps at FF, IR 1.65%, 118.19 mW; flat +29.2/+7.9 ps, skew 33.1 ps; chip cells 56.602 mW, idle 2.1%; chip GDS differs from release 1.4's only in wfec_ctrl; release run FAIL on mutants and levels"
+slice-release-7,wfec_slice,signoff,0,0,1.7,0,0,2412,16328,"make signoff of 80e1a1a (release 1.6): release 1.4's slice, DEF byte for byte; SIGNOFF PASS (28 checks; setup +5.2 ps, hold +1.7 ps at FF, IR 0.58%, 39.86 mW); release run FAIL on mutants alone (24 of 30, 12 of 20)"
+ctrl-release-5,wfec_ctrl,signoff,0,0,5.6,0,0,1941,13880,"make signoff of 80e1a1a (release 1.6): control laid out again without the abandoned state and with the CRC error flag in the RTL; SIGNOFF PASS (29 checks; setup +5.4 ps at SS on the arr_valid input budget, hold +5.6 ps at FF, IR 0.26%, 4.70 mW; 26 of 30, 16 of 20); release run SIGNOFF PASS (30 checks)"
+top-release-6,wfec,signoff,0,0,12.8,0,0,6927,38331,"make signoff of 80e1a1a (release 1.6): top laid out again with its own base and the write refused only behind a good judgement; SIGNOFF OPEN on mutants alone (23 of 30, the same seven survivors); setup +21.2 ps (rr_ready input budget), hold +12.8 ps at FF, shift +992.8/+12.8 ps, IR 1.65%, 118.61 mW; flat +24.1/+7.8 ps, skew 54.3 ps; new paths +130.7/+16.0 ps; 643.8 mm routed; release run FAIL on mutants and levels (23 of 30, 18 of 20)"
