@@ -288,7 +288,7 @@ simulations. Each row is a fault that a case showed.
      - The top-level bench checks exactly only clears with nothing in
        flight and ranges otherwise. A unit bench of the register file checks
        clears at the same edge as events, cycle by cycle.
-     - tests/unit/eco1_regs; ``registers`` of the patched bench.
+     - eco/eco1/tests/unit/eco1_regs; ``registers`` of the patched bench.
    * - E4
      - moderate
      - Every write with bit 0 set to an address other than 0x0038 in the
@@ -299,7 +299,8 @@ simulations. Each row is a fault that a case showed.
      - With every counter nonzero, the patched bench writes bit-0-set data
        to 0x0030, 0x0034, 0x0039, 0x003A, 0x003C, 0x0078, 0x00B8 and 0x8038
        and checks that nothing clears; 0x0038 keeps a read check.
-     - ``registers`` of the patched bench; tests/unit/eco1_regs; mutants.
+     - ``registers`` of the patched bench; eco/eco1/tests/unit/eco1_regs;
+       mutants.
    * - E5
      - moderate
      - The specification told software to clear only after reading ID and
@@ -689,13 +690,13 @@ E6    the scan shift simulation of the ECO'd chip (16 chains, chain 13 of
 E7    ``check-chip-compare`` (only ``wfec_ctrl`` differs) and
       ``check-chip-compare-case``
 E8    ``check-eco2-taps-case``
-E9    signoff/wfec_ctrl_eco2.toml
+E9    eco/eco2/signoff/wfec_ctrl_eco2.toml
 ===== ==========================================================================
 
 From release 1.6 the flag and the revision are part of the RTL, and ECO 2's
 patch flow, its configurations and the checks that compared the ECO'd chip
-with release 1.4's stay in release 1.5's commit. E1 and E2 are covered from
-then on by the top-level bench and ``make unit-status`` with
+with release 1.4's are kept in eco/eco2/ (ECO 2 plan). E1 and E2 are
+covered from then on by the top-level bench and ``make unit-status`` with
 ``check-unit-status-case``.
 
 Window and slot review

@@ -9,9 +9,12 @@ requests meet" (the rows marked ECO 1). Release 1.2 is release 1.1 with
 this ECO.
 
 From release 1.4 on, COUNTER_CLEAR is part of rtl/, the bench and the
-model, and control is laid out from them. The ECO's flow, patches and
-configuration left the tree then, and this plan stays as the record of
-release 1.2, which is built from its own commit.
+model, and control is laid out from them. The ECO's patches, flow,
+configurations and check cases are kept in eco/eco1/, where no make target,
+CI step or sign-off run reads them. They run at the commit that the README
+names for ECO 1, in which the patches stand where they stand here and
+every other file at its path below eco/eco1/ (eco/eco1/flow/eco1.mk is
+flow/eco1.mk there).
 
 Function
 --------
@@ -67,13 +70,13 @@ checks are therefore split:
   within the window of Interface specification, "Where requests meet"),
   and right after each reset. The patched bench must fail on the unpatched
   RTL.
-- tests/unit/eco1_regs checks ``wfec_ctrl_regs`` alone, cycle by cycle
-  against its own reference, with clears at the same edge as events of
-  every counter, with test_mode, and after reset. It must fail on the
+- eco/eco1/tests/unit/eco1_regs checks ``wfec_ctrl_regs`` alone, cycle by
+  cycle against its own reference, with clears at the same edge as events
+  of every counter, with test_mode, and after reset. It must fail on the
   unpatched RTL.
 - The sign-off configuration of the ECO'd control plants a clear that
-  decodes the wrong bit of the write data (tests/faults), which the bench
-  must catch.
+  decodes the wrong bit of the write data (eco/eco1/tests/faults), which
+  the bench must catch.
 
 The base bench and model stay in the lock unchanged. make applies the
 three patches to a copy of the sources under build/eco1/src, and stops if
@@ -87,9 +90,9 @@ of release 1.1 (routed, filled, as signed off):
 
 #. Synthesis of the patched RTL with the project's synthesis script, from
    the patched copy (build/eco1/wfec_ctrl/synth.v).
-#. flow/common/eco_cones.py copies the fan-in cones of the changed
-   endpoints (the 320 counter flops' D pins and the two gates' enable
-   pins) from that netlist into the layout's netlist, up to the outputs of
+#. eco/eco1/flow/common/eco_cones.py copies the fan-in cones of the
+   changed endpoints (the 320 counter flops' D pins and the two gates'
+   enable pins) from that netlist into the layout's netlist, up to the outputs of
    registers, gates, SRAMs and input ports, which it pairs by name, moves
    each endpoint to its copied cone and removes every combinational cell
    of the layout that then drives nothing. The scan chains, the clock
@@ -157,20 +160,20 @@ nothing under the workload. The added cells are under 0.1% of control's.
 Sign-off
 --------
 
-signoff/wfec_ctrl_eco1.toml (ECO'd control) and signoff/wfec_eco1.toml
-(ECO'd top) include the same locked limits files as their base levels and
-have a ``[frozen]`` table each:
+eco/eco1/signoff/wfec_ctrl_eco1.toml judges the ECO'd control. It
+includes the same locked limits file as control and has a ``[frozen]``
+table of ports, pins, pin order, outline, clock tree and placement of every
+unchanged cell, against the start database, each ``except`` with its
+reason.
 
-- Control: ports, pins, pin order, outline, clock tree and placement of
-  every unchanged cell, against the start database; each ``except`` with
-  its reason.
-- Top: all of its own layout against release 1.1's top database.
-
-The top's table did not apply: ECO 1 left the top's own layout as it was,
-so the table compared that layout with a copy of itself, which the frozen
-check refuses by design (ECO 1 record: COUNTER_CLEAR). Release 1.3 places
-a new top against the ECO'd control and judges it with the top's own
-configuration, which has no such table.
+Release 1.2 judged the ECO'd top in a configuration of its own, with a
+``[frozen]`` table of all its own layout against release 1.1's top
+database. That table did not apply: ECO 1 left the top's own layout as it
+was, so the table compared that layout with a copy of itself, which the
+frozen check refuses by design (ECO 1 record: COUNTER_CLEAR). Release 1.3
+places a new top against the ECO'd control and judges it with the top's
+own configuration, which has no such table and reads the design of
+eco/eco1/designs/wfec_eco1.json.
 
 The project's own checks (flat timing, clock report, figure check,
 four-state reset simulation, scan shift through every chain) run on the

@@ -9,6 +9,14 @@ and the top stay as they are. The behaviour at the pins is specified in
 Interface specification, "Registers" and "Where requests meet" (the rows
 marked ECO 2). Release 1.5 is release 1.4 with this ECO.
 
+From release 1.6 on, the flag is part of rtl/, the bench and the model,
+with a layout revision of 2, and control is laid out from them. The ECO's
+patches, flow, configurations and check cases are kept in eco/eco2/, where
+no make target, CI step or sign-off run reads them. They run at the commit
+that the README names for ECO 2, in which the patches stand where they
+stand here and every other file at its path below eco/eco2/
+(eco/eco2/flow/eco2.mk is flow/eco2.mk there).
+
 Function
 --------
 
@@ -42,10 +50,10 @@ The cone in release 1.4's netlist
 The read data register of each bit is an ``SDFHx1`` whose D comes from an
 AO32: ``(value and access_valid and not access_write) or (held and not
 access_valid)``. Its A1, the bit's read value, is an inverter of an AND of
-the address decode. flow/wfec_ctrl/eco2_taps.py finds the other taps by
-simulating control's finished netlist with the access registers driven by
-chosen addresses (2,048 patterns) and comparing every net with the wanted
-function. The trial run gave:
+the address decode. eco/eco2/flow/wfec_ctrl/eco2_taps.py finds the other
+taps by simulating control's finished netlist with the access registers
+driven by chosen addresses (2,048 patterns) and comparing every net with
+the wanted function. The trial run gave:
 
 ==================== ============ ======================================== ===========
 tap                  net          function                                 nets found
@@ -173,9 +181,9 @@ setup. Neither was needed.
 Layout stage
 ------------
 
-``make eco2`` runs flow/wfec_ctrl/eco2.tcl on control's finished database
-of release 1.4, in a project view of its own whose build/wfec_ctrl is
-build/eco2/wfec_ctrl:
+``make eco2`` runs eco/eco2/flow/wfec_ctrl/eco2.tcl on control's finished
+database of release 1.4, in a project view of its own whose
+build/wfec_ctrl is build/eco2/wfec_ctrl:
 
 #. Every cell is locked in place, and the router's incremental session is
    opened.
