@@ -128,9 +128,10 @@ by a 100-cycle end timer). ``eg_valid`` and ``rr_valid`` are checked low from
 the fifth clock edge after the one that samples ``rst_n`` low.
 
 The model needs two bounds that the specification does not give. It takes a
-pass to last at least 48 cycles, and a skipped packet to cost the release
-sequencer at most 4 cycles, when it decides whether a block has retired in the
-design. It also bounds the design's base by the egress credits. Of the packets
+pass to last at least 48 cycles, so a packet rebuilt by pass ``p`` is
+released no earlier than ``48(p + 1)`` cycles after its block has twelve good
+packets. It takes a skipped packet to cost the release sequencer at most 4
+cycles when it decides whether a block has retired in the design. It also bounds the design's base by the egress credits. Of the packets
 that the model has released and the bench has not seen, the design can have
 released at most six, or three once ``eg_ready`` has been low for more than
 16 cycles, because no credit comes back while the egress buffer is full.

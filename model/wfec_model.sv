@@ -82,7 +82,6 @@ package wfec_model_pkg;
     longint    retx_deadline;
     longint    alt_deadline;
     longint    given_up_time;
-    longint    rebuilt_ready;
     longint    recovered_at;
   } block_t;
 
@@ -189,6 +188,7 @@ package wfec_model_pkg;
     packet_t   slot_packet [0:255];
     bit [31:0] slot_header [0:255];
     packet_t   slot_rebuilt [0:255];
+    longint    slot_rebuilt_ready [0:255];
     longint    slot_first_beat [0:255];
     bit        slot_counted [0:255];
     bit        slot_alt_valid [0:255];
@@ -299,6 +299,7 @@ package wfec_model_pkg;
         slot_packet[s]     = '0;
         slot_header[s]     = '0;
         slot_rebuilt[s]    = '0;
+        slot_rebuilt_ready[s] = 0;
         slot_first_beat[s] = -1;
         slot_counted[s]    = 0;
         slot_alt_valid[s]  = 0;
@@ -892,14 +893,15 @@ package wfec_model_pkg;
         for (int i = 0; i < count; i++)
           result = result ^ scale_packet(slot_packet[{block[3:0], 4'(12 + rows[i])}], inverse[r][i]);
         slot_rebuilt[{block[3:0], 4'(lost[r])}] = result;
+        // Pass p rebuilds L[p*ACCUMULATORS] on and streams 48 survivor
+        // beats, so this is the packet's earliest release
+        slot_rebuilt_ready[{block[3:0], 4'(lost[r])}] = now + 48 * (r / accumulators + 1);
       end
 
       blocks[block].recovering    = 1;
       blocks[block].recovered_at  = now;
       blocks[block].lost_set      = missing_data;
       blocks[block].rebuilt       = missing_data;
-      // A pass streams 48 survivor beats, so this is the earliest release
-      blocks[block].rebuilt_ready = now + 48 * ((count + accumulators - 1) / accumulators);
       rebuilt_packets += count;
       settle_requests(block);
     endfunction
@@ -927,7 +929,7 @@ package wfec_model_pkg;
           end else if (blocks[base].rebuilt[release_index]) begin
             // A late arrival that the design may have taken instead of the
             // rebuilt packet can be released at once
-            if (now < blocks[base].rebuilt_ready && !slot_alt_valid[slot])
+            if (now < slot_rebuilt_ready[slot] && !slot_alt_valid[slot])
               return;
             emit(slot, 1);
           end else if (blocks[base].given_up) begin

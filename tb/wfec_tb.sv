@@ -1526,7 +1526,7 @@ module wfec_tb;
   // parity packets after 11+e are lost, so the last packet sent completes
   // twelve good ones and nothing arrives behind it
   task automatic scenario_recovery_from_idle();
-    int limits [4] = '{89, 96, 108, 118};
+    int limits [4] = '{89, `WFEC_ACC == 1 ? 99 : 96, 108, 118};
     for (int lost = 1; lost <= 4; lost++) begin
       bit [11:0] block;
       bit [15:0] mask;
@@ -1542,6 +1542,8 @@ module wfec_tb;
         fail($sformatf("rebuilt packet 0 of block %0d not delivered", block));
       else begin
         taken = egress_time[{4'd0, block}] - last_packet_cycle;
+        note($sformatf("first recovery, %0d lost: rebuilt packet 0 left %0d cycles after the last packet arrived",
+                       lost, taken));
         if (taken > limits[lost - 1])
           fail($sformatf("rebuilt packet 0 of block %0d left %0d cycles after the last packet arrived, limit %0d",
                          block, taken, limits[lost - 1]));

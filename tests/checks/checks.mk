@@ -206,3 +206,9 @@ new-paths:
 	    > $(CHECKS_DIR)/new_paths_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|top|control)' $(CHECKS_DIR)/new_paths_$$corner.log; \
 	done; exit $$status
+
+# The top-level bench at ACCUMULATORS 1 to 4, for the run record
+.PHONY: accumulators
+
+accumulators:
+	@BUILD_DIR=$(BUILD_DIR) sh tests/checks/accumulators/run.sh $(SEEDS)

@@ -12,7 +12,6 @@ edit=${2:?usage: run.sh FILE.v EDIT.sed TEST MESSAGE}
 test=${3:?usage: run.sh FILE.v EDIT.sed TEST MESSAGE}
 message=${4:?usage: run.sh FILE.v EDIT.sed TEST MESSAGE}
 build=${BUILD_DIR:-build}/checks/bench_case/$(basename "$edit" .sed)
-verilator=${VERILATOR:-verilator}
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -35,18 +34,7 @@ if ! echo "$design" | grep -q "$build/$edited"; then
   exit 1
 fi
 
-models="tb/models/fakeram_256x128.v tb/models/fakeram7_256x34.v tb/models/fakeram7_64x28.v
-        tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v"
-
-# The bench's scenarios compile into one long C++ function that takes the
-# compiler about twenty minutes to optimize, so the build is unoptimized.
-# Each run still takes seconds.
-if ! $verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-    --top-module wfec_tb -Mdir "$build/obj" -Irtl -Itb \
-    $models $design model/wfec_model.sv tb/wfec_gen.sv tb/wfec_tb.sv \
-    > "$build/build.log" 2>&1; then
-  tail -20 "$build/build.log"
+if ! sh "$here/../bench_build.sh" "$build" $design; then
   echo "bench case: FAILED, build of $edit"
   exit 1
 fi
