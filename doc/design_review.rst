@@ -30,7 +30,7 @@ same review before it is built.
        of the inverse and streams the same twelve survivors.
      - Bench runs ``losses``, ``workload`` and ``recovery``, byte for byte
        with 3 and 4 lost data packets. Other ``ACCUMULATORS`` values:
-       planned.
+       ``make accumulators`` (run record Accumulators 1 to 4).
    * - R2
      - serious
      - The no-loss latency taken over loss-free blocks of a lossy run counts

@@ -393,8 +393,9 @@ order is free and lists what may be seen.
        arrivals ahead of it are dropped and counted. Once the window moves
        on, every block that ends with fewer than twelve good packets,
        including one whose arrivals were all dropped, is requested with its
-       missing bitmap (``ffff`` when none was accepted) and recovers from
-       the answers, or is given up when none comes.
+       missing bitmap (``ffff`` when none was accepted) and recovers if
+       the answers bring it to twelve good packets before its
+       ``RETX_TIMEOUT`` expires, and is otherwise given up.
    * - ``rr_ready`` low for any time, or toggling in any pattern.
      - Requests wait in order. Timers run on, so blocks are given up and
        skipped on time, and stale requests are discarded.

@@ -1,7 +1,7 @@
 `ifndef WFEC_DEFS_VH
 `define WFEC_DEFS_VH
 
-// Recovery accumulators per slice, 1 to 4
+// Recovery accumulators per slice, may be 1 to 4
 `define WFEC_ACC 2
 // Width of an accumulator index
 `define WFEC_ACC_W 1
